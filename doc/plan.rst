@@ -1,0 +1,252 @@
+pastel-ppf plan
+===============
+
+pastel-ppf is one hardened level, ``pastel_ppf``, on sky130hd at 108 MHz. Records from
+twelve receiver ports cross from ``rx_clk`` into the core through small FIFOs, are
+written into twelve 512x32 SRAM reorder banks by slot, channel and return, and are read
+back one row of all twelve banks at a time when their firing retires. The squeeze
+drops the empty entries, the lanes turn the rest into points, and the packer frames
+them into payloads on the stream. What is seen at the ports is specified in the
+interface document. This plan describes the units, their interfaces, the clocks and
+resets, the floorplan and the budgets.
+
+Units
+-----
+
+============================ ============================ ================= ===================================================
+instance                     module                       clock             job
+============================ ============================ ================= ===================================================
+``u_port_0`` .. ``u_port_11``  ``port_front``               rx_clk, core      input register, 8-entry asynchronous FIFO, ``rcv_ready``
+``u_ingress_0`` .. ``_11``   ``ingress_writer``           ingress region    window check, bank write, map set, close
+``u_maps``                   ``written_map``              ingress region    48-bit written map for each port and slot
+``u_bank_0`` .. ``_11``      ``bank_ram``                 ingress, commit   SRAM, port 0 writes, port 1 reads, read capture
+``u_fire``                   ``firing_table``             ungated, commit   firing capture, holding register, ten descriptors
+``u_commit``                 ``commit_sched``             ungated, commit   window, retire, timeouts, fence, row issue, header
+``u_squeeze``                ``squeeze``                  commit region     compaction of each row, carry buffer
+``u_lane_0`` .. ``u_lane_N`` ``point_lane``               commit region     range scale, gain interpolation, reflectivity
+``u_packer``                 ``packer``, ``crc32_256``    packer region     word FIFO, beat assembly, headers, CRC, output slice
+``u_regs``                   ``ahb_regs``                 hclk              AHB-Lite slave and registers
+``u_cfg``                    ``cfg_sync``                 hclk, ungated     configuration update and status snapshot crossings
+``u_reset``                  ``reset_ctrl``               all               reset synchronizers and the FIFO reset handshake
+``u_wave``                   ``wave_pipe``                ungated           two stages of the pass-through bus
+``u_gate_*``                 ``clock_gate``               core              regional gates
+``u_mux_core/rx/hclk``       ``clock_mux``                                  scan clock selection
+============================ ============================ ================= ===================================================
+
+The kit cells sit behind wrappers: ``bank_ram`` holds the SRAM as ``u_sram``,
+``clock_gate`` holds ``sky130_fd_sc_hd__sdlclkp_4`` as ``u_cell``, ``clock_mux`` holds
+``sky130_fd_sc_hd__mux2_4`` as ``u_cell``. The synchronizers are ``sync_2ff`` (two
+flip-flops, named ``stage_1`` and ``stage_2``) and ``reset_sync`` (two flip-flops with
+asynchronous clear and a scan bypass).
+
+Sizes live in ``pastel_pkg``: ``LANES`` (2 to 10), ``CARRY_ENTRIES``,
+``SQUEEZE_ROUND_TRIP`` and ``LANE_STAGES``.
+
+Clocks and regions
+------------------
+
+``core_clk`` passes ``u_mux_core`` next to its pin at mid north, then our own trunk of
+placed buffers to four taps. Each of the three regions sits behind one
+``sky130_fd_sc_hd__sdlclkp_4`` at its tap, whose test enable is ``scan_en``.
+
+============================ ======================================================================
+branch                       contents
+============================ ======================================================================
+``u_gate_ingress``           port fronts' read sides, ingress writers, written maps, bank ``clk0``
+``u_gate_commit``            descriptor storage, commit row issue and header register, bank ``clk1`` and read capture, squeeze, lanes
+``u_gate_packer``            packer, CRC, output slice
+ungated branch               region enables, window and retire state, close bits, firing capture and holding register, configuration copies, synchronizers, ``wave_pipe``
+============================ ======================================================================
+
+Each region enable is a register on the ungated branch, ``enable_q <= wake``, so the
+gate opens for the edge after the one at which ``wake`` was seen. ``wake`` of a region
+is the OR of the ``busy`` outputs of its own units and of every event that will reach
+it in the next cycle. Two rules keep gating invisible:
+
+- A unit's ``busy`` is high whenever any of its registers can change at the next edge,
+  and whenever one of its outputs that another unit samples (a valid, a pulse or a
+  request) is high. A unit whose ``busy`` is low keeps every register.
+- A request from the ungated branch into a region is launched from a register that the
+  region's ``wake`` already included in the cycle before, for example ``retire_active``.
+
+Synthesis adds leaf gates (the same cell) below the regional gates for register groups
+that share an enable. rx_clk and hclk have ordinary trees. ``scan_clk`` reaches the
+three muxes, the rx_clk and hclk ones through delay that lines up the three trees in
+shift mode.
+
+Resets
+------
+
+``u_reset`` holds every reset synchronizer and the FIFO reset handshake.
+
+- ``rx_rst_n`` resets the rx_clk logic at once (``rx_rst_int_n``, asserted
+  asynchronously, released after two rx_clk edges). The receiver shares this reset,
+  so ``rcv_ready`` may fall asynchronously with it.
+- ``hresetn`` goes straight to the hclk flip-flops, ORed with ``scan_mode``. Its
+  release is timed as an hclk input.
+- ``flush_request = !(core_rst_n && rx_rst_n)`` is synchronized into both clocks. In
+  rx_clk it gives ``rx_flush``, which clears every ``rcv_ready`` at the next edge. One
+  edge later the rx side reports ``rx_stopped``. In core_clk it gives ``core_flush``,
+  which stops FIFO reads and empties the ingress writers' head registers, and the core
+  side reports ``core_stopped``. Each side clears its FIFO pointers (``rx_clear``,
+  ``core_clear``) only once it has seen, through a synchronizer, that the other side
+  has stopped. A pointer never jumps while the other side reads it.
+- The core's own reset ``core_rst_int_n`` is asserted at a core_clk edge once
+  ``core_rst_n`` is low and ``rx_stopped`` has been seen, so every ``rcv_ready`` is
+  already low, and it is released two edges after ``core_rst_n`` rises. While
+  ``rx_rst_n`` is low, ``rx_stopped`` is 1 from its reset.
+- Both sides leave the flush two edges after ``flush_request`` falls. ``rcv_ready``
+  rises only once the rx side has seen that the core side has left the flush.
+
+The handshake takes at most 3 rx_clk and 4 core_clk cycles each way, so the minimum
+lengths in the interface (32 core_clk cycles, 16 rx_clk cycles) leave it a factor of
+two. In shift mode (``scan_mode`` = 1) every synchronizer output is held inactive.
+
+Internal interfaces
+-------------------
+
+All signals are active high unless named ``_n``. "Registered" means the signal is a
+flip-flop output. A bus of all ports is flattened with port ``p`` at bits
+``[W*p +: W]``.
+
+Port front to ingress writer (ingress region)
+  ``fifo_valid`` (head word present, 0 during ``core_flush``), ``fifo_data[47:0]`` (head
+  record, qualified by ``fifo_valid``), ``fifo_pop`` (the ingress writer takes the head
+  at this edge; only while ``fifo_valid``).
+
+Ingress writer to bank, written map and commit (all registered, in the ingress region)
+  ``wr_en``, ``wr_addr[8:0]``, ``wr_data[31:0]`` straight to the SRAM's port 0, which
+  samples them at the next edge. ``set_valid``, ``set_slot[3:0]``, ``set_row[5:0]`` to
+  ``u_maps``. ``close_valid``, ``close_slot[3:0]`` to ``u_commit``. ``late_drop`` (one
+  late record in this cycle). ``busy``.
+
+  A record in the head register is checked in cycle ``c`` against the registered window
+  state (``window_open``, ``base``, ``base_slot``, ``retire_active``,
+  ``slot_epoch[19:0]``). The write, map set and close are registered at edge ``c+1``
+  and land (SRAM input registers, map bits, close bits) at edge ``c+2``. The bank word
+  is ``{epoch, flags, intensity, range, 1'b0}`` at address ``slot * 48 + channel * 3 +
+  return``.
+
+Commit to written maps
+  ``clear_valid``, ``clear_slot[3:0]`` (registered, ungated, clears the twelve maps of a
+  slot at the next ingress edge) and ``rd_slot[3:0]``, with ``rd_map[575:0]`` back
+  (bit ``48p + r``). A set and a clear of the same bit cannot meet, because a slot is
+  out of the window while it is read and cleared.
+
+Firing table
+  ``u_fire`` registers the firing port on the ungated branch. ``u_commit`` decides in
+  the next cycle whether the captured firing is stored, held or dropped, and tells
+  ``u_fire`` which slot to write and from where (capture or holding register). The
+  descriptor storage (timestamp, azimuth, sequence for each slot) is read by slot.
+
+Commit to banks and squeeze (registered, commit region)
+  ``rd_en``, ``rd_addr[8:0]`` to all twelve banks. With them, to the squeeze:
+  ``row_valid``, ``row_mask[11:0]`` (the row's map bits), ``row_epoch[1:0]``,
+  ``row_return[1:0]`` (row mod 3), ``row_last`` (last row of the block). The SRAM
+  samples the address at the next edge, gives the data after the falling edge, and
+  ``bank_ram`` captures it at the edge after that, so the bank data
+  (``bank_data[383:0]``) reaches the squeeze two cycles after ``rd_en``. The squeeze
+  delays the side band by two cycles to match.
+
+Credits
+  The commit holds a credit count of ``CARRY_ENTRIES``. A row is issued only when its
+  exact entry count (the popcount of its mask) is at most the credit count, and rows
+  with no entry are skipped. The squeeze returns ``credit_return[3:0]``, registered,
+  for the entries that left its carry buffer for the lanes. ``CARRY_ENTRIES =
+  LANES * SQUEEZE_ROUND_TRIP + 11``, where the round trip is counted from the cycle a
+  row is issued to the cycle its credits are usable again, so that one row a cycle is
+  sustained and a full row of 12 always fits.
+
+Squeeze to lanes
+  ``lane_valid[LANES-1:0]`` (contiguous from lane 0) and ``lane_entry[32*LANES-1:0]``,
+  registered, each entry ``{range[16:0], intensity[7:0], flags[3:0], return[1:0],
+  invalid}``. The lanes take the group at an edge at which ``advance`` is high. A group
+  never holds entries of two blocks. Entries go out in the order they were merged, so
+  points leave row by row and within a row in port order.
+
+Lanes
+  ``point_lane`` is a pipeline of ``LANE_STAGES`` stages whose stages all move at an
+  edge at which ``advance`` is high and all hold otherwise. Its output ``out_valid``,
+  ``out_word[31:0]`` is registered.
+
+Lanes to packer
+  ``pt_valid[LANES-1:0]``, ``pt_word[32*LANES-1:0]`` from the lanes' outputs, and
+  ``advance`` back, computed by the packer from its registered state. While
+  ``advance`` is high the packer takes every valid word.
+
+Commit to packer (block header)
+  ``hdr_valid`` with ``hdr_time[63:0]``, ``hdr_azimuth[15:0]``, ``hdr_seq[11:0]``,
+  ``hdr_count[9:0]``, ``hdr_status[2:0]`` (missing, timeout, forced) and
+  ``hdr_bitmap[575:0]``, held in the commit's header register until ``hdr_ack``. The
+  packer pulses ``hdr_ack`` once it has copied the 24 header words into its word FIFO.
+
+Packer side band
+  ``upstream_idle`` from the top: no retire running, no header waiting, squeeze, lanes
+  and credits all empty. The counters for payload words 2 and 3.
+
+Configuration and status (ungated, from ``u_cfg``)
+  ``cfg_timeout[19:0]``, ``cfg_flush_cycles[15:0]``, ``cfg_range_scale[15:0]``,
+  ``cfg_gain_shift[3:0]``, ``cfg_gain[511:0]`` (entry ``i`` at ``[16i +: 16]``), all
+  registered copies. The status counters go the other way as 16-bit buses.
+
+Window, retire and fence
+------------------------
+
+The window state lives on the ungated branch in ``u_commit``: ``window_open``,
+``base``, ``base_slot``, ``retire_active``, the retiring slot, ten 2-bit epochs, the
+close bits (twelve ports by ten slots) and the descriptor valid bits.
+
+A retire of the oldest slot starts at an edge ``T``: ``base`` and ``base_slot`` step,
+``retire_active`` rises and the retiring slot is remembered with its status. The
+commit reads the written maps of the slot and issues its first row no earlier than
+edge ``T+2``, because a record checked in cycle ``T-1`` with the old base lands at
+edge ``T+1`` (the write fence). It builds the header from the maps and the descriptor
+and loads the header register when that is free. It then issues the rows with entries
+in order, on credits. The retire ends two edges after the last row's address was
+registered, when the SRAMs have sampled it: the slot's epoch steps, its maps, close
+bits and descriptor valid bit clear, and ``retire_active`` falls. A slot with no
+entries ends right after its header is loaded.
+
+The Murphi models check these rules (see the model document).
+
+Floorplan
+---------
+
+Two blocks of six SRAMs (683.1 x 416.5 um each) fill the core, three columns wide. The
+north block is mirrored (MX) and the south block is not, so every bank's read edge
+faces the centre band or the channel between its two rows. Bank k belongs to port k,
+and ports 0 to 11 come in along the west edge from north to south. Each ingress writer
+sits at its bank's write corner. The port fronts sit in the west band, the output
+slice in the east band, and the centre band holds the read capture of the inner rows,
+the commit, squeeze, lanes and packer from west to east, with the two ``wave_pipe``
+stages at its west and east ends.
+
+=========== ==========================================================
+edge        pins
+=========== ==========================================================
+west        ``rcv_*`` ports 0 (north) to 11 (south), ``rx_clk``, ``rx_rst_n``, ``wave_in_*``
+east        ``st_*``, ``wave_out_*``
+north       ``ahb_*``, ``hclk``, ``hresetn``, ``fire_*``, ``core_clk`` (middle), ``core_rst_n``
+south       ``scan_*``, ``scan_clk``
+=========== ==========================================================
+
+Signals use met1 to met4. met5 belongs to the SoC grid, and carries the block's supply
+straps, which reach each SRAM's ``vccd1`` and ``vssd1`` through via4.
+
+Budgets
+-------
+
+=================================== ==================================================================
+path                                budget at ss, 1.60 V, 100 C, 5% OCV
+=================================== ==================================================================
+register to register, core_clk      9.259 - 0.28 = 8.98 ns, less clock skew. About seven full-adder or mux4 levels of 1.2 ns
+bank read                           half a period from the falling edge, less the SRAM's access time with its 10% derate
+region enable                       one period less the gate's lead over its leaves (up to about 2.8 ns for the ingress region)
+``wave_in`` to stage 1              9.259 - 4.2 - 0.28 = 4.78 ns, so stage 1 sits at the west edge
+stage 1 to stage 2                  a full period across the core
+``st_*`` in and out                 9.259 - 4.6 - 0.28 = 4.38 ns, so the output slice sits at the east edge
+``rcv_*`` in and out                12.5 - 5.0 - 0.38 = 7.12 ns
+``fire_*`` in                       9.259 - 4.0 - 0.28 = 4.98 ns to the capture register
+``ahb_*`` in and out                20 - 11 - 0.6 = 8.4 ns
+core_clk insertion                  4.5 ns, of which the mux and two gate levels take about 1.9 ns
+=================================== ==================================================================
