@@ -1,0 +1,63 @@
+# Placement of pastel_ppf
+#
+# PLACE_STEP global: the first global placement of the scan netlist, written as DEF for the stitch.
+# PLACE_STEP detail: from the stitched DEF, an incremental global placement, repair of slew, load and
+# fanout (scan_en gets its buffer tree here), detailed placement and the placed timing.
+
+set out $::env(STAGE_DIR)
+set_thread_count $::env(THREADS)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_liberty $::env(SLOW_LIB)
+read_liberty $::env(SRAM_LIB)
+
+if {$::env(PLACE_STEP) eq "global"} {
+    read_def $::env(FLOOR_DIR)/1_scan.def
+} else {
+    read_def $out/2_2_stitched.def
+}
+read_sdc $::env(FUNC_SDC)
+source $::env(RC_SETTINGS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_PLACE)
+
+# conb_1 beside some cells breaks npc.2, so tie cells keep a site free on each side
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+if {$::env(PLACE_STEP) eq "global"} {
+    global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+    write_def $out/2_1_global.def
+    exit
+}
+
+# Stitched scan nets
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# Electrical repair
+# scan_en is under case analysis in the functional mode, so repair leaves its net alone unless told
+estimate_parasitics -placement
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+detailed_placement
+check_placement -verbose
+write_db $out/2_place.odb
+write_def $out/2_place.def
+
+# Placed timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $out/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+set figures [open $out/place.json w]
+set fields {}
+foreach clock {core_clk rx_clk hclk} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1 -to [all_registers -clock $clock -data_pins]]
+    lappend fields [format {"%s_setup_ns": %.3f} $clock [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0}]]
+}
+lappend fields [format {"worst_setup_ns": %.3f} [sta::worst_slack -max]]
+lappend fields [format {"worst_hold_ns": %.3f} [sta::worst_slack -min]]
+lappend fields [format {"tns_ns": %.3f} [sta::total_negative_slack -max]]
+puts $figures "{[join $fields {, }]}"
+close $figures

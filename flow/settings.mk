@@ -1,0 +1,77 @@
+# Flow settings by stage
+
+# Run
+# One run uses eight threads, pinned so that results repeat
+THREADS := 8
+DESIGN := pastel_ppf
+BUILD := build/flow
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
+CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+KIT_SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_LIB := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(BUILD)/views/$(SRAM).lef
+
+# Constraints
+FUNC_SDC := constraints/pastel_ppf_func.sdc
+SHIFT_SDC := constraints/pastel_ppf_shift.sdc
+
+# Synthesis
+# Enable flip-flops are barred because their scan twins cost twice the setup of the plain ones, and latches
+# because the design has none
+DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
+	sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdf* \
+	sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dlrbn* sky130_fd_sc_hd__dlrbp*
+KEEP_MODULES := port_front ingress_writer written_map bank_ram firing_table commit_sched squeeze point_lane \
+	packer crc32_256 ahb_regs cfg_sync reset_ctrl wave_pipe clock_gate clock_mux reset_sync sync_2ff
+RESETS := core_rst_n rx_rst_n hresetn
+
+# Floorplan
+# Bands, strips and channels in um before scaling. These proportions give the first cut of about
+# 2,520 x 2,360 um, and the floorplan scales them together to the placement utilization below.
+PLACE_UTILIZATION := 0.55
+MAX_ASPECT := 1.3
+WEST_BAND := 200
+EAST_BAND := 150
+NORTH_STRIP := 100
+SOUTH_STRIP := 100
+CHANNEL := 120
+CENTRE_BAND := 254
+COLUMN_GAP := 60
+MACRO_HALO := 10
+CORE_MARGIN := 10
+TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
+TAP_DISTANCE := 14
+PIN_LAYER_WEST_EAST := met3
+PIN_LAYER_NORTH_SOUTH := met2
+
+# Power grid
+# met5 at the SoC grid's pitch, each net every 54.4 um; met4 in the bands, channels and gaps
+MET5_WIDTH := 3.2
+MET5_PITCH := 54.4
+MET5_OFFSET := 13.6
+MET4_WIDTH := 1.6
+MET4_PITCH := 27.14
+MET4_OFFSET := 13.57
+
+# Routing
+MIN_ROUTING_LAYER := met1
+MAX_ROUTING_LAYER := met4
+
+# Placement
+PLACE_DENSITY := 0.62
+PLACE_SEED := 1
+SLEW_MARGIN := 10
+CAP_MARGIN := 10
+DONT_USE_PLACE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
+	sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlx* \
+	sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dlrbn* sky130_fd_sc_hd__dlrbp*
+PICTURE_WIDTH := 900
