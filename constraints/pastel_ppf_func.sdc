@@ -93,6 +93,10 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 9.259 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
-# Scan outputs
-# The chains are read in shift mode only, where they are timed against scan_clk
-set_false_path -to [get_ports {scan_out[*]}]
+# Scan ports
+# The chains shift only in the scan shift mode, which times these ports against scan_clk. Here they are held to
+# the same bound as the asynchronous inputs, and hold is not checked, because nothing samples them.
+set_max_delay 9.259 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 9.259 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
