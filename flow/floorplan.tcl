@@ -21,14 +21,15 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
 # Banks
-# Every SRAM instance is a bank, and its number comes from its wrapper u_bank_<k>
+# Every SRAM instance is a bank, and its number comes from its wrapper, u_bank_<k> or g_port[<k>].u_bank
 set banks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    if {![regexp {u_bank_(\d+)} [$inst getName] -> index]} {
-        error "floorplan: macro [$inst getName] is no bank"
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {u_bank_(\d+)/|\[(\d+)\]\.u_bank/} $name -> flat generated]} {
+        error "floorplan: macro $name is no bank"
     }
-    dict set banks $index $inst
+    dict set banks [expr {$flat ne "" ? $flat : $generated}] $inst
 }
 if {[dict size $banks] != 12} {
     error "floorplan: found [dict size $banks] banks, expected 12"

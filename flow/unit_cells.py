@@ -17,16 +17,16 @@ args = parser.parse_args()
 
 # Units of the plan, by instance name under the top
 UNITS = [
-    ("port fronts", r"u_port_\d+$"),
-    ("ingress writers", r"u_ingress_\d+$"),
-    ("written maps", r"u_maps$"),
-    ("banks and read capture", r"u_bank_\d+$"),
-    ("firing table and commit", r"u_(fire|commit)$"),
-    ("squeeze", r"u_squeeze$"),
-    ("lanes", r"u_lane_\d+$"),
-    ("packer and CRC", r"u_packer$"),
-    ("registers, crossings, resets, pass-through", r"u_(regs|cfg|reset|wave)$"),
-    ("clock gates and muxes", r"u_(gate|mux)_\w+$"),
+    ("port fronts", r"u_port(_\d+)?"),
+    ("ingress writers", r"u_ingress(_\d+)?"),
+    ("written maps", r"u_maps"),
+    ("banks and read capture", r"u_bank(_\d+)?"),
+    ("firing table and commit", r"u_(fire|commit)"),
+    ("squeeze", r"u_squeeze"),
+    ("lanes", r"u_lane(_\d+)?"),
+    ("packer and CRC", r"u_packer"),
+    ("registers, crossings, resets, pass-through", r"u_(regs|cfg|reset|wave)"),
+    ("clock gates and muxes", r"u_(gate|mux)_\w+"),
 ]
 OTHER = "top-level glue"
 
@@ -63,7 +63,9 @@ by_unit = collections.OrderedDict((name, collections.Counter()) for name, _ in U
 by_unit[OTHER] = collections.Counter()
 instances = collections.Counter()
 for cell, name in modules[args.top]:
-    unit = next((unit for unit, pattern in UNITS if re.match(pattern, name)), OTHER)
+    # Instances of a generate loop are named like g_port[3].u_bank
+    local = name.split(".")[-1]
+    unit = next((unit for unit, pattern in UNITS if re.fullmatch(pattern, local)), OTHER)
     if cell in modules:
         by_unit[unit] += count(cell)
         instances[unit] += 1

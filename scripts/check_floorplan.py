@@ -159,11 +159,11 @@ halo = number("MACRO_HALO")
 banks = {}
 for name, component in components.items():
     if component["master"] == sram:
-        found = re.match(r"u_bank_(\d+)/u_sram$", name)
+        found = re.fullmatch(r"u_bank_(\d+)/u_sram|(?:.*\.)?g_port\[(\d+)\]\.u_bank/u_sram", name)
         if not found:
             miss(f"banks: SRAM {name} is not inside a bank wrapper")
             continue
-        banks[int(found.group(1))] = component
+        banks[int(found.group(1) or found.group(2))] = component
 if sorted(banks) != list(range(12)):
     miss(f"banks: found {sorted(banks)}, expected banks 0 to 11")
 else:
