@@ -24,11 +24,18 @@ set_design_rules -same_polarity
 set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4
 
 # Hierarchy
-# The units stay as modules so that cells can be counted per unit and the scan script can find synchronizers
-set_keep_hierarchy -in_place $::env(KEEP_MODULES)
+# The units stay as modules so that cells can be counted per unit and the scan script can find
+# synchronizers. Only those that the RTL instantiates are named, since naming another is an error.
+set sources [split [string trim [read [open $::env(RTL_LIST)]]] "\n"]
+set text ""
+foreach source $sources { append text [read [open $source]] }
+set kept {}
+foreach module $::env(KEEP_MODULES) {
+    if {[regexp "\\m$module\\s+(#\\s*\\(|u_)" $text]} { lappend kept $module }
+}
+set_keep_hierarchy -in_place $kept
 
 # Design
-set sources [split [string trim [read [open $::env(RTL_LIST)]]] "\n"]
 read_rtl -top $::env(TOP) {*}$sources
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
