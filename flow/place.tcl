@@ -53,8 +53,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 set figures [open $out/place.json w]
 set fields {}
 foreach clock {core_clk rx_clk hclk} {
-    set paths [find_timing_paths -path_delay max -group_path_count 1 -to [all_registers -clock $clock -data_pins]]
-    lappend fields [format {"%s_setup_ns": %.3f} $clock [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0}]]
+    set slack null
+    catch {
+        set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -to [all_registers -clock $clock -data_pins]] 0]
+        set slack [format %.3f [get_property $path slack]]
+    }
+    lappend fields "\"${clock}_setup_ns\": $slack"
 }
 lappend fields [format {"worst_setup_ns": %.3f} [sta::worst_slack -max]]
 lappend fields [format {"worst_hold_ns": %.3f} [sta::worst_slack -min]]

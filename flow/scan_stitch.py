@@ -50,6 +50,9 @@ FOLLOW = [
 ]
 
 
+net_domains = {}
+
+
 def domain_of(flop):
     clock_pin = flop.findITerm("CLK")
     inverted = False
@@ -57,6 +60,17 @@ def domain_of(flop):
         clock_pin = flop.findITerm("CLK_N")
         inverted = True
     net = clock_pin.getNet()
+    if net is None:
+        sys.exit(f"scan stitch: clock of {flop.getName()} is open")
+    if net.getId() not in net_domains:
+        net_domains[net.getId()] = trace_clock(net)
+    port, edge = net_domains[net.getId()]
+    return port, ("fall" if edge == "rise" else "rise") if inverted else edge
+
+
+def trace_clock(net):
+    """The input port behind a clock net, and the edge of that port which reaches the net as a rise."""
+    inverted = False
     for _ in range(64):
         if net is None:
             break
@@ -75,8 +89,8 @@ def domain_of(flop):
                 net = driver.getInst().findITerm(pin).getNet()
                 break
         else:
-            sys.exit(f"scan stitch: clock of {flop.getName()} passes {master}, which the trace does not follow")
-    sys.exit(f"scan stitch: clock of {flop.getName()} reaches no input port")
+            sys.exit(f"scan stitch: clock net {net.getName()} is driven by {master}, which the trace does not follow")
+    sys.exit(f"scan stitch: clock net {net.getName()} reaches no input port")
 
 
 flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None]
@@ -171,7 +185,7 @@ def net_of(term, name):
 
 
 def untie(port):
-    """Takes the tie and its buffers off a scan output and returns the cells that went."""
+    """Takes the tie cell and the buffers or inverters behind it off a scan output, and returns the cells that went."""
     removed = []
     net = port.getNet()
     port.disconnect()
@@ -184,8 +198,8 @@ def untie(port):
             break
         inst = driver.getInst()
         master = inst.getMaster().getName()
-        if not re.match(r"sky130_fd_sc_hd__(conb|buf|clkbuf)_", master):
-            sys.exit(f"scan stitch: {port.getName()} is driven by {master}, not tied low")
+        if not re.match(r"sky130_fd_sc_hd__(conb|buf|bufbuf|clkbuf|inv|clkinv)_", master):
+            sys.exit(f"scan stitch: {port.getName()} is driven by {master}, not by a tie cell")
         upstream = inst.findITerm("A").getNet() if inst.findITerm("A") else None
         if any(term.getNet() for term in inst.getITerms() if term.isOutputSignal()):
             break

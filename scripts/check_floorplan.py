@@ -167,7 +167,7 @@ for name, component in components.items():
 if sorted(banks) != list(range(12)):
     miss(f"banks: found {sorted(banks)}, expected banks 0 to 11")
 else:
-    good("banks: twelve SRAMs, u_bank_0 to u_bank_11")
+    good("banks: twelve SRAMs, banks 0 to 11")
 for index, bank in sorted(banks.items()):
     row = index // 3
     wanted = "FS" if row < 2 else "N"
