@@ -15,7 +15,7 @@ export FUNC_SDC SHIFT_SDC DONT_USE KEEP_MODULES RESETS FLOW_DIR
 export PLACE_UTILIZATION MAX_ASPECT WEST_BAND EAST_BAND NORTH_STRIP SOUTH_STRIP CHANNEL CENTRE_BAND COLUMN_GAP
 export MACRO_HALO CORE_MARGIN TAP_CELL TAP_DISTANCE PIN_LAYER_WEST_EAST PIN_LAYER_NORTH_SOUTH
 export MET5_WIDTH MET5_PITCH MET5_OFFSET MET4_WIDTH MET4_PITCH MET4_OFFSET MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export PLACE_DENSITY PLACE_SEED SLEW_MARGIN CAP_MARGIN DONT_USE_PLACE PICTURE_WIDTH
+export PLACE_DENSITY PLACE_SEED SLEW_MARGIN CAP_MARGIN DONT_USE_PLACE
 
 FLOOR_SETTINGS := $(PLACE_UTILIZATION) $(MAX_ASPECT) $(WEST_BAND) $(EAST_BAND) $(NORTH_STRIP) $(SOUTH_STRIP) \
 	$(CHANNEL) $(CENTRE_BAND) $(COLUMN_GAP) $(MACRO_HALO) $(CORE_MARGIN) $(TAP_CELL) $(TAP_DISTANCE) \
@@ -96,10 +96,11 @@ $(PLACE_DIR)/2_place.def: $(PLACE_DIR)/inputs.sha
 
 picture: $(PLACE_DIR)/placed.png
 
+# The renderer leaves out cells that come out under a pixel, so the picture is drawn large and scaled down
 $(PLACE_DIR)/placed.png: $(PLACE_DIR)/2_place.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) $(PICTURE) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
-		|| { tail -10 $(PLACE_DIR)/picture.log; exit 1; }
-	test -s $@
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(PLACE_DIR)/placed_large.png) PICTURE_WIDTH=$(PICTURE_RENDER_WIDTH) \
+		$(PICTURE) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -10 $(PLACE_DIR)/picture.log; exit 1; }
+	convert $(PLACE_DIR)/placed_large.png -resize $(PICTURE_WIDTH)x -colors 64 -strip $@
 
 # Pin order for the neighbours, from the floorplan
 pin-order: $(FLOOR_DIR)/1_scan.def flow/pin_order.py

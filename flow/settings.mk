@@ -75,3 +75,4 @@ DONT_USE_PLACE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_
 	sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlx* \
 	sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dlrbn* sky130_fd_sc_hd__dlrbp*
 PICTURE_WIDTH := 900
+PICTURE_RENDER_WIDTH := 2400
