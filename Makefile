@@ -79,7 +79,7 @@ place: $(PLACE_DIR)/2_place.def
 
 $(PLACE_DIR)/inputs.sha: $(FLOOR_DIR)/1_scan.def FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOOR_DIR)/1_scan.def $(SYNTH_NETLIST) $(FUNC_SDC) flow/place.tcl \
-		flow/scan_stitch.py flow/netlist.py --value "$(PLACE_SETTINGS)"
+		flow/scan_stitch.py flow/netlist.py flow/place_timing.tcl flow/paths_by_unit.py --value "$(PLACE_SETTINGS)"
 
 $(PLACE_DIR)/2_place.def: $(PLACE_DIR)/inputs.sha
 	mkdir -p $(PLACE_DIR)
@@ -91,6 +91,9 @@ $(PLACE_DIR)/2_place.def: $(PLACE_DIR)/inputs.sha
 	STAGE_DIR=$(PLACE_DIR) FLOOR_DIR=$(FLOOR_DIR) PLACE_STEP=detail \
 		$(PNR) $(PNR_LOG) $(PLACE_DIR)/detail.log flow/place.tcl > /dev/null \
 		|| { tail -30 $(PLACE_DIR)/detail.log; exit 1; }
+	STAGE_DIR=$(PLACE_DIR) $(PNR) $(PNR_LOG) $(PLACE_DIR)/timing.log flow/place_timing.tcl > /dev/null \
+		|| { tail -30 $(PLACE_DIR)/timing.log; exit 1; }
+	$(PYTHON) flow/paths_by_unit.py $(PLACE_DIR)/setup_worst.txt > $(PLACE_DIR)/paths_by_unit.txt
 	grep -h "^scan stitch:" $(PLACE_DIR)/scan_stitch.log
 	cat $(PLACE_DIR)/place.json
 

@@ -44,24 +44,3 @@ detailed_placement
 check_placement -verbose
 write_db $out/2_place.odb
 write_def $out/2_place.def
-
-# Placed timing at the slow corner
-estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/setup_paths.txt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $out/hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
-set figures [open $out/place.json w]
-set fields {}
-foreach clock {core_clk rx_clk hclk} {
-    set slack null
-    catch {
-        set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -to [all_registers -clock $clock -data_pins]] 0]
-        set slack [format %.3f [get_property $path slack]]
-    }
-    lappend fields "\"${clock}_setup_ns\": $slack"
-}
-lappend fields [format {"worst_setup_ns": %.3f} [sta::worst_slack -max]]
-lappend fields [format {"worst_hold_ns": %.3f} [sta::worst_slack -min]]
-lappend fields [format {"tns_ns": %.3f} [sta::total_negative_slack -max]]
-puts $figures "{[join $fields {, }]}"
-close $figures
