@@ -56,11 +56,11 @@ package pastel_pkg;
   localparam int ENTRY_INVALID_BIT = 0;
 
   // squeeze round trip from row issue to credit return, in core_clk cycles
-  localparam int SQUEEZE_ROUND_TRIP = 6;
+  localparam int SQUEEZE_ROUND_TRIP = 7;
   localparam int CARRY_ENTRIES = LANES * SQUEEZE_ROUND_TRIP + PORTS - 1;
 
   // lane pipeline depth
-  localparam int LANE_STAGES = 7;
+  localparam int LANE_STAGES = 8;
 
   // stream format
   localparam int BEAT_WORDS = 8;
