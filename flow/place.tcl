@@ -2,7 +2,7 @@
 #
 # PLACE_STEP global: the first global placement of the scan netlist, written as DEF for the stitch.
 # PLACE_STEP detail: from the stitched DEF, an incremental global placement, repair of slew, load and
-# fanout (scan_en gets its buffer tree here), detailed placement and the placed timing.
+# fanout (scan_en gets its buffer tree here), setup repair and detailed placement.
 
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
@@ -39,7 +39,11 @@ global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -ran
 # scan_en is under case analysis in the functional mode, so repair leaves its net alone unless told
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
 
+# Setup repair with ideal clocks, aiming past zero for what the clock tree will take
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 write_db $out/2_place.odb

@@ -30,7 +30,7 @@ set fields {}
 foreach clock {core_clk rx_clk hclk} {
     set slack null
     catch {
-        set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -to [all_registers -clock $clock -data_pins]] 0]
+        set path [lindex [find_timing_paths -path_delay max -path_group $clock -group_path_count 1 -sort_by_slack] 0]
         set slack [format %.3f [get_property $path slack]]
     }
     lappend fields "\"${clock}_setup_ns\": $slack"

@@ -71,6 +71,7 @@ PLACE_DENSITY := 0.62
 PLACE_SEED := 1
 SLEW_MARGIN := 10
 CAP_MARGIN := 10
+PLACE_SETUP_MARGIN := 0.1
 DONT_USE_PLACE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
 	sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlx* \
 	sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dlrbn* sky130_fd_sc_hd__dlrbp*
