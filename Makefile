@@ -22,7 +22,7 @@ FLOOR_SETTINGS := $(PLACE_UTILIZATION) $(MAX_ASPECT) $(WEST_BAND) $(EAST_BAND) $
 	$(PIN_LAYER_WEST_EAST) $(PIN_LAYER_NORTH_SOUTH) $(MET5_WIDTH) $(MET5_PITCH) $(MET5_OFFSET) \
 	$(MET4_WIDTH) $(MET4_PITCH) $(MET4_OFFSET)
 
-.PHONY: all views synth counts floorplan place picture pin-order check-floorplan check-floorplan-fails FORCE
+.PHONY: all views synth counts floorplan place picture pin-order check-floorplan check-floorplan-fails early ci FORCE
 all: place
 
 # SRAM views for the flow
@@ -124,5 +124,15 @@ check-floorplan-fails:
 	grep "inside a bank's halo" $(BUILD)/check_floorplan_fails.txt
 	grep "not under 7 mm2" $(BUILD)/check_floorplan_fails.txt
 	grep "without scan" $(BUILD)/check_floorplan_fails.txt
+
+# Early sign-off of the placed layout: constraints in every mode and corner, and the tap rule
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+early: $(PLACE_DIR)/2_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+# Landing checks
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) place check-floorplan check-floorplan-fails early
 
 FORCE:
