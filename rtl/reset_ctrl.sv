@@ -73,7 +73,7 @@ module reset_ctrl (
     .q     (core_stopped_seen)
   );
 
-  // The flush outlasts the request until the core has left its own flush.
+  // flush until the core side has left its own
   assign rx_flush_level = rx_request || rx_flush_q;
 
   always_ff @(posedge rx_clk or negedge rx_rst_int_n) begin
