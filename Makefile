@@ -16,13 +16,14 @@ export PLACE_UTILIZATION MAX_ASPECT WEST_BAND EAST_BAND NORTH_STRIP SOUTH_STRIP 
 export MACRO_HALO CORE_MARGIN TAP_CELL TAP_DISTANCE PIN_LAYER_WEST_EAST PIN_LAYER_NORTH_SOUTH
 export MET5_WIDTH MET5_PITCH MET5_OFFSET MET4_WIDTH MET4_PITCH MET4_OFFSET MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export PLACE_DENSITY PLACE_SEED SLEW_MARGIN CAP_MARGIN PLACE_SETUP_MARGIN DONT_USE_PLACE
+export TYPICAL_LIB SRAM_POWER_W SUPPLY_VOLTS
 
 FLOOR_SETTINGS := $(PLACE_UTILIZATION) $(MAX_ASPECT) $(WEST_BAND) $(EAST_BAND) $(NORTH_STRIP) $(SOUTH_STRIP) \
 	$(CHANNEL) $(CENTRE_BAND) $(COLUMN_GAP) $(MACRO_HALO) $(CORE_MARGIN) $(TAP_CELL) $(TAP_DISTANCE) \
 	$(PIN_LAYER_WEST_EAST) $(PIN_LAYER_NORTH_SOUTH) $(MET5_WIDTH) $(MET5_PITCH) $(MET5_OFFSET) \
 	$(MET4_WIDTH) $(MET4_PITCH) $(MET4_OFFSET)
 
-.PHONY: all views synth counts floorplan place picture pin-order check-floorplan check-floorplan-fails early ci FORCE
+.PHONY: all views synth counts floorplan place picture pin-order ir-estimate check-floorplan check-floorplan-fails early ci FORCE
 all: place
 
 # SRAM views for the flow
@@ -104,6 +105,14 @@ $(PLACE_DIR)/placed.png: $(PLACE_DIR)/2_place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(PLACE_DIR)/placed_large.png) PICTURE_WIDTH=$(PICTURE_RENDER_WIDTH) \
 		$(PICTURE) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -10 $(PLACE_DIR)/picture.log; exit 1; }
 	convert $(PLACE_DIR)/placed_large.png -resize $(PICTURE_WIDTH)x -colors 64 -strip $@
+
+# Static drop of the grid on the placed design, with the SRAMs at the power the grid is sized for
+ir-estimate: $(PLACE_DIR)/2_place.def flow/ir_estimate.tcl flow/power_sources.py
+	$(PYTHON) flow/power_sources.py $(FLOOR_DIR)/1_floorplan.def --csv VDD --volts $(SUPPLY_VOLTS) > $(PLACE_DIR)/VDD.vsrc
+	$(PYTHON) flow/power_sources.py $(FLOOR_DIR)/1_floorplan.def --csv VSS > $(PLACE_DIR)/VSS.vsrc
+	STAGE_DIR=$(PLACE_DIR) $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/ir_estimate.tcl > $(PLACE_DIR)/ir.log 2>&1 \
+		|| { tail -20 $(PLACE_DIR)/ir.log; exit 1; }
+	grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(PLACE_DIR)/ir.log
 
 # Pin order for the neighbours, from the floorplan
 pin-order: $(FLOOR_DIR)/1_scan.def flow/pin_order.py

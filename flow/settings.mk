@@ -14,6 +14,7 @@ RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
 CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 KIT_SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
@@ -61,6 +62,9 @@ MET5_OFFSET := 13.6
 MET4_WIDTH := 1.6
 MET4_PITCH := 27.14
 MET4_OFFSET := 13.57
+# The SRAM's Liberty charges about 3 mW for each clocked port at 108 MHz and the specification adds 4 mW
+SRAM_POWER_W := 0.010
+SUPPLY_VOLTS := 1.8
 
 # Routing
 MIN_ROUTING_LAYER := met1
