@@ -1,10 +1,10 @@
 First placement
 ===============
 
-``make place check-floorplan`` took the first synthesis (``LANES = 8``, 116,729 cells) through the
-floorplan, power grid, scan swap, first global placement, chain stitch, repair and detailed
-placement in under two minutes on eight threads. The picture (``make picture``) is
-``2026-12-25-first-placement.png``.
+``make place check-floorplan`` took the synthesis of the RTL working tree at about 11:00 on this
+day (``LANES = 8``, 117,908 cells, 26,723 registers) through the floorplan, power grid, scan swap,
+first global placement, chain stitch, repair and detailed placement in under three minutes on eight
+threads. The picture comes from ``make picture``.
 
 .. image:: 2026-12-25-first-placement.png
    :width: 450
@@ -12,54 +12,64 @@ placement in under two minutes on eight threads. The picture (``make picture``) 
 Floorplan
 ---------
 
-The bands scaled to 1.097 times the first cut, which gives a core of 2,553.5 x 2,423.5 um (aspect
-1.054) and a die of 6.29 mm2. The 1,382,435 um2 of cells, counted with their scan twins, fill
-55.2% of the core outside the banks and their 10 um halos::
+The bands scaled to 1.102 times the first cut, which gives a core of 2,554.8 x 2,437.1 um (aspect
+1.048) and a die of 6.33 mm2. The cells, counted with their scan twins, fill 54.7% of the core
+outside the banks and their 10 um halos::
 
-    floorplan: core 2553.46 x 2423.52 um, die 6.293 mm2, aspect 1.054, bands scaled by 1.097
-    floorplan: 1382435 um2 of cells with scan twins, 55.2% of the area outside macros and halos
-    scan swap: 26698 flip-flops swapped for scan twins, 24 clock gates given scan_en
+    floorplan: core 2554.84 x 2437.12 um, die 6.332 mm2, aspect 1.048, bands scaled by 1.102
+    floorplan: 1390307 um2 of cells with scan twins, 54.7% of the area outside macros and halos
+    scan swap: 26723 flip-flops swapped for scan twins, 24 clock gates given scan_en
 
 Scan
 ----
 
-The stitch gave 18 core_clk chains of 1,143 to 1,145 flip-flops, 5 rx_clk chains of 1,081 to
-1,082 and one hclk chain of 700, and kept the 214 synchronizer stages in order. Repair then built
-the scan_en tree, whose port drives a single buffer.
+The stitch gave 18 core_clk chains of 1,145 or 1,146 flip-flops, 5 rx_clk chains of 1,081 or 1,082
+and one hclk chain of 702, and kept the 214 synchronizer stages in order. Repair then built the
+scan_en tree, whose port drives a single buffer.
 
 Timing
 ------
 
-The first run ended with core_clk at -0.685 ns after placement. The worst 30 ends ran from the
-squeeze's ``lane_entry`` registers to the first multiplier stage of the lanes, where 3.5 ns of the
-path is wire and buffers across the centre band and a full adder takes 1.26 ns::
+An earlier run of the same flow without setup repair, on a netlist of 116,729 cells, ended with
+core_clk at -0.685 ns. The worst 30 ends ran from the squeeze's ``lane_entry`` registers to the
+first multiplier stage of the lanes. On the worst of them about 3.5 ns of the 9.2 ns went to wire and
+buffers between the squeeze and lane 2, and one full adder took 1.26 ns. The path is in
+``tools/log-excerpts/2026-12-25-first-placement.txt``.
 
-    u_squeeze/lane_entry[87]$_DFFE_PP_/Q   0.645
-    ...
-    load_slew48252/X (buf_6)               3.481
-    g_lane[2].u_lane/_6447_/SUM (fa_2)     6.881
-    g_lane[2].u_lane/s1_low[12]$_DFFE_PP_/D  9.191   slack -0.685
+A setup repair with ideal clocks and a margin of 0.1 ns now follows the electrical repair in
+``flow/place.tcl``. In this run it resized 54,131 cells, removed 7,950 buffers and added 8,336.
 
-A setup repair after the electrical repair, with ideal clocks and a margin of 0.1 ns, now follows
-in ``flow/place.tcl``. It resized 40,523 cells and left 849 fewer buffers.
+================================ ============================ ==============
+placed timing at ss, ideal clock earlier run, without repair  this run
+================================ ============================ ==============
+core_clk worst setup             -0.685 ns                    +0.595 ns
+core_clk total negative slack    -11.57 ns                    0
+rx_clk worst setup               +4.131 ns                    +4.456 ns
+hclk worst setup                 +2.555 ns                    +3.491 ns
+worst hold                       +0.190 ns                    +0.140 ns
+================================ ============================ ==============
 
-================================ ============== ==============
-placed timing at ss, ideal clock without repair  with repair
-================================ ============== ==============
-core_clk worst setup             -0.685 ns      +0.569 ns
-core_clk total negative slack    -11.57 ns      0
-rx_clk worst setup               +4.131 ns      +4.500 ns
-hclk worst setup                 +2.555 ns      +2.615 ns
-worst hold                       +0.190 ns      +0.140 ns
-================================ ============== ==============
+The least core_clk slack now lies in the lanes (stage 5 to 6, +0.595 ns), the commit's sums
+(+0.701 ns), the ingress writers (+0.705 ns) and the FIFO reads into them (+0.713 ns), and the
+range scale from ``u_cfg`` into the lanes' first stage (+0.733 ns).
 
-After repair the design holds 153,249 cells and 33,150 taps, 65.8% of the area outside the
-banks and halos. The floorplan check passes every target, and the early sign-off checks (lock,
-sdc, constrained, exceptions and taps, in both modes and all corners) pass on the placed DEF.
+The placed design holds 154,819 cells (1,614,555 um2) and 33,895 taps, 65.2% of the area outside
+the banks and halos. The floorplan check passes every target, and the early sign-off checks (lock,
+sdc, constrained, exceptions and taps, in both modes and all corners) pass on the placed DEF, with
+a scratch configuration that holds the entries these constraints need.
+
+Power grid
+----------
+
+``make ir-estimate`` took every SRAM at 10 mW and the logic at the typical corner with the timer's
+default activity, 232 mW in all, and fed each met5 strap only at its two ends. The worst static drop
+was 9.6 mV on VDD (0.53%) and 9.4 mV on VSS (0.52%), against the specification's 2%.
 
 Not checked
 -----------
 
 Clocks are ideal, so the slack above carries no insertion, skew or gate lead, and hold means
-little yet. Only the slow corner and the functional mode were timed. No global route ran, so
-congestion in the channels and gaps is unknown, and the power grid's drop was not analysed.
+little yet. Only the slow corner and the functional mode were timed for setup; the scan shift mode
+met setup by 16.7 ns and hold by 0.14 ns with ideal clocks. No global route ran, so congestion in
+the channels and gaps is unknown. The RTL was not committed, so this run cannot be repeated from
+the repository as it stands.
