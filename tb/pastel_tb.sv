@@ -11,6 +11,7 @@ module pastel_tb;
   localparam int MAX_FIRES = 1 << 14;
   localparam int MAX_FAILURES = 20;
   localparam int FIRST_BLOCK_WORD = BEAT_WORDS;
+  localparam int EFFECTIVE_LANES = LANES < 8 ? LANES : 8;
   // the core runs on for at most 3 rx_clk and 4 core_clk cycles after core_rst_n falls
   localparam int CORE_ENTRY_CYCLES = 10;
   // minimum reset lengths in core_clk cycles: 2 hclk and 16 rx_clk cycles, rounded up
@@ -969,6 +970,8 @@ module pastel_tb;
 
   function automatic void finish_run();
     real rate;
+    real stated;
+    int points;
     string names [2] = '{"row", "full"};
     if (run_over) return;
     run_over = 1'b1;
@@ -983,12 +986,24 @@ module pastel_tb;
     if (row_commit_max >= 0) $display("FIGURE row_slot_cycles %0d", row_commit_max);
     if (full_commit_max >= 0) $display("FIGURE full_slot_cycles %0d", full_commit_max);
     if (row_commit_max >= 0 || full_commit_max >= 0) $display("FIGURE lanes %0d", LANES);
+    if (row_commit_max > ROWS)
+      fail($sformatf("a block of %0d points a row commits in %0d cycles, more than one row a cycle",
+                     EFFECTIVE_LANES, row_commit_max));
+    if (full_commit_max > (PORTS * ROWS + EFFECTIVE_LANES - 1) / EFFECTIVE_LANES)
+      fail($sformatf("a block of 576 points commits in %0d cycles, more than %0d", full_commit_max,
+                     (PORTS * ROWS + EFFECTIVE_LANES - 1) / EFFECTIVE_LANES));
     for (int kind = 0; kind < 2; kind++) begin
       if (sustain_blocks[kind] > 1) begin
         rate = real'(sustain_last[kind] - sustain_first[kind]) / real'(sustain_blocks[kind] - 1);
-        $display("sustained rate %0.1f cycles a block over %0d back-to-back %s blocks of %0d points", rate,
-                 sustain_blocks[kind], names[kind], sustain_points[kind] / sustain_blocks[kind]);
-        $display("FIGURE sustained_%s_cycles %0d", names[kind], int'(rate + 0.5));
+        points = sustain_points[kind] / sustain_blocks[kind];
+        // a whole block in beats, with its share of the payload header and CRC words
+        stated = real'(HEADER_WORDS + points) / real'(BEAT_WORDS) * real'(PAYLOAD_WORDS)
+                 / real'(PAYLOAD_WORDS - FIRST_BLOCK_WORD - 1);
+        $display("sustained rate %0.1f cycles a block over %0d back-to-back %s blocks of %0d points, stated %0.1f",
+                 rate, sustain_blocks[kind], names[kind], points, stated);
+        $display("FIGURE sustained_%s_cycles %0d", names[kind], int'(rate));
+        if (rate > 1.1 * stated)
+          fail($sformatf("sustained rate %0.1f cycles a block is more than 10%% over the stated %0.1f", rate, stated));
       end
     end
     $display("run %s: %0d blocks, %0d payloads, %0d core_clk cycles", test, strict_done, payloads_started,

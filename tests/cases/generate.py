@@ -139,6 +139,19 @@ class Script:
                         error=error if error is not None else ppf.register_kind(address, size) == 'error',
                         unselected=False, busy=False)
 
+    def checkpoint(self):
+        """Wait for the blocks so far and for the counters to reach the AHB side, then read them."""
+        self.sync()
+        self.wait(90)
+        self.counters()
+
+    def counters(self):
+        """Read every counter, one transfer after the other."""
+        names = ['LATE_COUNT', 'FIRE_DROP_COUNT', 'INVALID_COUNT', 'TIMEOUT_COUNT', 'FORCED_COUNT',
+                 'BLOCK_COUNT', 'PAYLOAD_COUNT']
+        for index, name in enumerate(names):
+            self.read(name, pipelined=index < len(names) - 1)
+
     def write_gains(self, gains):
         for index, value in enumerate(gains):
             self.write(gain_address(index), value)
@@ -444,7 +457,8 @@ def run_workload(s):
     s.read('LANES')
     s.wait(40)
 
-    # mixed traffic across the sequence wrap
+    # mixed traffic across the sequence wrap, which every port takes at the full rate
+    s.add('rate_check', mask=(1 << PORTS) - 1)
     seq = 4070
     for number in range(36):
         density = s.rng.choice([0.15, 0.3, 0.45, 0.6, 0.8])
@@ -469,8 +483,10 @@ def run_workload(s):
         s.wait(s.rng.randrange(90, 130))
         seq = (seq + 1) % SEQ_MOD
     s.sync()
+    s.add('rate_check', mask=0)
     s.sync_flush()
     s.wait(100)
+    s.counters()
 
     # one block at a time, each in a payload of its own so that it ends on a whole beat
     s.write('FLUSH_CYCLES', 64)
@@ -554,7 +570,7 @@ def run_window(s):
     for number in range(1, 10):
         s.rec(0, s.closer(first + number, 0))
         s.wait(90)
-    s.sync()
+    s.checkpoint()
     s.add('check_ports', mask=(1 << PORTS) - 1, blocked=False)
 
     # a firing into a full window is held and the oldest retire by force
@@ -588,7 +604,7 @@ def run_window(s):
         s.records(s.port_records(first + number, s.firing_rows(0.1)))
         s.wait(70)
     s.records([[s.closer(first + 22, port)] for port in everyone])
-    s.sync()
+    s.checkpoint()
     old = first
     seq = first + 23
 
@@ -607,7 +623,7 @@ def run_window(s):
     per_port[2].insert(1, s.record(seq, 5, 1))
     s.records(per_port)
     s.records(s.port_records(seq + 1, s.firing_rows(0.3)))
-    s.sync()
+    s.checkpoint()
     seq += 2
 
     # d = 9 records and a d = 9 firing while no retire runs
@@ -650,7 +666,7 @@ def run_timeout(s):
     s.fire(seq + 1)
     s.records(s.port_records(seq + 1, s.firing_rows(0.2)))
     s.wait(timeout + 200)
-    s.sync()
+    s.checkpoint()
     seq += 2
 
     # the last close sweeps across the timeout, in every cycle of its crossing
@@ -680,7 +696,7 @@ def run_timeout(s):
     s.records(s.port_records(seq, s.firing_rows(0.3), close=set(range(5))))
     s.records(s.port_records(seq + 1, s.firing_rows(0.3), close=set(range(6, PORTS))))
     s.wait(timeout + 300)
-    s.sync()
+    s.checkpoint()
     seq += 2
     s.write('TIMEOUT', 120)
     s.wait(80)
@@ -744,9 +760,9 @@ def run_stall(s):
         s.rec(0, s.closer(seq + number, 0))
         s.wait(30)
     s.wait(300)
-    s.sync()
+    s.checkpoint()
     s.wait(2 * 2000 + 400)
-    s.sync()
+    s.checkpoint()
     seq += 13
     s.write('TIMEOUT', 500000)
     s.sync_flush()
@@ -922,6 +938,7 @@ def run_config(s):
     s.write('FLUSH_CYCLES', 120)
     s.write('TIMEOUT', 5000)
     s.wait(60)
+    s.add('rate_check', mask=(1 << PORTS) - 1)
     seq = 2100
 
     def block(density=0.5, rows=None, extra=None):
@@ -992,6 +1009,7 @@ def run_config(s):
                 per_port[port].insert(0, s.record(seq, channel, ret))
                 per_port[port].insert(s.rng.randrange(len(per_port[port])), s.record(seq, channel, ret))
     block(0.4, extra=repeat)
+    s.add('rate_check', mask=0)
     s.sync_flush()
     s.wait(100)
     for name in ('BLOCK_COUNT', 'INVALID_COUNT', 'LATE_COUNT'):
