@@ -5,52 +5,53 @@ pastel-ppf takes lidar return records from twelve receiver ports, puts them back
 into firing order and sends them to the packet DMA as fixed 4,096-byte payloads of
 32-bit points on a 256-bit AXI4-Stream. This document gives everything that can be
 seen at the block's ports and registers, so that the block can be verified from it.
-Sizes that follow from the sizing parameter are given for ``LANES`` = 8. The
-internal structure is described in the plan.
+Sizes that follow from the sizing parameter ``LANES`` are given for ``LANES`` = 2, the
+value set from the first synthesis (see the plan). The internal structure is described
+in the plan.
 
 Ports
 -----
 
-===================== ===== ======== =========================================================
-port                  dir   clock    meaning
-===================== ===== ======== =========================================================
-``rcv_data[575:0]``   in    rx_clk   record of port k in bits 48k+47 to 48k
-``rcv_valid[11:0]``   in    rx_clk   port k offers a record
-``rcv_ready[11:0]``   out   rx_clk   port k accepts a record (registered)
-``fire_valid``        in    core_clk one firing in this cycle
-``fire_seq[11:0]``    in    core_clk firing sequence number
-``fire_time[63:0]``   in    core_clk PTP timestamp of the firing
-``fire_azimuth[15:0]``in    core_clk azimuth of the firing
-``st_tdata[255:0]``   out   core_clk stream data, word 0 of a beat in bits 31 to 0
-``st_tvalid``         out   core_clk stream beat valid
-``st_tlast``          out   core_clk last beat of a payload
-``st_tready``         in    core_clk DMA accepts a beat
-``ahb_hsel``          in    hclk     AHB-Lite slave select
-``ahb_haddr[11:0]``   in    hclk     byte address
-``ahb_htrans[1:0]``   in    hclk     transfer type
-``ahb_hwrite``        in    hclk     write
-``ahb_hsize[2:0]``    in    hclk     transfer size
-``ahb_hwdata[31:0]``  in    hclk     write data
-``ahb_hready``        in    hclk     previous transfer finished on the bus
-``ahb_hreadyout``     out   hclk     this slave finishes its transfer
-``ahb_hrdata[31:0]``  out   hclk     read data
-``ahb_hresp``         out   hclk     error response
-``wave_in_data[127:0]``in   core_clk waveform bus from the receiver
-``wave_in_valid``     in    core_clk waveform bus valid
-``wave_out_data[127:0]``out core_clk waveform bus to the DSP
-``wave_out_valid``    out   core_clk waveform bus valid
-``scan_mode``         in    static   1 selects scan_clk and bypasses reset synchronizers
-``scan_en``           in    scan_clk scan shift enable
-``scan_in[23:0]``     in    scan_clk scan chain inputs
-``scan_out[23:0]``    out   scan_clk scan chain outputs
-``core_clk``          in             108 MHz core clock
-``core_rst_n``        in    async    core reset, active low
-``rx_clk``            in             80 MHz receiver clock
-``rx_rst_n``          in    async    receiver reset, active low
-``hclk``              in             50 MHz AHB clock
-``hresetn``           in    hclk     AHB reset, active low, released synchronously to hclk
-``scan_clk``          in             25 MHz scan clock
-===================== ===== ======== =========================================================
+======================== === ======== =====================================================
+port                     dir clock    meaning
+======================== === ======== =====================================================
+``rcv_data[575:0]``      in  rx_clk   record of port k in bits 48k+47 to 48k
+``rcv_valid[11:0]``      in  rx_clk   port k offers a record
+``rcv_ready[11:0]``      out rx_clk   port k accepts a record (registered)
+``fire_valid``           in  core_clk one firing in this cycle
+``fire_seq[11:0]``       in  core_clk firing sequence number
+``fire_time[63:0]``      in  core_clk PTP timestamp of the firing
+``fire_azimuth[15:0]``   in  core_clk azimuth of the firing
+``st_tdata[255:0]``      out core_clk stream data, word 0 of a beat in bits 31 to 0
+``st_tvalid``            out core_clk stream beat valid
+``st_tlast``             out core_clk last beat of a payload
+``st_tready``            in  core_clk DMA accepts a beat
+``ahb_hsel``             in  hclk     AHB-Lite slave select
+``ahb_haddr[11:0]``      in  hclk     byte address
+``ahb_htrans[1:0]``      in  hclk     transfer type
+``ahb_hwrite``           in  hclk     write
+``ahb_hsize[2:0]``       in  hclk     transfer size
+``ahb_hwdata[31:0]``     in  hclk     write data
+``ahb_hready``           in  hclk     previous transfer finished on the bus
+``ahb_hreadyout``        out hclk     this slave finishes its transfer
+``ahb_hrdata[31:0]``     out hclk     read data
+``ahb_hresp``            out hclk     error response
+``wave_in_data[127:0]``  in  core_clk waveform bus from the receiver
+``wave_in_valid``        in  core_clk waveform bus valid
+``wave_out_data[127:0]`` out core_clk waveform bus to the DSP
+``wave_out_valid``       out core_clk waveform bus valid
+``scan_mode``            in  static   1 selects scan_clk and bypasses reset synchronizers
+``scan_en``              in  scan_clk scan shift enable
+``scan_in[23:0]``        in  scan_clk scan chain inputs
+``scan_out[23:0]``       out scan_clk scan chain outputs
+``core_clk``             in           108 MHz core clock
+``core_rst_n``           in  async    core reset, active low
+``rx_clk``               in           80 MHz receiver clock
+``rx_rst_n``             in  async    receiver reset, active low
+``hclk``                 in           50 MHz AHB clock
+``hresetn``              in  hclk     AHB reset, active low, released synchronously to hclk
+``scan_clk``             in           25 MHz scan clock
+======================== === ======== =====================================================
 
 In functional mode ``scan_mode`` and ``scan_en`` are 0. The three functional clocks are
 mutually asynchronous. ``core_clk``, ``rx_clk`` and ``hclk`` must run whenever a reset is
@@ -119,16 +120,20 @@ at which ``fire_valid`` is high. Firings are expected with increasing sequence n
 (gaps are allowed). For a firing with sequence ``f`` the block takes
 ``d = (f - base) mod 4096``.
 
+The cases are tested in this order, and the first that matches decides:
+
 ============================================== ===============================================================
 case                                           outcome
 ============================================== ===============================================================
 first firing after core reset                  opens the window with ``base = f``
-``d >= 2048``                                  stale firing: dropped, counted in ``FIRE_DROP_COUNT``
-``d <= 9``, slot already holds a firing        duplicate: dropped, counted in ``FIRE_DROP_COUNT``
-``d < 9``, or ``d = 9`` with no retire running descriptor stored
-``d >= 10``, or ``d = 9`` while a retire runs  held in a one-entry holding register, and the oldest firings are retired at once, one after another, until its slot is free. Each of these is counted in ``FORCED_COUNT``
 a firing while one is held                     dropped, counted in ``FIRE_DROP_COUNT``
+``d >= 2048``                                  stale firing: dropped, counted in ``FIRE_DROP_COUNT``
+``d < 9``, or ``d = 9`` with no retire running stored, or dropped as a duplicate (counted in ``FIRE_DROP_COUNT``) when its slot already holds a firing
+``d >= 10``, or ``d = 9`` while a retire runs  held in a one-entry holding register, and the oldest firings are retired at once, one after another, until its slot is free. Each of these is counted in ``FORCED_COUNT``
 ============================================== ===============================================================
+
+While a retire runs, the slot at ``d = 9`` still holds the descriptor of the firing being
+retired, so a firing at ``d = 9`` is held, not taken for a duplicate.
 
 After ``core_rst_n`` rises, the first firing that can be taken is the one at the third
 rising edge of ``core_clk`` (the release must meet the setup time of the reset
@@ -279,13 +284,16 @@ Throughput
 With ``st_tready`` high, the stream carries one beat a cycle. A block in which no row
 holds more than ``min(LANES, 8)`` points is committed at one row a cycle, in 48 cycles.
 A block with three returns on every channel of every port (576 points) takes
-``ceil(576 / min(LANES, 8))`` cycles, 72 at 8 lanes. The stream carries eight points a
-beat, so more than 8 lanes shorten the commit but not the rate at the stream. Back to
-back, each block also costs its 24 header words and its share of the payload headers,
-CRC words and padding, so the sustained rate is about 51.5 cycles a block of 384
-points and 75.7 cycles a block of 576 points. The default ``TIMEOUT`` of 640 cycles is
-below ten blocks at the sustained rate of full blocks (757 cycles), so a stuck firing
-is retired before the window fills at that rate.
+``ceil(576 / min(LANES, 8))`` cycles, 288 at 2 lanes and 72 at 8. The stream carries
+eight points a beat, so more than 8 lanes shorten the commit but not the rate at the
+stream. Back to back, each block also costs a few cycles between retires (the write
+fence and the header hand-off) and, above 4 lanes, its 24 header words and its share of
+the payload headers, CRC words and padding at the stream. The workload run of the
+testbench measures the sustained rate.
+
+The default ``TIMEOUT`` of 2,560 cycles is sized from the sustained rate of full
+blocks: at 2 lanes ten full blocks take about 2,900 cycles, so a firing that a port
+never closes is retired before the window fills at that rate.
 
 The commit time of one block is measured at the stream on a block that starts while
 the packer is empty: take the beats from the first that holds a point of the block to
@@ -302,27 +310,27 @@ word-aligned addresses are supported. A transfer is taken when ``ahb_hsel``,
 read 0 and ignore writes. Writes to read-only registers are ignored with an OKAY
 response.
 
-======= ================ ====== =========== ====================================================
-address name             access reset       meaning
-======= ================ ====== =========== ====================================================
-0x000   ``ID``           RO     0x50504601  block identification
-0x004   ``LANES``        RO     LANES       number of lanes
-0x010   ``TIMEOUT``      RW     640         bits 19:0, retire timeout in core_clk cycles
-0x014   ``FLUSH_CYCLES`` RW     512         bits 15:0, idle cycles before a payload is padded
-0x018   ``RANGE_SCALE``  RW     0x8000      bits 15:0, range scale (unsigned, /65536)
-0x01C   ``GAIN_SHIFT``   RW     8           bits 3:0, reflectivity shift
-0x020   ``CFG_STATUS``   RO     0           bit 0, a configuration update is on its way to the core
-0x040   ``LATE_COUNT``   RO     0           bits 15:0, late records dropped
-0x044   ``FIRE_DROP_COUNT`` RO  0           bits 15:0, firings dropped
-0x048   ``INVALID_COUNT``RO     0           bits 15:0, invalid points sent
-0x04C   ``TIMEOUT_COUNT``RO     0           bits 15:0, retires by timeout
-0x050   ``FORCED_COUNT`` RO     0           bits 15:0, forced retires
-0x054   ``BLOCK_COUNT``  RO     0           bits 15:0, blocks started
-0x058   ``PAYLOAD_COUNT``RO     0           bits 15:0, payloads started
-0x080   ``GAIN[0]``      RW     0x0100      bits 15:0, gain table entry 0
+======= =================== ====== ========== =======================================================
+address name                access reset      meaning
+======= =================== ====== ========== =======================================================
+0x000   ``ID``              RO     0x50504601 block identification
+0x004   ``LANES``           RO     LANES      number of lanes
+0x010   ``TIMEOUT``         RW     2560        bits 19:0, retire timeout in core_clk cycles
+0x014   ``FLUSH_CYCLES``    RW     512        bits 15:0, idle cycles before a payload is padded
+0x018   ``RANGE_SCALE``     RW     0x8000     bits 15:0, range scale (unsigned, /65536)
+0x01C   ``GAIN_SHIFT``      RW     8          bits 3:0, reflectivity shift
+0x020   ``CFG_STATUS``      RO     0          bit 0, a configuration update is on its way to the core
+0x040   ``LATE_COUNT``      RO     0          bits 15:0, late records dropped
+0x044   ``FIRE_DROP_COUNT`` RO     0          bits 15:0, firings dropped
+0x048   ``INVALID_COUNT``   RO     0          bits 15:0, invalid points sent
+0x04C   ``TIMEOUT_COUNT``   RO     0          bits 15:0, retires by timeout
+0x050   ``FORCED_COUNT``    RO     0          bits 15:0, forced retires
+0x054   ``BLOCK_COUNT``     RO     0          bits 15:0, blocks started
+0x058   ``PAYLOAD_COUNT``   RO     0          bits 15:0, payloads started
+0x080   ``GAIN[0]``         RW     0x0100     bits 15:0, gain table entry 0
 ...     ...
-0x0FC   ``GAIN[31]``     RW     0x0100      bits 15:0, gain table entry 31
-======= ================ ====== =========== ====================================================
+0x0FC   ``GAIN[31]``        RW     0x0100     bits 15:0, gain table entry 31
+======= =================== ====== ========== =======================================================
 
 Any other address, any size other than a word, and any unaligned address give the
 two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both

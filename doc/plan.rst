@@ -13,25 +13,25 @@ resets, the floorplan and the budgets.
 Units
 -----
 
-============================ ============================ ================= ===================================================
-instance                     module                       clock             job
-============================ ============================ ================= ===================================================
-``u_port_0`` .. ``u_port_11``  ``port_front``               rx_clk, core      input register, 8-entry asynchronous FIFO, ``rcv_ready``
-``u_ingress_0`` .. ``_11``   ``ingress_writer``           ingress region    window check, bank write, map set, close
-``u_maps``                   ``written_map``              ingress region    48-bit written map for each port and slot
-``u_bank_0`` .. ``_11``      ``bank_ram``                 ingress, commit   SRAM, port 0 writes, port 1 reads, read capture
-``u_fire``                   ``firing_table``             ungated, commit   firing capture, holding register, ten descriptors
-``u_commit``                 ``commit_sched``             ungated, commit   window, retire, timeouts, fence, row issue, header
-``u_squeeze``                ``squeeze``                  commit region     compaction of each row, carry buffer
-``u_lane_0`` .. ``u_lane_N`` ``point_lane``               commit region     range scale, gain interpolation, reflectivity
-``u_packer``                 ``packer``, ``crc32_256``    packer region     word FIFO, beat assembly, headers, CRC, output slice
-``u_regs``                   ``ahb_regs``                 hclk              AHB-Lite slave and registers
-``u_cfg``                    ``cfg_sync``                 hclk, ungated     configuration update and status snapshot crossings
-``u_reset``                  ``reset_ctrl``               all               reset synchronizers and the FIFO reset handshake
-``u_wave``                   ``wave_pipe``                ungated           two stages of the pass-through bus
-``u_gate_*``                 ``clock_gate``               core              regional gates
-``u_mux_core/rx/hclk``       ``clock_mux``                                  scan clock selection
-============================ ============================ ================= ===================================================
+================================== ========================= =============== ========================================================
+instance                           module                    clock           job
+================================== ========================= =============== ========================================================
+``g_port[k].u_port``               ``port_front``            rx_clk, core    input register, 8-entry asynchronous FIFO, ``rcv_ready``
+``g_port[k].u_ingress``            ``ingress_writer``        ingress region  window check, bank write, map set, close
+``g_port[k].u_bank``               ``bank_ram``              ingress, commit SRAM, port 0 writes, port 1 reads, read capture
+``u_maps``                         ``written_map``           ingress region  48-bit written map for each port and slot
+``u_fire``                         ``firing_table``          ungated, commit firing capture, holding register, ten descriptors
+``u_commit``                       ``commit_sched``          ungated, commit window, retire, timeouts, fence, row issue, header
+``u_squeeze``                      ``squeeze``               commit region   compaction of each row, carry buffer
+``g_lane[l].u_lane``               ``point_lane``            commit region   range scale, gain interpolation, reflectivity
+``u_packer``                       ``packer``, ``crc32_256`` packer region   word FIFO, beat assembly, headers, CRC, output slice
+``u_regs``                         ``ahb_regs``              hclk            AHB-Lite slave and registers
+``u_cfg``                          ``cfg_sync``              hclk, ungated   configuration update and status snapshot crossings
+``u_reset``                        ``reset_ctrl``            all             reset synchronizers and the FIFO reset handshake
+``u_wave``                         ``wave_pipe``             ungated         two stages of the pass-through bus
+``u_gate_*``                       ``clock_gate``            core            regional gates
+``u_mux_core``, ``_rx``, ``_hclk`` ``clock_mux``                             scan clock selection
+================================== ========================= =============== ========================================================
 
 The kit cells sit behind wrappers: ``bank_ram`` holds the SRAM as ``u_sram``,
 ``clock_gate`` holds ``sky130_fd_sc_hd__sdlclkp_4`` as ``u_cell``, ``clock_mux`` holds
@@ -40,7 +40,11 @@ flip-flops, named ``stage_1`` and ``stage_2``) and ``reset_sync`` (two flip-flop
 asynchronous clear and a scan bypass).
 
 Sizes live in ``pastel_pkg``: ``LANES`` (2 to 10), ``CARRY_ENTRIES``,
-``SQUEEZE_ROUND_TRIP`` and ``LANE_STAGES``.
+``SQUEEZE_ROUND_TRIP`` and ``LANE_STAGES``. ``LANES`` is 2. The first synthesis at full
+size gave 87,971 cells at 2 lanes and 116,729 at the planned 8, about 5,000 cells for
+each further pair of lanes, so 2 lanes come nearest the planned 83,000 cells, which the
+requirements make the rule. The count is still about 5,000 cells over the plan, mostly
+in the written maps and the packer (see the first synthesis run record).
 
 Clocks and regions
 ------------------

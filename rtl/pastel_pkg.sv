@@ -2,7 +2,7 @@
 package pastel_pkg;
 
   // sizing parameter, 2 to 10
-  localparam int LANES = 8;
+  localparam int LANES = 2;
 
   // geometry
   localparam int PORTS = 12;
@@ -72,7 +72,7 @@ package pastel_pkg;
   localparam logic [31:0] ID_VALUE = 32'h5050_4601;
 
   // configuration defaults
-  localparam logic [TIMEOUT_W-1:0] TIMEOUT_DEFAULT = 20'd640;
+  localparam logic [TIMEOUT_W-1:0] TIMEOUT_DEFAULT = 20'd2560;
   localparam logic [FLUSH_W-1:0] FLUSH_DEFAULT = 16'd512;
   localparam logic [15:0] RANGE_SCALE_DEFAULT = 16'h8000;
   localparam logic [3:0] GAIN_SHIFT_DEFAULT = 4'd8;
