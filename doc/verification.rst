@@ -84,12 +84,16 @@ workload     Traffic of mixed densities on all ports across the sequence wrap, w
              blocks with every row holding ``min(LANES, 8)`` points and with 576 points, and the
              sustained rate of nine blocks back to back of each kind.
 window       A full window with port 3 holding firing base + 10 at its head when the retire of the base
-             starts (R2), firings into a full window with one or more forced retires, a firing while
-             another is held, duplicate, stale and consecutive firings, late and ahead-of-window
-             records, repeated returns, and records and a firing at ``d`` = 9.
-timeout      Timeouts of a firing that one port never closes and of a sequence that was never fired,
+             starts, by close or by force (R2), firings into a full window with one or more forced
+             retires, some of sequences never fired, a firing while another is held, a held firing
+             repeated in each cycle around the end of its forced retire, duplicate, stale and
+             consecutive firings, late and ahead-of-window records, repeated returns, and records and
+             a firing at ``d`` = 9.
+timeout      Timeouts of a firing that one port never closes and of sequences that were never fired,
              the last close swept in one-cycle steps across the timeout (R3), two timeouts back to back,
-             a change of ``TIMEOUT`` and a pause in firing of more than three ``TIMEOUT`` periods.
+             a change of ``TIMEOUT``, a pause in firing of more than three ``TIMEOUT`` periods (S1),
+             and a firing at ``d`` = 9 swept through a retire by timeout, which must be held and never
+             dropped.
 stall        ``st_tready`` held low across thirteen firings with a held firing, dropped firings and
              forced retires after it (R4), back-pressure longer than ``FLUSH_CYCLES`` inside a block, a
              block across a payload boundary followed by a payload that begins with its tail and is

@@ -636,12 +636,51 @@ def run_window(s):
         s.fire(seq + number)
         s.records(s.port_records(seq + number, s.firing_rows(0.05)))
         s.wait(150)
-    s.sync()
+    s.checkpoint()
+    seq += 10
+
+    # ten firings on consecutive cycles, then a held firing forces the empty base out while
+    # port 3 holds a record of it at d = 10
+    s.fire(seq)
+    for number in range(1, 10):
+        s.fire(seq + number)
+    s.rec(3, s.record(seq + 10, 4, 0, eof=1))
+    s.wait(40)
+    s.fire(seq + 10)
+    s.wait(100)
+    s.records([[s.closer(seq + number, port) for number in range(1, 11) if (port, number) != (3, 10)]
+               for port in everyone])
+    s.checkpoint()
+    seq += 11
+
+    # a held firing that needs two forced retires, the second of a sequence never fired
+    s.fire(seq)
+    s.wait(20)
+    s.fire(seq + 11)
+    s.wait(300)
+    for number in range(2, 11):
+        s.fire(seq + number)
+        s.records(s.port_records(seq + number, s.firing_rows(0.05)))
+        s.wait(40)
+    s.records([[s.closer(seq + 11, port)] for port in everyone])
+    s.checkpoint()
+    seq += 12
+
+    # a held firing repeated around the end of the forced retire it causes
+    for offset in range(0, 14):
+        for number in range(10):
+            s.fire(seq + number)
+        s.wait(30)
+        s.fire(seq + 10)
+        s.wait(offset)
+        s.fire(seq + 10, time=0x5EC0_0000 + offset, azimuth=offset)
+        s.wait(60)
+        s.records([[s.closer(seq + number, port) for number in range(1, 11)] for port in everyone])
+        s.sync()
+        seq += 11
     s.sync_flush()
     s.wait(120)
-    for name in ('LATE_COUNT', 'FIRE_DROP_COUNT', 'TIMEOUT_COUNT', 'FORCED_COUNT', 'BLOCK_COUNT',
-                 'PAYLOAD_COUNT', 'INVALID_COUNT'):
-        s.read(name)
+    s.counters()
     s.expect_seen('forced', 'missing', 'port_backpressure', 'flush')
 
 
@@ -718,13 +757,45 @@ def run_timeout(s):
     s.wait(3 * timeout + 200)
     s.fire(seq)
     s.records(s.port_records(seq, s.firing_rows(0.3)))
-    s.sync()
+    s.checkpoint()
+    seq += 1
+
+    # a held firing forces the base out, and the nine sequences before it, never fired but
+    # with records and closes, retire by timeout one after another
+    timeout = 100
+    s.write('TIMEOUT', timeout)
+    s.wait(60)
+    s.fire(seq)
+    s.wait(20)
+    s.fire(seq + 10)
+    s.wait(60)
+    for number in range(1, 11):
+        s.records(s.port_records(seq + number, s.firing_rows(0.1)))
+    s.wait(10 * timeout + 400)
+    s.checkpoint()
+    seq += 11
+
+    # a firing at d = 9 in each part of a retire by timeout is held, never dropped
+    timeout = 150
+    s.write('TIMEOUT', timeout)
+    s.wait(60)
+    for offset in range(8, 48, 4):
+        rows = s.firing_rows('empty')
+        rows[2] = set(range(ROWS))
+        s.fire(seq)
+        s.records(s.port_records(seq, rows, close=set()))
+        for number in range(1, 10):
+            s.fire(seq + number)
+        s.wait(timeout + offset - 9)
+        s.fire(seq + 10)
+        s.records([[s.closer(seq + 10, port)] for port in range(PORTS)])
+        s.wait(12 * 60 + timeout)
+        s.sync()
+        seq += 11
     s.sync_flush()
     s.wait(120)
-    for name in ('LATE_COUNT', 'TIMEOUT_COUNT', 'FORCED_COUNT', 'BLOCK_COUNT', 'FIRE_DROP_COUNT',
-                 'INVALID_COUNT'):
-        s.read(name)
-    s.expect_seen('timed_out', 'missing', 'flush')
+    s.counters()
+    s.expect_seen('timed_out', 'missing', 'forced', 'flush')
 
 
 def run_stall(s):
@@ -1267,9 +1338,10 @@ def main():
     parser.add_argument('runs', nargs='*', help='runs to write (default: all)')
     parser.add_argument('--out', default=HERE, help='folder of the case folders')
     parser.add_argument('--variants', type=int, default=10, help='timings each case is run under')
+    parser.add_argument('--lanes', type=int, help='LANES to generate for (default: from pastel_pkg)')
     parser.add_argument('--verbose', action='store_true')
     args = parser.parse_args()
-    lanes = read_lanes()
+    lanes = args.lanes or read_lanes()
     names = args.runs or [name for name, _ in RUNS]
     for name in names:
         script, expected, cycles = build(name, lanes, args.variants)
