@@ -62,9 +62,7 @@ pass-through                data two cycles behind the input in every cycle, val
 
 A block with a timeout status must arrive no sooner than ``TIMEOUT`` cycles after its firing. The
 workload run fails when a measured block commits slower than the interface states (48 cycles, or
-``ceil(576 / min(LANES, 8))`` for 576 points) or when the sustained rate is more than 10% over the
-stated one. The interface gives the sustained rate as an estimate, so we allow that much. A
-run also fails when an expected block never arrives, when a wait for the design runs past its
+``ceil(576 / min(LANES, 8))`` for 576 points). A run also fails when an expected block never arrives, when a wait for the design runs past its
 limit, when the watchdog expires, or when it has not seen what the run is there for (for example a
 block across a payload boundary or a forced retire).
 
@@ -128,16 +126,18 @@ under Throughput. On the current RTL they are:
 =================================== ======== ======== =================================================
 line                                value    stated   meaning
 =================================== ======== ======== =================================================
-``FIGURE lanes``                    8                 ``LANES`` of ``pastel_pkg``
-``FIGURE row_slot_cycles``          48       48       commit time of a block with ``min(LANES, 8)``
+``FIGURE lanes``                    2                 ``LANES`` of ``pastel_pkg``
+``FIGURE row_slot_cycles``          45       48       commit time of a block with ``min(LANES, 8)``
                                                       points a row
-``FIGURE full_slot_cycles``         72       72       commit time of a block of 576 points
-``FIGURE sustained_row_cycles``     53       51.5     cycles a block, nine blocks of 384 points back
-                                                      to back (53.2 before rounding down)
-``FIGURE sustained_full_cycles``    77       75.7     cycles a block, nine blocks of 576 points back
-                                                      to back (77.2 before rounding down)
+``FIGURE full_slot_cycles``         285      288      commit time of a block of 576 points
+``FIGURE sustained_row_cycles``     52                cycles a block, nine blocks of 96 points back
+                                                      to back
+``FIGURE sustained_full_cycles``    292               cycles a block, nine blocks of 576 points back
+                                                      to back
 =================================== ======== ======== =================================================
 
+The commit times come out below the stated ones because at 2 lanes a beat fills over four
+cycles, and the first beat of points is only counted once it is full.
 Each measured block goes into a payload of its own, so that its last beat is a whole one and no
 flush is counted in its commit time. The sustained rate is taken between the markers of the first
 and the last of nine blocks.

@@ -31,6 +31,9 @@ GAIN_BASE = 0x080
 # when all resets fall together, the bench releases hresetn and rx_rst_n at their minimum lengths
 # and the one named last this many core_clk cycles after the core reset would have been
 RESET_ALL_STAGGER = 6
+
+# a transfer that follows another on the bus at once takes one hclk cycle
+PIPELINED_CYCLES = 2
 AHB_RESET_CYCLES = 5
 RX_RESET_CYCLES = 22
 
@@ -39,7 +42,7 @@ class Config:
     """The writable registers, as the AHB side holds them or the core uses them."""
 
     def __init__(self):
-        self.timeout = 640
+        self.timeout = 2560
         self.flush_cycles = 512
         self.range_scale = 0x8000
         self.gain_shift = 8
@@ -326,7 +329,7 @@ class Timing:
         'point_latency': (4, 16),
         'buffer_words': (110, 420),
         'end_latency': (2, 3),
-        'update_latency': (4, 35),
+        'update_latency': (5, 35),
         'ahb_time': (4, 9),
         'core_entry': (1, 9),
         'ready_release': (6, 11),
@@ -529,21 +532,22 @@ class TimedModel:
             self.store(record)
             self.slot(seq).oldest_since = self.cycle
             return
+        # the first case that matches decides
         d = self.distance(seq)
+        if self.held is not None:
+            self.bump('fire_drop')
+            self.events.append((self.cycle, 'dropped', seq))
+            return
         if d >= 2048:
             self.bump('fire_drop')
             self.events.append((self.cycle, 'stale', seq))
             return
-        if d <= 9 and seq in self.slots and self.slots[seq].fired:
-            self.bump('fire_drop')
-            self.events.append((self.cycle, 'duplicate', seq))
-            return
         if d < 9 or (d == 9 and self.retire is None):
-            self.store(record)
-            return
-        if self.held is not None:
-            self.bump('fire_drop')
-            self.events.append((self.cycle, 'dropped', seq))
+            if seq in self.slots and self.slots[seq].fired:
+                self.bump('fire_drop')
+                self.events.append((self.cycle, 'duplicate', seq))
+            else:
+                self.store(record)
             return
         self.held = record
         self.events.append((self.cycle, 'held', seq))
@@ -903,10 +907,10 @@ class TimedModel:
                 raise ModelError('wait at %d did not end within %d cycles: %s' % (start, limit, self.describe()))
             self.step()
 
-    def ahb_write(self, address, value, size=2, taken=True):
+    def ahb_write(self, address, value, size=2, taken=True, pipelined=False):
         timing = self.timing
         kind = register_kind(address, size)
-        self.run_until(self.cycle + timing.ahb_time)
+        self.run_until(self.cycle + (PIPELINED_CYCLES if pipelined else timing.ahb_time))
         if kind != 'rw' or not taken:
             return
         if self.cycle < self.update_busy_until:
@@ -921,7 +925,8 @@ class TimedModel:
 
     def ahb_read(self, command):
         address = command.address
-        self.run_until(self.cycle + self.timing.ahb_time)
+        pipelined = getattr(command, 'pipelined', False)
+        self.run_until(self.cycle + (PIPELINED_CYCLES if pipelined else self.timing.ahb_time))
         kind = register_kind(address, command.size)
         if kind == 'error':
             value = None
@@ -994,7 +999,7 @@ class TimedModel:
                                                         command.record, index))
             elif op == 'write':
                 self.ahb_write(command.address, command.value, command.size,
-                               not (command.unselected or command.busy))
+                               not (command.unselected or command.busy), command.pipelined)
             elif op == 'read':
                 self.ahb_read(command)
             elif op == 'tready':
