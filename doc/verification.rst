@@ -147,7 +147,7 @@ Running
 
 ``make bench`` builds the bench in Verilator and runs all ten runs, ``make bench-sim`` runs them in
 the four-state simulator, and ``make cases`` writes the cases again from the model. Logs go to
-``build/bench``. All ten runs take about 2.5 s together in Verilator and about 5 s in the
+``build/bench``. All ten runs take about 3 s together in Verilator and about 4 s in the
 four-state simulator.
 
 Open failures

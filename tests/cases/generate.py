@@ -914,10 +914,11 @@ def run_registers(s):
         s.read(gain_address(index))
     s.wait(40)
 
-    # writes to read-only registers are ignored
+    # writes to read-only registers are ignored and start no update
     for name in ('ID', 'LANES', 'CFG_STATUS', 'LATE_COUNT', 'FIRE_DROP_COUNT', 'INVALID_COUNT',
                  'TIMEOUT_COUNT', 'FORCED_COUNT', 'BLOCK_COUNT', 'PAYLOAD_COUNT'):
-        s.write(name, 0xFFFFFFFF)
+        s.write(name, 0xFFFFFFFF, pipelined=True)
+        s.read('CFG_STATUS', pipelined=True)
         s.read(name)
     s.wait(40)
 
