@@ -150,10 +150,27 @@ the four-state simulator, and ``make cases`` writes the cases again from the mod
 ``build/bench``. All ten runs take about 3 s together in Verilator and about 4 s in the
 four-state simulator.
 
+Results
+-------
+
+All ten runs pass on the current RTL in Verilator and in the four-state simulator, and on the
+synthesized netlist from three random start states and from all ones. The sign-off mutant check
+caught 29 of 30 random mutants and 19 of 20 control mutants. The one control survivor took a write
+to a read-only register for a configuration write, and the ``registers`` run now reads
+``CFG_STATUS`` after every such write, which catches it. The other survivor only acts in scan mode.
+
 Open failures
 -------------
 
-None of the runs fails on the current RTL.
+========================= ============ ======= ==============================================================
+netlist or RTL            run          cycle   failure
+========================= ============ ======= ==============================================================
+placed netlist, scan      every run    13      ``scan_out`` is 0x0000a4, not 0, in functional mode (pastel-ppf
+stitched                                       interface, Scan). The chain ends drive ``scan_out`` directly,
+                                               so they need gating with ``scan_mode`` to meet the interface.
+========================= ============ ======= ==============================================================
+
+No run fails on the RTL.
 
 Not checked
 -----------
