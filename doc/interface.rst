@@ -338,7 +338,9 @@ high), and the transfer has no effect.
 
 The counters wrap at 2^16 and are cleared by the core reset. Their register values are
 copies that the core sends to the hclk side continually. A read returns a value that
-was current at most 32 cycles of ``hclk`` before the read.
+was current at most 32 cycles of ``hclk`` before the read. The counter registers read
+0 while the core is in reset, and for up to 8 cycles of ``hclk`` after ``hresetn`` rises,
+until the first copy has arrived.
 
 Configuration updates
 ~~~~~~~~~~~~~~~~~~~~~
@@ -348,9 +350,15 @@ uses copies of the writable registers, which the hclk side sends as one update. 
 update starts after a write and reaches the core within 16 cycles of ``hclk``, and
 ``CFG_STATUS`` reads 1 until it has arrived. A write that comes while an update is on
 its way gets wait states (``ahb_hreadyout`` low) until that update has arrived, and is
-then carried by the next one. A record or firing that meets an update in the core may
-be handled with the old or the new value: the order is free. To change the lane
-configuration for exact results, write it while no block is in flight.
+then carried by the next one. Only writes to the writable registers wait: reads, writes
+to read-only registers and ERROR responses never do. While the core is in reset no
+write waits, and the whole configuration goes to the core when it leaves reset.
+``CFG_STATUS`` follows writes only. It reads 1 from the transfer after a write until the
+update has arrived, and stays 0 while the reset values are sent after ``hresetn`` or the
+registers are sent again after a core reset. A write to a read-only register starts no
+update. A record or firing that meets an update in the core may be handled with the old
+or the new value: the order is free. To change the lane configuration for exact results,
+write it while no block is in flight.
 
 Pass-through bus
 ----------------
@@ -393,9 +401,11 @@ are lost with the FIFOs. Between ``core_rst_n`` falling and the core's reset (at
 
 After the resets end:
 
-- ``rcv_ready`` rises at the fourth rising edge of ``rx_clk`` after both ``core_rst_n``
-  and ``rx_rst_n`` are high and both sides of the FIFOs have left reset, at the latest
-  within 8 cycles of ``rx_clk``. A record offered from the release on is accepted at the
+- ``rcv_ready`` rises at the fourth rising edge of ``rx_clk`` after both sides of the
+  FIFOs have left reset, and at the latest 8 cycles of ``rx_clk`` after the later of
+  ``core_rst_n`` and ``rx_rst_n`` rises. The rx side leaves reset at the second edge of
+  ``rx_clk`` after ``rx_rst_n`` rises, the core side at the third edge of ``core_clk``
+  after the later of the two resets rises. A record offered from the release on is accepted at the
   first edge at which ``rcv_ready`` is high. Records wait in the FIFOs until the first
   firing.
 - The first firing is taken at the third rising edge of ``core_clk`` after
