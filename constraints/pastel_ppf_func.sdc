@@ -13,7 +13,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks {core_clk rx_clk hclk}]
 # Mode
 # Scan controls are held low, so the clock muxes pass the functional clocks and the flip-flops take their data inputs
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets scan_en_free, which leaves scan_en open so that repair also sees the shift paths from each
+# flip-flop to the next in its chain and pads them for hold
+if {![info exists ::scan_en_free] || !$::scan_en_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
