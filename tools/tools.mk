@@ -12,3 +12,4 @@ PNR = $(LAYPNR) -no_splash -threads $(THREADS) -exit
 PNR_LOG = -log
 ODB_PYTHON = $(OPENROAD) -no_splash -threads $(THREADS) -exit -python
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
+KLAYOUT := klayout
