@@ -17,14 +17,19 @@ export MACRO_HALO CORE_MARGIN TAP_CELL TAP_DISTANCE PIN_LAYER_WEST_EAST PIN_LAYE
 export MET5_WIDTH MET5_PITCH MET5_OFFSET MET4_WIDTH MET4_PITCH MET4_OFFSET MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export PLACE_DENSITY PLACE_SEED SLEW_MARGIN CAP_MARGIN PLACE_SETUP_MARGIN DONT_USE_PLACE
 export TYPICAL_LIB SRAM_POWER_W SUPPLY_VOLTS
+export CLOCK_LAYERS CLOCK_LAYERS_NDR TRUNK_BUFFER TRUNK_STEP TAP_SINKS TREE_BUFFERS TREE_MAX_SLEW TREE_MAX_SKEW
+export BALANCE_CELLS BALANCE_COARSE BALANCE_FINE BALANCE_ROUNDS CLOCK_SETUP_MARGIN HOLD_MARGIN
+export ROUTE_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS RCX_RULES
 
 FLOOR_SETTINGS := $(PLACE_UTILIZATION) $(MAX_ASPECT) $(WEST_BAND) $(EAST_BAND) $(NORTH_STRIP) $(SOUTH_STRIP) \
 	$(CHANNEL) $(CENTRE_BAND) $(COLUMN_GAP) $(MACRO_HALO) $(CORE_MARGIN) $(TAP_CELL) $(TAP_DISTANCE) \
 	$(PIN_LAYER_WEST_EAST) $(PIN_LAYER_NORTH_SOUTH) $(MET5_WIDTH) $(MET5_PITCH) $(MET5_OFFSET) \
 	$(MET4_WIDTH) $(MET4_PITCH) $(MET4_OFFSET)
 
-.PHONY: all views synth counts floorplan place picture pin-order ir-estimate check-floorplan check-floorplan-fails early ci FORCE
-all: place
+.PHONY: all views synth counts floorplan place cts route gds picture routed-picture clock-report check-clock-report-fails pin-order \
+	ir-estimate check-floorplan \
+	check-floorplan-fails check-pins check-pins-fails early ci FORCE
+all: gds
 
 # SRAM views for the flow
 VIEWS_DIR := $(BUILD)/views
@@ -98,6 +103,91 @@ $(PLACE_DIR)/2_place.def: $(PLACE_DIR)/inputs.sha
 	grep -h "^scan stitch:" $(PLACE_DIR)/scan_stitch.log
 	cat $(PLACE_DIR)/place.json
 
+# Clock structure: muxes, trunk, taps and trees, the scan clock lined up in shift, then repair at both corners
+CTS_DIR := $(BUILD)/cts
+CTS_SETTINGS := $(CLOCK_LAYERS) $(CLOCK_LAYERS_NDR) $(TRUNK_BUFFER) $(TRUNK_STEP) $(TAP_SINKS) $(TREE_BUFFERS) \
+	$(TREE_MAX_SLEW) $(TREE_MAX_SKEW) $(BALANCE_CELLS) $(BALANCE_COARSE) $(BALANCE_FINE) $(BALANCE_ROUNDS) \
+	$(CLOCK_SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(DONT_USE_PLACE)
+cts: $(CTS_DIR)/3_cts.def
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/2_place.def FORCE
+	@$(PYTHON) flow/stamp.py $@ $(PLACE_DIR)/2_place.def $(FUNC_SDC) $(SHIFT_SDC) flow/clock_trunk.tcl \
+		flow/clock_repair.tcl --value "$(CTS_SETTINGS)"
+
+$(CTS_DIR)/3_cts.def: $(CTS_DIR)/inputs.sha
+	mkdir -p $(CTS_DIR)
+	STAGE_DIR=$(CTS_DIR) PLACE_DIR=$(PLACE_DIR) CLOCK_STEP=tree $(PNR) $(PNR_LOG) $(CTS_DIR)/tree.log \
+		flow/clock_trunk.tcl > /dev/null || { tail -30 $(CTS_DIR)/tree.log; exit 1; }
+	STAGE_DIR=$(CTS_DIR) PLACE_DIR=$(PLACE_DIR) CLOCK_STEP=scan $(PNR) $(PNR_LOG) $(CTS_DIR)/scan.log \
+		flow/clock_trunk.tcl > /dev/null || { tail -30 $(CTS_DIR)/scan.log; exit 1; }
+	STAGE_DIR=$(CTS_DIR) $(PNR) $(PNR_LOG) $(CTS_DIR)/repair.log flow/clock_repair.tcl > /dev/null \
+		|| { tail -30 $(CTS_DIR)/repair.log; exit 1; }
+	grep -h -E "^(clock trunk|scan clock|balance):" $(CTS_DIR)/tree.log $(CTS_DIR)/scan.log
+	cat $(CTS_DIR)/cts.json
+
+# Routing: global route and antenna repair, then detailed route, filler cells and extracted timing
+ROUTE_DIR := $(BUILD)/route
+ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(DIODE_CELL) $(ANTENNA_MARGIN) $(ROUTE_ITERATIONS) $(FILL_CELLS) \
+	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS)
+ROUTED_DEF := $(ROUTE_DIR)/4_3_fill.def
+route: $(ROUTED_DEF)
+
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/3_cts.def FORCE
+	@$(PYTHON) flow/stamp.py $@ $(CTS_DIR)/3_cts.def $(FUNC_SDC) flow/route.tcl $(SRAM_LEF) $(RCX_RULES) \
+		--value "$(ROUTE_SETTINGS)"
+
+$(ROUTED_DEF): $(ROUTE_DIR)/inputs.sha
+	mkdir -p $(ROUTE_DIR)
+	STAGE_DIR=$(ROUTE_DIR) CTS_DIR=$(CTS_DIR) ROUTE_STEP=global $(PNR) $(PNR_LOG) $(ROUTE_DIR)/global.log \
+		flow/route.tcl > /dev/null || { tail -30 $(ROUTE_DIR)/global.log; exit 1; }
+	$(PYTHON) flow/route_figures.py --global-log $(ROUTE_DIR)/global.log --out $(ROUTE_DIR)/global.json
+	STAGE_DIR=$(ROUTE_DIR) ROUTE_STEP=detail $(PNR) $(PNR_LOG) $(ROUTE_DIR)/detail.log flow/route.tcl > /dev/null \
+		|| { tail -30 $(ROUTE_DIR)/detail.log; exit 1; }
+	cat $(ROUTE_DIR)/global.json $(ROUTE_DIR)/route.json
+
+# GDS: the routed DEF streamed with the kit's cells and the SRAM's layout, whose pins are copied to drawing
+GDS_DIR := $(BUILD)/gds
+GDS := $(GDS_DIR)/$(DESIGN).gds
+gds: $(GDS)
+
+$(GDS): $(ROUTED_DEF) flow/gds.py
+	mkdir -p $(GDS_DIR)
+	$(KLAYOUT) -zz -rd def=$(abspath $(ROUTED_DEF)) -rd out=$(abspath $@) -rd tech=$(LAYER_TECH) \
+		-rd lefs="$(abspath $(TECH_LEF)) $(abspath $(CELL_LEF)) $(abspath $(SRAM_LEF))" \
+		-rd gds="$(KIT_CELL_GDS) $(KIT_SRAM_GDS)" -rd pin_cell=$(SRAM) -r flow/gds.py > $(GDS_DIR)/gds.log 2>&1 \
+		|| { tail -20 $(GDS_DIR)/gds.log; exit 1; }
+	grep "^gds:" $(GDS_DIR)/gds.log
+
+# Netlist of the routed design
+$(ROUTE_DIR)/$(DESIGN).v: $(ROUTED_DEF) flow/write_netlist.tcl
+	DATABASE=$(ROUTE_DIR)/4_3_fill.odb NETLIST_OUT=$@ $(PNR) $(PNR_LOG) $(ROUTE_DIR)/netlist.log flow/write_netlist.tcl \
+		> /dev/null || { tail -20 $(ROUTE_DIR)/netlist.log; exit 1; }
+
+# Clock report of the routed design at every corner and mode, for hand-off
+CLOCK_REPORT_ARGS = --func-sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --corner slow=$(SLOW_LIB) \
+	--corner typical=$(TYPICAL_LIB) --corner fast=$(FAST_LIB)
+clock-report: $(ROUTED_DEF) scripts/clock_report.py scripts/clock_report.tcl
+	$(PYTHON) scripts/clock_report.py --tool "$(PNR) $(PNR_LOG)" --database $(ROUTE_DIR)/4_3_fill.odb \
+		--work $(ROUTE_DIR)/clock_report $(CLOCK_REPORT_ARGS) --out runs/clock_report.txt
+
+# The same report on figures that miss their targets: it must fail and name the misses
+check-clock-report-fails:
+	$(PYTHON) scripts/clock_report.py --tool unused --database unused --work $(BUILD)/clock_report_fails \
+		$(CLOCK_REPORT_ARGS) --figures scripts/tests/clock_report_misses --out $(BUILD)/clock_report_fails.txt \
+		> /dev/null; test $$? -eq 1
+	grep "gated share % 80.0" $(BUILD)/clock_report_fails.txt
+	grep "func slow: ingress insertion 4.700" $(BUILD)/clock_report_fails.txt
+	grep "shift fast: commit skew 0.550" $(BUILD)/clock_report_fails.txt
+	grep "func typical: core_clk domain skew 0.650" $(BUILD)/clock_report_fails.txt
+	grep "func slow: rx_clk skew 0.700" $(BUILD)/clock_report_fails.txt
+
+routed-picture: $(ROUTE_DIR)/routed.png
+
+$(ROUTE_DIR)/routed.png: $(ROUTED_DEF) flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(ROUTE_DIR)/routed_large.png) PICTURE_WIDTH=$(PICTURE_RENDER_WIDTH) \
+		$(PICTURE) flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 || { tail -10 $(ROUTE_DIR)/picture.log; exit 1; }
+	convert $(ROUTE_DIR)/routed_large.png -resize $(PICTURE_WIDTH)x -colors 64 -strip $@
+
 picture: $(PLACE_DIR)/placed.png
 
 # The renderer leaves out cells that come out under a pixel, so the picture is drawn large and scaled down
@@ -134,6 +224,21 @@ check-floorplan-fails:
 	grep "not under 7 mm2" $(BUILD)/check_floorplan_fails.txt
 	grep "without scan" $(BUILD)/check_floorplan_fails.txt
 
+# Pins of the placed design against the pin order handed to the neighbours
+check-pins: $(PLACE_DIR)/2_place.def
+	$(PYTHON) scripts/check_pins.py --def $< --order flow/pin_order.tsv
+
+# The same check against an order with a pin on another edge, a pin moved and two pins swapped: it must fail
+check-pins-fails: $(PLACE_DIR)/2_place.def
+	mkdir -p $(BUILD)
+	awk -F'\t' 'BEGIN { OFS = "\t" } /^north\t0\t/ { $$1 = "south" } /^west\t5\t/ { $$6 += 3 } \
+		/^east\t7\t/ { $$2 = 8; print; next } /^east\t8\t/ { $$2 = 7 } { print }' flow/pin_order.tsv > $(BUILD)/pin_order_misses.tsv
+	$(PYTHON) scripts/check_pins.py --def $< --order $(BUILD)/pin_order_misses.tsv > $(BUILD)/check_pins_fails.txt; \
+		test $$? -eq 1
+	grep "the pin order has south" $(BUILD)/check_pins_fails.txt
+	grep "is at (0.400, .*), the pin order has" $(BUILD)/check_pins_fails.txt
+	grep "east edge: pin 7 is" $(BUILD)/check_pins_fails.txt
+
 # Early sign-off of the placed layout: constraints in every mode and corner, and the tap rule
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 early: $(PLACE_DIR)/2_place.def
@@ -145,3 +250,5 @@ ci:
 	$(MAKE) place check-floorplan check-floorplan-fails early
 
 FORCE:
+
+include tools/equiv.mk

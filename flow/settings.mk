@@ -81,3 +81,36 @@ DONT_USE_PLACE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_
 	sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dlrbn* sky130_fd_sc_hd__dlrbp*
 PICTURE_WIDTH := 900
 PICTURE_RENDER_WIDTH := 2400
+
+# Clock tree
+# The trunk and the scan clock run on met3 and met4 under a rule of double width and spacing, with a buffer at
+# most TRUNK_STEP um apart. Each region's sinks are split into groups of about TAP_SINKS under one sub-tap.
+CLOCK_LAYERS := met3-met4
+CLOCK_LAYERS_NDR := met3:met4
+TRUNK_BUFFER := sky130_fd_sc_hd__clkbuf_16
+TRUNK_STEP := 1000
+TAP_SINKS := 450
+TREE_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+TREE_MAX_SLEW := 0.25
+TREE_MAX_SKEW := 0.25
+# Delay cells that line up the sub-taps and the scan clock, coarse then fine, with their delays at the slow corner
+BALANCE_CELLS := sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2
+BALANCE_COARSE := 0.96
+BALANCE_FINE := 0.19
+BALANCE_ROUNDS := 4
+CLOCK_SETUP_MARGIN := 0.05
+HOLD_MARGIN := 0.1
+
+# Routing
+# Share of each layer's capacity, met1 to met4, that the global router leaves to the detailed router
+ROUTE_ADJUSTMENTS := 0.3 0.2 0.1 0.05
+DIODE_CELL := sky130_fd_sc_hd__diode_2
+ANTENNA_MARGIN := 30
+ROUTE_ITERATIONS := 30
+FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS
+KIT_CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+KIT_SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
+LAYER_TECH := $(PLATFORM_DIR)/sky130hd.lyt

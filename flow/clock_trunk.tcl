@@ -1,0 +1,499 @@
+# Clock structure of pastel_ppf: muxes at their pins, the core_clk trunk to the four taps, the trees below them
+#
+# CLOCK_STEP tree: from the placed design, in the functional mode at the slow corner.
+# CLOCK_STEP scan: from the tree, in the scan shift mode, lines up the rx_clk and hclk trees with core_clk.
+
+set out $::env(STAGE_DIR)
+set_thread_count $::env(THREADS)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_liberty $::env(SLOW_LIB)
+read_liberty $::env(SRAM_LIB)
+if {$::env(CLOCK_STEP) eq "tree"} {
+    read_db $::env(PLACE_DIR)/2_place.odb
+    set ::scan_en_free 1
+    read_sdc $::env(FUNC_SDC)
+} else {
+    read_db $out/3_1_tree.odb
+    set ::clock_tree_built 1
+    read_sdc $::env(SHIFT_SDC)
+}
+source $::env(RC_SETTINGS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc microns {value} { expr {$value / double($::dbu)} }
+
+proc box_centre {box} {
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc sta_pin {iterm} {
+    get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_input {inst} {
+    foreach name {CLK A A1} {
+        set term [$inst findITerm $name]
+        if {$term ne "NULL"} { return $term }
+    }
+}
+
+proc clock_output {inst} {
+    foreach name {GCLK X Y} {
+        set term [$inst findITerm $name]
+        if {$term ne "NULL"} { return $term }
+    }
+}
+
+# Register and macro clock pins behind a net, through buffers, inverters and clock gates
+proc clock_sinks {net} {
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$term getMTerm] getName]
+        if {[regexp {__(s?dlclkp|clkbuf|buf|clkinv|inv|clkdlybuf\w*|dlygate\w*)_\d+$} $master] && $pin in {CLK A}} {
+            set next [[clock_output $inst] getNet]
+            if {$next ne "NULL"} { lappend sinks {*}[clock_sinks $next] }
+        } else {
+            lappend sinks $term
+        }
+    }
+    return $sinks
+}
+
+# Points every step microns along a path, each at most step from the last; the path's end is left out
+proc places_along {points step} {
+    set places {}
+    set walked 0.0
+    set next $step
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        lassign $from x1 y1
+        lassign $to x2 y2
+        set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        while {$length > 0 && $next <= $walked + $length} {
+            set share [expr {($next - $walked) / $length}]
+            lappend places [list [expr {$x1 + $share * ($x2 - $x1)}] [expr {$y1 + $share * ($y2 - $y1)}]]
+            set next [expr {$next + $step}]
+        }
+        set walked [expr {$walked + $length}]
+    }
+    if {[llength $places] && $walked - ($next - $step) < $step / 2} {
+        set places [lrange $places 0 end-1]
+    }
+    return $places
+}
+
+# A chain of buffers from the start of a path to the given loads, and one at the end of the path if asked.
+# Each buffer is inserted ahead of the one after it, so the chain is built from its far end. Returns the
+# input pins that the chain's driver now feeds.
+proc buffer_chain {loads points cell step prefix {end 0}} {
+    set places [places_along $points $step]
+    if {$end} { lappend places [lindex $points end] }
+    set index [llength $places]
+    foreach place [lreverse $places] {
+        set name "${prefix}_$index"
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $place -buffer_name $name \
+            -net_name "${prefix}_net_$index"]
+        set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+        lappend ::trunk_cells $inst
+        set loads [list [sta_pin [$inst findITerm A]]]
+        incr index -1
+    }
+    return $loads
+}
+
+proc place_at {inst place} {
+    lassign $place x y
+    set master [$inst getMaster]
+    set x [expr {$x - [microns [$master getWidth]] / 2}]
+    set y [expr {$y - [microns [$master getHeight]] / 2}]
+    place_inst -name [$inst getName] -location [list $x $y] -status PLACED
+}
+
+# Latest arrival at each sink, in the session's time unit
+proc arrivals {sinks} {
+    lmap term $sinks { get_property [sta_pin $term] arrival_max_rise }
+}
+
+# Delay cells ahead of each tap whose sinks' arrival window has its middle earlier than the latest among the
+# reference taps. A tap is an instance whose clock input takes the cells, or that input itself.
+proc balance {taps cells prefix references} {
+    set block [ord::get_db_block]
+    set unit [dict create [lindex $cells 0] $::env(BALANCE_COARSE) [lindex $cells 1] $::env(BALANCE_FINE)]
+    for {set round 0} {$round < $::env(BALANCE_ROUNDS)} {incr round} {
+        set middles [dict map {name tap} $taps {
+            set times [arrivals [lindex $tap 1]]
+            expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
+        }]
+        set latest [tcl::mathfunc::max {*}[lmap name $references { dict get $middles $name }]]
+        set added {}
+        dict for {name middle} $middles {
+            set lag [expr {max(0.0, $latest - $middle)}]
+            set coarse [expr {int($lag / [dict get $unit [lindex $cells 0]])}]
+            set fine [expr {int(($lag - $coarse * [dict get $unit [lindex $cells 0]]) / [dict get $unit [lindex $cells 1]] + 0.5)}]
+            set tap [lindex [dict get $taps $name] 0]
+            set input [expr {[string match *dbInst $tap] ? [clock_input $tap] : $tap}]
+            lassign [box_centre [[$input getInst] getBBox]] x y
+            foreach cell [concat [lrepeat $coarse [lindex $cells 0]] [lrepeat $fine [lindex $cells 1]]] {
+                set buffer [insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $input]] -location [list $x $y] \
+                    -buffer_name ${prefix}_$name -net_name ${prefix}_$name]
+                set buffer [$block findInst [get_full_name $buffer]]
+                assign_ndr -ndr clock_trunk -net [[[$buffer findITerm X] getNet] getName]
+                lappend added $buffer
+            }
+        }
+        if {![llength $added]} break
+        detailed_placement
+        estimate_parasitics -placement
+        foreach cell $cells {
+            set delays {}
+            foreach buffer $added {
+                if {[[$buffer getMaster] getName] ne $cell} continue
+                lappend delays [expr {[get_property [sta_pin [$buffer findITerm X]] arrival_max_rise] \
+                    - [get_property [sta_pin [$buffer findITerm A]] arrival_max_rise]}]
+            }
+            if {[llength $delays]} { dict set unit $cell [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}] }
+        }
+        puts "balance: round $round, [llength $added] delay cells, [join [lmap {cell time} $unit {format "%s %.3f ns" $cell $time}] {, }]"
+    }
+}
+
+# Ports and muxes
+proc port_mux {port input} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    foreach term [$net getITerms] {
+        if {[[$term getMTerm] getName] eq $input && [string match *mux2* [[[$term getInst] getMaster] getName]]} {
+            return [$term getInst]
+        }
+    }
+    error "clock trunk: $port reaches no clock mux"
+}
+
+# Buffers and inverters that placement repair put on a clock port's net, where the trunk will run, are taken out,
+# and their loads go back on the port's net
+proc strip_repair {port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $port] getNet]
+    set cells {}
+    set leaves {}
+    set todo [list [list $net 0]]
+    while {[llength $todo]} {
+        set todo [lassign $todo item]
+        lassign $item current inverted
+        foreach term [$current getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+                lappend cells $inst
+                set next [[clock_output $inst] getNet]
+                if {$next ne "NULL"} { lappend todo [list $next [expr {$inverted ^ [string match *inv $kind]}]] }
+            } else {
+                if {$inverted} { error "clock trunk: $port reaches [$inst getName] inverted" }
+                lappend leaves $term
+            }
+        }
+    }
+    if {![llength $cells]} return
+    set nets {}
+    foreach inst $cells { lappend nets [[clock_output $inst] getNet] }
+    foreach term $leaves {
+        $term disconnect
+        $term connect $net
+    }
+    foreach inst $cells { odb::dbInst_destroy $inst }
+    foreach inner $nets { if {$inner ne "NULL" && ![llength [$inner getITerms]]} { odb::dbNet_destroy $inner } }
+    puts "clock trunk: [llength $cells] repair cells taken off $port"
+}
+
+proc port_place {port} {
+    set term [[ord::get_db_block] findBTerm $port]
+    box_centre [[lindex [$term getBPins] 0] getBBox]
+}
+
+
+# Groups of about size sinks by location, by a few rounds of k-means from equal slices along x
+proc sink_groups {sinks size} {
+    set count [expr {max(1, int(ceil([llength $sinks] / double($size))))}]
+    set points [lsort -real -index 1 [lmap term $sinks { list $term {*}[box_centre [[$term getInst] getBBox]] }]]
+    set centres {}
+    for {set group 0} {$group < $count} {incr group} {
+        set slice [lrange $points [expr {$group * [llength $points] / $count}] [expr {($group + 1) * [llength $points] / $count - 1}]]
+        lappend centres [list [expr {[tcl::mathop::+ {*}[lmap point $slice { lindex $point 1 }]] / [llength $slice]}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $slice { lindex $point 2 }]] / [llength $slice]}]]
+    }
+    for {set round 0} {$round < 12} {incr round} {
+        set members [lrepeat $count {}]
+        foreach point $points {
+            lassign $point term x y
+            set best 0
+            set nearest Inf
+            set index 0
+            foreach centre $centres {
+                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+                if {$distance < $nearest} { set nearest $distance; set best $index }
+                incr index
+            }
+            lset members $best [concat [lindex $members $best] [list $point]]
+        }
+        set centres [lmap group $members centre $centres {
+            if {![llength $group]} { set centre } else {
+                list [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}] \
+                    [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / [llength $group]}]
+            }
+        }]
+    }
+    set groups {}
+    foreach group $members centre $centres {
+        if {[llength $group]} { lappend groups [list $centre [lmap point $group { lindex $point 0 }]] }
+    }
+    return $groups
+}
+
+set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+set core [$block getCoreArea]
+set halo $::env(MACRO_HALO)
+set step $::env(TRUNK_STEP)
+set trunk_cell $::env(TRUNK_BUFFER)
+set ::trunk_cells {}
+
+set muxes [dict create]
+foreach {clock port} {core core_clk rx rx_clk hclk hclk} {
+    dict set muxes $clock [port_mux $port A0]
+}
+
+# Free bands and columns
+# Clock wires and cells keep to the space between the banks: the strips, the channels and the centre band run
+# across the core, and the bands and column gaps run up it.
+set bank_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend bank_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+}
+proc free_spans {low high spans} {
+    set free {}
+    set edge $low
+    foreach span [lsort -real -index 0 $spans] {
+        lassign $span from to
+        if {$from - $::halo > $edge} { lappend free [list $edge [expr {$from - $::halo}]] }
+        set edge [expr {max($edge, $to + $::halo)}]
+    }
+    if {$high > $edge} { lappend free [list $edge $high] }
+    return $free
+}
+set ::bands [free_spans [microns [$core yMin]] [microns [$core yMax]] [lmap box $bank_boxes { list [lindex $box 1] [lindex $box 3] }]]
+set ::columns [free_spans [microns [$core xMin]] [microns [$core xMax]] [lmap box $bank_boxes { list [lindex $box 0] [lindex $box 2] }]]
+set centre_band [lindex [lsort -real -index 1 [lmap band $::bands {
+    list $band [expr {abs(([lindex $band 0] + [lindex $band 1]) / 2 - $die_height / 2)}]
+}]] 0 0]
+set hub_y [expr {([lindex $centre_band 0] + [lindex $centre_band 1]) / 2}]
+proc middle {span} { expr {([lindex $span 0] + [lindex $span 1]) / 2} }
+proc inside {value span} { expr {$value >= [lindex $span 0] && $value <= [lindex $span 1]} }
+proc nearest {value spans} {
+    lindex [lsort -real -index 1 [lmap span $spans { list $span [expr {abs([middle $span] - $value)}] }]] 0 0
+}
+
+# The nearest point in a band or a column
+proc free_point {x y} {
+    foreach band $::bands { if {[inside $y $band]} { return [list $x $y] } }
+    foreach column $::columns { if {[inside $x $column]} { return [list $x $y] } }
+    set band [nearest $y $::bands]
+    set column [nearest $x $::columns]
+    set to_band [expr {min(abs($y - [lindex $band 0]), abs($y - [lindex $band 1]))}]
+    set to_column [expr {min(abs($x - [lindex $column 0]), abs($x - [lindex $column 1]))}]
+    if {$to_band <= $to_column} { return [list $x [middle $band]] }
+    list [middle $column] $y
+}
+
+if {$::env(CLOCK_STEP) eq "tree"} {
+
+    foreach port {core_clk rx_clk hclk scan_clk} { strip_repair $port }
+
+    # Muxes at their pins
+    # Each mux sits a few rows inside the core from its clock pin, so that the functional clock enters the tree
+    # at once and only the scan clock travels.
+    dict for {clock mux} $muxes {
+        set port [dict get {core core_clk rx rx_clk hclk hclk} $clock]
+        lassign [port_place $port] x y
+        set inward 12.0
+        if {$y > $die_height - 1} { set y [expr {$y - $inward}] } elseif {$y < 1} { set y [expr {$y + $inward}] }
+        if {$x < 1} { set x [expr {$x + $inward}] } elseif {$x > $die_width - 1} { set x [expr {$x - $inward}] }
+        place_at $mux [list $x $y]
+        lappend ::trunk_cells $mux
+    }
+
+    # Leaf gates that synthesis added go to the middle of their registers, wherever their enables pulled them
+    set leaf_gates {}
+    foreach inst [$block getInsts] {
+        if {![string match *dlclkp* [[$inst getMaster] getName]] || [string match *u_gate_* [$inst getName]]} continue
+        set places [lmap term [clock_sinks [[$inst findITerm GCLK] getNet]] { box_centre [[$term getInst] getBBox] }]
+        if {![llength $places]} continue
+        set x [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / [llength $places]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
+        place_at $inst [free_point $x $y]
+        lappend leaf_gates $inst
+    }
+
+    # Regions
+    # A region is everything behind its regional gate, and the ungated branch is every other load of the core
+    # root net, which one buffer takes over. The gates and that buffer are the four taps, side by side at the hub
+    # in the middle of the centre band.
+    set core_mux [dict get $muxes core]
+    set root_net [[$core_mux findITerm X] getNet]
+    lassign [port_place core_clk] pin_x
+    set hub [list $pin_x $hub_y]
+    set taps [dict create]
+    set ungated_loads {}
+    foreach term [$root_net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[regexp {u_gate_(\w+)/} [$inst getName] -> region] && [string match *dlclkp* [[$inst getMaster] getName]]} {
+            dict set taps $region $inst
+        } else {
+            lappend ungated_loads $term
+        }
+    }
+    if {[lsort [dict keys $taps]] ne {commit ingress packer}} {
+        error "clock trunk: found the regional gates [dict keys $taps], expected ingress, commit and packer"
+    }
+    set ungated_buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [lmap term $ungated_loads { sta_pin $term }] \
+        -location $hub -buffer_name clock_tap_ungated -net_name clock_ungated]
+    dict set taps ungated [$block findInst [get_full_name $ungated_buffer]]
+    set offset -15.0
+    dict for {region inst} $taps {
+        place_at $inst [list [expr {$pin_x + $offset}] $hub_y]
+        set offset [expr {$offset + 10.0}]
+        lappend ::trunk_cells $inst
+    }
+
+    # Sub-taps
+    # Each region's registers and macros are split by location into groups of about TAP_SINKS, and a buffer at
+    # the nearest free point to a group's middle drives each group. The tree builder then spans each group's short
+    # reach, and from each tap its sub-taps and leaf gates, whose own trees it weighs.
+    set subtaps {}
+    dict for {region inst} $taps {
+        set net [[clock_output $inst] getNet]
+        set loads [lmap term [$net getITerms] {
+            if {![$term isInputSignal] || [string match *dlclkp* [[[$term getInst] getMaster] getName]]} continue
+            set term
+        }]
+        set index 0
+        foreach group [sink_groups $loads $::env(TAP_SINKS)] {
+            lassign $group centre members
+            set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [lmap term $members { sta_pin $term }] \
+                -location [free_point {*}$centre] -buffer_name clock_subtap_${region}_$index \
+                -net_name clock_${region}_$index]
+            set buffer [$block findInst [get_full_name $buffer]]
+            lappend subtaps $buffer
+            incr index
+        }
+        puts [format "clock trunk: %s tap for %d sinks in %d groups" $region [llength [clock_sinks $net]] $index]
+    }
+
+    # Trunk from the mux along the north strip, down the nearest column gap and along the centre band to the hub
+    set heads [lmap inst [dict values $taps] { sta_pin [clock_input $inst] }]
+    lassign [box_centre [$core_mux getBBox]] mux_x mux_y
+    set north_y [middle [lindex [lsort -real -index 0 $::bands] end]]
+    set trunk_column [middle [nearest $pin_x [lrange [lsort -real -index 0 $::columns] 1 end-1]]]
+    set trunk_path [list [list $mux_x $north_y] [list $trunk_column $north_y] [list $trunk_column $hub_y] $hub]
+    set heads [buffer_chain $heads $trunk_path $trunk_cell $step clock_trunk 1]
+    buffer_chain $heads [list [list $mux_x $mux_y] [list $mux_x $north_y]] $trunk_cell $step clock_root 1
+    set trunk_end [llength $::trunk_cells]
+
+    # Scan clock from its pin at the south edge to the three muxes
+    # A common part runs up a column gap to the centre band, where branches leave for each mux.
+    lassign [port_place scan_clk] scan_x
+    set south_y [middle [lindex [lsort -real -index 0 $::bands] 0]]
+    set scan_column [middle [nearest $scan_x [lrange [lsort -real -index 0 $::columns] 1 end-1]]]
+    set scan_hub [list $scan_column $hub_y]
+    set heads {}
+    dict for {clock mux} $muxes {
+        lassign [box_centre [$mux getBBox]] x y
+        if {$y > $hub_y} {
+            set path [list $scan_hub [list $scan_column $north_y] [list $x $north_y] [list $x $y]]
+        } else {
+            set path [list $scan_hub [list $x $hub_y] [list $x $y]]
+        }
+        lappend heads {*}[buffer_chain [list [sta_pin [$mux findITerm A1]]] $path $trunk_cell $step scan_branch_$clock]
+    }
+    buffer_chain $heads [list [list $scan_x $south_y] [list $scan_column $south_y] $scan_hub] $trunk_cell $step scan_trunk 1
+
+    # Trunk wires
+    # The nets from the pins through the muxes to the taps get double width and spacing on the clock layers
+    create_ndr -name clock_trunk -width [list $::env(CLOCK_LAYERS_NDR) *2] -spacing [list $::env(CLOCK_LAYERS_NDR) *2]
+    set trunk_nets {}
+    foreach inst [concat [dict values $muxes] [lsearch -all -inline -glob [lmap inst $::trunk_cells { $inst getName }] clock_trunk_*] \
+        [lsearch -all -inline -glob [lmap inst $::trunk_cells { $inst getName }] clock_root_*] \
+        [lsearch -all -inline -glob [lmap inst $::trunk_cells { $inst getName }] scan_*]] {
+        if {![string match *dbInst* $inst]} { set inst [$block findInst $inst] }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [[$term getMTerm] getName] in {S} || ![$term isInputSignal] && ![$term isOutputSignal]} continue
+            if {[$net isSpecial]} continue
+            if {$inst ne $core_mux && [string match *mux2* [[$inst getMaster] getName]] && [$term isOutputSignal]} continue
+            if {[lsearch -exact $trunk_nets [$net getName]] < 0} { lappend trunk_nets [$net getName] }
+        }
+    }
+    foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net $net }
+
+    detailed_placement
+    foreach inst [concat $::trunk_cells $leaf_gates] { $inst setPlacementStatus FIRM }
+    puts "clock trunk: [llength $::trunk_cells] cells on the trunk and the scan clock,\
+        [llength $trunk_nets] nets with the trunk rule, [llength $leaf_gates] leaf gates moved to their registers"
+
+    # Trees below the sub-taps
+    # Leaf gates that synthesis added get their own trees, since a listed net's gates are left as they are
+    set tree_nets [lmap inst [concat [dict values $taps] $subtaps $leaf_gates] { [[clock_output $inst] getNet] getName }]
+    foreach clock {rx hclk} {
+        lappend tree_nets [[[[dict get $muxes $clock] findITerm X] getNet] getName]
+    }
+    clock_tree_synthesis -clk_nets $tree_nets -buf_list $::env(TREE_BUFFERS) -max_slew $::env(TREE_MAX_SLEW) \
+        -max_skew $::env(TREE_MAX_SKEW) -apply_ndr none
+    estimate_parasitics -placement
+
+    # Balance
+    # The builder times each tap's tree alone. Delay cells ahead of the earlier sub-taps and leaf gates line up the
+    # middle of each one's arrival window with the latest sub-tap's: as many coarse cells as fit in the lag, then
+    # fine ones. A leaf gate whose registers lie far apart stays late.
+    set groups [dict create]
+    foreach inst [concat $subtaps $leaf_gates] {
+        dict set groups [$inst getName] [list $inst [clock_sinks [[clock_output $inst] getNet]]]
+    }
+    balance $groups $::env(BALANCE_CELLS) clock_delay [lmap inst $subtaps { $inst getName }]
+    dict for {region inst} $taps {
+        set times [arrivals [clock_sinks [[clock_output $inst] getNet]]]
+        set tap_time [get_property [sta_pin [clock_input $inst]] arrival_max_rise]
+        puts [format "clock trunk: %s tap at %.3f ns, sinks from %.3f to %.3f ns" $region $tap_time \
+            [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+    write_db $out/3_1_tree.odb
+    exit
+}
+
+# Scan clock delay
+# In shift mode scan_clk drives all three trees. Delay cells ahead of the rx_clk and hclk muxes bring the middle
+# of each tree's arrival window to that of core_clk, so that the crossings stay hold-safe in shift.
+estimate_parasitics -placement
+set sinks [dict create]
+dict for {clock mux} $muxes {
+    dict set sinks $clock [clock_sinks [[$mux findITerm X] getNet]]
+}
+set taps [dict map {clock pins} $sinks { list [[dict get $muxes $clock] findITerm A1] $pins }]
+balance $taps $::env(BALANCE_CELLS) scan_delay {core}
+dict for {clock pins} $sinks {
+    set times [arrivals $pins]
+    puts [format "scan clock: %s tree from %.3f to %.3f ns in shift" $clock [tcl::mathfunc::min {*}$times] \
+        [tcl::mathfunc::max {*}$times]]
+}
+write_db $out/3_2_scan.odb

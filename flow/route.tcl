@@ -1,0 +1,79 @@
+# Routing of pastel_ppf
+#
+# ROUTE_STEP global: global route, judged by its overflow, then antenna repair on the global routes.
+# ROUTE_STEP detail: detailed route, filler cells, and the timing of the extracted layout at both corners.
+
+set out $::env(STAGE_DIR)
+set_thread_count $::env(THREADS)
+
+define_corners slow fast
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_liberty -corner slow $::env(SLOW_LIB)
+read_liberty -corner slow $::env(SRAM_LIB)
+read_liberty -corner fast $::env(FAST_LIB)
+read_liberty -corner fast $::env(SRAM_LIB)
+if {$::env(ROUTE_STEP) eq "global"} {
+    read_db $::env(CTS_DIR)/3_cts.odb
+} else {
+    read_db $out/4_1_global.odb
+}
+set ::clock_tree_built 1
+set ::scan_en_free 1
+read_sdc $::env(FUNC_SDC)
+source $::env(RC_SETTINGS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+set_dont_use $::env(DONT_USE_PLACE)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+if {$::env(ROUTE_STEP) eq "global"} {
+
+    # Capacity held back on each layer for the detailed router, most where pins crowd met1 and met2
+    foreach layer {met1 met2 met3 met4} adjustment $::env(ROUTE_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    # The route goes on with overflow so that the detailed router shows where it stays; the overflow is reported
+    global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
+
+    # Antennas on the global routes, with the SRAM inputs protected through the gate area of their view
+    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_placement
+    check_placement -verbose
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    write_db $out/4_1_global.odb
+    write_def $out/4_1_global.def
+    exit
+}
+
+detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+write_db $out/4_2_route.odb
+write_def $out/4_2_route.def
+
+# Filler cells in every gap of the rows
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $out/4_3_fill.odb
+write_def $out/4_3_fill.def
+
+# Extracted timing at both corners
+set_extraction_rules_file $::env(RCX_RULES)
+extract_parasitics -for_timing
+set figures {}
+foreach corner {slow fast} {
+    foreach {check side} {setup max hold min} {
+        set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack -group_path_count 1] 0]
+        lappend figures [format {"%s_%s_ns": %.3f} $check $corner [get_property $path slack]]
+    }
+}
+lappend figures [format {"tns_ns": %.3f} [sta::total_negative_slack -max]]
+set file [open $out/route.json w]
+puts $file "{[join $figures {, }]}"
+close $file
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $out/setup_paths.txt
+report_checks -path_delay min -group_path_count 3 -digits 3 > $out/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
