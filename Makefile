@@ -26,9 +26,9 @@ FLOOR_SETTINGS := $(PLACE_UTILIZATION) $(MAX_ASPECT) $(WEST_BAND) $(EAST_BAND) $
 	$(PIN_LAYER_WEST_EAST) $(PIN_LAYER_NORTH_SOUTH) $(MET5_WIDTH) $(MET5_PITCH) $(MET5_OFFSET) \
 	$(MET4_WIDTH) $(MET4_PITCH) $(MET4_OFFSET)
 
-.PHONY: all views synth counts floorplan place cts route gds picture routed-picture clock-report check-clock-report-fails pin-order \
+.PHONY: all views synth counts floorplan place cts route gds picture routed-picture congestion-map clock-report check-clock-report-fails pin-order \
 	ir-estimate check-floorplan \
-	check-floorplan-fails check-pins check-pins-fails early ci FORCE
+	check-floorplan-fails check-pins check-pins-fails check-route check-route-fails early ci FORCE
 all: gds
 
 # SRAM views for the flow
@@ -67,7 +67,7 @@ floorplan: $(FLOOR_DIR)/1_scan.def
 
 $(FLOOR_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
 	@$(PYTHON) flow/stamp.py $@ $(SYNTH_NETLIST) $(FUNC_SDC) flow/floorplan.tcl flow/pins.tcl \
-		flow/power_grid.tcl flow/scan_swap.py $(SRAM_LEF) --value "$(FLOOR_SETTINGS)"
+		flow/power_grid.tcl flow/supplies.tcl flow/scan_swap.py $(SRAM_LEF) --value "$(FLOOR_SETTINGS)"
 
 $(FLOOR_DIR)/1_scan.def: $(FLOOR_DIR)/inputs.sha
 	mkdir -p $(FLOOR_DIR)
@@ -112,7 +112,7 @@ cts: $(CTS_DIR)/3_cts.def
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/2_place.def FORCE
 	@$(PYTHON) flow/stamp.py $@ $(PLACE_DIR)/2_place.def $(FUNC_SDC) $(SHIFT_SDC) flow/clock_trunk.tcl \
-		flow/clock_repair.tcl --value "$(CTS_SETTINGS)"
+		flow/clock_repair.tcl flow/supplies.tcl --value "$(CTS_SETTINGS)"
 
 $(CTS_DIR)/3_cts.def: $(CTS_DIR)/inputs.sha
 	mkdir -p $(CTS_DIR)
@@ -133,7 +133,7 @@ ROUTED_DEF := $(ROUTE_DIR)/4_3_fill.def
 route: $(ROUTED_DEF)
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/3_cts.def FORCE
-	@$(PYTHON) flow/stamp.py $@ $(CTS_DIR)/3_cts.def $(FUNC_SDC) flow/route.tcl $(SRAM_LEF) $(RCX_RULES) \
+	@$(PYTHON) flow/stamp.py $@ $(CTS_DIR)/3_cts.def $(FUNC_SDC) flow/route.tcl flow/supplies.tcl $(SRAM_LEF) $(RCX_RULES) \
 		--value "$(ROUTE_SETTINGS)"
 
 $(ROUTED_DEF): $(ROUTE_DIR)/inputs.sha
@@ -157,6 +157,14 @@ $(GDS): $(ROUTED_DEF) flow/gds.py
 		-rd gds="$(KIT_CELL_GDS) $(KIT_SRAM_GDS)" -rd pin_cell=$(SRAM) -r flow/gds.py > $(GDS_DIR)/gds.log 2>&1 \
 		|| { tail -20 $(GDS_DIR)/gds.log; exit 1; }
 	grep "^gds:" $(GDS_DIR)/gds.log
+
+# Overflow of the global route over the die
+congestion-map: $(ROUTE_DIR)/congestion.png
+
+$(ROUTE_DIR)/congestion.png: $(ROUTED_DEF) flow/congestion_map.py
+	$(PYTHON) flow/congestion_map.py --def $(ROUTE_DIR)/4_1_global.def --lef $(SRAM_LEF) \
+		--report $(ROUTE_DIR)/congestion.rpt --out $(ROUTE_DIR)/congestion.ppm
+	convert $(ROUTE_DIR)/congestion.ppm -scale 400% -strip $@
 
 # Netlist of the routed design
 $(ROUTE_DIR)/$(DESIGN).v: $(ROUTED_DEF) flow/write_netlist.tcl
@@ -239,15 +247,38 @@ check-pins-fails: $(PLACE_DIR)/2_place.def
 	grep "is at (0.400, .*), the pin order has" $(BUILD)/check_pins_fails.txt
 	grep "east edge: pin 7 is" $(BUILD)/check_pins_fails.txt
 
+# The routed design against the flow's bars, with the misses that signoff/pending lists excused
+check-route: $(ROUTED_DEF) flow/route_checks.tcl scripts/check_route.py
+	DATABASE=$(ROUTE_DIR)/4_3_fill.odb OUT=$(ROUTE_DIR)/route_checks.json $(PNR) $(PNR_LOG) $(ROUTE_DIR)/checks.log \
+		flow/route_checks.tcl > /dev/null || { tail -20 $(ROUTE_DIR)/checks.log; exit 1; }
+	$(PYTHON) scripts/check_route.py --checks $(ROUTE_DIR)/route_checks.json --timing $(ROUTE_DIR)/route.json \
+		--drc $(ROUTE_DIR)/route_drc.rpt --pending signoff/pending
+
+# The same check on planted misses: it must fail on them and on a pending row whose item is met
+check-route-fails:
+	mkdir -p $(BUILD)
+	$(PYTHON) scripts/check_route.py --checks scripts/tests/route_misses/checks.json \
+		--timing scripts/tests/route_misses/timing.json --drc scripts/tests/route_misses/drc.rpt \
+		--pending scripts/tests/route_misses/pending > $(BUILD)/check_route_fails.txt; test $$? -eq 1
+	grep "MISS  illegal_macros: 1" $(BUILD)/check_route_fails.txt
+	grep "MISS  unrouted_nets: 3" $(BUILD)/check_route_fails.txt
+	grep "MISS  setup_slow: -0.2" $(BUILD)/check_route_fails.txt
+	grep "open  router_drc: 1 (pending)" $(BUILD)/check_route_fails.txt
+	grep "hold_fast: 0.05 is met, but signoff/pending still lists it" $(BUILD)/check_route_fails.txt
+
 # Early sign-off of the placed layout: constraints in every mode and corner, and the tap rule
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 early: $(PLACE_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
-# Landing checks
+# Landing checks: the lead's sign-off groups that need no layout, then the flow at full size through detailed
+# routing with its own checks, each seen to fail on a bad input, the early sign-off of the placed layout and the
+# equivalence of the routed netlist with the RTL
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) place check-floorplan check-floorplan-fails early
+	$(MAKE) check-floorplan-fails check-pins-fails check-route-fails check-clock-report-fails
+	$(MAKE) route
+	$(MAKE) check-floorplan check-pins check-route early equiv
 
 FORCE:
 

@@ -28,6 +28,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(CLOCK_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
+source $::env(FLOW_DIR)/supplies.tcl
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -5,13 +5,7 @@
 # SoC grid's pitch. Where a met5 strap crosses an SRAM it meets the macro's vccd1 and vssd1 stripes on
 # met4 through via4. The met5 straps are the block's supply pins.
 
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPWR$} -power
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VPB$}
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^vccd1$}
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VGND$} -ground
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VNB$}
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^vssd1$}
-global_connect
+source $::env(FLOW_DIR)/supplies.tcl
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid

@@ -42,6 +42,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     check_placement -verbose
     global_route -start_incremental
     global_route -end_incremental
+    source $::env(FLOW_DIR)/supplies.tcl
     estimate_parasitics -global_routing
     write_db $out/4_1_global.odb
     write_def $out/4_1_global.def
@@ -55,7 +56,7 @@ write_def $out/4_2_route.def
 
 # Filler cells in every gap of the rows
 filler_placement $::env(FILL_CELLS)
-global_connect
+source $::env(FLOW_DIR)/supplies.tcl
 check_placement -verbose
 write_db $out/4_3_fill.odb
 write_def $out/4_3_fill.def

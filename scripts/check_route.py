@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Holds the routed design to the flow's bars: no illegal macro, open supply pin, unrouted net or router DRC
+violation, and no negative setup or hold slack at either corner, unless signoff/pending lists the item.
+
+An item is excused by a row NAME:flow:ITEM in the pending file. Every miss is printed, and the exit code is 1 if
+any miss is not excused. A row for an item that is met is reported too, since it must go.
+"""
+
+import argparse
+import json
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--checks", required=True, help="JSON of flow/route_checks.tcl")
+parser.add_argument("--timing", required=True, help="JSON of the extracted timing at the end of the route")
+parser.add_argument("--drc", required=True, help="the detailed router's violation report")
+parser.add_argument("--pending", required=True)
+parser.add_argument("--name", default="pastel_ppf")
+args = parser.parse_args()
+
+figures = {}
+for path in (args.checks, args.timing):
+    figures.update(json.load(open(path)))
+drc_text = open(args.drc).read()
+figures["router_drc"] = len(re.findall(r"^\s*violation type:", drc_text, re.M))
+
+excused = set()
+for line in open(args.pending):
+    key = line.split()[0] if line.strip() and not line.startswith("#") else ""
+    parts = key.split(":")
+    if len(parts) == 3 and parts[0] == args.name and parts[1] == "flow":
+        excused.add(parts[2])
+
+items = {
+    "illegal_macros": figures["illegal_macros"] > 0,
+    "open_supplies": figures["open_supplies"] > 0,
+    "unrouted_nets": figures["unrouted_nets"] > 0,
+    "router_drc": figures["router_drc"] > 0,
+}
+for key in ("setup_slow_ns", "hold_slow_ns", "setup_fast_ns", "hold_fast_ns"):
+    items[key.removesuffix("_ns")] = figures[key] < 0
+
+failed = 0
+for item, missed in items.items():
+    value = figures.get(item, figures.get(item + "_ns"))
+    if missed and item in excused:
+        print(f"open  {item}: {value} (pending)")
+    elif missed:
+        print(f"MISS  {item}: {value}")
+        failed += 1
+    elif item in excused:
+        print(f"MISS  {item}: {value} is met, but signoff/pending still lists it")
+        failed += 1
+    else:
+        print(f"ok    {item}: {value}")
+print(f"{failed} missed" if failed else "routed design within the flow's bars or pending")
+sys.exit(1 if failed else 0)
