@@ -147,7 +147,7 @@ holds:
 
 - its firing has arrived and all twelve ports have closed it,
 - its timeout has expired, which happens ``TIMEOUT`` to ``TIMEOUT`` + 4 cycles of
-  ``core_clk`` after its start. The start is the firing's arrival. For a sequence whose
+  ``core_clk`` after its start (``TIMEOUT`` values below 2 act as 2). The start is the firing's arrival. For a sequence whose
   firing never arrived, the start is the cycle at which it is the oldest and a later
   firing has arrived (stored or held). A pause in firing therefore never retires a
   sequence that has not been fired yet,
@@ -315,7 +315,7 @@ address name                access reset      meaning
 ======= =================== ====== ========== =======================================================
 0x000   ``ID``              RO     0x50504601 block identification
 0x004   ``LANES``           RO     LANES      number of lanes
-0x010   ``TIMEOUT``         RW     2560        bits 19:0, retire timeout in core_clk cycles
+0x010   ``TIMEOUT``         RW     2560        bits 19:0, retire timeout in core_clk cycles, at least 2
 0x014   ``FLUSH_CYCLES``    RW     512        bits 15:0, idle cycles before a payload is padded
 0x018   ``RANGE_SCALE``     RW     0x8000     bits 15:0, range scale (unsigned, /65536)
 0x01C   ``GAIN_SHIFT``      RW     8          bits 3:0, reflectivity shift
@@ -430,19 +430,23 @@ open when ``scan_en`` is 1, and the reset synchronizers are bypassed so that
 Requests that meet
 ------------------
 
-=================================================================== ===============================================================
-case                                                                outcome
-=================================================================== ===============================================================
-a record for the firing whose retire starts in the same cycle       accepted if its check came before the retire started, and then in the block; otherwise late
-a record with ``d = 9`` while a retire runs                         waits, and is accepted in the first cycle after the retire ends
-a firing while the window is full                                   held, and the oldest firings retire by force until its slot is free
-two firings in consecutive cycles                                   both handled in order
-a firing while another is held                                      dropped and counted
-the last close and the timeout of a firing in the same cycle        one retire, status bit 25 clear
-two ports closing the same firing in one cycle                      both closes count
-two ports setting map bits in one cycle                             both set; every port has its own map
-an AHB write to a configuration value the core is using             the core takes the new value at some cycle; blocks in flight may use either value
-an AHB read of a counter that changes                               old or new value
-``st_tready`` low when the flush time is reached                    no flush while a beat waits
-a core reset while a record is offered                              the record is either accepted before ``rcv_ready`` falls, and lost with the FIFO, or not accepted
-=================================================================== ===============================================================
+===================================================================================== =================================================================================================
+case                                                                                  outcome
+===================================================================================== =================================================================================================
+a record for the firing whose retire starts in the same cycle                         accepted if its check came before the retire started, and then in the block; otherwise late
+a record with ``d = 9`` while a retire runs                                           waits, and is accepted in the first cycle after the retire ends
+a firing while the window is full                                                     held, and the oldest firings retire by force until its slot is free
+a firing that arrives in the cycle in which its own missing sequence starts to retire stored, and its block carries its descriptor
+a firing whose missing sequence has already started its timeout                       the timeout keeps its earlier start
+two firings in consecutive cycles                                                     both handled in order
+a firing while another is held                                                        dropped and counted
+the last close and the timeout of a firing in the same cycle                          one retire, status bit 25 clear
+two ports closing the same firing in one cycle                                        both closes count
+two ports setting map bits in one cycle                                               both set; every port has its own map
+an AHB write to a configuration value the core is using                               the core takes the new value at some cycle; blocks in flight may use either value
+an AHB read of a counter that changes                                                 old or new value
+``st_tready`` low when the flush time is reached                                      no flush while a beat waits
+a core reset while a record is offered                                                the record is either accepted before ``rcv_ready`` falls, and lost with the FIFO, or not accepted
+a late close-only record                                                              dropped and counted in ``LATE_COUNT`` like any late record
+a retire that could start in the cycle the previous one ends                          it starts in that cycle
+===================================================================================== =================================================================================================
