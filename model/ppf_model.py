@@ -37,6 +37,18 @@ PIPELINED_CYCLES = 2
 AHB_RESET_CYCLES = 5
 RX_RESET_CYCLES = 22
 
+# counter copies: at most 32 hclk cycles old, 0 for up to 8 hclk cycles after hresetn
+COUNTER_LAG = 75
+COUNTER_FIRST_COPY = int(8 * HCLK_NS / CORE_NS) + 4
+# a core reset that has lasted this long is seen on the hclk side, with the counters at 0
+CORE_RESET_SEEN = 80
+# the core takes the registers sent again after a core reset within 40 hclk cycles
+RESEND_CYCLES = int(40 * HCLK_NS / CORE_NS) + 4
+
+# the scan run: resets held in functional mode, three phases in scan mode, and the way out
+SCAN_NS = 40.0
+SCAN_ENTRY_CYCLES = 40
+
 
 class Config:
     """The writable registers, as the AHB side holds them or the core uses them."""
@@ -422,6 +434,12 @@ class TimedModel:
         self.core_cfg = Config()
         self.cfg_events = []
         self.update_busy_until = -1
+        self.status_busy_until = -1
+        self.status_loose_until = -1
+        self.status_in_reset = None
+        self.counter_zero_until = -1
+        self.core_reset_asserted = False
+        self.core_entered = None
         self.lenient = False
         self.blocks = []
         self.block_done = []
@@ -796,6 +814,7 @@ class TimedModel:
     # resets
 
     def core_reset_effect(self):
+        self.core_entered = self.cycle
         for job in self.blocks:
             if self.block_done[job.index] is None:
                 if not job.lenient:
@@ -913,15 +932,63 @@ class TimedModel:
         self.run_until(self.cycle + (PIPELINED_CYCLES if pipelined else timing.ahb_time))
         if kind != 'rw' or not taken:
             return
+        if self.core_reset_asserted:
+            # no wait in a core reset, and the registers go to the core at its end
+            self.regs.write(address, value)
+            if self.core_settled_in_reset():
+                self.status_in_reset = 1
+            else:
+                self.status_loose_until = 10 ** 12
+            return
         if self.cycle < self.update_busy_until:
             self.run_until(self.update_busy_until + 1)
         self.regs.write(address, value)
         self.start_update()
+        self.status_busy_until = self.update_busy_until
 
     def start_update(self):
         arrival = self.cycle + self.timing.update_latency
         self.update_busy_until = arrival
         self.cfg_events.append((arrival, self.regs.copy()))
+
+    def core_settled_in_reset(self):
+        return (self.core_reset_asserted and self.core_entered is not None
+                and self.cycle - self.core_entered >= CORE_RESET_SEEN)
+
+    def status_read(self):
+        """CFG_STATUS, or (0, 1) where a core reset makes the arrival of an update uncertain."""
+        if self.core_reset_asserted:
+            if self.status_in_reset is not None:
+                return self.status_in_reset
+            return (0, 1) if self.status_loose_until >= 10 ** 12 else 0
+        if self.cycle < self.status_loose_until:
+            return (0, 1)
+        return 1 if self.cycle < self.status_busy_until else 0
+
+    def counter_read(self, name):
+        if self.core_settled_in_reset():
+            return (0, 0)
+        low, high = self.counter_range(name, self.cycle, COUNTER_LAG)
+        if self.core_reset_asserted or self.cycle < self.counter_zero_until:
+            low = 0
+        return (low, high)
+
+    def assert_core_reset(self):
+        self.core_reset_pending = self.cycle + self.timing.core_entry
+        self.fire_live_from = 10 ** 12
+        self.core_reset_asserted = True
+        self.core_entered = None
+        self.status_in_reset = None
+        if self.cycle < self.status_busy_until or self.cycle < self.status_loose_until:
+            self.status_loose_until = 10 ** 12
+
+    def release_ahb(self):
+        self.update_busy_until = -1
+        self.status_busy_until = -1
+        self.status_loose_until = -1
+        self.status_in_reset = None
+        self.counter_zero_until = self.cycle + COUNTER_FIRST_COPY
+        self.start_update()
 
     def ahb_read(self, command):
         address = command.address
@@ -935,16 +1002,19 @@ class TimedModel:
         elif address == 0x004:
             value = self.lanes
         elif address == 0x020:
-            value = 1 if self.cycle < self.update_busy_until else 0
+            value = self.status_read()
         elif address in COUNTERS:
-            low, high = self.counter_range(COUNTERS[address], self.cycle, 75)
-            value = (low, high)
+            value = self.counter_read(COUNTERS[address])
         else:
             value = self.regs.read(address)
         self.reads.append((command.index, value))
 
     def release_core(self):
         timing = self.timing
+        if self.status_in_reset is not None or self.status_loose_until >= 10 ** 12:
+            self.status_loose_until = self.cycle + RESEND_CYCLES
+        self.status_in_reset = None
+        self.core_reset_asserted = False
         self.core_reset_until = self.cycle + 2
         self.fire_live_from = self.cycle + 2
         for port in range(PORTS):
@@ -1018,10 +1088,16 @@ class TimedModel:
                 self.run_while(lambda: any(self.bench_queues[p] for p in range(PORTS)
                                            if command.mask >> p & 1), command.limit)
             elif op == 'reset_core':
-                self.core_reset_pending = self.cycle + timing.core_entry
-                self.fire_live_from = 10 ** 12
-                self.run_until(self.cycle + command.length)
-                self.release_core()
+                phase = getattr(command, 'phase', 'pulse')
+                if phase in ('pulse', 'assert'):
+                    self.assert_core_reset()
+                if phase == 'assert':
+                    for port in range(PORTS):
+                        self.port_blocked_until[port] = 10 ** 12
+                if phase == 'pulse':
+                    self.run_until(self.cycle + command.length)
+                if phase in ('pulse', 'release'):
+                    self.release_core()
             elif op == 'reset_rx':
                 start = self.cycle
                 self.run_until(self.cycle + timing.rx_entry)
@@ -1034,16 +1110,16 @@ class TimedModel:
             elif op == 'reset_ahb':
                 self.regs = Config()
                 self.run_until(self.cycle + int(HCLK_NS / CORE_NS * (command.length + 1)) + 1)
-                self.update_busy_until = -1
-                self.start_update()
+                self.release_ahb()
                 if command.follow == 'write':
                     self.ahb_write(command.address, command.value)
                 elif command.follow == 'read':
                     self.ahb_read(command)
             elif op == 'reset_all':
                 start = self.cycle
-                self.core_reset_pending = self.cycle + timing.core_entry
-                self.fire_live_from = 10 ** 12
+                self.assert_core_reset()
+                self.status_busy_until = -1
+                self.status_loose_until = -1
                 self.regs = Config()
                 for port in range(PORTS):
                     self.port_blocked_until[port] = 10 ** 12
@@ -1056,12 +1132,18 @@ class TimedModel:
                     if what == 'core':
                         self.release_core()
                     elif what == 'ahb':
-                        self.update_busy_until = -1
-                        self.start_update()
+                        self.release_ahb()
                 release = max(core_release, rx_release)
                 for port in range(PORTS):
                     self.port_blocked_until[port] = release + timing.ready_release
                 self.run_until(last + 2)
+            elif op == 'scan':
+                # the core is held in reset, then runs idle from scan_clk until the full reset that follows
+                self.assert_core_reset()
+                for port in range(PORTS):
+                    self.port_blocked_until[port] = 10 ** 12
+                scan_cycles = 3 * command.cycles + 4
+                self.run_until(self.cycle + SCAN_ENTRY_CYCLES + int(scan_cycles * SCAN_NS / CORE_NS) + 1)
             elif op == 'lenient':
                 if command.on:
                     pending = [job for job in self.blocks

@@ -18,6 +18,11 @@ module pastel_tb;
   localparam int AHB_RESET_CORE_CYCLES = 5;
   localparam int RX_RESET_CORE_CYCLES = 22;
   localparam int RESET_ALL_STAGGER = 6;
+  // a core reset this old is seen on the hclk side, and an update it cut short is dropped
+  localparam int CORE_RESET_SEEN_CYCLES = 24;
+  localparam int SCAN_ENTRY_CYCLES = 40;
+  // in scan mode rcv_ready must be high two scan_clk cycles after the resets lost their effect
+  localparam int SCAN_READY_EDGES = 2;
   localparam logic [31:0] BLOCK_TAG = 32'hB10C_0000;
   localparam logic [31:0] END_TAG = 32'hE0F0_E0F0;
 
@@ -45,6 +50,7 @@ module pastel_tb;
   localparam logic [7:0] OP_LANES = 8'h14;
   localparam logic [7:0] OP_LABEL = 8'h15;
   localparam logic [7:0] OP_BOUNDS = 8'h16;
+  localparam logic [7:0] OP_SCAN = 8'h17;
 
   // things a run can be required to have seen
   localparam int SEEN_STRADDLE = 0;
@@ -58,6 +64,7 @@ module pastel_tb;
   localparam int SEEN_TIMED_OUT = 8;
   localparam int SEEN_MISSING = 9;
   localparam int SEEN_WAVE_VALID = 10;
+  localparam int SEEN_SCAN = 13;
 
   // expected block flags
   localparam int FLAG_MEASURE_ROW = 0;
@@ -116,8 +123,12 @@ module pastel_tb;
   logic [23:0] scan_in = '0;
   wire [23:0] scan_out;
 
-  // one slave on the bus, so its own HREADYOUT is the bus HREADY
-  assign ahb_hready = ahb_hreadyout;
+  // The bus HREADY comes from the slave in the data phase: this one, or another that the bench
+  // stands in for with its own wait states.
+  logic other_phase = 1'b0;
+  logic other_ready = 1'b1;
+
+  assign ahb_hready = other_phase ? other_ready : ahb_hreadyout;
 
   pastel_ppf dut (
     .rcv_data(rcv_data),
@@ -217,6 +228,12 @@ module pastel_tb;
   int rx_edges_since_core_fall = 0;
   int rx_edges_since_release = 0;
   logic [11:0] ready_rose = '0;
+  int rx_edges_since_rx_rise = 0;
+  int core_edges_since_release = 0;
+  realtime rx_side_time = 0.0;
+  realtime core_side_time = 0.0;
+  int rx_edges_after_left = 0;
+  bit scan_active = 1'b0;
 
   initial begin
     for (int port = 0; port < PORTS; port++) begin
@@ -262,6 +279,13 @@ module pastel_tb;
     else rx_edges_since_release = 0;
     if (!core_rst_n) rx_edges_since_core_fall++;
     else rx_edges_since_core_fall = 0;
+    // edges after both sides of the FIFOs have left reset, counting only those strictly later
+    if (rx_rst_n) rx_edges_since_rx_rise++;
+    else rx_edges_since_rx_rise = 0;
+    if (rx_edges_since_rx_rise == 2) rx_side_time = $realtime;
+    if (!(core_rst_n && rx_rst_n)) rx_edges_after_left = 0;
+    else if (core_edges_since_release >= 3 && $realtime > core_side_time && $realtime > rx_side_time)
+      rx_edges_after_left++;
     #0.1 ready_after_edge = rcv_ready;
   end
 
@@ -291,7 +315,7 @@ module pastel_tb;
 
   // rcv_ready is registered, so it changes at rx_clk edges or with rx_rst_n only
   always @(negedge rx_clk) begin
-    if (judging) begin
+    if (judging && !scan_mode) begin
       if (rx_rst_n && rcv_ready !== ready_after_edge)
         fail($sformatf("rcv_ready changed between rx_clk edges: %h then %h", ready_after_edge, rcv_ready));
       if (!rx_rst_n && rcv_ready !== '0)
@@ -305,12 +329,21 @@ module pastel_tb;
       if (rx_edges_since_release == 8 && ready_rose !== '1)
         fail($sformatf("rcv_ready %h has not risen 8 rx_clk edges after the resets ended", ready_rose));
       if (rx_edges_since_release == 0) ready_rose = '0;
+      if (rx_edges_after_left >= 1 && rx_edges_after_left <= 3 && rcv_ready !== '0)
+        fail($sformatf("rcv_ready %h at rx_clk edge %0d after both sides of the FIFOs left reset", rcv_ready,
+                       rx_edges_after_left));
+      if (rx_edges_after_left == 4 && rcv_ready !== '1)
+        fail($sformatf("rcv_ready %h at the fourth rx_clk edge after both sides of the FIFOs left reset",
+                       rcv_ready));
     end
   end
 
   always @(negedge rx_rst_n) begin
     #0.5;
-    if (judging && rcv_ready !== '0) fail($sformatf("rcv_ready %h just after rx_rst_n fell", rcv_ready));
+    if (judging && scan_active && rcv_ready !== '1)
+      fail($sformatf("rcv_ready %h falls with rx_rst_n in scan mode", rcv_ready));
+    else if (judging && !scan_mode && rcv_ready !== '0)
+      fail($sformatf("rcv_ready %h just after rx_rst_n fell", rcv_ready));
   end
 
   // firing port
@@ -341,6 +374,7 @@ module pastel_tb;
     logic expect_wait;
     logic unselected;
     logic busy;
+    logic [7:0] other_waits;
   } transfer_t;
 
   transfer_t ahb_queue [AHB_RING];
@@ -421,8 +455,10 @@ module pastel_tb;
 
   // responses are sampled at the rising edge
   always @(posedge hclk) begin
+    logic bus_ready;
+    bus_ready = ahb_hready;
     hclk_cycle++;
-    if (judging && hresetn) begin
+    if (judging && hresetn && !scan_active) begin
       if (data_active && !data_phase.unselected && !data_phase.busy) begin
         if (data_phase.error) begin
           if (data_waits == 0) begin
@@ -447,6 +483,10 @@ module pastel_tb;
           end else begin
             if (!data_phase.write)
               fail($sformatf("read of 0x%03h gets a wait state", data_phase.address));
+            else if (!register_writable(data_phase.address))
+              fail($sformatf("write to read-only register 0x%03h gets a wait state", data_phase.address));
+            else if (!core_rst_n && core_low_cycles >= CORE_RESET_SEEN_CYCLES)
+              fail($sformatf("write of 0x%03h waits while the core is in reset", data_phase.address));
             else if (data_waits == 0 && hclk_cycle > update_window_until + 1)
               fail($sformatf("write of 0x%03h gets a wait state with no update on its way",
                              data_phase.address));
@@ -457,12 +497,18 @@ module pastel_tb;
             end
           end
         end
+      end else if (data_active && data_phase.unselected) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail($sformatf("hreadyout %b hresp %b while another slave has the data phase", ahb_hreadyout,
+                         ahb_hresp));
+        if (bus_ready === 1'b1) data_active = 1'b0;
+        else data_waits++;
       end else begin
         data_active = 1'b0;
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
           fail($sformatf("idle bus shows hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
       end
-      if (address_active && ahb_hreadyout === 1'b1 && !data_active) begin
+      if (address_active && bus_ready === 1'b1 && !data_active) begin
         data_phase = address_phase;
         data_active = 1'b1;
         data_waits = 0;
@@ -505,6 +551,8 @@ module pastel_tb;
     end
     if (address_active) drive_address(address_phase);
     else drive_idle();
+    other_phase <= data_active && data_phase.unselected;
+    other_ready <= !(data_active && data_phase.unselected && data_waits < int'(data_phase.other_waits));
     junk = noise();
     if (data_active && data_phase.write) ahb_hwdata <= data_phase.data;
     else ahb_hwdata <= junk[31:0];
@@ -518,7 +566,7 @@ module pastel_tb;
     if (tready_duty == 8'd255) st_tready <= 1'b1;
     else if (tready_duty == 8'd0) st_tready <= 1'b0;
     else st_tready <= junk[7:0] < tready_duty;
-    if (wave_mode != 2'd0) begin
+    if (wave_mode != 2'd0 && !scan_active) begin
       wave_in_data <= {noise(), junk};
       wave_in_valid <= wave_mode == 2'd1 ? junk[40] : 1'b0;
     end
@@ -912,6 +960,47 @@ module pastel_tb;
     if (wave_samples < 2) wave_samples++;
   endfunction
 
+  // scan mode
+  // The clocks come from scan_clk, so the pass-through bus is driven and checked at its edges.
+  int scan_edges = 0;
+  int scan_samples = 0;
+  logic [127:0] scan_data_1 = '0;
+  logic [127:0] scan_data_2 = '0;
+  logic scan_valid_1 = 1'b0;
+  logic scan_valid_2 = 1'b0;
+
+  always @(posedge scan_clk) begin
+    if (scan_active) begin
+      scan_edges++;
+      if (scan_samples >= 2) begin
+        if (wave_out_data !== scan_data_2)
+          fail($sformatf("wave_out_data in scan mode is not wave_in_data of two scan_clk cycles before"));
+        if (wave_out_valid !== scan_valid_2)
+          fail($sformatf("wave_out_valid is %b in scan mode at scan_clk edge %0d, its input two cycles before %b",
+                         wave_out_valid, scan_edges, scan_valid_2));
+      end
+      if (scan_edges > SCAN_READY_EDGES && rcv_ready !== '1)
+        fail($sformatf("rcv_ready is %h in scan mode at scan_clk edge %0d", rcv_ready, scan_edges));
+      if (st_tvalid !== 1'b0) fail($sformatf("st_tvalid is %b in scan mode with nothing to send", st_tvalid));
+      if (hresetn && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail($sformatf("idle bus in scan mode shows hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+      scan_data_2 = scan_data_1;
+      scan_valid_2 = scan_valid_1;
+      scan_data_1 = wave_in_data;
+      scan_valid_1 = wave_in_valid;
+      if (scan_samples < 2) scan_samples++;
+    end
+  end
+
+  always @(negedge scan_clk) begin
+    logic [63:0] junk;
+    if (scan_active) begin
+      junk = noise();
+      wave_in_data <= {noise(), junk};
+      wave_in_valid <= scan_edges < 3 ? 1'b1 : junk[40];
+    end
+  end
+
   // stream checks at every rising edge
   bit waiting_beat = 1'b0;
   logic [255:0] waiting_data;
@@ -919,7 +1008,16 @@ module pastel_tb;
 
   always @(posedge core_clk) begin
     core_cycle++;
-    if (!core_rst_n) begin
+    if (core_rst_n && rx_rst_n) begin
+      core_edges_since_release++;
+      if (core_edges_since_release == 3) core_side_time = $realtime;
+    end else begin
+      core_edges_since_release = 0;
+    end
+    if (scan_active) begin
+      core_low_cycles = 0;
+      core_high_cycles = 0;
+    end else if (!core_rst_n) begin
       core_low_cycles++;
       core_high_cycles = 0;
     end else begin
@@ -929,8 +1027,9 @@ module pastel_tb;
       if (judging) core_started = 1'b1;
     end
     if (st_tready !== 1'b1) ready_low_cycles++;
-    check_wave();
-    if (judging) begin
+    if (scan_active) wave_samples = 0;
+    else check_wave();
+    if (judging && !scan_active) begin
       // the core still runs for a few cycles after core_rst_n falls
       if (!core_rst_n && core_low_cycles >= CORE_ENTRY_CYCLES) begin
         if (st_tvalid !== 1'b0) fail($sformatf("st_tvalid is %b during a core reset", st_tvalid));
@@ -956,7 +1055,7 @@ module pastel_tb;
         waiting_data = st_tdata;
         waiting_last = st_tlast;
       end
-      if (scan_out !== '0) fail($sformatf("scan_out is %h in functional mode", scan_out));
+      if (!scan_mode && scan_out !== '0) fail($sformatf("scan_out is %h in functional mode", scan_out));
     end
   end
 
@@ -1055,6 +1154,7 @@ module pastel_tb;
           transfer.expect_wait = op == OP_WRITE && command[98];
           transfer.unselected = op == OP_WRITE && command[96];
           transfer.busy = op == OP_WRITE && command[95];
+          transfer.other_waits = op == OP_WRITE ? command[71:64] : 8'd0;
           queue_transfer(transfer);
           if (!command[99]) wait_ahb(index);
         end
@@ -1090,11 +1190,14 @@ module pastel_tb;
           if (waited > limit) abort($sformatf("command %0d waits for the ports to take their records", index));
         end
         OP_RESET_CORE: begin
-          core_rst_n = 1'b0;
-          repeat (int'(command[15:0])) @(negedge core_clk);
-          core_rst_n = 1'b1;
-          lenient = 1'b0;
-          update_window_until = hclk_cycle + 45;
+          // bits 17:16 choose a whole pulse, the assertion alone or the release alone
+          if (command[17:16] != 2'd2) core_rst_n = 1'b0;
+          if (command[17:16] == 2'd0) repeat (int'(command[15:0])) @(negedge core_clk);
+          if (command[17:16] != 2'd1) begin
+            core_rst_n = 1'b1;
+            lenient = 1'b0;
+            update_window_until = hclk_cycle + 45;
+          end
         end
         OP_RESET_RX: begin
           rx_rst_n = 1'b0;
@@ -1117,6 +1220,7 @@ module pastel_tb;
           follow_transfer.expect_wait = 1'b0;
           follow_transfer.unselected = 1'b0;
           follow_transfer.busy = 1'b0;
+          follow_transfer.other_waits = 8'd0;
           follow_active = command[65:64] != 2'd0;
           reset_length = int'(command[75:68]);
           reset_request = 1;
@@ -1125,6 +1229,7 @@ module pastel_tb;
           wait_ahb(index);
         end
         OP_RESET_ALL: reset_all(int'(command[15:0]), int'(command[17:16]));
+        OP_SCAN: scan_test(int'(command[15:0]));
         OP_LENIENT: lenient = command[0];
         OP_RATE_CHECK: rate_mask = command[11:0];
         OP_CHECK_PORTS: begin
@@ -1200,6 +1305,49 @@ module pastel_tb;
     repeat (2) @(negedge core_clk);
     lenient = 1'b0;
     update_window_until = hclk_cycle + 45;
+  endtask
+
+  // Both resets are asserted in functional mode and held while scan_mode rises, so that only the
+  // synchronizer bypass lets the core run again. They are then released and asserted in scan
+  // mode, where they must have no effect. The way back is under all three resets, which the
+  // next command releases.
+  task automatic scan_test(int cycles);
+    core_rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    rx_drop = 1'b1;
+    for (int port = 0; port < PORTS; port++) ring_head[port] = ring_tail[port];
+    repeat (SCAN_ENTRY_CYCLES) @(negedge core_clk);
+
+    // capture mode, entered while scan_clk is low
+    @(negedge scan_clk);
+    scan_edges = 0;
+    scan_samples = 0;
+    scan_active = 1'b1;
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+    wave_in_data = {noise(), noise()};
+    wave_in_valid = 1'b1;
+    repeat (cycles) @(negedge scan_clk);
+
+    core_rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    repeat (cycles) @(negedge scan_clk);
+
+    core_rst_n = 1'b0;
+    repeat (2) @(negedge scan_clk);
+    rx_rst_n = 1'b0;
+    rx_drop = 1'b1;
+    repeat (cycles) @(negedge scan_clk);
+    if (scan_edges >= 3 * cycles && scan_samples == 2) seen[SEEN_SCAN] = 1'b1;
+
+    // functional mode again, under all three resets
+    reset_request = 2;
+    repeat (2) @(negedge scan_clk);
+    scan_mode = 1'b0;
+    scan_active = 1'b0;
+    wave_samples = 0;
+    rx_edges_after_left = 0;
+    @(negedge core_clk);
   endtask
 
   task automatic release_rx();

@@ -22,7 +22,7 @@ OPS = {
     'tready': 0x06, 'sync_blocks': 0x07, 'sync_started': 0x08, 'sync_flush': 0x09,
     'sync_queues': 0x0A, 'reset_core': 0x0B, 'reset_rx': 0x0C, 'reset_ahb': 0x0D,
     'reset_all': 0x0E, 'lenient': 0x0F, 'rate_check': 0x10, 'check_ports': 0x11, 'wave': 0x12,
-    'expect_seen': 0x13, 'lanes': 0x14, 'label': 0x15, 'bounds': 0x16,
+    'expect_seen': 0x13, 'lanes': 0x14, 'label': 0x15, 'bounds': 0x16, 'scan': 0x17,
 }
 
 # things a run must have seen by its end
@@ -40,6 +40,7 @@ SEEN = {
     'wave_valid': 1 << 10,
     'dual': 1 << 11,
     'uncertain': 1 << 12,
+    'scan': 1 << 13,
 }
 
 # block flags in the expected file
@@ -127,11 +128,12 @@ class Script:
                     self.rec(port, record)
 
     def write(self, name, value, pipelined=False, expect_wait=False, error=False, size=2,
-              unselected=False, busy=False):
+              unselected=False, busy=False, other_waits=0):
+        """An unselected write goes to another slave, which adds other_waits wait states."""
         address = REG[name] if isinstance(name, str) else name
         return self.add('write', address=address, value=value & 0xFFFFFFFF, size=size,
                         pipelined=pipelined, expect_wait=expect_wait, error=error,
-                        unselected=unselected, busy=busy)
+                        unselected=unselected, busy=busy, other_waits=other_waits)
 
     def read(self, name, pipelined=False, size=2, error=None):
         address = REG[name] if isinstance(name, str) else name
@@ -277,7 +279,8 @@ def encode_command(command):
             flags |= (1 << 98) if c.expect_wait else 0
             flags |= (1 << 96) if c.unselected else 0
             flags |= (1 << 95) if c.busy else 0
-            args = flags | (c.address << 80) | (c.size << 77) | (c.value << 32)
+            args = (flags | (c.address << 80) | (c.size << 77) | (getattr(c, 'other_waits', 0) << 64)
+                    | (c.value << 32))
         else:
             low, high = c.expected
             args = flags | (c.address << 80) | (c.size << 77) | (low << 32) | high
@@ -294,7 +297,10 @@ def encode_command(command):
     elif c.op == 'sync_queues':
         args = (c.limit << 32) | c.mask
     elif c.op == 'reset_core':
-        args = c.length
+        phase = {'pulse': 0, 'assert': 1, 'release': 2}[getattr(c, 'phase', 'pulse')]
+        args = (phase << 16) | c.length
+    elif c.op == 'scan':
+        args = c.cycles
     elif c.op == 'reset_rx':
         args = c.length
     elif c.op == 'reset_ahb':
@@ -945,6 +951,22 @@ def run_registers(s):
     s.wait(10)
     s.read('GAIN_SHIFT')
 
+    # wait states of another slave hold the next address phase, which is then taken once
+    s.wait(40)
+    s.write('TIMEOUT', 0x5555, unselected=True, other_waits=4, pipelined=True)
+    s.write('GAIN_SHIFT', 4, pipelined=True)
+    s.write(0x060, 1, unselected=True, other_waits=3, pipelined=True)
+    s.write('ID', 0, pipelined=True)
+    s.write(0x123, 0, unselected=True, other_waits=2, pipelined=True)
+    s.read('GAIN_SHIFT', pipelined=True)
+    s.write(0x000, 0, unselected=True, other_waits=5, pipelined=True)
+    s.write(0x024, 1, error=True, pipelined=True)
+    s.write(0x010, 0, unselected=True, other_waits=1, pipelined=True)
+    s.read('TIMEOUT', pipelined=True)
+    s.read('LANES')
+    s.wait(60)
+    s.read('CFG_STATUS')
+
     # wait states while an update is on its way
     s.wait(40)
     s.write('TIMEOUT', 1000, pipelined=True)
@@ -961,8 +983,43 @@ def run_registers(s):
     s.wait(60)
     s.read('CFG_STATUS')
 
+    # reads, writes to read-only registers and ERROR responses never wait, even during an update
+    s.wait(60)
+    s.write('TIMEOUT', 1200, pipelined=True)
+    s.write('ID', 0xFFFFFFFF, pipelined=True)
+    s.read('CFG_STATUS', pipelined=True)
+    s.write('BLOCK_COUNT', 0xFFFFFFFF, pipelined=True)
+    s.write(0x024, 0x1234, error=True, pipelined=True)
+    s.write('CFG_STATUS', 0, pipelined=True)
+    s.read('TIMEOUT', pipelined=True)
+    s.write('LANES', 0, pipelined=True)
+    s.write('TIMEOUT', 0x123, size=1, error=True, pipelined=True)
+    s.read('ID')
+    s.wait(60)
+    s.read('CFG_STATUS')
+
+    # a waiting write followed at once by a read, a read-only write or an ERROR transfer
+    s.wait(60)
+    s.write('TIMEOUT', 1100, pipelined=True)
+    s.write('RANGE_SCALE', 0x2468, pipelined=True, expect_wait=True)
+    s.read('CFG_STATUS', pipelined=True)
+    s.write('GAIN_SHIFT', 9, pipelined=True, expect_wait=True)
+    s.write('LATE_COUNT', 0xFFFF, pipelined=True)
+    s.write('FLUSH_CYCLES', 333, pipelined=True, expect_wait=True)
+    s.write(0x03C, 0x1234, error=True, pipelined=True)
+    s.write(gain_address(5), 0x0123, pipelined=True, expect_wait=True)
+    s.read('ID', pipelined=True)
+    s.read('RANGE_SCALE', pipelined=True)
+    s.read('GAIN_SHIFT', pipelined=True)
+    s.read('FLUSH_CYCLES', pipelined=True)
+    s.read(gain_address(5), pipelined=True)
+    s.read('TIMEOUT')
+    s.wait(60)
+    s.read('CFG_STATUS')
+
     # counters from known events
     s.write_gains([0x0100] * 32)
+    s.write('GAIN_SHIFT', 8)
     s.write('RANGE_SCALE', 0x8000)
     s.write('TIMEOUT', 400)
     s.write('FLUSH_CYCLES', 150)
@@ -1169,6 +1226,36 @@ def run_reset_core(s):
         s.records(s.port_records(seq, s.firing_rows(0.2)))
         s.sync()
         s.sync_flush()
+
+    # a long core reset: the counters read 0, writes do not wait, and the core takes them as it leaves
+    seq = (seq + 1) % SEQ_MOD
+    s.rec(0, s.record(seq - 5, 1, 1))
+    s.fire(seq)
+    s.fire(seq)
+    s.records(s.port_records(seq, s.firing_rows(0.2)))
+    s.sync()
+    s.sync_flush()
+    s.wait(100)
+    s.counters()
+    s.add('reset_core', length=0, phase='assert')
+    s.wait(120)
+    s.counters()
+    s.read('CFG_STATUS')
+    s.write('RANGE_SCALE', 0x5000, pipelined=True)
+    s.write('GAIN_SHIFT', 6, pipelined=True)
+    s.write('GAIN_SHIFT', 7, pipelined=True)
+    s.read('CFG_STATUS', pipelined=True)
+    s.read('GAIN_SHIFT')
+    s.wait(40)
+    s.counters()
+    s.add('reset_core', length=0, phase='release')
+    s.wait(150)
+    s.read('CFG_STATUS')
+    seq += 1
+    s.fire(seq)
+    s.records(s.port_records(seq, s.firing_rows(0.3)))
+    s.sync()
+    s.sync_flush()
     s.wait(100)
     s.read('PAYLOAD_COUNT')
     s.expect_seen('flush', 'dual', 'wave_valid')
@@ -1256,7 +1343,8 @@ def run_reset_ahb(s):
             # a configuration update on its way when hresetn falls
             s.write('RANGE_SCALE', 0x4000 + iteration)
             s.wait(2 * iteration)
-        s.add('reset_ahb', length=2, follow='read', address=REG['RANGE_SCALE'], value=0, size=2)
+        follow = ['RANGE_SCALE', 'CFG_STATUS', 'BLOCK_COUNT'][iteration % 3]
+        s.add('reset_ahb', length=2, follow='read', address=REG[follow], value=0, size=2)
         s.wait(60)
         for name in ('TIMEOUT', 'FLUSH_CYCLES', 'GAIN_SHIFT', 'CFG_STATUS'):
             s.read(name, pipelined=True)
@@ -1309,7 +1397,20 @@ def run_reset_all(s):
         s.write('FLUSH_CYCLES', 64)
         s.wait(60)
         s.sync_flush()
-    s.expect_seen('flush', 'wave_valid')
+
+    # scan mode bypasses the reset synchronizers, and a full reset brings the block back
+    s.wait(40)
+    s.add('scan', cycles=12)
+    s.add('reset_all', length=32, last='core')
+    seq = (seq + 50) % SEQ_MOD
+    post_reset_block(s, seq, first_fire_edge=False, count=2)
+    s.sync()
+    s.sync_flush()
+    s.wait(100)
+    for name in ('BLOCK_COUNT', 'LATE_COUNT', 'FLUSH_CYCLES'):
+        s.read(name, pipelined=True)
+    s.read('CFG_STATUS')
+    s.expect_seen('flush', 'wave_valid', 'scan')
 
 
 RUNS = [
