@@ -1,6 +1,8 @@
 # Testbench runs in Verilator, and the cases that the reference model writes for them
 
-BENCH_BUILD := build/bench
+BENCH_GOAL := $(.DEFAULT_GOAL)
+
+BENCH_BUILD ?= build/bench
 BENCH_RUNS := workload window timeout stall registers config reset_core reset_rx reset_ahb reset_all
 BENCH_THREADS := 4
 BENCH_PERIOD_NS := 9.259
@@ -48,3 +50,6 @@ cases:
 
 # the same runs in the four-state simulator
 -include tools/bench_sim.mk
+
+# including this file leaves the default goal as it was
+.DEFAULT_GOAL := $(BENCH_GOAL)
