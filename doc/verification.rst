@@ -28,7 +28,16 @@ accept exactly those alternatives:
   that meets the timeout),
 - a status that is either a normal close or a timeout,
 - a point word computed with the old or the new lane configuration,
-- a counter read that may be up to 32 hclk cycles old.
+- a counter read that may be up to 32 hclk cycles old, or 0 in the first 8 hclk cycles after
+  ``hresetn`` and early in a core reset,
+- ``CFG_STATUS`` after a write that a core reset has overtaken, until the registers sent again have
+  arrived.
+
+The model keeps ``CFG_STATUS`` apart from the updates themselves. Only a write sets it, so it reads
+0 while the reset values go out after ``hresetn`` and while the registers go out again after a core
+reset. A write during a core reset starts nothing and waits for nothing. The core takes it with the
+rest of the registers when it leaves reset. Once a core reset has lasted 80 core_clk cycles, every
+counter must read 0.
 
 Where the timings disagree on anything else, for example the order of blocks, the generator stops
 and the case has to be given more margin. ``make cases`` writes the cases again and fails when they
@@ -49,16 +58,29 @@ stream                      valid, data and last held while not ready, 128 beats
                             against the expected list, padding words 0 and no padding inside a
                             block, no flush before ``FLUSH_CYCLES`` of idle time
 ``rcv_ready``               changes only at rx_clk edges, low at once with ``rx_rst_n``, low
-                            within 3 rx_clk edges of ``core_rst_n``, low for 3 edges after the
-                            resets end and high by the 8th, high every cycle in runs that demand
-                            the full port rate
+                            within 3 rx_clk edges of ``core_rst_n``, after the resets low up to the
+                            fourth rx_clk edge after both sides of the FIFOs have left reset and
+                            high at that edge (see below), high by the 8th edge after the later
+                            reset, high every cycle in runs that demand the full port rate
 AHB                         OKAY with no wait state for reads and idle cycles, the two-cycle ERROR
-                            response, wait states for writes only while an update is on its way,
-                            read data against the model
+                            response with no wait state before it, wait states only for writes to
+                            writable registers while an update is on its way and never while the
+                            core has been in reset for 24 core_clk cycles, ``ahb_hreadyout`` high
+                            while another slave has the data phase, read data against the model
 pass-through                data two cycles behind the input in every cycle, valid two cycles
                             behind outside core resets, 0 during a core reset and two cycles after
 ``scan_out``                0 in functional mode
+scan mode                   see below
 =========================== ========================================================================
+
+The bench takes the rx side of the FIFOs out of reset at the second rx_clk edge after ``rx_rst_n``
+rises, and the core side at the third core_clk edge after the later of ``core_rst_n`` and
+``rx_rst_n`` rises. It counts the rx_clk edges that come strictly after both, so that an rx_clk edge
+at the same instant as that core_clk edge does not count.
+
+The bus ``ahb_hready`` is this slave's ``ahb_hreadyout``, except during the data phase of a transfer
+to another slave (``ahb_hsel`` low), which the bench answers with its own wait states. The address
+phase behind such a transfer is held until ``ahb_hready`` rises and must be taken exactly once.
 
 A block with a timeout status must arrive no sooner than ``TIMEOUT`` cycles after its firing. The
 workload run fails when a measured block commits slower than the interface states (48 cycles, or
@@ -66,10 +88,38 @@ workload run fails when a measured block commits slower than the interface state
 limit, when the watchdog expires, or when it has not seen what the run is there for (for example a
 block across a payload boundary or a forced retire).
 
+Scan mode
+~~~~~~~~~
+
+The ``reset_all`` run ends in scan mode, capture only (``scan_en`` = 0). The bench first asserts
+``core_rst_n`` and ``rx_rst_n`` in functional mode and holds them for 40 core_clk cycles, so that the
+core is in reset. It then raises ``scan_mode`` while scan_clk is low and keeps both resets asserted.
+Because the interface bypasses the reset synchronizers in scan mode, the block must run at once
+from scan_clk. The bench releases both resets after 12 scan_clk cycles and asserts them again
+(``rx_rst_n`` two cycles after ``core_rst_n``) 12 cycles later, and stays 12 more. At every scan_clk
+edge it checks:
+
+- ``wave_out_data`` and ``wave_out_valid`` are the inputs of two scan_clk cycles before, from the
+  third edge on, with ``wave_in_valid`` held at 1 for the first three cycles,
+- every ``rcv_ready`` is high from the third edge on, and it does not fall when ``rx_rst_n`` does,
+- ``st_tvalid`` stays 0 and the idle bus shows OKAY.
+
+Holding the resets across the switch is what makes the bypass visible. A synchronizer whose
+output is not bypassed keeps the core, or the rx side, in reset for two more scan_clk edges, and the
+pass-through valid or ``rcv_ready`` shows it. The interface gives no figure for ``rcv_ready`` here,
+so the bench uses the pass-through's two cycles.
+
+To return, ``hresetn`` is asserted as well and ``scan_mode`` falls under all three resets. The
+functional checks start again from that point, as if the resets had just been asserted, and a full
+reset and one more block follow. ``scan_out`` is only judged in functional mode.
+
+Plusargs and clocks
+~~~~~~~~~~~~~~~~~~~
+
 The bench has no parameter of its own to set. It runs from the project root with
 ``+test=NAME +period_ns=PERIOD`` and reads ``tests/cases/NAME/commands.hex`` and
 ``tests/cases/NAME/blocks.hex``. rx_clk runs at 12.5 ns, hclk at 20 ns and scan_clk at 40 ns, with
-``scan_mode`` and ``scan_en`` at 0.
+``scan_mode`` and ``scan_en`` at 0 outside the scan phase of ``reset_all``.
 
 Runs
 ----
@@ -98,23 +148,29 @@ stall        ``st_tready`` held low across thirteen firings with a held firing, 
              flushed, and a stream that is ready about half the time.
 registers    Reset values, read and write of every register with its unused bits, writes to read-only
              registers, ERROR responses for unmapped, unaligned and non-word transfers, transfers not
-             taken, wait states and ``CFG_STATUS`` during updates, and every counter after known events.
+             taken, wait states and ``CFG_STATUS`` during updates, reads, read-only writes and ERROR
+             responses during an update (none may wait), a waiting write followed at once by a read,
+             a read-only write or an ERROR transfer, transfers held behind another slave's wait
+             states, and every counter after known events.
 config       Bit-exact points after changes of ``RANGE_SCALE``, ``GAIN_SHIFT`` and the ``GAIN`` table,
              extremes and falling gains included, close-only records on every channel with and without
              end of firing (R11), and repeated returns that replace earlier ones.
 reset_core   ``core_rst_n`` alone at its minimum length after random traffic, asserted in each cycle of
              a record crossing and of a configuration update, then records offered from the release,
              a firing ignored at the second edge and one taken at the third, counters cleared and the
-             registers sent to the core again.
+             registers sent to the core again. At the end a long core reset, in which the counters
+             read 0, writes get no wait state and ``CFG_STATUS`` reads 1 after them, and a block after
+             it with the written configuration.
 reset_rx     ``rx_rst_n`` alone at its minimum length in mid-traffic, swept over a record crossing.
              Records already written stay in their blocks, lost ones may be missing, and a firing
              without its closes retires by timeout. A port head waiting ahead of the window is lost.
 reset_ahb    ``hresetn`` alone after random register contents, with a block in flight or a
-             configuration update on its way, and a transfer in the first hclk cycle after it (R5).
-             Blocks afterwards use the reset configuration.
+             configuration update on its way, and a transfer in the first hclk cycle after it (R5),
+             among them reads of ``CFG_STATUS`` (0) and ``BLOCK_COUNT``. Blocks afterwards use the
+             reset configuration.
 reset_all    All three resets together after random traffic and register writes, each at its minimum
              length and each of them in turn released last, swept over a record crossing and a
-             configuration update.
+             configuration update. Then scan mode as described above, and back.
 ============ ============================================================================================
 
 Figures
@@ -146,18 +202,83 @@ Running
 -------
 
 ``make bench`` builds the bench in Verilator and runs all ten runs, ``make bench-sim`` runs them in
-the four-state simulator, and ``make cases`` writes the cases again from the model. Logs go to
-``build/bench``. All ten runs take about 3 s together in Verilator and about 4 s in the
-four-state simulator.
+the four-state simulator, and ``make cases`` writes the cases again from the model and fails when
+they differ from the committed ones. Logs go to ``build/bench``, or to ``BENCH_BUILD`` when it is
+given. All ten runs take about 3 s together in Verilator and about 4.5 s in the four-state
+simulator. The Verilator build takes about a minute on 4 threads.
 
 Results
 -------
 
 All ten runs pass on the current RTL in Verilator and in the four-state simulator, and on the
-synthesized netlist from three random start states and from all ones. The sign-off mutant check
-caught 29 of 30 random mutants and 19 of 20 control mutants. The one control survivor took a write
-to a read-only register for a configuration write, and the ``registers`` run now reads
-``CFG_STATUS`` after every such write, which catches it. The other survivor only acts in scan mode.
+synthesized netlist from three random start states and from all ones, the scan phase included. On
+the placed netlist every run fails (see below).
+
+=========== =============== ====== ======== ============ ==============
+run         core_clk cycles blocks payloads Verilator ms four-state ms
+=========== =============== ====== ======== ============ ==============
+workload              14850     60       21          289            883
+window                13550    224       20          216            453
+timeout               32001    156       38          361            560
+stall                 11362     25       11          174            248
+registers              7256     13        4          130            213
+config                 8923     24       21          253            281
+reset_core            25150     67       99          582            703
+reset_rx               8437     39       21          162            304
+reset_ahb             29156     45       42          518            409
+reset_all             17537     20       37          275            300
+total                168222    673      314         2960           4354
+=========== =============== ====== ======== ============ ==============
+
+The sign-off mutant and coverage checks gave, before and after the scan phase and the register
+tests described above:
+
+==================================== ============ ============
+figure                               before       after
+==================================== ============ ============
+random mutants caught                29 of 30     30 of 30
+control mutants caught               19 of 20     19 of 20
+line coverage                        99.2 %       99.2 %
+branch coverage                      98.9 %       98.9 %
+==================================== ============ ============
+
+The random survivor (``u_core_reset.bypass`` stuck at 0 in ``stage_2 || bypass`` of
+``reset_sync``) left a synchronizer's output in reset for two scan_clk edges after ``scan_mode``
+rose. The scan phase of ``reset_all`` catches it.
+
+The control survivor holds ``data_config`` of ``ahb_regs`` at 1 whenever ``ahb_hready`` is low and no
+ERROR response is under way. ``ahb_hready`` is only low then during this slave's own write wait
+states, when ``data_config`` is already 1, or during another slave's data phase, when no transfer of
+this slave is in its data phase. No AHB-Lite master can therefore make it show at a port. The
+``registers`` run now drives ``ahb_hready`` from another slave's wait states, which reaches that
+path, and a copy of the RTL with this change made by hand still passes all ten runs. We leave it as
+a survivor. Reading ``CFG_STATUS`` after writes to read-only registers does not reach it either.
+
+The lines and branches that no run reaches are the saturation of the lap counters in
+``commit_sched`` (lines 375, 402 and 405), ``sum >= ROWS`` in ``packer_fifo`` and the count of
+invalid points in ``pastel_ppf``, for which no bank word can be corrupted from the ports.
+
+Each of the newer checks was seen to fail on a copy of the RTL with a matching fault:
+
+==================================================== ====================================================
+fault put into the copy                              first failure
+==================================================== ====================================================
+core reset synchronizer output not bypassed          ``wave_out_valid is 0 in scan mode at scan_clk
+                                                     edge 3``
+rx reset synchronizer output not bypassed            ``rcv_ready is 000 in scan mode at scan_clk edge 3``
+rx reset synchronizer not bypassed at all            the same, at every edge that follows
+rx side sees the core side one core_clk cycle late   ``rcv_ready 000 at the fourth rx_clk edge after both
+                                                     sides of the FIFOs left reset``
+read-only writes wait for an update                  ``write to read-only register 0x000 gets a wait
+                                                     state``
+writes wait while the core is in reset               ``write of 0x018 waits while the core is in reset``
+counter copies kept during a core reset              ``read of 0x040 gives 0x00000001, expected
+                                                     0x00000000``
+``CFG_STATUS`` set by the update after ``hresetn``   ``read of 0x020 gives 0x00000001, expected
+                                                     0x00000000``
+address phase taken while ``ahb_hready`` is low      ``hreadyout 0 hresp 0 while another slave has the
+                                                     data phase``
+==================================================== ====================================================
 
 Open failures
 -------------
@@ -170,11 +291,15 @@ stitched                                       interface, Scan). The chain ends 
                                                so they need gating with ``scan_mode`` to meet the interface.
 ========================= ============ ======= ==============================================================
 
-No run fails on the RTL.
+No run fails on the RTL or on the synthesized netlist. The chain ends are to be gated with
+``scan_mode`` in the layout, and the bench keeps checking ``scan_out`` for 0 in functional mode only.
+Until then the failures of the placed netlist hide whatever else it does, the scan phase included.
 
 Not checked
 -----------
 
 The bench does not check ``st_tdata`` while ``st_tvalid`` is low or ``ahb_hrdata`` outside a read,
 which the interface leaves free. It cannot corrupt a bank word, so invalid points and
-``INVALID_COUNT`` are only seen to stay 0. The counters are not run to their wrap at 2^16.
+``INVALID_COUNT`` are only seen to stay 0. The counters are not run to their wrap at 2^16. Scan
+mode is only seen in capture with an idle core. Shifting (``scan_en`` = 1), the chains and the clock
+gates' test enable are left to the layout's own checks.
