@@ -23,7 +23,7 @@ set_dont_use $::env(DONT_USE_PLACE)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
 
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(CLOCK_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

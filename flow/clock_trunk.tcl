@@ -140,13 +140,15 @@ proc balance {taps cells prefix references} {
             set coarse [expr {int($lag / [dict get $unit [lindex $cells 0]])}]
             set fine [expr {int(($lag - $coarse * [dict get $unit [lindex $cells 0]]) / [dict get $unit [lindex $cells 1]] + 0.5)}]
             set tap [lindex [dict get $taps $name] 0]
+            regsub -all {[^A-Za-z0-9_]+} $name _ label
             set input [expr {[string match *dbInst $tap] ? [clock_input $tap] : $tap}]
             lassign [box_centre [[$input getInst] getBBox]] x y
             foreach cell [concat [lrepeat $coarse [lindex $cells 0]] [lrepeat $fine [lindex $cells 1]]] {
                 set buffer [insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $input]] -location [list $x $y] \
-                    -buffer_name ${prefix}_$name -net_name ${prefix}_$name]
+                    -buffer_name ${prefix}_$label -net_name ${prefix}_$label]
                 set buffer [$block findInst [get_full_name $buffer]]
                 assign_ndr -ndr clock_trunk -net [[[$buffer findITerm X] getNet] getName]
+                $buffer setDoNotTouch 1
                 lappend added $buffer
             }
         }
@@ -447,8 +449,13 @@ if {$::env(CLOCK_STEP) eq "tree"} {
     }
     foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net $net }
 
+    # Repair must keep the trunk and the scan clock, whose path is data to the functional constraints
     detailed_placement
-    foreach inst [concat $::trunk_cells $leaf_gates] { $inst setPlacementStatus FIRM }
+    foreach inst [concat $::trunk_cells $leaf_gates] {
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+    }
+    foreach inst $subtaps { $inst setDoNotTouch 1 }
     puts "clock trunk: [llength $::trunk_cells] cells on the trunk and the scan clock,\
         [llength $trunk_nets] nets with the trunk rule, [llength $leaf_gates] leaf gates moved to their registers"
 

@@ -18,13 +18,18 @@ if {$::env(PLACE_STEP) eq "global"} {
 } else {
     read_def $out/2_2_stitched.def
 }
+set ::scan_en_free 1
 read_sdc $::env(FUNC_SDC)
 source $::env(RC_SETTINGS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_PLACE)
 
+# Sites kept free beside every cell for the router's way into the pins
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
+
 # conb_1 beside some cells breaks npc.2, so tie cells keep a site free on each side
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left [expr {max(1, $::env(PLACE_PADDING))}] \
+    -right [expr {max(1, $::env(PLACE_PADDING))}]
 
 if {$::env(PLACE_STEP) eq "global"} {
     global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
@@ -32,11 +37,13 @@ if {$::env(PLACE_STEP) eq "global"} {
     exit
 }
 
-# Stitched scan nets
+# Stitched scan nets and the gates at the scan outputs
+source $::env(FLOW_DIR)/supplies.tcl
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
-# Electrical repair
-# scan_en is under case analysis in the functional mode, so repair leaves its net alone unless told
+# Port buffers, then electrical repair
+# scan_mode is under case analysis in the functional mode, so repair leaves its net alone unless told
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement

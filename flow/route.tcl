@@ -36,13 +36,23 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # The route goes on with overflow so that the detailed router shows where it stays; the overflow is reported
     global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 
+    # Repair on the parasitics of the global routes, at both corners
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    detailed_placement
+    source $::env(FLOW_DIR)/supplies.tcl
+    global_route -end_incremental
+
     # Antennas on the global routes, with the SRAM inputs protected through the gate area of their view
+    global_route -start_incremental
     repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
     detailed_placement
     check_placement -verbose
-    global_route -start_incremental
-    global_route -end_incremental
     source $::env(FLOW_DIR)/supplies.tcl
+    global_route -end_incremental
     estimate_parasitics -global_routing
     write_db $out/4_1_global.odb
     write_def $out/4_1_global.def

@@ -209,6 +209,11 @@ def untie(port):
     return removed
 
 
+scan_mode = block.findBTerm("scan_mode").getNet()
+gate_master = tech.getDB().findMaster("sky130_fd_sc_hd__and2_2")
+if scan_mode is None or gate_master is None:
+    sys.exit("scan stitch: scan_mode has no net, or the kit has no and2_2")
+
 report = []
 removed = []
 for index, (key, chain) in enumerate(chains):
@@ -224,7 +229,16 @@ for index, (key, chain) in enumerate(chains):
         inst.findITerm("SCD").connect(previous)
         previous = net_of(inst.findITerm("Q"), f"scan_q_{plain(inst.getName())}")
     removed += untie(scan_out)
-    scan_out.connect(previous)
+
+    # The interface keeps scan_out at 0 in functional mode, so each chain leaves through an AND with scan_mode
+    gate = odb.dbInst.create(block, gate_master, f"scan_out_gate_{index}")
+    gate.setLocation(*location(chain[-1]))
+    gate.setPlacementStatus("PLACED")
+    gate.findITerm("A").connect(previous)
+    gate.findITerm("B").connect(scan_mode)
+    output = odb.dbNet.create(block, f"scan_out_{index}")
+    gate.findITerm("X").connect(output)
+    scan_out.connect(output)
     if chain[-1].getName() in follower:
         sys.exit(f"scan stitch: chain {index} ends on the first stage {chain[-1].getName()}")
     report.append((index, key[0], key[1], len(chain), plain(chain[0].getName()), plain(chain[-1].getName())))

@@ -72,6 +72,7 @@ MAX_ROUTING_LAYER := met4
 
 # Placement
 PLACE_DENSITY := 0.62
+PLACE_PADDING := 0
 PLACE_SEED := 1
 SLEW_MARGIN := 10
 CAP_MARGIN := 10
@@ -91,7 +92,7 @@ TRUNK_BUFFER := sky130_fd_sc_hd__clkbuf_16
 TRUNK_STEP := 1000
 TAP_SINKS := 450
 TREE_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-TREE_MAX_SLEW := 0.25
+TREE_MAX_SLEW := 0.18
 TREE_MAX_SKEW := 0.25
 # Delay cells that line up the sub-taps and the scan clock, coarse then fine, with their delays at the slow corner
 BALANCE_CELLS := sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2
@@ -104,6 +105,7 @@ HOLD_MARGIN := 0.1
 # Routing
 # Share of each layer's capacity, met1 to met4, that the global router leaves to the detailed router
 ROUTE_ADJUSTMENTS := 0.3 0.2 0.1 0.05
+ROUTE_SETUP_MARGIN := 0.05
 DIODE_CELL := sky130_fd_sc_hd__diode_2
 ANTENNA_MARGIN := 30
 ROUTE_ITERATIONS := 30

@@ -363,6 +363,9 @@ def reached(net):
                 scan_inputs.append(inst)
             elif pin == "A" and BUFFER.match(components[inst]["master"]):
                 todo.append(net_of.get((inst, "X"), net_of.get((inst, "Y"))))
+            elif pin in ("A", "B") and re.match(r"sky130_fd_sc_hd__and2_\d+$", components[inst]["master"]) \
+                    and net_of.get((inst, "B" if pin == "A" else "A")) == port_net.get("scan_mode"):
+                todo.append(net_of.get((inst, "X")))
     return scan_inputs, ports
 
 
