@@ -30,6 +30,9 @@ equiv: $(EQUIV_NETLIST)
 		"golden_x: free" \
 		"coarse_cells: true" \
 		"clock: [core_clk, rx_clk, hclk, scan_clk]" \
+		"reset: {core_rst_n: 0, rx_rst_n: 0, hresetn: 0}" \
+		"reset_cycles: 4" \
+		"clock_gates: as_enables" \
 		"constants: {scan_en: 0}" \
 		"control_rule: off" \
 		"hints: ['in/stages']" \
