@@ -5,6 +5,8 @@
 
 include flow/settings.mk
 include tools/tools.mk
+include tb/bench.mk
+include model/murphi/model.mk
 
 PYTHON := python3
 FLOW_DIR := flow
