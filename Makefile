@@ -277,7 +277,7 @@ early: $(PLACE_DIR)/2_place.def
 # routing with its own checks, each seen to fail on a bad input, the early sign-off of the placed layout and the
 # equivalence of the routed netlist with the RTL
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) check-floorplan-fails check-pins-fails check-route-fails check-clock-report-fails
 	$(MAKE) route
 	$(MAKE) check-floorplan check-pins check-route early equiv
