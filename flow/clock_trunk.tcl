@@ -148,7 +148,6 @@ proc balance {taps cells prefix references} {
                     -buffer_name ${prefix}_$label -net_name ${prefix}_$label]
                 set buffer [$block findInst [get_full_name $buffer]]
                 assign_ndr -ndr clock_trunk -net [[[$buffer findITerm X] getNet] getName]
-                $buffer setDoNotTouch 1
                 lappend added $buffer
             }
         }
@@ -449,13 +448,8 @@ if {$::env(CLOCK_STEP) eq "tree"} {
     }
     foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net $net }
 
-    # Repair must keep the trunk and the scan clock, whose path is data to the functional constraints
     detailed_placement
-    foreach inst [concat $::trunk_cells $leaf_gates] {
-        $inst setPlacementStatus FIRM
-        $inst setDoNotTouch 1
-    }
-    foreach inst $subtaps { $inst setDoNotTouch 1 }
+    foreach inst [concat $::trunk_cells $leaf_gates] { $inst setPlacementStatus FIRM }
     puts "clock trunk: [llength $::trunk_cells] cells on the trunk and the scan clock,\
         [llength $trunk_nets] nets with the trunk rule, [llength $leaf_gates] leaf gates moved to their registers"
 
@@ -484,6 +478,14 @@ if {$::env(CLOCK_STEP) eq "tree"} {
         puts [format "clock trunk: %s tap at %.3f ns, sinks from %.3f to %.3f ns" $region $tap_time \
             [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
     }
+
+    # Repair must keep the trunk, the taps and the delay cells; the muxes follow once the scan clock is lined up
+    foreach inst [concat $::trunk_cells $leaf_gates $subtaps] {
+        if {![string match *mux2* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match clock_delay_* [$inst getName]]} { $inst setDoNotTouch 1 }
+    }
     write_db $out/3_1_tree.odb
     exit
 }
@@ -503,4 +505,10 @@ dict for {clock pins} $sinks {
     puts [format "scan clock: %s tree from %.3f to %.3f ns in shift" $clock [tcl::mathfunc::min {*}$times] \
         [tcl::mathfunc::max {*}$times]]
 }
+
+# The scan clock's path is data to the functional constraints, so repair must keep its cells and the muxes
+foreach inst [$block getInsts] {
+    if {[regexp {^(scan_trunk|scan_branch|scan_delay)_} [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+dict for {clock mux} $muxes { $mux setDoNotTouch 1 }
 write_db $out/3_2_scan.odb
