@@ -36,11 +36,10 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # The route goes on with overflow so that the detailed router shows where it stays; the overflow is reported
     global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 
-    # Repair on the parasitics of the global routes, at both corners
+    # Hold repair on the parasitics of the global routes, at both corners. Setup and electrical repair here
+    # added about 1,500 buffers to the crowded bands, and the detailed route then left twice the violations.
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-    repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
     detailed_placement
     source $::env(FLOW_DIR)/supplies.tcl

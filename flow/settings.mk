@@ -105,7 +105,6 @@ HOLD_MARGIN := 0.1
 # Routing
 # Share of each layer's capacity, met1 to met4, that the global router leaves to the detailed router
 ROUTE_ADJUSTMENTS := 0.3 0.2 0.1 0.05
-ROUTE_SETUP_MARGIN := 0.05
 DIODE_CELL := sky130_fd_sc_hd__diode_2
 ANTENNA_MARGIN := 30
 ROUTE_ITERATIONS := 30
