@@ -349,6 +349,26 @@ for name, pin in pins.items():
     pin_nets[pin["net"]].add(name)
 
 
+def port_behind(net):
+    """The input port that drives a net through buffers and inverters, and whether it arrives inverted."""
+    inverted = False
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [name for name in pin_nets.get(net, set()) if name not in ("VDD", "VSS")]
+        if ports:
+            return ports[0], inverted
+        if net not in driver:
+            return None
+        inst, _ = driver[net]
+        master = components[inst]["master"]
+        if not BUFFER.match(master):
+            return None
+        inverted ^= bool(re.search(r"__(clk)?inv", master))
+        net = net_of.get((inst, "A"))
+    return None
+
+
 def reached(net):
     """Scan data inputs and ports that a net reaches, through the buffers and inverters that repair put in."""
     scan_inputs, ports, todo, done = [], set(), [net], set()
@@ -364,7 +384,7 @@ def reached(net):
             elif pin == "A" and BUFFER.match(components[inst]["master"]):
                 todo.append(net_of.get((inst, "X"), net_of.get((inst, "Y"))))
             elif pin in ("A", "B") and re.match(r"sky130_fd_sc_hd__and2_\d+$", components[inst]["master"]) \
-                    and net_of.get((inst, "B" if pin == "A" else "A")) == port_net.get("scan_mode"):
+                    and port_behind(net_of.get((inst, "B" if pin == "A" else "A"))) == ("scan_mode", False):
                 todo.append(net_of.get((inst, "X")))
     return scan_inputs, ports
 
