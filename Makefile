@@ -266,7 +266,7 @@ check-route-fails:
 	grep "MISS  unrouted_nets: 3" $(BUILD)/check_route_fails.txt
 	grep "MISS  setup_slow: -0.2" $(BUILD)/check_route_fails.txt
 	grep "open  router_drc: 1 (pending)" $(BUILD)/check_route_fails.txt
-	grep "hold_fast: 0.05 is met, but signoff/pending still lists it" $(BUILD)/check_route_fails.txt
+	grep "stale hold_fast: 0.05 is met, but signoff/pending still lists it" $(BUILD)/check_route_fails.txt
 
 # Early sign-off of the placed layout: constraints in every mode and corner, and the tap rule
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml

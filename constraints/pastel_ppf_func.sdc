@@ -98,9 +98,8 @@ set_max_delay 9.259 -ignore_clock_latency -from [get_clocks core_clk] -to [get_c
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # Scan ports
-# The chains shift only in the scan shift mode, which times these ports against scan_clk. Here they are held to
-# the same bound as the asynchronous inputs, and hold is not checked, because nothing samples them.
+# The chains shift only in the scan shift mode, which times these ports against scan_clk. Here the inputs are held
+# to the same bound as the asynchronous inputs, and hold is not checked, because nothing samples them. The
+# outputs need nothing: each leaves through a gate that scan_mode holds at 0.
 set_max_delay 9.259 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 9.259 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-set_false_path -hold -to [get_ports {scan_out[*]}]

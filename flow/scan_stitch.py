@@ -211,8 +211,9 @@ def untie(port):
 
 scan_mode = block.findBTerm("scan_mode").getNet()
 gate_master = tech.getDB().findMaster("sky130_fd_sc_hd__and2_2")
-if scan_mode is None or gate_master is None:
-    sys.exit("scan stitch: scan_mode has no net, or the kit has no and2_2")
+buffer_master = tech.getDB().findMaster("sky130_fd_sc_hd__buf_4")
+if scan_mode is None or gate_master is None or buffer_master is None:
+    sys.exit("scan stitch: scan_mode has no net, or the kit has no and2_2 or buf_4")
 
 report = []
 removed = []
@@ -230,14 +231,21 @@ for index, (key, chain) in enumerate(chains):
         previous = net_of(inst.findITerm("Q"), f"scan_q_{plain(inst.getName())}")
     removed += untie(scan_out)
 
-    # The interface keeps scan_out at 0 in functional mode, so each chain leaves through an AND with scan_mode
+    # The interface keeps scan_out at 0 in functional mode, so each chain leaves through an AND with scan_mode.
+    # Port buffering leaves out ports that case analysis holds, so the gate gets its port buffer here.
     gate = odb.dbInst.create(block, gate_master, f"scan_out_gate_{index}")
     gate.setLocation(*location(chain[-1]))
     gate.setPlacementStatus("PLACED")
     gate.findITerm("A").connect(previous)
     gate.findITerm("B").connect(scan_mode)
+    gated = odb.dbNet.create(block, f"scan_out_gated_{index}")
+    gate.findITerm("X").connect(gated)
+    buffer = odb.dbInst.create(block, buffer_master, f"scan_out_buffer_{index}")
+    buffer.setLocation(*location(chain[-1]))
+    buffer.setPlacementStatus("PLACED")
+    buffer.findITerm("A").connect(gated)
     output = odb.dbNet.create(block, f"scan_out_{index}")
-    gate.findITerm("X").connect(output)
+    buffer.findITerm("X").connect(output)
     scan_out.connect(output)
     if chain[-1].getName() in follower:
         sys.exit(f"scan stitch: chain {index} ends on the first stage {chain[-1].getName()}")

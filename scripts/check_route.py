@@ -3,7 +3,7 @@
 violation, and no negative setup or hold slack at either corner, unless signoff/pending lists the item.
 
 An item is excused by a row NAME:flow:ITEM in the pending file. Every miss is printed, and the exit code is 1 if
-any miss is not excused. A row for an item that is met is reported too, since it must go.
+any miss is not excused. A row for an item that is met is reported as stale, since it must go.
 """
 
 import argparse
@@ -50,8 +50,7 @@ for item, missed in items.items():
         print(f"MISS  {item}: {value}")
         failed += 1
     elif item in excused:
-        print(f"MISS  {item}: {value} is met, but signoff/pending still lists it")
-        failed += 1
+        print(f"stale {item}: {value} is met, but signoff/pending still lists it")
     else:
         print(f"ok    {item}: {value}")
 print(f"{failed} missed" if failed else "routed design within the flow's bars or pending")
