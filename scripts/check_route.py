@@ -2,7 +2,7 @@
 """Holds the routed design to the flow's bars: no illegal macro, open supply pin, unrouted net or router DRC
 violation, and no negative setup or hold slack at either corner, unless signoff/pending lists the item.
 
-An item is excused by a row NAME:flow:ITEM in the pending file. Every miss is printed, and the exit code is 1 if
+An item is excused by a row route_ITEM in the pending file (a key of the project's own, without a colon). Every miss is printed, and the exit code is 1 if
 any miss is not excused. A row for an item that is met is reported as stale, since it must go.
 """
 
@@ -28,9 +28,8 @@ figures["router_drc"] = len(re.findall(r"^\s*violation type:", drc_text, re.M))
 excused = set()
 for line in open(args.pending):
     key = line.split()[0] if line.strip() and not line.startswith("#") else ""
-    parts = key.split(":")
-    if len(parts) == 3 and parts[0] == args.name and parts[1] == "flow":
-        excused.add(parts[2])
+    if key.startswith("route_") and ":" not in key:
+        excused.add(key.removeprefix("route_"))
 
 items = {
     "illegal_macros": figures["illegal_macros"] > 0,
