@@ -44,8 +44,8 @@ equiv: $(EQUIV_NETLIST)
 		if [ $$status -eq 0 ]; then \
 			echo "equiv: proved"; \
 			if grep -q "^equiv_routed " $(CURDIR)/signoff/pending; then echo "equiv: stale row equiv_routed in signoff/pending"; fi; \
-		elif grep -q "^equiv_routed " $(CURDIR)/signoff/pending; then \
-			echo "equiv: not proved (exit $$status), open in signoff/pending"; \
+		elif [ $$status -eq 2 ] && grep -q "^equiv_routed " $(CURDIR)/signoff/pending; then \
+			echo "equiv: undecided (exit 2), open in signoff/pending"; \
 		else \
 			echo "equiv: not proved (exit $$status)"; exit 1; \
 		fi
