@@ -152,11 +152,11 @@ GDS_DIR := $(BUILD)/gds
 GDS := $(GDS_DIR)/$(DESIGN).gds
 gds: $(GDS)
 
-$(GDS): $(ROUTED_DEF) flow/gds.py
+$(GDS): $(ROUTED_DEF) flow/gds.py $(SRAM_LEF)
 	mkdir -p $(GDS_DIR)
 	$(KLAYOUT) -zz -rd def=$(abspath $(ROUTED_DEF)) -rd out=$(abspath $@) -rd tech=$(LAYER_TECH) \
 		-rd lefs="$(abspath $(TECH_LEF)) $(abspath $(CELL_LEF)) $(abspath $(SRAM_LEF))" \
-		-rd gds="$(KIT_CELL_GDS) $(KIT_SRAM_GDS)" -rd pin_cell=$(SRAM) -r flow/gds.py > $(GDS_DIR)/gds.log 2>&1 \
+		-rd gds="$(KIT_CELL_GDS) $(KIT_SRAM_GDS)" -rd pin_cell=$(SRAM) -rd pin_lef=$(abspath $(SRAM_LEF)) -r flow/gds.py > $(GDS_DIR)/gds.log 2>&1 \
 		|| { tail -20 $(GDS_DIR)/gds.log; exit 1; }
 	grep "^gds:" $(GDS_DIR)/gds.log
 
