@@ -1,12 +1,17 @@
 Runs
 ====
 
-=========== ============= ======== ========== ========= ======== ===== ============== =========================
-date        stage reached WNS (ns) TNS (ns)   hold (ns) overflow DRC   cell area (um2) record
-=========== ============= ======== ========== ========= ======== ===== ============== =========================
-2026-12-25  synthesis     +0.32    n/a        n/a       n/a      n/a   1,213,458       first-synthesis
-2026-12-25  placement     +0.595   0          +0.140    n/a      n/a   1,614,555       first-placement
-=========== ============= ======== ========== ========= ======== ===== ============== =========================
+========== ============= ======== ======== ========= ======== ====== =============== ===============
+date       stage reached WNS (ns) TNS (ns) hold (ns) overflow DRC    cell area (um2) record
+========== ============= ======== ======== ========= ======== ====== =============== ===============
+2026-12-25 synthesis     +0.32    n/a      n/a       n/a      n/a    1,213,458       first-synthesis
+2026-12-25 placement     +0.595   0        +0.140    n/a      n/a    1,614,555       first-placement
+2026-12-25 clock tree    +0.225   0        +0.100    n/a      n/a    n/a             first-signoff
+2026-12-25 route, run 1  -1.405   -309     -4.211    95,186   20,571 1,313,167       first-signoff
+2026-12-25 route, run 2  -2.447   -228     -1.336    102,381  24,643 1,338,267       first-signoff
+========== ============= ======== ======== ========= ======== ====== =============== ===============
 
-Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks.
+Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks. Clock tree
+slack is the flow's own on estimated wires (setup at ss, hold at ff). Routed runs give sign-off's worst
+setup and hold over every mode and corner, the global route's overflow and the markers of the kit's DRC deck.
 Cell area leaves out the SRAMs (3,414,462 um2) and the taps.
