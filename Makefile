@@ -285,3 +285,13 @@ ci:
 FORCE:
 
 include tools/equiv.mk
+
+# The whole build from a clean checkout to GDS, then the sign-off command and the project's own checks. Each
+# runs even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) check-floorplan check-pins check-route equiv || status=1; \
+	exit $$status
