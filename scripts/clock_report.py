@@ -44,13 +44,18 @@ corners = [item.split("=", 1) for item in args.corner]
 modes = {"func": args.func_sdc, "shift": args.shift_sdc}
 source = pathlib.Path(args.figures) if args.figures else work
 
+# The first session extracts the routed wires and the others read them, so an extraction of an earlier layout goes
+spef = work / "routed.spef"
+if not args.figures and spef.exists():
+    spef.unlink()
+
 results = {}
 for mode, sdc in modes.items():
     for corner, liberty in corners:
         out = source / f"{mode}_{corner}.json"
         if not args.figures:
             environment = dict(os.environ, MODE=mode, CORNER=corner, LIBERTY=liberty, SDC=sdc,
-                               DATABASE=args.database, SPEF=str(work / "routed.spef"), OUT=str(out))
+                               DATABASE=args.database, SPEF=str(spef), OUT=str(out))
             log = work / f"{mode}_{corner}.log"
             command = shlex.split(args.tool) + [str(log), "scripts/clock_report.tcl"]
             finished = subprocess.run(command, env=environment, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
