@@ -80,12 +80,12 @@ clock        period    notes
 
 The three functional clocks are asynchronous to each other, and every crossing goes
 through a synchronizer inside the block. The latencies that the SoC has to balance
-against are those of ``runs/clock_report.txt``. Before routing, ``core_clk`` reached its
-registers 6.9 to 7.1 ns after its pin at the slow corner, all four branches within
-0.22 ns of each other. The first routed layouts are not clean yet, and their extracted
-clock arrivals spread by 1 to 3.5 ns, so the figures will move once the route closes.
-The specification's 4.5 ns insertion is not met. Port budgets count from the mean
-arrival of the port registers, so the block's own latency does not eat into them.
+against are those of ``runs/clock_report.txt``. On the current routed layout
+``core_clk`` reaches its registers 3.8 to 5.1 ns after its pin at the typical corner and
+6.7 to 8.9 ns at the slow corner, and ``rx_clk`` 1.8 to 1.9 ns and 3.1 to 3.3 ns. The
+route is not clean yet, so these figures will move, and the specification's 4.5 ns
+insertion is not met. Port budgets count from the mean arrival of the port registers, so
+the block's own latency does not eat into them.
 
 ``scan_mode`` is static: it is 0 in every functional mode and selects ``scan_clk``
 when 1. In shift mode ``scan_en`` is 1 and the chains shift on ``scan_clk``.
