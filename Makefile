@@ -147,16 +147,16 @@ $(ROUTED_DEF): $(ROUTE_DIR)/inputs.sha
 		|| { tail -30 $(ROUTE_DIR)/detail.log; exit 1; }
 	cat $(ROUTE_DIR)/global.json $(ROUTE_DIR)/route.json
 
-# GDS: the routed DEF streamed with the kit's cells and the SRAM's layout, whose pins are copied to drawing
+# GDS: the routed DEF streamed with the layouts of the kit's cells and the SRAM
 GDS_DIR := $(BUILD)/gds
 GDS := $(GDS_DIR)/$(DESIGN).gds
 gds: $(GDS)
 
-$(GDS): $(ROUTED_DEF) flow/gds.py $(SRAM_LEF)
+$(GDS): $(ROUTED_DEF) flow/gds.py
 	mkdir -p $(GDS_DIR)
 	$(KLAYOUT) -zz -rd def=$(abspath $(ROUTED_DEF)) -rd out=$(abspath $@) -rd tech=$(LAYER_TECH) \
 		-rd lefs="$(abspath $(TECH_LEF)) $(abspath $(CELL_LEF)) $(abspath $(SRAM_LEF))" \
-		-rd gds="$(KIT_CELL_GDS) $(KIT_SRAM_GDS)" -rd pin_cell=$(SRAM) -rd pin_lef=$(abspath $(SRAM_LEF)) -r flow/gds.py > $(GDS_DIR)/gds.log 2>&1 \
+		-rd gds="$(KIT_CELL_GDS) $(KIT_SRAM_GDS)" -r flow/gds.py > $(GDS_DIR)/gds.log 2>&1 \
 		|| { tail -20 $(GDS_DIR)/gds.log; exit 1; }
 	grep "^gds:" $(GDS_DIR)/gds.log
 

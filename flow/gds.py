@@ -1,9 +1,8 @@
 # GDS of the routed design, streamed by KLayout from the DEF with the layouts of the kit's cells and the SRAM
 #
-# Run as klayout -zz -rd def=DEF -rd out=GDS -rd tech=LYT -rd lefs="..." -rd gds="..." -rd pin_cell=SRAM
-# -rd pin_lef=SRAM_LEF -r gds.py.
-# The SRAM's layout draws its pins on datatype 16 only, where the top's wires end, so its pins on met1 to met4
-# are drawn again on the drawing datatype (20) in the top cell to join them.
+# Run as klayout -zz -rd def=DEF -rd out=GDS -rd tech=LYT -rd lefs="..." -rd gds="..." -r gds.py.
+# The kit's SRAM draws its pins on the drawing datatype (20) with labels on 5, so the top's wires join them as
+# they are, and its cell is streamed exactly as the kit ships it.
 
 import pya
 
@@ -47,38 +46,6 @@ leaves = sorted(name for name in called if name.startswith("sky130_") and name n
 if leaves:
     fail(f"no layout for {len(leaves)} cells, such as {leaves[0]}")
 
-# SRAM pins on drawing
-# The macro's own cell stays as the kit ships it. Its LEF pins on met1 to met4, where the router ends the top's
-# wires, are drawn over each instance in the top cell.
-pin_cell = layout.cell(names["pin_cell"])
-if pin_cell is None:
-    fail(f"no cell {names['pin_cell']} in the layout")
-numbers = {"met1": 68, "met2": 69, "met3": 70, "met4": 71}
-pins = {}
-inside = None
-layer = None
-for line in open(names["pin_lef"]):
-    words = line.split()
-    if words[:1] == ["MACRO"]:
-        inside = words[1] == names["pin_cell"]
-    elif inside and words[:1] == ["LAYER"]:
-        layer = numbers.get(words[1])
-    elif inside and words[:1] == ["RECT"] and layer is not None:
-        box = pya.DBox(*(float(value) for value in words[1:5]))
-        pins.setdefault(layer, pya.Region()).insert(pya.Box.from_dbox(box * (1 / layout.dbu)))
-    elif inside and words[:1] == ["OBS"]:
-        layer = None
-        inside = False
-if not pins:
-    fail(f"no pins of {names['pin_cell']} in {names['pin_lef']}")
-instances = [instance for instance in top.each_inst() if instance.cell_index == pin_cell.cell_index()]
-copied = 0
-for number, region in pins.items():
-    target = layout.layer(number, 20)
-    for instance in instances:
-        top.shapes(target).insert(region.transformed(instance.cplx_trans))
-    copied += region.count() * len(instances)
-
 layout.write(names["out"])
 print(f"gds: {names['out']} with top cell {top.name}, {len(list(top.each_inst()))} instances, "
-      f"{copied} SRAM pin shapes copied to drawing over {len(instances)} SRAMs")
+      f"{len(called)} cells from their layouts")
