@@ -5,8 +5,8 @@ This record covers the first runs of the whole flow at full size (``LANES = 2``)
 structure, routing, the GDS and the first whole sign-off runs. Synthesis gave 87,684 cells
 with 22,685 registers, and placement 142,663 instances (taps included) on a die of
 2,505.2 x 2,314.7 um (5.80 mm2) with 54.9% of the area outside the banks filled at the
-start. Run 1 is the first layout that went through every step. Run 2 is the same flow
-after the fixes that run 1's sign-off called for. The log lines behind the figures are in
+start. Run 1 is the first layout that went through every step, run 2 the same flow after
+the fixes that run 1's sign-off called for, and run 3 the flow after those of run 2. The log lines behind the figures are in
 ``tools/log-excerpts/2026-12-25-first-signoff.txt``.
 
 .. image:: 2026-12-25-first-signoff.png
@@ -48,16 +48,16 @@ Routing
 
 The global route overflows, and the detailed route does not close:
 
-============================== ================= ================= ========
-figure                         run 1             run 2             target
-============================== ================= ================= ========
-global route overflow          95,186            102,381           0
-of which met1 / met2           47,418 / 15,619   49,939 / 17,667
-of which met3 / met4           23,121 / 9,028    25,338 / 9,437
-layer usage                    69.9%             71.2%
-wire length                    11.7 m            12.0 m
-router violations at the end   84,740            102,214           0
-============================== ================= ================= ========
+============================ =============== =============== =============== ======
+figure                       run 1           run 2           run 3           target
+============================ =============== =============== =============== ======
+global route overflow        95,186          102,381         102,223         0
+of which met1 / met2         47,418 / 15,619 49,939 / 17,667 49,409 / 17,596
+of which met3 / met4         23,121 / 9,028  25,338 / 9,437  25,400 / 9,818
+layer usage                  69.9%           71.2%           71.2%
+wire length                  11.7 m          12.0 m          12.0 m
+router violations at the end 84,740          102,214         109,173         0
+============================ =============== =============== =============== ======
 
 .. image:: 2026-12-25-first-global-route.png
    :width: 350
@@ -209,14 +209,51 @@ held the SRAM's LEF abstract, because KLayout's DEF reader did not take the kit'
 its place (``lvs``, ``gds/macros``). The GDS step now reads the kit's layouts over the
 abstracts, and its SRAM cell equals the kit's on every layer.
 
-On the routed layout the clock report (``runs/clock_report.txt``) gives 4.5 to 8.0 ns of
-insertion at the slow corner and 1.1 to 3.5 ns of skew, against 6.9 to 7.1 ns within
-0.22 ns before routing. The extracted clock nets share the route's shorts and detours, so
-these figures say little until the route closes. The gated share stays 88.6%.
-
 Setup and electrical repair on the global routes, tried between the two runs, added about
 1,500 buffers and left 241,902 violations after the detailed route. Only hold is repaired
 there now.
+
+Run 3
+-----
+
+Run 3 is the flow after run 2's fixes, as ``make ci`` builds it from a clean checkout
+(the same figures came out of a fresh clone). Sign-off ended with 21 checks passed, and
+every other miss but one is open on the pending list. The one failure was the pending row of
+``exceptions``, which passes now, so the row is gone; the port buffers and the functional
+hold pass as well.
+
+========================= ======================== ========================
+sign-off figure           run 2                    run 3
+========================= ======================== ========================
+setup, ss / tt / ff, func -2.447 / 0.887 / 1.853   -1.004 / 1.698 / 2.397
+hold, ss / tt / ff, func  -1.058 / -0.622 / -0.339 0.262 / 0.139 / 0.064
+hold, ss / tt / ff, shift -1.336 / -0.765 / -0.504 -0.644 / -0.437 / -0.324
+recovery, ss, func        -0.719                   -0.894
+router's checker          38,832                   38,306
+shorts                    63,171                   67,020
+DRC markers               24,643                   27,054
+antenna nets              986                      992
+clock slew at tt          132 ps                   140 ps
+power on the workload     200.8 mW                 199.5 mW
+static drop               0.45%                    0.45%
+========================= ======================== ========================
+
+The hold misses in shift run from ``scan_in`` to the first flip-flop of each chain. The
+flow repairs hold in the functional mode only, where these ports have no hold check, so
+they need a repair in the shift mode as well.
+
+The clock report of run 2 had read the extraction of run 1's layout, which ``make
+clock-report`` now renews each time. On run 3's routed layout it gives 6.66 to 8.93 ns of
+core_clk insertion at the slow corner and 3.79 to 5.06 ns at the typical one, with 1.96 ns
+of skew in the commit region, 0.75 ns in ingress, 0.62 ns on the ungated branch, 0.25 ns in
+packer and 2.27 ns across the domain at the slow corner. ``rx_clk`` reaches its registers
+in 3.11 to 3.33 ns (0.22 ns of skew), within its targets. In shift the ``rx_clk`` and
+``hclk`` trees sit inside the core_clk window (10.4 to 12.7 ns), so the scan clock's
+alignment held through routing.
+
+LVS of run 3 also found 1,002 wires touching the SRAMs' inner met3 at their pin edges. The
+kit's SRAM draws its pins on the drawing datatype already, so the GDS step no longer draws
+the LEF pins over them.
 
 Not checked
 -----------

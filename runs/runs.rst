@@ -9,6 +9,7 @@ date       stage reached WNS (ns) TNS (ns) hold (ns) overflow DRC    cell area (
 2026-12-25 clock tree    +0.225   0        +0.100    n/a      n/a    n/a             first-signoff
 2026-12-25 route, run 1  -1.405   -309     -4.211    95,186   20,571 1,313,167       first-signoff
 2026-12-25 route, run 2  -2.447   -228     -1.336    102,381  24,643 1,338,267       first-signoff
+2026-12-25 route, run 3  -1.004   -122     -0.644    102,223  27,054 1,335,199       first-signoff
 ========== ============= ======== ======== ========= ======== ====== =============== ===============
 
 Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks. Clock tree
