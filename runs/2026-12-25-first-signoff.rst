@@ -253,7 +253,8 @@ alignment held through routing.
 
 LVS of run 3 also found 1,002 wires touching the SRAMs' inner met3 at their pin edges. The
 kit's SRAM draws its pins on the drawing datatype already, so the GDS step no longer draws
-the LEF pins over them.
+the LEF pins over them, but LVS on that GDS found the same 1,002 faults: they are the
+router's wires in the congested channels reaching into the macros' metal.
 
 Not checked
 -----------
