@@ -410,7 +410,6 @@ if {$::env(CLOCK_STEP) eq "tree"} {
     set trunk_path [list [list $mux_x $north_y] [list $trunk_column $north_y] [list $trunk_column $hub_y] $hub]
     set heads [buffer_chain $heads $trunk_path $trunk_cell $step clock_trunk 1]
     buffer_chain $heads [list [list $mux_x $mux_y] [list $mux_x $north_y]] $trunk_cell $step clock_root 1
-    set trunk_end [llength $::trunk_cells]
 
     # Scan clock from its pin at the south edge to the three muxes
     # A common part runs up a column gap to the centre band, where branches leave for each mux.
