@@ -28,7 +28,7 @@ FLOOR_SETTINGS := $(PLACE_UTILIZATION) $(MAX_ASPECT) $(WEST_BAND) $(EAST_BAND) $
 	$(PIN_LAYER_WEST_EAST) $(PIN_LAYER_NORTH_SOUTH) $(MET5_WIDTH) $(MET5_PITCH) $(MET5_OFFSET) \
 	$(MET4_WIDTH) $(MET4_PITCH) $(MET4_OFFSET)
 
-.PHONY: all views synth counts floorplan place cts route gds picture routed-picture congestion-map clock-report check-clock-report-fails pin-order \
+.PHONY: all views synth counts floorplan place cts global-route route gds picture routed-picture congestion-map clock-report check-clock-report-fails pin-order \
 	ir-estimate check-floorplan \
 	check-floorplan-fails check-pins check-pins-fails check-route check-route-fails early ci FORCE
 all: gds
@@ -86,7 +86,7 @@ PLACE_SETTINGS := $(PLACE_DENSITY) $(PLACE_PADDING) $(PLACE_SEED) $(SLEW_MARGIN)
 place: $(PLACE_DIR)/2_place.def
 
 $(PLACE_DIR)/inputs.sha: $(FLOOR_DIR)/1_scan.def FORCE
-	@$(PYTHON) flow/stamp.py $@ $(FLOOR_DIR)/1_scan.def $(SYNTH_NETLIST) $(FUNC_SDC) flow/place.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(FLOOR_DIR)/1_scan.def $(SYNTH_NETLIST) $(FUNC_SDC) flow/place.tcl flow/anchors.tcl \
 		flow/scan_stitch.py flow/netlist.py flow/place_timing.tcl flow/paths_by_unit.py --value "$(PLACE_SETTINGS)"
 
 $(PLACE_DIR)/2_place.def: $(PLACE_DIR)/inputs.sha
@@ -138,11 +138,17 @@ $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/3_cts.def FORCE
 	@$(PYTHON) flow/stamp.py $@ $(CTS_DIR)/3_cts.def $(FUNC_SDC) flow/route.tcl flow/supplies.tcl $(SRAM_LEF) $(RCX_RULES) \
 		--value "$(ROUTE_SETTINGS)"
 
-$(ROUTED_DEF): $(ROUTE_DIR)/inputs.sha
+GLOBAL_ROUTE := $(ROUTE_DIR)/4_1_global.odb
+global-route: $(GLOBAL_ROUTE)
+
+$(GLOBAL_ROUTE): $(ROUTE_DIR)/inputs.sha
 	mkdir -p $(ROUTE_DIR)
 	STAGE_DIR=$(ROUTE_DIR) CTS_DIR=$(CTS_DIR) ROUTE_STEP=global $(PNR) $(PNR_LOG) $(ROUTE_DIR)/global.log \
 		flow/route.tcl > /dev/null || { tail -30 $(ROUTE_DIR)/global.log; exit 1; }
 	$(PYTHON) flow/route_figures.py --global-log $(ROUTE_DIR)/global.log --out $(ROUTE_DIR)/global.json
+	cat $(ROUTE_DIR)/global.json
+
+$(ROUTED_DEF): $(GLOBAL_ROUTE)
 	STAGE_DIR=$(ROUTE_DIR) ROUTE_STEP=detail $(PNR) $(PNR_LOG) $(ROUTE_DIR)/detail.log flow/route.tcl > /dev/null \
 		|| { tail -30 $(ROUTE_DIR)/detail.log; exit 1; }
 	cat $(ROUTE_DIR)/global.json $(ROUTE_DIR)/route.json

@@ -130,7 +130,7 @@ dict for {index inst} $banks {
     set urx [expr {[$box xMax] / double($dbu) + $halo}]
     set ury [expr {[$box yMax] / double($dbu) + $halo}]
     create_blockage -region [list $llx $lly $urx $ury]
-    if {$index % 3 != 2} {
+    if {$index % 3 != 2 && $gap > 2 * $halo} {
         set gap_llx $urx
         set gap_urx [expr {$urx + $gap - 2 * $halo}]
         create_blockage -region [list $gap_llx $lly $gap_urx $ury] -soft

@@ -36,18 +36,20 @@ KEEP_MODULES := port_front ingress_writer written_map bank_ram firing_table comm
 RESETS := core_rst_n rx_rst_n hresetn
 
 # Floorplan
-# Bands, strips and channels in um before scaling. These proportions give the first cut of about
-# 2,520 x 2,360 um, and the floorplan scales them together to the placement utilization below.
+# Bands, strips and channels in um before scaling; the floorplan scales them together to the placement
+# utilization below. Each bank keeps a halo of MACRO_HALO um that only wires use, for the ways into its pins
+# and along its edges, and the column gaps are two halos wide, so they carry wires alone. The centre band
+# takes the largest share, since the capture, commit, maps, squeeze, lanes and packer all sit there.
 PLACE_UTILIZATION := 0.55
 MAX_ASPECT := 1.3
 WEST_BAND := 200
 EAST_BAND := 150
 NORTH_STRIP := 100
-SOUTH_STRIP := 100
-CHANNEL := 120
-CENTRE_BAND := 254
-COLUMN_GAP := 60
-MACRO_HALO := 10
+SOUTH_STRIP := 80
+CHANNEL := 110
+CENTRE_BAND := 400
+COLUMN_GAP := 90
+MACRO_HALO := 45
 CORE_MARGIN := 10
 TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
 TAP_DISTANCE := 14
