@@ -1,7 +1,7 @@
 pastel-ppf integration notes
 ============================
 
-``pastel_ppf`` is one hardened block on sky130hd. Its die is 2,505.16 x 2,314.72 um,
+``pastel_ppf`` is one hardened block on sky130hd. Its die is 2,640.40 x 2,581.28 um,
 its signals use met1 to met4, and met5 belongs to the SoC grid, which the block joins
 through its own met5 straps. These notes give what the SoC needs to place the block,
 feed it, clock it, reset it and hook up its ports. What is seen at the ports and
@@ -56,13 +56,18 @@ from west to east. VDD and VSS alternate, each net every 54.4 um, at these heigh
 ===== ====== ================ ============= ============================
 net   straps lowest centre    highest       feed points
 ===== ====== ================ ============= ============================
-VDD   42     y = 51.68 um     y = 2,282.08  x = 1.0 and x = 2,504.16 um
-VSS   42     y = 24.48 um     y = 2,254.88  x = 1.0 and x = 2,504.16 um
+VDD   47     y = 51.68 um     y = 2,554.08  x = 1.0 and x = 2,639.40 um
+VSS   47     y = 24.48 um     y = 2,526.88  x = 1.0 and x = 2,639.40 um
 ===== ====== ================ ============= ============================
 
-The SoC grid continues each strap past the block's west and east edges and feeds it
-there, at both ends and nowhere else, so the block's own met5 drop counts. Sign-off
-takes exactly these points as the power sources (``[power]`` in the sign-off
+One more VDD strap, at y = 1,973.70 um, is cut short by the grid generator at both
+ends (it runs from x = 172.16 to 2,534.94 um; the west receiver pin ``rcv_data[175]``
+lies at its height). It joins the rest of the grid through the met4 straps and is not
+a feed point.
+
+The SoC grid continues each strap that reaches both edges past the block's west and
+east edges and feeds it there, at both ends and nowhere else, so the block's own met5
+drop counts. Sign-off takes exactly these points as the power sources (``[power]`` in the sign-off
 configuration, written by ``flow/power_sources.py``). Every SRAM's ``vccd1`` and
 ``vssd1`` joins the straps through via4, and the grid is sized for 10 mW an SRAM.
 
