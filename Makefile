@@ -19,9 +19,9 @@ export MACRO_HALO CORE_MARGIN TAP_CELL TAP_DISTANCE PIN_LAYER_WEST_EAST PIN_LAYE
 export MET5_WIDTH MET5_PITCH MET5_OFFSET MET4_WIDTH MET4_PITCH MET4_OFFSET MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export PLACE_DENSITY PLACE_PADDING PLACE_SEED SLEW_MARGIN CAP_MARGIN PLACE_SETUP_MARGIN DONT_USE_PLACE
 export TYPICAL_LIB SRAM_POWER_W SUPPLY_VOLTS
-export CLOCK_LAYERS CLOCK_LAYERS_NDR TRUNK_BUFFER TRUNK_STEP TAP_SINKS TREE_BUFFERS TREE_MAX_SLEW TREE_MAX_SKEW
+export CLOCK_LAYERS CLOCK_LAYERS_NDR TRUNK_BUFFER TRUNK_STEP TAP_SINKS BRANCH_LOADS RESET_LOADS TREE_BUFFERS TREE_MAX_SLEW TREE_MAX_SKEW
 export BALANCE_CELLS BALANCE_COARSE BALANCE_FINE BALANCE_ROUNDS CLOCK_SETUP_MARGIN HOLD_MARGIN
-export ROUTE_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS RCX_RULES
+export ROUTE_ADJUSTMENTS ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN DIODE_CELL ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS RCX_RULES
 
 FLOOR_SETTINGS := $(PLACE_UTILIZATION) $(MAX_ASPECT) $(WEST_BAND) $(EAST_BAND) $(NORTH_STRIP) $(SOUTH_STRIP) \
 	$(CHANNEL) $(CENTRE_BAND) $(COLUMN_GAP) $(MACRO_HALO) $(CORE_MARGIN) $(TAP_CELL) $(TAP_DISTANCE) \
@@ -107,14 +107,14 @@ $(PLACE_DIR)/2_place.def: $(PLACE_DIR)/inputs.sha
 
 # Clock structure: muxes, trunk, taps and trees, the scan clock lined up in shift, then repair at both corners
 CTS_DIR := $(BUILD)/cts
-CTS_SETTINGS := $(CLOCK_LAYERS) $(CLOCK_LAYERS_NDR) $(TRUNK_BUFFER) $(TRUNK_STEP) $(TAP_SINKS) $(TREE_BUFFERS) \
+CTS_SETTINGS := $(CLOCK_LAYERS) $(CLOCK_LAYERS_NDR) $(TRUNK_BUFFER) $(TRUNK_STEP) $(TAP_SINKS) $(BRANCH_LOADS) $(RESET_LOADS) $(TREE_BUFFERS) \
 	$(TREE_MAX_SLEW) $(TREE_MAX_SKEW) $(BALANCE_CELLS) $(BALANCE_COARSE) $(BALANCE_FINE) $(BALANCE_ROUNDS) \
 	$(CLOCK_SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(DONT_USE_PLACE)
 cts: $(CTS_DIR)/3_cts.def
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/2_place.def FORCE
 	@$(PYTHON) flow/stamp.py $@ $(PLACE_DIR)/2_place.def $(FUNC_SDC) $(SHIFT_SDC) flow/clock_trunk.tcl \
-		flow/clock_repair.tcl flow/supplies.tcl --value "$(CTS_SETTINGS)"
+		flow/clock_repair.tcl flow/shift_repair.tcl flow/supplies.tcl --value "$(CTS_SETTINGS)"
 
 $(CTS_DIR)/3_cts.def: $(CTS_DIR)/inputs.sha
 	mkdir -p $(CTS_DIR)
@@ -124,13 +124,15 @@ $(CTS_DIR)/3_cts.def: $(CTS_DIR)/inputs.sha
 		flow/clock_trunk.tcl > /dev/null || { tail -30 $(CTS_DIR)/scan.log; exit 1; }
 	STAGE_DIR=$(CTS_DIR) $(PNR) $(PNR_LOG) $(CTS_DIR)/repair.log flow/clock_repair.tcl > /dev/null \
 		|| { tail -30 $(CTS_DIR)/repair.log; exit 1; }
+	STAGE_DIR=$(CTS_DIR) $(PNR) $(PNR_LOG) $(CTS_DIR)/shift.log flow/shift_repair.tcl > /dev/null \
+		|| { tail -30 $(CTS_DIR)/shift.log; exit 1; }
 	grep -h -E "^(clock trunk|scan clock|balance):" $(CTS_DIR)/tree.log $(CTS_DIR)/scan.log
-	cat $(CTS_DIR)/cts.json
+	cat $(CTS_DIR)/cts.json $(CTS_DIR)/shift.json
 
 # Routing: global route and antenna repair, then detailed route, filler cells and extracted timing
 ROUTE_DIR := $(BUILD)/route
 ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(DIODE_CELL) $(ANTENNA_MARGIN) $(ROUTE_ITERATIONS) $(FILL_CELLS) \
-	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS)
+	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
 ROUTED_DEF := $(ROUTE_DIR)/4_3_fill.def
 route: $(ROUTED_DEF)
 
@@ -295,9 +297,10 @@ include tools/equiv.mk
 # The whole build from a clean checkout to GDS, then the sign-off command and the project's own checks. Each
 # runs even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 signoff: gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) check-floorplan check-pins check-route equiv || status=1; \
 	exit $$status

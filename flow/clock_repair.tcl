@@ -48,5 +48,4 @@ close $file
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $out/setup_paths.txt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $out/hold_paths.txt
 report_clock_latency > $out/latency.txt
-write_db $out/3_cts.odb
-write_def $out/3_cts.def
+write_db $out/3_3_repair.odb

@@ -93,9 +93,10 @@ proc places_along {points step} {
 
 # A chain of buffers from the start of a path to the given loads, and one at the end of the path if asked.
 # Each buffer is inserted ahead of the one after it, so the chain is built from its far end. Returns the
-# input pins that the chain's driver now feeds.
-proc buffer_chain {loads points cell step prefix {end 0}} {
+# input pins that the chain's driver now feeds. With start set, the chain begins with a buffer at the path's start.
+proc buffer_chain {loads points cell step prefix {end 0} {start 0}} {
     set places [places_along $points $step]
+    if {$start} { set places [linsert $places 0 [lindex $points 0]] }
     if {$end} { lappend places [lindex $points end] }
     set index [llength $places]
     foreach place [lreverse $places] {
@@ -181,8 +182,10 @@ proc port_mux {port input} {
 # Buffers and inverters that placement repair put on a clock port's net, where the trunk will run, are taken out,
 # and their loads go back on the port's net
 proc strip_repair {port} {
-    set block [ord::get_db_block]
-    set net [[$block findBTerm $port] getNet]
+    strip_buffers [[[ord::get_db_block] findBTerm $port] getNet] $port {buf|clkbuf|inv|clkinv}
+}
+
+proc strip_buffers {net label kinds} {
     set cells {}
     set leaves {}
     set todo [list [list $net 0]]
@@ -192,12 +195,12 @@ proc strip_repair {port} {
         foreach term [$current getITerms] {
             if {![$term isInputSignal]} continue
             set inst [$term getInst]
-            if {[regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+            if {[regexp "__($kinds)_\\d+\$" [[$inst getMaster] getName] -> kind]} {
                 lappend cells $inst
                 set next [[clock_output $inst] getNet]
                 if {$next ne "NULL"} { lappend todo [list $next [expr {$inverted ^ [string match *inv $kind]}]] }
             } else {
-                if {$inverted} { error "clock trunk: $port reaches [$inst getName] inverted" }
+                if {$inverted} { error "clock trunk: $label reaches [$inst getName] inverted" }
                 lappend leaves $term
             }
         }
@@ -211,7 +214,7 @@ proc strip_repair {port} {
     }
     foreach inst $cells { odb::dbInst_destroy $inst }
     foreach inner $nets { if {$inner ne "NULL" && ![llength [$inner getITerms]]} { odb::dbNet_destroy $inner } }
-    puts "clock trunk: [llength $cells] repair cells taken off $port"
+    puts "clock trunk: [llength $cells] repair cells taken off $label"
 }
 
 proc port_place {port} {
@@ -402,6 +405,45 @@ if {$::env(CLOCK_STEP) eq "tree"} {
         puts [format "clock trunk: %s tap for %d sinks in %d groups" $region [llength [clock_sinks $net]] $index]
     }
 
+    # Branches
+    # Each tap reaches its sub-taps and leaf gates through its own buffers on the trunk rule: a branch buffer at
+    # the middle of every few of them, with a chain of trunk buffers from the hub to each branch and from each
+    # branch to each of its loads wherever the way is longer than a trunk step. The tree builder then only builds
+    # the short trees below the sub-taps and leaf gates.
+    proc way {from to} {
+        lassign $from x1 y1
+        lassign $to x2 y2
+        list $from [list $x2 $y1] $to
+    }
+    set branch_count 0
+    dict for {region inst} $taps {
+        set net [[clock_output $inst] getNet]
+        set loads {}
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} { lappend loads $term }
+        }
+        set index 0
+        foreach group [sink_groups $loads $::env(BRANCH_LOADS)] {
+            lassign $group centre members
+            set place [free_point {*}$centre]
+            set heads {}
+            foreach term $members {
+                set end [box_centre [[$term getInst] getBBox]]
+                lappend heads {*}[buffer_chain [list [sta_pin $term]] [way $place $end] $trunk_cell $step \
+                    clock_branch_${region}_${index}_[llength $heads]]
+            }
+            set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $heads -location $place \
+                -buffer_name clock_branch_${region}_$index -net_name clock_branch_${region}_$index]
+            set buffer [$block findInst [get_full_name $buffer]]
+            lappend ::trunk_cells $buffer
+            buffer_chain [list [sta_pin [$buffer findITerm A]]] [way $hub $place] $trunk_cell $step \
+                clock_branch_${region}_${index}_hub 0 1
+            incr index
+        }
+        incr branch_count $index
+    }
+    puts "clock trunk: $branch_count branches from the taps to the sub-taps and leaf gates"
+
     # Trunk from the mux along the north strip, down the nearest column gap and along the centre band to the hub
     set heads [lmap inst [dict values $taps] { sta_pin [clock_input $inst] }]
     lassign [box_centre [$core_mux getBBox]] mux_x mux_y
@@ -429,11 +471,76 @@ if {$::env(CLOCK_STEP) eq "tree"} {
     }
     buffer_chain $heads [list [list $scan_x $south_y] [list $scan_column $south_y] $scan_hub] $trunk_cell $step scan_trunk 1
 
+    # Reset trees
+    # Each reset synchronizer's release must reach every register of its domain within the recovery time, and the
+    # buffers that placement repair strung on it took up to 8 ns. They are taken off, and a tree like the clock's
+    # is built from the synchronizer's output: a leaf buffer at the middle of every RESET_LOADS loads, and branches
+    # of trunk buffers to them at most half a trunk step apart, since these nets are timed as signal wires. Inverters stay, since the synchronizer's output also feeds logic.
+    set reset_cells {}
+    set reset_step [expr {$step / 2}]
+    foreach domain {core rx} {
+        set driver {}
+        set most 0
+        foreach inst [$block getInsts] {
+            if {![string match "u_reset/u_${domain}_reset/*" [$inst getName]]} continue
+            if {![string match *or2* [[$inst getMaster] getName]]} continue
+            set count [llength [clock_sinks [[$inst findITerm X] getNet]]]
+            if {$count > $most} { set most $count; set driver $inst }
+        }
+        if {$driver eq ""} { error "clock trunk: no output gate in u_reset/u_${domain}_reset" }
+        set net [[$driver findITerm X] getNet]
+        strip_buffers $net "the $domain reset" {buf|clkbuf}
+        set loads {}
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} { lappend loads $term }
+        }
+        set root [box_centre [$driver getBBox]]
+        set leaves {}
+        set index 0
+        foreach group [sink_groups $loads $::env(RESET_LOADS)] {
+            lassign $group centre members
+            set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [lmap term $members { sta_pin $term }] \
+                -location [free_point {*}$centre] -buffer_name reset_leaf_${domain}_$index -net_name reset_${domain}_$index]
+            set buffer [$block findInst [get_full_name $buffer]]
+            lappend reset_cells $buffer
+            lappend leaves [$buffer findITerm A]
+            incr index
+        }
+        set before [llength $::trunk_cells]
+        set branch 0
+        foreach group [sink_groups $leaves $::env(BRANCH_LOADS)] {
+            lassign $group centre members
+            set place [free_point {*}$centre]
+            set heads {}
+            foreach term $members {
+                set end [box_centre [[$term getInst] getBBox]]
+                lappend heads {*}[buffer_chain [list [sta_pin $term]] [way $place $end] $trunk_cell $reset_step \
+                    reset_branch_${domain}_${branch}_[llength $heads]]
+            }
+            set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $heads -location $place \
+                -buffer_name reset_branch_${domain}_$branch -net_name reset_branch_${domain}_$branch]
+            lappend ::trunk_cells [$block findInst [get_full_name $buffer]]
+            buffer_chain [list [sta_pin [[$block findInst [get_full_name $buffer]] findITerm A]]] [way $root $place] \
+                $trunk_cell $reset_step reset_branch_${domain}_${branch}_root 0 1
+            incr branch
+        }
+        # The chains' cells are kept out of the trunk's list, so they get no trunk rule and stay movable. Their
+        # nets are held from repair, which else strings slew buffers along them.
+        set chain [lrange $::trunk_cells $before end]
+        set ::trunk_cells [lrange $::trunk_cells 0 [expr {$before - 1}]]
+        lappend reset_cells {*}$chain
+        foreach inst $chain {
+            [[$inst findITerm X] getNet] setDoNotTouch 1
+        }
+        puts "clock trunk: $domain reset to [llength $loads] loads through $index leaf buffers and $branch branches"
+    }
+
     # Trunk wires
     # The nets from the pins through the muxes to the taps get double width and spacing on the clock layers
     create_ndr -name clock_trunk -width [list $::env(CLOCK_LAYERS_NDR) *2] -spacing [list $::env(CLOCK_LAYERS_NDR) *2]
     set trunk_nets {}
     foreach inst [concat [dict values $muxes] [lsearch -all -inline -glob [lmap inst $::trunk_cells { $inst getName }] clock_trunk_*] \
+        [lsearch -all -inline -glob [lmap inst $::trunk_cells { $inst getName }] clock_branch_*] \
         [lsearch -all -inline -glob [lmap inst $::trunk_cells { $inst getName }] clock_root_*] \
         [lsearch -all -inline -glob [lmap inst $::trunk_cells { $inst getName }] scan_*]] {
         if {![string match *dbInst* $inst]} { set inst [$block findInst $inst] }
@@ -454,7 +561,7 @@ if {$::env(CLOCK_STEP) eq "tree"} {
 
     # Trees below the sub-taps
     # Leaf gates that synthesis added get their own trees, since a listed net's gates are left as they are
-    set tree_nets [lmap inst [concat [dict values $taps] $subtaps $leaf_gates] { [[clock_output $inst] getNet] getName }]
+    set tree_nets [lmap inst [concat $subtaps $leaf_gates] { [[clock_output $inst] getNet] getName }]
     foreach clock {rx hclk} {
         lappend tree_nets [[[[dict get $muxes $clock] findITerm X] getNet] getName]
     }
@@ -478,8 +585,9 @@ if {$::env(CLOCK_STEP) eq "tree"} {
             [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
     }
 
-    # Repair must keep the trunk, the taps and the delay cells; the muxes follow once the scan clock is lined up
-    foreach inst [concat $::trunk_cells $leaf_gates $subtaps] {
+    # Repair must keep the trunk, the taps, the reset trees and the delay cells; the muxes follow once the scan
+    # clock is lined up
+    foreach inst [concat $::trunk_cells $leaf_gates $subtaps $reset_cells] {
         if {![string match *mux2* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
     }
     foreach inst [$block getInsts] {

@@ -1,7 +1,8 @@
 # Routing of pastel_ppf
 #
 # ROUTE_STEP global: global route, judged by its overflow, then antenna repair on the global routes.
-# ROUTE_STEP detail: detailed route, filler cells, and the timing of the extracted layout at both corners.
+# ROUTE_STEP detail: detailed route, then repair of timing and limits on the extracted routed layout (the ECO
+# rounds), filler cells, and the timing of the extracted layout at both corners.
 
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
@@ -36,8 +37,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # The route goes on with overflow so that the detailed router shows where it stays; the overflow is reported
     global_route -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 
-    # Hold repair on the parasitics of the global routes, at both corners. Setup and electrical repair here
-    # added about 1,500 buffers to the crowded bands, and the detailed route then left twice the violations.
+    # Hold repair on the parasitics of the global routes, at both corners; setup waits for the extracted routes
     estimate_parasitics -global_routing
     global_route -start_incremental
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
@@ -62,6 +62,15 @@ detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(ROUTE_ITER
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 write_db $out/4_2_route.odb
 write_def $out/4_2_route.def
+
+# ECO rounds
+# Setup, hold, slew and load are repaired on the extracted routes of the functional mode at both corners, and
+# each round is routed and extracted again; a round that makes things worse is undone.
+set_extraction_rules_file $::env(RCX_RULES)
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args {-for_timing} \
+    -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+write_db $out/4_2_eco.odb
 
 # Filler cells in every gap of the rows
 filler_placement $::env(FILL_CELLS)

@@ -93,6 +93,9 @@ CLOCK_LAYERS_NDR := met3:met4
 TRUNK_BUFFER := sky130_fd_sc_hd__clkbuf_16
 TRUNK_STEP := 1000
 TAP_SINKS := 450
+BRANCH_LOADS := 4
+# Loads of each leaf buffer of the reset trees
+RESET_LOADS := 60
 TREE_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 TREE_MAX_SLEW := 0.18
 TREE_MAX_SKEW := 0.25
@@ -112,6 +115,12 @@ ANTENNA_MARGIN := 30
 ROUTE_ITERATIONS := 30
 FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ECO
+# Rounds of repair on the extracted routed layout, and the slack they aim for
+ECO_ROUNDS := 5
+ECO_SETUP_MARGIN := 0.02
+ECO_HOLD_MARGIN := 0.02
 
 # GDS
 KIT_CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
