@@ -153,7 +153,11 @@ $(GLOBAL_ROUTE): $(ROUTE_DIR)/inputs.sha
 $(ROUTED_DEF): $(GLOBAL_ROUTE)
 	STAGE_DIR=$(ROUTE_DIR) ROUTE_STEP=detail $(PNR) $(PNR_LOG) $(ROUTE_DIR)/detail.log flow/route.tcl > /dev/null \
 		|| { tail -30 $(ROUTE_DIR)/detail.log; exit 1; }
-	cat $(ROUTE_DIR)/global.json $(ROUTE_DIR)/route.json
+	STAGE_DIR=$(ROUTE_DIR) ROUTE_STEP=shift $(PNR) $(PNR_LOG) $(ROUTE_DIR)/shift.log flow/route.tcl > /dev/null \
+		|| { tail -30 $(ROUTE_DIR)/shift.log; exit 1; }
+	STAGE_DIR=$(ROUTE_DIR) ROUTE_STEP=fill $(PNR) $(PNR_LOG) $(ROUTE_DIR)/fill.log flow/route.tcl > /dev/null \
+		|| { tail -30 $(ROUTE_DIR)/fill.log; exit 1; }
+	cat $(ROUTE_DIR)/global.json $(ROUTE_DIR)/shift.json $(ROUTE_DIR)/route.json
 
 # GDS: the routed DEF streamed with the layouts of the kit's cells and the SRAM
 GDS_DIR := $(BUILD)/gds

@@ -1,8 +1,11 @@
 # Routing of pastel_ppf
 #
 # ROUTE_STEP global: global route, judged by its overflow, then antenna repair on the global routes.
-# ROUTE_STEP detail: detailed route, then repair of timing and limits on the extracted routed layout (the ECO
-# rounds), filler cells, and the timing of the extracted layout at both corners.
+# ROUTE_STEP detail: detailed route, then repair of timing and limits on the extracted routed layout in the
+# functional mode (the ECO rounds).
+# ROUTE_STEP shift: ECO rounds for hold in the scan shift mode.
+# ROUTE_STEP fill: last ECO rounds for setup in the functional mode, filler cells, and the timing of the
+# extracted layout at both corners.
 
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
@@ -15,14 +18,19 @@ read_liberty -corner slow $::env(SLOW_LIB)
 read_liberty -corner slow $::env(SRAM_LIB)
 read_liberty -corner fast $::env(FAST_LIB)
 read_liberty -corner fast $::env(SRAM_LIB)
-if {$::env(ROUTE_STEP) eq "global"} {
-    read_db $::env(CTS_DIR)/3_cts.odb
-} else {
-    read_db $out/4_1_global.odb
+switch $::env(ROUTE_STEP) {
+    global { read_db $::env(CTS_DIR)/3_cts.odb }
+    detail { read_db $out/4_1_global.odb }
+    shift { read_db $out/4_2_eco.odb }
+    fill { read_db $out/4_2_shift.odb }
 }
 set ::clock_tree_built 1
-set ::scan_en_free 1
-read_sdc $::env(FUNC_SDC)
+if {$::env(ROUTE_STEP) eq "shift"} {
+    read_sdc $::env(SHIFT_SDC)
+} else {
+    set ::scan_en_free 1
+    read_sdc $::env(FUNC_SDC)
+}
 source $::env(RC_SETTINGS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_PLACE)
@@ -58,19 +66,56 @@ if {$::env(ROUTE_STEP) eq "global"} {
     exit
 }
 
-detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-write_db $out/4_2_route.odb
-write_def $out/4_2_route.def
+if {$::env(ROUTE_STEP) eq "detail"} {
+    detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+    write_db $out/4_2_route.odb
+    write_def $out/4_2_route.def
 
-# ECO rounds
-# Setup, hold, slew and load are repaired on the extracted routes of the functional mode at both corners, and
-# each round is routed and extracted again; a round that makes things worse is undone.
+    # ECO rounds
+    # Setup, hold, slew and load are repaired on the extracted routes of the functional mode at both corners, and
+    # each round is routed and extracted again; a round that makes things worse is undone. Port buffers stay, and
+    # the scan_mode net, held by case analysis, is repaired as well.
+    set_extraction_rules_file $::env(RCX_RULES)
+    set_opt_config -keep_port_buffers 1
+    repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(ECO_SETUP_MARGIN) \
+        -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args {-for_timing} \
+        -design_args [list -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)] \
+        -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+    write_db $out/4_2_eco.odb
+    exit
+}
+
+if {$::env(ROUTE_STEP) eq "shift"} {
+    # ECO rounds in shift
+    # The scan ports and the shift paths are timed against scan_clk in this mode alone, so their hold is mended
+    # here, on the layout that the functional rounds left. Setup has over 18 ns in hand in this mode.
+    set_extraction_rules_file $::env(RCX_RULES)
+    set_opt_config -keep_port_buffers 1
+    repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design \
+        -extract_args {-for_timing} \
+        -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+    set figures {}
+    foreach corner {slow fast} {
+        set path [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -group_path_count 1] 0]
+        lappend figures [format {"shift_hold_%s_ns": %.3f} $corner [get_property $path slack]]
+    }
+    set file [open $out/shift.json w]
+    puts $file "{[join $figures {, }]}"
+    close $file
+    write_db $out/4_2_shift.odb
+    exit
+}
+
+# Last ECO rounds in the functional mode
+# Setup again, after the hold buffers of the shift mode; hold is not repaired and no buffer is taken out, so the
+# shift mode's hold buffers stay.
 set_extraction_rules_file $::env(RCX_RULES)
-repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args {-for_timing} \
+set_opt_config -keep_port_buffers 1
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold \
+    -extract_args {-for_timing} -repair_args {-skip_buffer_removal} \
+    -design_args [list -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)] \
     -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
-write_db $out/4_2_eco.odb
 
 # Filler cells in every gap of the rows
 filler_placement $::env(FILL_CELLS)
