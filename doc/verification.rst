@@ -207,6 +207,14 @@ they differ from the committed ones. Logs go to ``build/bench``, or to ``BENCH_B
 given. All ten runs take about 3 s together in Verilator and about 4.5 s in the four-state
 simulator. The Verilator build takes about a minute on 4 threads.
 
+In the four-state simulator the bench also checks at every edge, once the resets have acted,
+that no control output is unknown (``st_tvalid``, ``st_tlast``, ``wave_out_valid``,
+``rcv_ready``, ``ahb_hreadyout``, ``ahb_hresp``). In Verilator, which has two states, this
+check cannot fire. It was seen to fail on a copy of the port front whose ``rcv_ready`` is
+unknown during and after the receiver reset, in run ``reset_rx``::
+
+    BENCH FAIL cycle 13: rcv_ready xxx is unknown
+
 Results
 -------
 

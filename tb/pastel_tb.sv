@@ -181,6 +181,20 @@ module pastel_tb;
     if (failures <= MAX_FAILURES) $display("BENCH FAIL cycle %0d: %s", core_cycle, text);
   endfunction
 
+  // control outputs known at every edge once the resets have acted (the four-state simulator can see X)
+  always @(posedge core_clk)
+    if (judging && !scan_active && $isunknown({st_tvalid, st_tlast, wave_out_valid}))
+      fail($sformatf("a control output is unknown: st_tvalid %b st_tlast %b wave_out_valid %b",
+                     st_tvalid, st_tlast, wave_out_valid));
+
+  always @(posedge rx_clk)
+    if (judging && !scan_active && $isunknown(rcv_ready))
+      fail($sformatf("rcv_ready %h is unknown", rcv_ready));
+
+  always @(posedge hclk)
+    if (judging && !scan_active && $isunknown({ahb_hreadyout, ahb_hresp}))
+      fail($sformatf("ahb_hreadyout %b ahb_hresp %b are unknown", ahb_hreadyout, ahb_hresp));
+
   // random values for idle buses, the same in every simulator
   logic [63:0] noise_state = 64'h9E37_79B9_7F4A_7C15;
 
