@@ -223,10 +223,16 @@ proc port_place {port} {
 }
 
 
+# A macro's clock pin lies at its edge, far from the macro's middle
+proc sink_place {term} {
+    if {[[[$term getInst] getMaster] isBlock]} { return [box_centre [$term getBBox]] }
+    box_centre [[$term getInst] getBBox]
+}
+
 # Groups of about size sinks by location, by a few rounds of k-means from equal slices along x
-proc sink_groups {sinks size} {
-    set count [expr {max(1, int(ceil([llength $sinks] / double($size))))}]
-    set points [lsort -real -index 1 [lmap term $sinks { list $term {*}[box_centre [[$term getInst] getBBox]] }]]
+proc sink_groups {sinks size {count 0}} {
+    set count [expr {min(max($count, 1, int(ceil([llength $sinks] / double($size)))), [llength $sinks])}]
+    set points [lsort -real -index 1 [lmap term $sinks { list $term {*}[sink_place $term] }]]
     set centres {}
     for {set group 0} {$group < $count} {incr group} {
         set slice [lrange $points [expr {$group * [llength $points] / $count}] [expr {($group + 1) * [llength $points] / $count - 1}]]
@@ -277,7 +283,8 @@ foreach {clock port} {core core_clk rx rx_clk hclk hclk} {
 
 # Free bands and columns
 # Clock wires and cells keep to the space between the banks: the strips, the channels and the centre band run
-# across the core, and the bands and column gaps run up it.
+# across the core, and the bands and column gaps run up it. A gap of two halos or a little less, as the column
+# gaps are, becomes a line at its middle.
 set bank_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -290,7 +297,12 @@ proc free_spans {low high spans} {
     set edge $low
     foreach span [lsort -real -index 0 $spans] {
         lassign $span from to
-        if {$from - $::halo > $edge} { lappend free [list $edge [expr {$from - $::halo}]] }
+        if {$from - $::halo > $edge} {
+            lappend free [list $edge [expr {$from - $::halo}]]
+        } elseif {$from > $edge - $::halo} {
+            set gap [expr {($from + $edge - $::halo) / 2}]
+            lappend free [list $gap $gap]
+        }
         set edge [expr {max($edge, $to + $::halo)}]
     }
     if {$high > $edge} { lappend free [list $edge $high] }
@@ -318,6 +330,93 @@ proc free_point {x y} {
     set to_column [expr {min(abs($x - [lindex $column 0]), abs($x - [lindex $column 1]))}]
     if {$to_band <= $to_column} { return [list $x [middle $band]] }
     list [middle $column] $y
+}
+
+# Band or column of a point, for points in the free space
+proc zone {place} {
+    lassign [free_point {*}$place] x y
+    set index 0
+    foreach band $::bands {
+        if {[inside $y $band]} { return band_$index }
+        incr index
+    }
+    set index 0
+    foreach column $::columns {
+        if {[inside $x $column]} { return column_$index }
+        incr index
+    }
+}
+
+# Shortest way between two free points that keeps to the bands and columns
+proc free_way {from to} {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set ways {}
+    foreach band $::bands {
+        if {[inside $y1 $band] && [inside $y2 $band]} { lappend ways [list $from [list $x2 $y1] $to] }
+        if {[inside $y1 $band]} {
+            foreach column $::columns {
+                if {[inside $x2 $column]} { lappend ways [list $from [list $x2 $y1] $to] }
+            }
+        }
+    }
+    foreach column $::columns {
+        if {[inside $x1 $column] && [inside $x2 $column]} { lappend ways [list $from [list $x1 $y2] $to] }
+        if {[inside $x1 $column]} {
+            foreach band $::bands {
+                if {[inside $y2 $band]} { lappend ways [list $from [list $x1 $y2] $to] }
+            }
+        }
+    }
+    foreach start $::bands {
+        if {![inside $y1 $start]} continue
+        foreach end $::bands {
+            if {![inside $y2 $end]} continue
+            foreach column $::columns {
+                set x [middle $column]
+                lappend ways [list $from [list $x $y1] [list $x $y2] $to]
+            }
+        }
+    }
+    foreach start $::columns {
+        if {![inside $x1 $start]} continue
+        foreach end $::columns {
+            if {![inside $x2 $end]} continue
+            foreach band $::bands {
+                set y [middle $band]
+                lappend ways [list $from [list $x1 $y] [list $x2 $y] $to]
+            }
+        }
+    }
+    if {![llength $ways]} { return [list $from [list $x2 $y1] $to] }
+    lindex [lsort -real -index 1 [lmap way $ways { list $way [way_length $way] }]] 0 0
+}
+
+proc way_length {points} {
+    set length 0.0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    return $length
+}
+
+# Sink groups of about size that keep within one band or column, so that no group spans a bank, and that
+# reach no farther than about reach across
+proc zone_groups {sinks size reach} {
+    set zones [dict create]
+    foreach term $sinks {
+        dict lappend zones [zone [sink_place $term]] $term
+    }
+    set groups {}
+    dict for {name members} $zones {
+        set places [lmap term $members { sink_place $term }]
+        set xs [lmap place $places { lindex $place 0 }]
+        set ys [lmap place $places { lindex $place 1 }]
+        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        lappend groups {*}[sink_groups $members $size [expr {int(ceil($extent / $reach))}]]
+    }
+    return $groups
 }
 
 if {$::env(CLOCK_STEP) eq "tree"} {
@@ -352,11 +451,13 @@ if {$::env(CLOCK_STEP) eq "tree"} {
     # Regions
     # A region is everything behind its regional gate, and the ungated branch is every other load of the core
     # root net, which one buffer takes over. The gates and that buffer are the four taps, side by side at the hub
-    # in the middle of the centre band.
+    # in the north strip below the pin. From there every sink has a way along the bands and columns that never
+    # turns back, whereas a hub in the centre band added the detour round the middle bank column to every way.
     set core_mux [dict get $muxes core]
     set root_net [[$core_mux findITerm X] getNet]
     lassign [port_place core_clk] pin_x
-    set hub [list $pin_x $hub_y]
+    set north_y [middle [lindex [lsort -real -index 0 $::bands] end]]
+    set hub [list $pin_x $north_y]
     set taps [dict create]
     set ungated_loads {}
     foreach term [$root_net getITerms] {
@@ -376,7 +477,7 @@ if {$::env(CLOCK_STEP) eq "tree"} {
     dict set taps ungated [$block findInst [get_full_name $ungated_buffer]]
     set offset -15.0
     dict for {region inst} $taps {
-        place_at $inst [list [expr {$pin_x + $offset}] $hub_y]
+        place_at $inst [list [expr {$pin_x + $offset}] $north_y]
         set offset [expr {$offset + 10.0}]
         lappend ::trunk_cells $inst
     }
@@ -393,7 +494,7 @@ if {$::env(CLOCK_STEP) eq "tree"} {
             set term
         }]
         set index 0
-        foreach group [sink_groups $loads $::env(TAP_SINKS)] {
+        foreach group [zone_groups $loads $::env(TAP_SINKS) $::env(TAP_REACH)] {
             lassign $group centre members
             set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [lmap term $members { sta_pin $term }] \
                 -location [free_point {*}$centre] -buffer_name clock_subtap_${region}_$index \
@@ -406,52 +507,73 @@ if {$::env(CLOCK_STEP) eq "tree"} {
     }
 
     # Branches
-    # Each tap reaches its sub-taps and leaf gates through its own buffers on the trunk rule: a branch buffer at
-    # the middle of every few of them, with a chain of trunk buffers from the hub to each branch and from each
-    # branch to each of its loads wherever the way is longer than a trunk step. The tree builder then only builds
-    # the short trees below the sub-taps and leaf gates.
-    proc way {from to} {
-        lassign $from x1 y1
-        lassign $to x2 y2
-        list $from [list $x2 $y1] $to
-    }
+    # Each tap reaches its sub-taps and leaf gates through its own buffers on the trunk rule, along the bands and
+    # columns. Loads whose ways from the hub end on the same leg, in one band or column and on one side of the
+    # turn into it, are taken in runs of BRANCH_LOADS from the hub outwards. A branch buffer at the nearest load
+    # of each run drives chains to the others, so no way turns back. The tree builder then only builds the short
+    # trees below the sub-taps and leaf gates.
+    set hub_zone [zone $hub]
     set branch_count 0
     dict for {region inst} $taps {
         set net [[clock_output $inst] getNet]
-        set loads {}
+        set legs [dict create]
         foreach term [$net getITerms] {
-            if {[$term isInputSignal]} { lappend loads $term }
+            if {![$term isInputSignal]} continue
+            set end [box_centre [[$term getInst] getBBox]]
+            set path [free_way $hub $end]
+            set area [zone $end]
+            if {$area eq $hub_zone} {
+                set leg [list $area [expr {[lindex $end 0] > [lindex $hub 0]}]]
+            } elseif {[string match column_* $area]} {
+                set leg [list $area]
+            } else {
+                set turn [lindex $path end-1 0]
+                set leg [list $area $turn [expr {[lindex $end 0] > $turn}]]
+            }
+            dict lappend legs $leg [list $term $end [way_length $path]]
         }
         set index 0
-        foreach group [sink_groups $loads $::env(BRANCH_LOADS)] {
-            lassign $group centre members
-            set place [free_point {*}$centre]
-            set heads {}
-            foreach term $members {
-                set end [box_centre [[$term getInst] getBBox]]
-                lappend heads {*}[buffer_chain [list [sta_pin $term]] [way $place $end] $trunk_cell $step \
-                    clock_branch_${region}_${index}_[llength $heads]]
+        set sides [dict create]
+        dict for {leg loads} $legs {
+            set loads [lsort -real -index 2 $loads]
+            for {set first 0} {$first < [llength $loads]} {incr first $::env(BRANCH_LOADS)} {
+                set run [lrange $loads $first [expr {$first + $::env(BRANCH_LOADS) - 1}]]
+                set place [lindex $run 0 1]
+                set heads {}
+                foreach load $run {
+                    lassign $load term end
+                    lappend heads {*}[buffer_chain [list [sta_pin $term]] [free_way $place $end] $trunk_cell $step \
+                        clock_branch_${region}_${index}_[llength $heads]]
+                }
+                set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $heads -location $place \
+                    -buffer_name clock_branch_${region}_$index -net_name clock_branch_${region}_$index]
+                set buffer [$block findInst [get_full_name $buffer]]
+                lappend ::trunk_cells $buffer
+                set path [free_way $hub $place]
+                set head [buffer_chain [list [sta_pin [$buffer findITerm A]]] $path $trunk_cell $step \
+                    clock_branch_${region}_${index}_hub 0 1]
+                dict lappend sides [expr {[lindex $path 1 0] < [lindex $hub 0]}] {*}$head
+                incr index
             }
-            set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $heads -location $place \
-                -buffer_name clock_branch_${region}_$index -net_name clock_branch_${region}_$index]
-            set buffer [$block findInst [get_full_name $buffer]]
-            lappend ::trunk_cells $buffer
-            buffer_chain [list [sta_pin [$buffer findITerm A]]] [way $hub $place] $trunk_cell $step \
-                clock_branch_${region}_${index}_hub 0 1
-            incr index
         }
         incr branch_count $index
+
+        # A clock gate is too weak for the chain heads at the hub, so a trunk buffer beside it drives the heads of
+        # each side
+        if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+            dict for {side heads} $sides {
+                set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $heads -location $hub \
+                    -buffer_name clock_branch_${region}_fan_$side -net_name clock_branch_${region}_fan_$side]
+                lappend ::trunk_cells [$block findInst [get_full_name $buffer]]
+            }
+        }
     }
     puts "clock trunk: $branch_count branches from the taps to the sub-taps and leaf gates"
 
-    # Trunk from the mux along the north strip, down the nearest column gap and along the centre band to the hub
+    # Root from the mux to the hub
     set heads [lmap inst [dict values $taps] { sta_pin [clock_input $inst] }]
     lassign [box_centre [$core_mux getBBox]] mux_x mux_y
-    set north_y [middle [lindex [lsort -real -index 0 $::bands] end]]
-    set trunk_column [middle [nearest $pin_x [lrange [lsort -real -index 0 $::columns] 1 end-1]]]
-    set trunk_path [list [list $mux_x $north_y] [list $trunk_column $north_y] [list $trunk_column $hub_y] $hub]
-    set heads [buffer_chain $heads $trunk_path $trunk_cell $step clock_trunk 1]
-    buffer_chain $heads [list [list $mux_x $mux_y] [list $mux_x $north_y]] $trunk_cell $step clock_root 1
+    buffer_chain $heads [list [list $mux_x $mux_y] $hub] $trunk_cell $step clock_root 1
 
     # Scan clock from its pin at the south edge to the three muxes
     # A common part runs up a column gap to the centre band, where branches leave for each mux.
@@ -475,7 +597,13 @@ if {$::env(CLOCK_STEP) eq "tree"} {
     # Each reset synchronizer's release must reach every register of its domain within the recovery time, and the
     # buffers that placement repair strung on it took up to 8 ns. They are taken off, and a tree like the clock's
     # is built from the synchronizer's output: a leaf buffer at the middle of every RESET_LOADS loads, and branches
-    # of trunk buffers to them at most half a trunk step apart, since these nets are timed as signal wires. Inverters stay, since the synchronizer's output also feeds logic.
+    # of trunk buffers to them at most half a trunk step apart, since these nets are timed as signal wires.
+    # Inverters stay, since the synchronizer's output also feeds logic.
+    proc way {from to} {
+        lassign $from x1 y1
+        lassign $to x2 y2
+        list $from [list $x2 $y1] $to
+    }
     set reset_cells {}
     set reset_step [expr {$step / 2}]
     foreach domain {core rx} {
@@ -539,8 +667,7 @@ if {$::env(CLOCK_STEP) eq "tree"} {
     # The nets from the pins through the muxes to the taps get double width and spacing on the clock layers
     create_ndr -name clock_trunk -width [list $::env(CLOCK_LAYERS_NDR) *2] -spacing [list $::env(CLOCK_LAYERS_NDR) *2]
     set trunk_nets {}
-    foreach inst [concat [dict values $muxes] [lsearch -all -inline -glob [lmap inst $::trunk_cells { $inst getName }] clock_trunk_*] \
-        [lsearch -all -inline -glob [lmap inst $::trunk_cells { $inst getName }] clock_branch_*] \
+    foreach inst [concat [dict values $muxes] [lsearch -all -inline -glob [lmap inst $::trunk_cells { $inst getName }] clock_branch_*] \
         [lsearch -all -inline -glob [lmap inst $::trunk_cells { $inst getName }] clock_root_*] \
         [lsearch -all -inline -glob [lmap inst $::trunk_cells { $inst getName }] scan_*]] {
         if {![string match *dbInst* $inst]} { set inst [$block findInst $inst] }

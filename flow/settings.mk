@@ -87,12 +87,14 @@ PICTURE_RENDER_WIDTH := 2400
 
 # Clock tree
 # The trunk and the scan clock run on met3 and met4 under a rule of double width and spacing, with a buffer at
-# most TRUNK_STEP um apart. Each region's sinks are split into groups of about TAP_SINKS under one sub-tap.
+# most TRUNK_STEP um apart. Each region's sinks are split into groups of about TAP_SINKS under one sub-tap, each
+# within one band or column and about TAP_REACH um across.
 CLOCK_LAYERS := met3-met4
 CLOCK_LAYERS_NDR := met3:met4
 TRUNK_BUFFER := sky130_fd_sc_hd__clkbuf_16
 TRUNK_STEP := 1000
-TAP_SINKS := 450
+TAP_SINKS := 150
+TAP_REACH := 500
 BRANCH_LOADS := 4
 # Loads of each leaf buffer of the reset trees
 RESET_LOADS := 60
