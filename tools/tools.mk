@@ -13,3 +13,7 @@ PNR_LOG = -log
 ODB_PYTHON = $(OPENROAD) -no_splash -threads $(THREADS) -exit -python
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
 KLAYOUT := klayout
+
+# Repair rounds on the routed layout, in laypnr's own commands, sourced by flow/route.tcl
+ECO_SCRIPT := tools/eco.tcl
+export ECO_SCRIPT

@@ -1,0 +1,36 @@
+# Repair rounds on the routed layout, with laypnr's own commands
+#
+# Sourced by flow/route.tcl. Each round repairs on the extracted routes, routes and extracts again, and is
+# undone if it makes things worse. Port buffers are kept (set_opt_config -keep_port_buffers), since a round
+# otherwise takes out those that do not pay for themselves in timing.
+
+proc eco_route_args {} {
+    list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+}
+
+proc eco_design_args {} {
+    list -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+
+# Setup, hold, slew and load in the mode whose constraints are loaded
+proc eco_rounds {} {
+    set_opt_config -keep_port_buffers 1
+    repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(ECO_SETUP_MARGIN) \
+        -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args {-for_timing} -design_args [eco_design_args] \
+        -route_args [eco_route_args]
+}
+
+# Hold alone
+proc eco_hold_rounds {} {
+    set_opt_config -keep_port_buffers 1
+    repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design \
+        -extract_args {-for_timing} -route_args [eco_route_args]
+}
+
+# Setup, slew and load, without hold repair and without taking any buffer out
+proc eco_setup_rounds {} {
+    set_opt_config -keep_port_buffers 1
+    repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold \
+        -extract_args {-for_timing} -repair_args {-skip_buffer_removal} -design_args [eco_design_args] \
+        -route_args [eco_route_args]
+}
