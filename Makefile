@@ -137,7 +137,8 @@ ROUTED_DEF := $(ROUTE_DIR)/4_3_fill.def
 route: $(ROUTED_DEF)
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/3_cts.def FORCE
-	@$(PYTHON) flow/stamp.py $@ $(CTS_DIR)/3_cts.def $(FUNC_SDC) flow/route.tcl flow/supplies.tcl $(SRAM_LEF) $(RCX_RULES) \
+	@$(PYTHON) flow/stamp.py $@ $(CTS_DIR)/3_cts.def $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl $(ECO_SCRIPT) flow/supplies.tcl \
+		$(SRAM_LEF) $(RCX_RULES) \
 		--value "$(ROUTE_SETTINGS)"
 
 GLOBAL_ROUTE := $(ROUTE_DIR)/4_1_global.odb

@@ -3,21 +3,23 @@
 # ROUTE_STEP global: global route, judged by its overflow, then antenna repair on the global routes.
 # ROUTE_STEP detail: detailed route, then repair of timing and limits on the extracted routed layout in the
 # functional mode (the ECO rounds).
-# ROUTE_STEP shift: ECO rounds for hold in the scan shift mode.
+# ROUTE_STEP shift: ECO rounds for hold in the scan shift mode, at three corners.
 # ROUTE_STEP fill: last ECO rounds for setup in the functional mode, filler cells, and the timing of the
 # extracted layout at both corners.
 
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
 
-define_corners slow fast
+# The shift mode's hold at the scan ports came out worst at the typical corner, so its step loads that too
+set corners [expr {$::env(ROUTE_STEP) eq "shift" ? {slow typical fast} : {slow fast}}]
+define_corners {*}$corners
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_lef $::env(SRAM_LEF)
-read_liberty -corner slow $::env(SLOW_LIB)
-read_liberty -corner slow $::env(SRAM_LIB)
-read_liberty -corner fast $::env(FAST_LIB)
-read_liberty -corner fast $::env(SRAM_LIB)
+foreach corner $corners {
+    read_liberty -corner $corner $::env([string toupper $corner]_LIB)
+    read_liberty -corner $corner $::env(SRAM_LIB)
+}
 switch $::env(ROUTE_STEP) {
     global { read_db $::env(CTS_DIR)/3_cts.odb }
     detail { read_db $out/4_1_global.odb }
@@ -74,14 +76,10 @@ if {$::env(ROUTE_STEP) eq "detail"} {
 
     # ECO rounds
     # Setup, hold, slew and load are repaired on the extracted routes of the functional mode at both corners, and
-    # each round is routed and extracted again; a round that makes things worse is undone. Port buffers stay, and
-    # the scan_mode net, held by case analysis, is repaired as well.
+    # each round is routed and extracted again; a round that makes things worse is undone. Port buffers stay.
     set_extraction_rules_file $::env(RCX_RULES)
-    set_opt_config -keep_port_buffers 1
-    repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(ECO_SETUP_MARGIN) \
-        -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args {-for_timing} \
-        -design_args [list -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)] \
-        -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+    source $::env(ECO_SCRIPT)
+    eco_rounds
     write_db $out/4_2_eco.odb
     exit
 }
@@ -91,12 +89,10 @@ if {$::env(ROUTE_STEP) eq "shift"} {
     # The scan ports and the shift paths are timed against scan_clk in this mode alone, so their hold is mended
     # here, on the layout that the functional rounds left. Setup has over 18 ns in hand in this mode.
     set_extraction_rules_file $::env(RCX_RULES)
-    set_opt_config -keep_port_buffers 1
-    repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design \
-        -extract_args {-for_timing} \
-        -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+    source $::env(ECO_SCRIPT)
+    eco_hold_rounds
     set figures {}
-    foreach corner {slow fast} {
+    foreach corner $corners {
         set path [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -group_path_count 1] 0]
         lappend figures [format {"shift_hold_%s_ns": %.3f} $corner [get_property $path slack]]
     }
@@ -111,11 +107,8 @@ if {$::env(ROUTE_STEP) eq "shift"} {
 # Setup again, after the hold buffers of the shift mode; hold is not repaired and no buffer is taken out, so the
 # shift mode's hold buffers stay.
 set_extraction_rules_file $::env(RCX_RULES)
-set_opt_config -keep_port_buffers 1
-repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold \
-    -extract_args {-for_timing} -repair_args {-skip_buffer_removal} \
-    -design_args [list -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)] \
-    -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+source $::env(ECO_SCRIPT)
+eco_setup_rounds
 
 # Filler cells in every gap of the rows
 filler_placement $::env(FILL_CELLS)

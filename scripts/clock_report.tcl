@@ -29,14 +29,16 @@ proc sta_pin {iterm} {
     get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# Register and macro clock pins behind a net, through buffers, inverters and clock gates
+# Register and macro clock pins behind a net, through buffers, inverters and clock gates. Antenna diodes and
+# the loads that antenna repair hangs on a net (an inverter whose output is left open) are no sinks.
 proc clock_sinks {net} {
     set sinks {}
     foreach term [$net getITerms] {
         if {![$term isInputSignal]} continue
         set inst [$term getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {__(s?dlclkp|clkbuf|buf|clkinv|inv|clkdlybuf\w*|dlygate\w*)_\d+$} $master] \
+        if {[regexp {__diode_\d+$} $master]} continue
+        if {[regexp {__(s?dlclkp|clkbuf|buf|clkinvlp|clkinv|inv|clkdlybuf\w*|dlygate\w*)_\d+$} $master] \
                 && [[$term getMTerm] getName] in {CLK A}} {
             foreach output {GCLK X Y} {
                 set next [$inst findITerm $output]
