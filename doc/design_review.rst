@@ -3,30 +3,31 @@ Design review
 
 The plan was reviewed by reviewers who had no part in it, with only the requirements
 and the plan in hand. They worked concrete cases through it and reported the faults
-they could show. A second review of the plan added the cases S1 to S6. The plan and
+they could show. A second review of the plan added the cases S1 to S6, and a third
+review of the changed floorplan the cases F1 to F8. The plan and
 the specification were then fixed as below. The last column names the bench run
 (``+test=NAME``), the protocol model or the layout run that covers each case; "open"
-marks a run that has not been made yet.
+marks a run that has not been made yet or a target that a run still misses.
 
 First review
 ------------
 
-=== ====================================================================================================================================================================================== ======== ========================================================================================================================================================================== =========================================================================
+=== ====================================================================================================================================================================================== ======== ========================================================================================================================================================================== =================================================================================================================================================================================
 #   failing case                                                                                                                                                                           severity fix, or reason for none                                                                                                                                                    covered by
-=== ====================================================================================================================================================================================== ======== ========================================================================================================================================================================== =========================================================================
+=== ====================================================================================================================================================================================== ======== ========================================================================================================================================================================== =================================================================================================================================================================================
 R1  Rows were issued on credits of 12 into a buffer of LANES + 12. With about four cycles from issue to merge only one row is in flight, so a slot takes 192 to 240 cycles, not 48 and 72. serious  Each row reserves its exact count from the written maps, and the carry buffer covers the whole counted round trip.                                                         ``workload`` figures ``row_slot_cycles`` and ``full_slot_cycles``
 R2  Base 100 retires while port 3 holds firing 110. The base moves to 101, firing 110 gets d = 9, the slot being read, and overwrites rows before they are read.                           serious  The retiring slot stays out of the window until its last row is read (only d <= 8 during a retire). Epoch, maps, close bits and descriptor clear at the end of the retire. Murphi message model; ``window``
 R3  A record passes the window check at t, its slot times out at t+1, and the write lands at t+2 with a stale epoch and a map bit for the next firing.                                     serious  Write fence: maps and rows are read no earlier than two cycles after the retire starts. A set map bit with a stale tag gives a point flagged invalid.                      Murphi pipeline model (a fence of one cycle fails); ``timeout``
 R4  st_tready low for 2,500 cycles with a firing every 1,000: firings 111 and 112 are dropped but their records written, and their blocks go out with old descriptors.                     serious  A valid bit for each descriptor. A slot without one times out and says so in its header. Forced retires continue until the held firing's slot is free.                     Murphi message model; ``stall``
 R5  core_rst_n reached the rx side only through a synchronizer, so up to 36 records were accepted and flushed. hresetn went through a synchronizer, losing the first access.               serious  The reset handshake of the plan: the core enters reset only once every rcv_ready is low. hresetn goes straight to the AHB slave.                                           ``reset_core``, ``reset_rx``, ``reset_ahb``
-R6  In shift mode scan_clk drives trees of about 4.5, 2 and 1 ns insertion, and hclk port registers sit 1.8 ns off the mean.                                                               serious  scan_clk reaches the rx_clk and hclk muxes through delay that lines up the three trees.                                                                                    sign-off in mode ``shift`` at both corners (open)
+R6  In shift mode scan_clk drives trees of about 4.5, 2 and 1 ns insertion, and hclk port registers sit 1.8 ns off the mean.                                                               serious  scan_clk reaches the rx_clk and hclk muxes through delay that lines up the three trees.                                                                                    sign-off run 7 in mode ``shift`` at ss, tt and ff: ``clocks`` passes (port registers of the three domains near one mean); hold at the scan and receiver ports is open by 0.044 ns
 R7  At about 3,000 cells a lane the sizing rule picks 10 lanes, but the stream carries 8 points a beat.                                                                                    serious  No change to the rule. The throughput figures use ``min(LANES, 8)``. The first synthesis gave more cells than planned, and the rule picked 2 lanes.                        first synthesis run record; ``workload`` figures
-R8  The SRAM Liberty charges about 3 mW a clocked port, and the limits add 4 mW on top. A grid sized for 4 mW a macro fails.                                                               serious  Grid sized for about 10 mW a macro, fed at the SoC's feed points stated in the integration notes.                                                                          grid drop estimate of the floorplan; sign-off ``ir`` and ``power`` (open)
+R8  The SRAM Liberty charges about 3 mW a clocked port, and the limits add 4 mW on top. A grid sized for 4 mW a macro fails.                                                               serious  Grid sized for about 10 mW a macro, fed at the SoC's feed points stated in the integration notes.                                                                          sign-off run 7: ``power`` 209.3 mW and ``ir`` 1.34% (24.1 mV) at the feed points of the integration notes, both estimates
 R9  Headers, trailers and padding cost about 3.5 beats a slot back to back, so the packer FIFO fills within two blocks.                                                                    moderate The specification states the commit time and the sustained rate, and the figures are taken on blocks that start with the packer empty.                                     ``workload`` figures and its sustained-rate line
-R10 The 576 map bits of a slot would cross the die from twelve ingress writers.                                                                                                            moderate The written maps sit in one block beside the commit.                                                                                                                       first global route congestion map (open)
+R10 The 576 map bits of a slot would cross the die from twelve ingress writers.                                                                                                            moderate The written maps sit in one block beside the commit.                                                                                                                       global route of sign-off run 7 (2,387 over capacity, usage 53.6%) and its detailed route with no violations
 R11 A close-only record gives row channel * 3 + 3, which is the next channel's return 0.                                                                                                   moderate Close-only records update the close bits and are never written.                                                                                                            Murphi message model; ``window``
-R12 The clock mux and two gate levels take about 1.9 ns, leaving about 2.6 ns of the 4.5 ns insertion for trunk and leaves.                                                                moderate Budgets stated in the plan. The trunk is placed buffers, and the regional gates sit high in it.                                                                            clock report on the routed database (open)
-=== ====================================================================================================================================================================================== ======== ========================================================================================================================================================================== =========================================================================
+R12 The clock mux and two gate levels take about 1.9 ns, leaving about 2.6 ns of the 4.5 ns insertion for trunk and leaves.                                                                moderate Budgets stated in the plan. The trunk is placed buffers, and the regional gates sit high in it.                                                                            clock report of sign-off run 7: core_clk insertion 5.56 ns at ss (open), met at tt and ff
+=== ====================================================================================================================================================================================== ======== ========================================================================================================================================================================== =================================================================================================================================================================================
 
 Second review
 -------------
@@ -41,3 +42,23 @@ S4 The release of hresetn is used as synchronous but only bounded by a maximum d
 S5 The payload header gives the offset of the first block header before a flush can put padding there, and padding cannot be told from a header.                                         moderate Every block header begins with the marker 0x50504642 and padding is 0. The offset names the first header or padding word.                                        ``stall`` (a payload that begins with the tail of a block and is flushed)
 S6 A carry buffer of LANES * 5 entries is too small: at 2 lanes a row of 12 never fits, and at 4 and 8 lanes the rate is missed.                                                         serious  The buffer holds LANES times the counted round trip (7 cycles) plus 11, so a full row always fits and one row a cycle is sustained.                              ``workload`` figures at the set LANES; unit tests of the squeeze at 2, 4, 8 and 10 lanes
 == ===================================================================================================================================================================================== ======== ================================================================================================================================================================ ========================================================================================
+
+Third review: the changed floorplan
+-----------------------------------
+
+The floorplan was changed after the first sign-off runs (routing-only halos of 45 um and
+column gaps of 90 um, a larger centre band, and the bank-side registers fixed at their
+pins), and the changed plan was reviewed in the same way.
+
+== ============================================================================================================================================================================= ======== ============================================================================================================================================================================================================================================================================================ ==================================================================
+#  failing case                                                                                                                                                                  severity fix, or reason for none                                                                                                                                                                                                                                                                      covered by
+== ============================================================================================================================================================================= ======== ============================================================================================================================================================================================================================================================================================ ==================================================================
+F1 The 55% starting utilization holds only with the halos (1.28 mm2) left out of the area it is counted over. Over the core less the macros the same cells fill 33.6%.           serious  No change. The specification counts the starting utilization over the area outside the banks and their halos, and the plan now says so. The halos are room for the wires at the banks' edges, and the first floorplan without them overflowed by 102,223. The die stays under 7 mm2 at 6.82. floorplan check (``make check-floorplan``); sign-off ``placement``
+F2 The centre band must hold about 0.74 mm2 of cells in 0.83 mm2 of rows, about 90% where the plan counts on 55%.                                                                serious  No change to the bands. The global route of the layout is 2,387 over capacity at 53.6% usage, and the detailed route ends with no violations.                                                                                                                                                global and detailed route of sign-off run 7; sign-off ``routing``
+F3 The register-to-register budget of seven full-adder or mux4 levels leaves no time for clock-to-output, setup or skew.                                                         moderate Budget restated: about five levels, four on paths that cross a bank row.                                                                                                                                                                                                                     sign-off ``slack``
+F4 The route from the core_clk pin to the farthest ingress registers is about 3.7 mm, so the trunk, the mux and the gates alone take about 4.1 ns of the 4.5 ns insertion at ss. moderate None in this floorplan. The insertion target is missed and stays open with its figure.                                                                                                                                                                                                       clock report on the routed layout (open)
+F5 The plan gave the block's met5 straps no pitch or offset, on the layer that belongs to the SoC grid.                                                                          moderate The plan now states the straps at the SoC grid's width, pitch and offset, and the integration notes give their heights and feed points.                                                                                                                                                      sign-off ``grid`` and ``ir``
+F6 The 10% derate of the SRAM's typical-only view is far below the kit's ss to tt ratio of about 1.9.                                                                            minor    No change. The derate is the specification's, and every result on an SRAM path is marked as an estimate. The half-period read keeps about 2.1 ns even at 1.9 times the access time.                                                                                                          sign-off ``slack`` (estimate)
+F7 Some SRAM pins lie off their port's edge (read address bits 7 and 8 on the write edge, the write port's clock, selects and address bits 2 to 8 on a side edge facing a gap).  minor    The plan lists them. Their wires run through the halos.                                                                                                                                                                                                                                      sign-off ``routing``
+F8 The band widths add to 2,620.30 um against a core of 2,620.16 um, and the SRAM is 416.54 um high, not 416.5.                                                                  minor    The plan gives the figures after snapping to the grid, and the SRAM's height in full.                                                                                                                                                                                                        none needed
+== ============================================================================================================================================================================= ======== ============================================================================================================================================================================================================================================================================================ ==================================================================

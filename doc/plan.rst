@@ -53,6 +53,16 @@ Clocks and regions
 placed buffers to four taps. Each of the three regions sits behind one
 ``sky130_fd_sc_hd__sdlclkp_4`` at its tap, whose test enable is ``scan_en``.
 
+The taps sit side by side in the north strip just below the pin, which gives every
+register a way along the bands and columns that never turns back. Each tap drives, through
+a buffer on each side, branches of ``clkbuf_16`` trunk buffers at most 1 mm apart on a rule
+of double width and spacing. The branches follow the shortest way along the bands and
+columns to the sub-taps, each of which drives about 150 registers within one band or
+column and about 500 um across, and the tree builder builds only the short trees below the
+sub-taps. Delay cells ahead of the earlier sub-taps centre every group's arrival on the
+latest one. The two reset synchronizers reach their registers through trees built the same
+way, with a leaf buffer for every 60 registers.
+
 ============================ ======================================================================
 branch                       contents
 ============================ ======================================================================
@@ -216,14 +226,49 @@ The Murphi models check these rules (see the model document).
 Floorplan
 ---------
 
-Two blocks of six SRAMs (683.1 x 416.5 um each) fill the core, three columns wide. The
+Two blocks of six SRAMs (683.1 x 416.54 um each) fill the core, three columns wide. The
 north block is mirrored (MX) and the south block is not, so every bank's read edge
 faces the centre band or the channel between its two rows. Bank k belongs to port k,
-and ports 0 to 11 come in along the west edge from north to south. Each ingress writer
-sits at its bank's write corner. The port fronts sit in the west band, the output
-slice in the east band, and the centre band holds the read capture of the inner rows,
-the commit, squeeze, lanes and packer from west to east, with the two ``wave_pipe``
-stages at its west and east ends.
+and ports 0 to 11 come in along the west edge from north to south. The port fronts sit
+in the west band and the output slice in the east band. The centre band holds the
+commit, the written maps, the squeeze, the lanes and the packer, with the two
+``wave_pipe`` stages at its west and east ends.
+
+Each bank keeps a halo of 45 um on every side that no cell may use, so that the wires
+into its pins and along its edges have room; the column gaps are two halos (90 um) wide
+and carry wires alone. Each bank's read capture register (``u_bank/rd_data``) and its
+ingress writer's output registers (``wr_data_q``, ``wr_addr_q`` bits 0 and 1) are fixed
+in the first rows beyond the halo, level with their SRAM pins, before the first global
+placement. The capture then keeps its half-period path short, the ingress writer is
+drawn to its bank's write corner, and the squeeze to the read edges.
+
+Not every SRAM pin lies on its port's edge. The read address bits 7 and 8 sit on the
+write edge, and the write port's ``clk0``, ``csb0``, ``web0`` and address bits 2 to 8, like
+the read port's address bits 2 to 6 and ``csb1``, sit on the side edges, which face the
+column gaps and the bands. Their wires run through the halos to the strip or channel at
+the nearest corner.
+
+The starting utilization is counted, as the specification counts it, over the area
+outside the banks and their halos. The bands are set at their proportions and scaled
+together until the cells, counted at their scan twins' area, fill 55% of that area. The
+figures below are after the bands are snapped to the row and site grid:
+
+=============================== =========
+band                            height or width after scaling (um)
+=============================== =========
+west band (port fronts)         223.56
+east band (output slice)        167.44
+north strip (row 0 write edge)  111.52
+channels between rows           122.40
+centre band                     446.08
+south strip (row 3 write edge)  89.76
+=============================== =========
+
+The core is 2,620.16 x 2,559.52 um and the die 2,640.40 x 2,581.28 um (6.82 mm2, aspect
+1.02), with 1,105,575 um2 of cells at 55.1% of the area outside the banks and halos. The
+first floorplan, with 10 um halos, 60 um column gaps that cells could use and a centre
+band of 228 um, came out at 5.80 mm2 and left the global route 102,223 over capacity;
+the record of the first sign-off runs gives the congestion map and its causes.
 
 =========== ==========================================================
 edge        pins
@@ -234,8 +279,10 @@ north       ``ahb_*``, ``hclk``, ``hresetn``, ``fire_*``, ``core_clk`` (middle),
 south       ``scan_*``, ``scan_clk``
 =========== ==========================================================
 
-Signals use met1 to met4. met5 belongs to the SoC grid, and carries the block's supply
-straps, which reach each SRAM's ``vccd1`` and ``vssd1`` through via4.
+Signals use met1 to met4. met5 belongs to the SoC grid. The block's supply straps on it
+are laid at the grid's own pitch and width (3.2 um wide, VDD and VSS alternating, each net
+every 54.4 um, the first VSS strap 13.6 um above the core's lower edge), so they lie under
+the SoC's straps, and they reach each SRAM's ``vccd1`` and ``vssd1`` rings through via4.
 
 Budgets
 -------
@@ -243,7 +290,7 @@ Budgets
 =================================== ==================================================================
 path                                budget at ss, 1.60 V, 100 C, 5% OCV
 =================================== ==================================================================
-register to register, core_clk      9.259 - 0.28 = 8.98 ns, less clock skew. About seven full-adder or mux4 levels of 1.2 ns
+register to register, core_clk      9.259 - 0.28 = 8.98 ns, less clock-to-output, setup and skew: about five full-adder or mux4 levels of 1.2 ns, four on paths that cross a bank row
 bank read                           half a period from the falling edge, less the SRAM's access time with its 10% derate
 region enable                       one period less the gate's lead over its leaves (up to about 2.8 ns for the ingress region)
 ``wave_in`` to stage 1              9.259 - 4.2 - 0.28 = 4.78 ns, so stage 1 sits at the west edge

@@ -10,8 +10,13 @@ date       stage reached WNS (ns) TNS (ns) hold (ns) overflow DRC    cell area (
 2026-12-25 route, run 1  -1.405   -309     -4.211    95,186   20,571 1,313,167       first-signoff
 2026-12-25 route, run 2  -2.447   -228     -1.336    102,381  24,643 1,338,267       first-signoff
 2026-12-25 route, run 3  -1.004   -122     -0.644    102,223  27,054 1,335,199       first-signoff
+2026-12-25 route, run 4  -0.278   -7.4     -0.968    1,517    0      1,363,575       floorplan-closure
+2026-12-25 route, run 5  -0.088   -0.09    -0.334    2,571    0      1,408,052       floorplan-closure
+2026-12-25 route, run 6  +0.020   0        -0.184    2,387    4      1,401,509       floorplan-closure
+2026-12-25 route, run 7  +0.022   0        -0.044    2,387    4      1,402,451       floorplan-closure
 ========== ============= ======== ======== ========= ======== ====== =============== ===============
 
+The global-route experiments that led to run 4 are tabled in the floorplan-closure record.
 Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks. Clock tree
 slack is the flow's own on estimated wires (setup at ss, hold at ff). Routed runs give sign-off's worst
 setup and hold over every mode and corner, the global route's overflow and the markers of the kit's DRC deck.
