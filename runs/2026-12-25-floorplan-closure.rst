@@ -209,6 +209,7 @@ The first picture is the global route of run 7 where it is over capacity (yellow
 banks grey): the written maps in the west half of the centre band and the register file in
 the north strip's east end. The second is the routed layout of run 7.
 
-Not run: ``make signoff`` from a clean checkout of the final commit (a clean checkout of
-db24be9, on the first floorplan, ran it to the end in 49.5 minutes); the DRC deck's density
-rules, which sign-off leaves out.
+A clean checkout of c63b840 (run 7's flow with these records) then ran ``make signoff`` to
+the end in 47.6 minutes: SIGNOFF OPEN with 27 checks passed, the record check within 2% of
+run 7's figures, drc, slack and electrical open under their pending rows, and the same
+clock report as run 7. Not run: the DRC deck's density rules, which sign-off leaves out.

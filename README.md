@@ -93,7 +93,11 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 | `make ci` | the landing checks |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
-A clean checkout of commit db24be9 ran `make signoff` to the end (49.5 minutes, on the first floorplan; the final commit has not been run so from clean).
+A clean checkout of commit c63b840 ran `make signoff` to the end in 47.6 minutes: sign-off
+gave SIGNOFF OPEN with 27 checks passed (its record check within 2% of run 7) and drc, slack
+and electrical open under their pending rows; the clock report, the floorplan, pin and
+route checks gave the same results as run 7, and the routed-netlist equivalence stayed
+undecided, as listed. `make signoff` exits with 2 while items are open.
 
 ## Documents
 
