@@ -119,3 +119,14 @@ max = 48
 figure = "full_slot_bound"
 value = "(bench_full_slot_cycles - 1) * min(bench_lanes, 8)"
 max = 575
+
+# outline, at RTL freeze: 55% utilization of the area outside the banks and halos
+
+[[goal]]
+figure = "die_area_um2"
+max = 6815612
+
+[[goal]]
+figure = "die_aspect"
+value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
+max = 1.3
