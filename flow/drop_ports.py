@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a flat gate-level netlist whose top module no longer has the given output ports; they become wires."""
+"""Copy of a gate-level netlist whose top module no longer has the given output ports; they become wires."""
 
 import argparse
 import re
