@@ -9,7 +9,7 @@ proc eco_route_args {} {
 }
 
 proc eco_design_args {} {
-    list -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    list -case_ports -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
 
 # Setup, hold, slew and load in the mode whose constraints are loaded
@@ -20,10 +20,11 @@ proc eco_rounds {} {
         -route_args [eco_route_args]
 }
 
-# Hold alone
+# Hold, slew and load; the scan outputs' gates are constant in the functional mode, so only this mode repairs
+# their nets
 proc eco_hold_rounds {} {
     set_opt_config -keep_port_buffers 1
-    repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MARGIN) -skip_design \
+    repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MARGIN) -design_args [eco_design_args] \
         -extract_args {-for_timing} -route_args [eco_route_args]
 }
 
