@@ -67,7 +67,7 @@ def lef_sizes(path):
     return sizes
 
 
-sizes = lef_sizes(settings["CELL_LEF"])
+sizes = lef_sizes(settings["KIT_CELL_LEF"])
 sizes.update(lef_sizes(settings["KIT_SRAM_LEF"]))
 sram = settings["SRAM"]
 
