@@ -19,29 +19,30 @@ export MACRO_HALO CORE_MARGIN TAP_CELL TAP_DISTANCE PIN_LAYER_WEST_EAST PIN_LAYE
 export MET5_WIDTH MET5_PITCH MET5_OFFSET MET4_WIDTH MET4_PITCH MET4_OFFSET MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export PLACE_DENSITY PLACE_PADDING PLACE_SEED SLEW_MARGIN CAP_MARGIN PLACE_SETUP_MARGIN DONT_USE_PLACE
 export TYPICAL_LIB SRAM_POWER_W SUPPLY_VOLTS
-export CLOCK_LAYERS CLOCK_LAYERS_NDR TRUNK_BUFFER TRUNK_STEP TAP_SINKS TAP_REACH BRANCH_LOADS RESET_LOADS TREE_BUFFERS TREE_MAX_SLEW TREE_MAX_SKEW
+export CLOCK_LAYERS CLOCK_LAYERS_NDR TRUNK_BUFFER TRUNK_INVERTER TRUNK_STEP TAP_SINKS TAP_REACH LEAF_SINKS LEAF_REACH LEAF_BUFFER BRANCH_LOADS FAN_LOADS TRUNK_LOADS RESET_LOADS RESET_REACH RESET_STEP TREE_BUFFERS TREE_MAX_SLEW TREE_MAX_SKEW
 export BALANCE_CELLS BALANCE_COARSE BALANCE_FINE BALANCE_ROUNDS CLOCK_SETUP_MARGIN HOLD_MARGIN
-export ROUTE_ADJUSTMENTS ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN DIODE_CELL ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS RCX_RULES
+export ROUTE_ADJUSTMENTS ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN DIODE_CELL ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS RCX_RULES
 
 FLOOR_SETTINGS := $(PLACE_UTILIZATION) $(MAX_ASPECT) $(WEST_BAND) $(EAST_BAND) $(NORTH_STRIP) $(SOUTH_STRIP) \
 	$(CHANNEL) $(CENTRE_BAND) $(COLUMN_GAP) $(MACRO_HALO) $(CORE_MARGIN) $(TAP_CELL) $(TAP_DISTANCE) \
 	$(PIN_LAYER_WEST_EAST) $(PIN_LAYER_NORTH_SOUTH) $(MET5_WIDTH) $(MET5_PITCH) $(MET5_OFFSET) \
 	$(MET4_WIDTH) $(MET4_PITCH) $(MET4_OFFSET)
 
-.PHONY: all views synth counts floorplan place cts global-route route gds picture routed-picture congestion-map clock-report check-clock-report-fails pin-order \
+.PHONY: all macro-views synth counts floorplan place cts global-route route gds picture routed-picture congestion-map clock-report check-clock-report-fails pin-order \
 	ir-estimate check-floorplan \
 	check-floorplan-fails check-pins check-pins-fails check-route check-route-fails early ci FORCE
 all: gds
 
-# SRAM views for the flow
+# Run-time views of the SRAM and the cells for the flow
 VIEWS_DIR := $(BUILD)/views
-views: $(SRAM_LIB)
+macro-views: $(SRAM_LIB) $(CELL_LEF)
 
 $(VIEWS_DIR)/inputs.sha: FORCE
-	@$(PYTHON) flow/stamp.py $@ flow/macro_views.py $(KIT_SRAM_LIB) $(KIT_SRAM_LEF)
+	@$(PYTHON) flow/stamp.py $@ flow/macro_views.py flow/cell_views.py $(KIT_SRAM_LIB) $(KIT_SRAM_LEF) $(KIT_CELL_LEF)
 
-$(SRAM_LIB) $(SRAM_LEF) &: $(VIEWS_DIR)/inputs.sha
+$(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) &: $(VIEWS_DIR)/inputs.sha
 	$(PYTHON) flow/macro_views.py --lib $(KIT_SRAM_LIB) --lef $(KIT_SRAM_LEF) --out $(VIEWS_DIR)
+	$(PYTHON) flow/cell_views.py --lef $(KIT_CELL_LEF) --out $(VIEWS_DIR)
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -51,12 +52,12 @@ counts: $(SYNTH_DIR)/unit_cells.rst
 
 $(SYNTH_DIR)/inputs.sha: $(SRAM_LIB) FORCE
 	@$(PYTHON) flow/stamp.py $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF) \
-		--value "$(THREADS) $(DONT_USE) $(KEEP_MODULES) $(RESETS) $(SLOW_LIB) $(TECH_LEF) $(CELL_LEF)"
+		--value "$(THREADS) $(DONT_USE) $(KEEP_MODULES) $(RESETS) $(SLOW_LIB) $(TECH_LEF) $(KIT_CELL_LEF)"
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	mkdir -p $(SYNTH_DIR)
 	printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/rtl.list
-	SYNTH_OUT=$(SYNTH_DIR) RTL_LIST=$(SYNTH_DIR)/rtl.list TOP=$(DESIGN) SDC=$(FUNC_SDC) \
+	SYNTH_OUT=$(SYNTH_DIR) RTL_LIST=$(SYNTH_DIR)/rtl.list TOP=$(DESIGN) SDC=$(FUNC_SDC) CELL_LEF=$(KIT_CELL_LEF) \
 		$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
 
@@ -69,7 +70,7 @@ floorplan: $(FLOOR_DIR)/1_scan.def
 
 $(FLOOR_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
 	@$(PYTHON) flow/stamp.py $@ $(SYNTH_NETLIST) $(FUNC_SDC) flow/floorplan.tcl flow/pins.tcl \
-		flow/power_grid.tcl flow/supplies.tcl flow/scan_swap.py $(SRAM_LEF) --value "$(FLOOR_SETTINGS)"
+		flow/power_grid.tcl flow/supplies.tcl flow/scan_swap.py $(SRAM_LEF) $(CELL_LEF) --value "$(FLOOR_SETTINGS)"
 
 $(FLOOR_DIR)/1_scan.def: $(FLOOR_DIR)/inputs.sha
 	mkdir -p $(FLOOR_DIR)
@@ -107,7 +108,8 @@ $(PLACE_DIR)/2_place.def: $(PLACE_DIR)/inputs.sha
 
 # Clock structure: muxes, trunk, taps and trees, the scan clock lined up in shift, then repair at both corners
 CTS_DIR := $(BUILD)/cts
-CTS_SETTINGS := $(CLOCK_LAYERS) $(CLOCK_LAYERS_NDR) $(TRUNK_BUFFER) $(TRUNK_STEP) $(TAP_SINKS) $(TAP_REACH) $(BRANCH_LOADS) $(RESET_LOADS) $(TREE_BUFFERS) \
+CTS_SETTINGS := $(CLOCK_LAYERS) $(CLOCK_LAYERS_NDR) $(TRUNK_BUFFER) $(TRUNK_INVERTER) $(TRUNK_STEP) $(TAP_SINKS) $(TAP_REACH) $(LEAF_SINKS) $(LEAF_REACH) $(LEAF_BUFFER) \
+	$(BRANCH_LOADS) $(FAN_LOADS) $(TRUNK_LOADS) $(RESET_LOADS) $(RESET_REACH) $(RESET_STEP) $(TREE_BUFFERS) \
 	$(TREE_MAX_SLEW) $(TREE_MAX_SKEW) $(BALANCE_CELLS) $(BALANCE_COARSE) $(BALANCE_FINE) $(BALANCE_ROUNDS) \
 	$(CLOCK_SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(DONT_USE_PLACE)
 cts: $(CTS_DIR)/3_cts.def
@@ -132,7 +134,7 @@ $(CTS_DIR)/3_cts.def: $(CTS_DIR)/inputs.sha
 # Routing: global route and antenna repair, then detailed route, filler cells and extracted timing
 ROUTE_DIR := $(BUILD)/route
 ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(DIODE_CELL) $(ANTENNA_MARGIN) $(ROUTE_ITERATIONS) $(FILL_CELLS) \
-	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN)
 ROUTED_DEF := $(ROUTE_DIR)/4_3_fill.def
 route: $(ROUTED_DEF)
 
@@ -203,6 +205,21 @@ check-clock-report-fails:
 	grep "shift fast: commit skew 0.550" $(BUILD)/clock_report_fails.txt
 	grep "func typical: core_clk domain skew 0.650" $(BUILD)/clock_report_fails.txt
 	grep "func slow: rx_clk skew 0.700" $(BUILD)/clock_report_fails.txt
+
+# Clock paths stage by stage, to the latest and earliest sink of each region and of rx_clk, at the slow and typical
+# corners with the sign-off parasitics. The database and the SPEFs have no rule here, so this never runs the flow
+# or the sign-off again, and it runs on four threads to leave room for other work.
+PARASITICS_DIR := build/signoff/$(DESIGN)/parasitics
+CLOCK_STAGES := $(ROUTE_DIR)/clock_stages.txt
+.PHONY: clock-stages
+clock-stages: $(CLOCK_STAGES)
+
+$(CLOCK_STAGES): THREADS := 4
+$(CLOCK_STAGES): $(ROUTE_DIR)/4_3_fill.odb $(PARASITICS_DIR)/ss_100C_1v60.spef $(PARASITICS_DIR)/tt_025C_1v80.spef \
+		scripts/clock_stages.py scripts/clock_stages.tcl
+	$(PYTHON) scripts/clock_stages.py --tool "$(PNR) $(PNR_LOG)" --database $(ROUTE_DIR)/4_3_fill.odb --sdc $(FUNC_SDC) \
+		--work $(ROUTE_DIR)/clock_stages --corner slow=$(SLOW_LIB)=$(PARASITICS_DIR)/ss_100C_1v60.spef \
+		--corner typical=$(TYPICAL_LIB)=$(PARASITICS_DIR)/tt_025C_1v80.spef --out $@
 
 routed-picture: $(ROUTE_DIR)/routed.png
 
@@ -298,6 +315,7 @@ ci:
 FORCE:
 
 include tools/equiv.mk
+include flow/views.mk
 
 # The whole build from a clean checkout to GDS, then the sign-off command and the project's own checks. Each
 # runs even when an earlier one fails, and the target fails if any did.

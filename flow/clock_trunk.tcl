@@ -99,16 +99,115 @@ proc buffer_chain {loads points cell step prefix {end 0} {start 0}} {
     if {$start} { set places [linsert $places 0 [lindex $points 0]] }
     if {$end} { lappend places [lindex $points end] }
     set index [llength $places]
+    set chain {}
     foreach place [lreverse $places] {
         set name "${prefix}_$index"
         set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $place -buffer_name $name \
             -net_name "${prefix}_net_$index"]
         set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
-        lappend ::trunk_cells $inst
+        set chain [linsert $chain 0 $inst]
         set loads [list [sta_pin [$inst findITerm A]]]
         incr index -1
     }
+    set ::last_chain $chain
+    lappend ::trunk_cells {*}$chain
     return $loads
+}
+
+# Pairs of inverters in place of buffers
+# At the slow corner an inverter drives a millimetre of trunk in about 0.3 ns, a buffer of the same size in over
+# 0.5, so a run of trunk buffers becomes inverters two by two, and an odd one at the end stays a buffer
+proc invert_pairs {insts} {
+    for {set index 0} {$index + 1 < [llength $insts]} {incr index 2} {
+        foreach position [list $index [expr {$index + 1}]] {
+            lset insts $position [trunk_inverter [lindex $insts $position]]
+        }
+    }
+    return $insts
+}
+
+# A chain of trunk buffers in pairs of inverters; returns the input pins that the chain's driver now feeds
+proc paired_chain {loads points step prefix} {
+    set loads [buffer_chain $loads $points $::trunk_cell $step $prefix]
+    set chain [invert_pairs $::last_chain]
+    if {[llength $chain]} { set loads [list [sta_pin [[lindex $chain 0] findITerm A]]] }
+    return $loads
+}
+
+# A trunk cell becomes an inverter, also in the trunk's list
+proc trunk_inverter {inst} {
+    set found [lsearch -exact $::trunk_cells $inst]
+    set inverter [to_inverter $inst]
+    if {$found >= 0} { lset ::trunk_cells $found $inverter }
+    return $inverter
+}
+
+proc to_inverter {inst} {
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TRUNK_INVERTER)] $name]
+    $inverter setOrient $orient
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm A] connect $input
+    [$inverter findITerm Y] connect $output
+    return $inverter
+}
+
+# Trunk from a hub to the buffers that end each way
+# The ways from the hub are cut into steps, and ways that share their first steps share their repeaters, at most
+# TRUNK_LOADS ways to a repeater, so a corridor carries fewer trunks than it has ends. The repeaters are
+# inverters, and an end behind an odd number of them becomes one too. Returns the input pins that the hub must
+# drive, each with the place it leads to: the first repeaters, and the ends within a step of the hub. These get a
+# buffer at the hub as their head, whose input loads the driver a fifth as much as an inverter's.
+proc shared_trunk {prefix hub ends step} {
+    set nodes [dict create]
+    set parents {}
+    foreach end $ends {
+        lassign $end buffer place
+        set parent ""
+        set depth 0
+        foreach point [places_along [free_way $hub $place] $step] {
+            incr depth
+            set key "$parent/[format %.0f_%.0f {*}$point]"
+            if {![dict exists $nodes $key]} { dict set nodes $key [list $point $parent $depth] }
+            set parent $key
+        }
+        lappend parents $parent
+    }
+    set loads [dict create]
+    set places [dict create]
+    foreach end $ends parent $parents {
+        lassign $end buffer place
+        if {$parent ne "" && [lindex [dict get $nodes $parent] 2] % 2} { set buffer [trunk_inverter $buffer] }
+        set pin [sta_pin [$buffer findITerm A]]
+        dict lappend loads $parent $pin
+        dict set places $pin $place
+    }
+    set order [lsort -integer -decreasing -index 1 [lmap key [dict keys $nodes] { list $key [lindex [dict get $nodes $key] 2] }]]
+    set repeater 0
+    foreach item $order {
+        set key [lindex $item 0]
+        lassign [dict get $nodes $key] point parent
+        set children [dict get $loads $key]
+        for {set first 0} {$first < [llength $children]} {incr first $::env(TRUNK_LOADS)} {
+            set part [lrange $children $first [expr {$first + $::env(TRUNK_LOADS) - 1}]]
+            set inst [insert_buffer -buffer_cell $::trunk_cell -load_pins $part -location $point \
+                -buffer_name ${prefix}_$repeater -net_name ${prefix}_$repeater]
+            set inst [to_inverter [[ord::get_db_block] findInst [get_full_name $inst]]]
+            lappend ::trunk_cells $inst
+            set pin [sta_pin [$inst findITerm A]]
+            dict lappend loads $parent $pin
+            dict set places $pin $point
+            incr repeater
+        }
+    }
+    lmap pin [dict get $loads ""] { list $pin [dict get $places $pin] }
 }
 
 proc place_at {inst place} {
@@ -125,7 +224,9 @@ proc arrivals {sinks} {
 }
 
 # Delay cells ahead of each tap whose sinks' arrival window has its middle earlier than the latest among the
-# reference taps. A tap is an instance whose clock input takes the cells, or that input itself.
+# reference taps. A tap is an instance whose clock input takes the cells, or that input itself. The target is
+# taken once, before any cell goes in, and each tap stops short of it by less than a fine cell, since a target
+# taken again each round rose with every overshoot.
 proc balance {taps cells prefix references} {
     set block [ord::get_db_block]
     set unit [dict create [lindex $cells 0] $::env(BALANCE_COARSE) [lindex $cells 1] $::env(BALANCE_FINE)]
@@ -134,12 +235,14 @@ proc balance {taps cells prefix references} {
             set times [arrivals [lindex $tap 1]]
             expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}
         }]
-        set latest [tcl::mathfunc::max {*}[lmap name $references { dict get $middles $name }]]
+        if {$round == 0} {
+            set latest [tcl::mathfunc::max {*}[lmap name $references { dict get $middles $name }]]
+        }
         set added {}
         dict for {name middle} $middles {
             set lag [expr {max(0.0, $latest - $middle)}]
             set coarse [expr {int($lag / [dict get $unit [lindex $cells 0]])}]
-            set fine [expr {int(($lag - $coarse * [dict get $unit [lindex $cells 0]]) / [dict get $unit [lindex $cells 1]] + 0.5)}]
+            set fine [expr {int(($lag - $coarse * [dict get $unit [lindex $cells 0]]) / [dict get $unit [lindex $cells 1]])}]
             set tap [lindex [dict get $taps $name] 0]
             regsub -all {[^A-Za-z0-9_]+} $name _ label
             set input [expr {[string match *dbInst $tap] ? [clock_input $tap] : $tap}]
@@ -185,7 +288,7 @@ proc strip_repair {port} {
     strip_buffers [[[ord::get_db_block] findBTerm $port] getNet] $port {buf|clkbuf|inv|clkinv}
 }
 
-proc strip_buffers {net label kinds} {
+proc strip_buffers {net label kinds {names .}} {
     set cells {}
     set leaves {}
     set todo [list [list $net 0]]
@@ -195,7 +298,7 @@ proc strip_buffers {net label kinds} {
         foreach term [$current getITerms] {
             if {![$term isInputSignal]} continue
             set inst [$term getInst]
-            if {[regexp "__($kinds)_\\d+\$" [[$inst getMaster] getName] -> kind]} {
+            if {[regexp "__($kinds)_\\d+\$" [[$inst getMaster] getName] -> kind] && [regexp $names [$inst getName]]} {
                 lappend cells $inst
                 set next [[clock_output $inst] getNet]
                 if {$next ne "NULL"} { lappend todo [list $next [expr {$inverted ^ [string match *inv $kind]}]] }
@@ -229,40 +332,26 @@ proc sink_place {term} {
     box_centre [[$term getInst] getBBox]
 }
 
-# Groups of about size sinks by location, by a few rounds of k-means from equal slices along x
-proc sink_groups {sinks size {count 0}} {
-    set count [expr {min(max($count, 1, int(ceil([llength $sinks] / double($size)))), [llength $sinks])}]
-    set points [lsort -real -index 1 [lmap term $sinks { list $term {*}[sink_place $term] }]]
-    set centres {}
-    for {set group 0} {$group < $count} {incr group} {
-        set slice [lrange $points [expr {$group * [llength $points] / $count}] [expr {($group + 1) * [llength $points] / $count - 1}]]
-        lappend centres [list [expr {[tcl::mathop::+ {*}[lmap point $slice { lindex $point 1 }]] / [llength $slice]}] \
-            [expr {[tcl::mathop::+ {*}[lmap point $slice { lindex $point 2 }]] / [llength $slice]}]]
-    }
-    for {set round 0} {$round < 12} {incr round} {
-        set members [lrepeat $count {}]
-        foreach point $points {
-            lassign $point term x y
-            set best 0
-            set nearest Inf
-            set index 0
-            foreach centre $centres {
-                set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
-                if {$distance < $nearest} { set nearest $distance; set best $index }
-                incr index
-            }
-            lset members $best [concat [lindex $members $best] [list $point]]
-        }
-        set centres [lmap group $members centre $centres {
-            if {![llength $group]} { set centre } else {
-                list [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / [llength $group]}] \
-                    [expr {[tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / [llength $group]}]
-            }
-        }]
-    }
+# Groups of at most size sinks by location, each at most reach across where a reach is given, by halving each
+# group across its longer side. Rounds of k-means left some groups empty and others with several times their
+# share where the sinks fill a long, narrow band.
+proc sink_groups {sinks size {reach 0}} {
     set groups {}
-    foreach group $members centre $centres {
-        if {[llength $group]} { lappend groups [list $centre [lmap point $group { lindex $point 0 }]] }
+    set todo [list [lmap term $sinks { list $term {*}[sink_place $term] }]]
+    while {[llength $todo]} {
+        set todo [lassign $todo points]
+        set xs [lmap point $points { lindex $point 1 }]
+        set ys [lmap point $points { lindex $point 2 }]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $points] == 1 || [llength $points] <= $size && ($reach <= 0 || $width + $height <= $reach)} {
+            set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+            lappend groups [list $centre [lmap point $points { lindex $point 0 }]]
+            continue
+        }
+        set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+        set half [expr {[llength $points] / 2}]
+        lappend todo [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]
     }
     return $groups
 }
@@ -273,7 +362,8 @@ set die_height [microns [$die yMax]]
 set core [$block getCoreArea]
 set halo $::env(MACRO_HALO)
 set step $::env(TRUNK_STEP)
-set trunk_cell $::env(TRUNK_BUFFER)
+set ::trunk_cell $::env(TRUNK_BUFFER)
+set trunk_cell $::trunk_cell
 set ::trunk_cells {}
 
 set muxes [dict create]
@@ -409,12 +499,7 @@ proc zone_groups {sinks size reach} {
     }
     set groups {}
     dict for {name members} $zones {
-        set places [lmap term $members { sink_place $term }]
-        set xs [lmap place $places { lindex $place 0 }]
-        set ys [lmap place $places { lindex $place 1 }]
-        set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        lappend groups {*}[sink_groups $members $size [expr {int(ceil($extent / $reach))}]]
+        lappend groups {*}[sink_groups $members $size $reach]
     }
     return $groups
 }
@@ -482,39 +567,64 @@ if {$::env(CLOCK_STEP) eq "tree"} {
         lappend ::trunk_cells $inst
     }
 
-    # Sub-taps
-    # Each region's registers and macros are split by location into groups of about TAP_SINKS, and a buffer at
-    # the nearest free point to a group's middle drives each group. The tree builder then spans each group's short
-    # reach, and from each tap its sub-taps and leaf gates, whose own trees it weighs.
-    set subtaps {}
-    dict for {region inst} $taps {
+    # rx_clk gets the same structure, with its mux in the west band as the tap
+    set rx_mux [dict get $muxes rx]
+    set rx_hub [free_point {*}[box_centre [$rx_mux getBBox]]]
+    set rx_gates [lmap inst $leaf_gates {
+        if {[[clock_input $inst] getNet] ne [[$rx_mux findITerm X] getNet]} continue
+        set inst
+    }]
+    set rx_tap $rx_mux
+
+    # Sub-taps and leaf buffers
+    # Each region's registers and macros are split by location into groups of about TAP_SINKS, each within one band
+    # or column and about TAP_REACH across, and a sub-tap at the nearest free point to a group's middle drives it.
+    # Below each sub-tap, parts of at most LEAF_SINKS and about LEAF_REACH across get a leaf buffer at their middle,
+    # so that every register is two buffers from its branch. Sign-off allows 150 ps of slew at a clock pin at the
+    # typical corner, which larger parts broke.
+    proc subtaps {region inst} {
+        set block [ord::get_db_block]
         set net [[clock_output $inst] getNet]
         set loads [lmap term [$net getITerms] {
             if {![$term isInputSignal] || [string match *dlclkp* [[[$term getInst] getMaster] getName]]} continue
             set term
         }]
+        set cells {}
         set index 0
         foreach group [zone_groups $loads $::env(TAP_SINKS) $::env(TAP_REACH)] {
             lassign $group centre members
-            set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [lmap term $members { sta_pin $term }] \
-                -location [free_point {*}$centre] -buffer_name clock_subtap_${region}_$index \
-                -net_name clock_${region}_$index]
-            set buffer [$block findInst [get_full_name $buffer]]
-            lappend subtaps $buffer
+            set leaves {}
+            foreach part [sink_groups $members $::env(LEAF_SINKS) $::env(LEAF_REACH)] {
+                lassign $part middle sinks
+                set buffer [insert_buffer -buffer_cell $::env(LEAF_BUFFER) -load_pins [lmap term $sinks { sta_pin $term }] \
+                    -location [free_point {*}$middle] -buffer_name clock_leaf_${region}_${index}_[llength $leaves] \
+                    -net_name clock_leaf_${region}_${index}_[llength $leaves]]
+                lappend leaves [sta_pin [[$block findInst [get_full_name $buffer]] findITerm A]]
+            }
+            set buffer [insert_buffer -buffer_cell $::trunk_cell -load_pins $leaves -location [free_point {*}$centre] \
+                -buffer_name clock_subtap_${region}_$index -net_name clock_${region}_$index]
+            lappend cells [$block findInst [get_full_name $buffer]]
             incr index
         }
         puts [format "clock trunk: %s tap for %d sinks in %d groups" $region [llength [clock_sinks $net]] $index]
+        return $cells
     }
+    set subtaps [dict create]
+    dict for {region inst} $taps {
+        dict set subtaps $region [subtaps $region $inst]
+    }
+    dict set subtaps rx [subtaps rx $rx_tap]
 
     # Branches
     # Each tap reaches its sub-taps and leaf gates through its own buffers on the trunk rule, along the bands and
     # columns. Loads whose ways from the hub end on the same leg, in one band or column and on one side of the
-    # turn into it, are taken in runs of BRANCH_LOADS from the hub outwards. A branch buffer at the nearest load
-    # of each run drives chains to the others, so no way turns back. The tree builder then only builds the short
-    # trees below the sub-taps and leaf gates.
-    set hub_zone [zone $hub]
-    set branch_count 0
-    dict for {region inst} $taps {
+    # turn into it (rx_clk's hub lies halfway up its column), are taken in runs of BRANCH_LOADS from the hub
+    # outwards. A branch buffer at the nearest load
+    # of each run drives chains to the others, so no way turns back.
+    proc branches {region inst hub} {
+        set block [ord::get_db_block]
+        set step $::env(TRUNK_STEP)
+        set hub_zone [zone $hub]
         set net [[clock_output $inst] getNet]
         set legs [dict create]
         foreach term [$net getITerms] {
@@ -523,9 +633,9 @@ if {$::env(CLOCK_STEP) eq "tree"} {
             set path [free_way $hub $end]
             set area [zone $end]
             if {$area eq $hub_zone} {
-                set leg [list $area [expr {[lindex $end 0] > [lindex $hub 0]}]]
+                set leg [list $area [expr {[lindex $end 0] > [lindex $hub 0]}] [expr {[lindex $end 1] > [lindex $hub 1]}]]
             } elseif {[string match column_* $area]} {
-                set leg [list $area]
+                set leg [list $area [expr {[lindex $end 1] > [lindex $path end-1 1]}]]
             } else {
                 set turn [lindex $path end-1 0]
                 set leg [list $area $turn [expr {[lindex $end 0] > $turn}]]
@@ -533,7 +643,7 @@ if {$::env(CLOCK_STEP) eq "tree"} {
             dict lappend legs $leg [list $term $end [way_length $path]]
         }
         set index 0
-        set sides [dict create]
+        set runs {}
         dict for {leg loads} $legs {
             set loads [lsort -real -index 2 $loads]
             for {set first 0} {$first < [llength $loads]} {incr first $::env(BRANCH_LOADS)} {
@@ -542,38 +652,57 @@ if {$::env(CLOCK_STEP) eq "tree"} {
                 set heads {}
                 foreach load $run {
                     lassign $load term end
-                    lappend heads {*}[buffer_chain [list [sta_pin $term]] [free_way $place $end] $trunk_cell $step \
+                    lappend heads {*}[paired_chain [list [sta_pin $term]] [free_way $place $end] $step \
                         clock_branch_${region}_${index}_[llength $heads]]
                 }
-                set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $heads -location $place \
+                set buffer [insert_buffer -buffer_cell $::trunk_cell -load_pins $heads -location $place \
                     -buffer_name clock_branch_${region}_$index -net_name clock_branch_${region}_$index]
                 set buffer [$block findInst [get_full_name $buffer]]
                 lappend ::trunk_cells $buffer
-                set path [free_way $hub $place]
-                set head [buffer_chain [list [sta_pin [$buffer findITerm A]]] $path $trunk_cell $step \
-                    clock_branch_${region}_${index}_hub 0 1]
-                dict lappend sides [expr {[lindex $path 1 0] < [lindex $hub 0]}] {*}$head
+                lappend runs [list $buffer $place]
                 incr index
             }
         }
-        incr branch_count $index
 
-        # A clock gate is too weak for the chain heads at the hub, so a trunk buffer beside it drives the heads of
-        # each side
-        if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-            dict for {side heads} $sides {
-                set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $heads -location $hub \
-                    -buffer_name clock_branch_${region}_fan_$side -net_name clock_branch_${region}_fan_$side]
+        # Trunk from the hub to the branch buffers, with the heads of each side together
+        set sides [dict create]
+        foreach item [shared_trunk clock_branch_${region}_trunk $hub $runs $step] {
+            lassign $item pin place
+            set head [insert_buffer -buffer_cell $::trunk_cell -load_pins [list $pin] -location $hub \
+                -buffer_name clock_branch_${region}_head -net_name clock_branch_${region}_head]
+            set head [$block findInst [get_full_name $head]]
+            lappend ::trunk_cells $head
+            dict lappend sides [expr {[lindex $place 0] < [lindex $hub 0]}] [sta_pin [$head findITerm A]]
+        }
+
+        # Fan buffers beside the tap drive the chain heads of each side, at most FAN_LOADS each, since a clock gate
+        # is too weak for them and one buffer for all of them slow
+        set fans 0
+        dict for {side heads} $sides {
+            for {set first 0} {$first < [llength $heads]} {incr first $::env(FAN_LOADS)} {
+                set part [lrange $heads $first [expr {$first + $::env(FAN_LOADS) - 1}]]
+                set buffer [insert_buffer -buffer_cell $::trunk_cell -load_pins $part -location $hub \
+                    -buffer_name clock_branch_${region}_fan_$fans -net_name clock_branch_${region}_fan_$fans]
                 lappend ::trunk_cells [$block findInst [get_full_name $buffer]]
+                incr fans
             }
         }
+        return $index
     }
+    set branch_count 0
+    dict for {region inst} $taps {
+        incr branch_count [branches $region $inst $hub]
+    }
+    incr branch_count [branches rx $rx_tap $rx_hub]
     puts "clock trunk: $branch_count branches from the taps to the sub-taps and leaf gates"
 
     # Root from the mux to the hub
+    # The mux drives the taps itself where the hub lies within half a trunk step
     set heads [lmap inst [dict values $taps] { sta_pin [clock_input $inst] }]
     lassign [box_centre [$core_mux getBBox]] mux_x mux_y
-    buffer_chain $heads [list [list $mux_x $mux_y] $hub] $trunk_cell $step clock_root 1
+    if {[way_length [list [list $mux_x $mux_y] $hub]] > $step / 2} {
+        buffer_chain $heads [list [list $mux_x $mux_y] $hub] $trunk_cell $step clock_root 1
+    }
 
     # Scan clock from its pin at the south edge to the three muxes
     # A common part runs up a column gap to the centre band, where branches leave for each mux.
@@ -596,16 +725,79 @@ if {$::env(CLOCK_STEP) eq "tree"} {
     # Reset trees
     # Each reset synchronizer's release must reach every register of its domain within the recovery time, and the
     # buffers that placement repair strung on it took up to 8 ns. They are taken off, and a tree like the clock's
-    # is built from the synchronizer's output: a leaf buffer at the middle of every RESET_LOADS loads, and branches
-    # of trunk buffers to them at most half a trunk step apart, since these nets are timed as signal wires.
-    # Inverters stay, since the synchronizer's output also feeds logic.
-    proc way {from to} {
-        lassign $from x1 y1
-        lassign $to x2 y2
-        list $from [list $x2 $y1] $to
+    # is built from the synchronizer's output: a leaf buffer for at most RESET_LOADS loads within one band or column
+    # and about RESET_REACH across, and branches of trunk buffers, in pairs of inverters, at most RESET_STEP apart,
+    # since these nets are timed as signal wires. Inverters stay, since the synchronizer's output also feeds logic.
+    # Leaves without a reach drew chains of ten repair buffers behind them, which broke recovery by 0.1 ns.
+    #
+    # The chains' cells are kept out of the trunk's list, so they get no trunk rule and stay movable. Their nets
+    # are held from repair, which else strings slew buffers along them. Returns the new cells.
+    proc signal_tree {label net root reach} {
+        set block [ord::get_db_block]
+        set step $::env(RESET_STEP)
+        set loads {}
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} { lappend loads $term }
+        }
+        set groups [zone_groups $loads $::env(RESET_LOADS) $reach]
+        set cells {}
+        set leaves {}
+        set index 0
+        foreach group $groups {
+            lassign $group centre members
+            set buffer [insert_buffer -buffer_cell $::trunk_cell -load_pins [lmap term $members { sta_pin $term }] \
+                -location [free_point {*}$centre] -buffer_name ${label}_leaf_$index -net_name ${label}_$index]
+            set buffer [$block findInst [get_full_name $buffer]]
+            lappend cells $buffer
+            lappend leaves [$buffer findITerm A]
+            incr index
+        }
+        set before [llength $::trunk_cells]
+        set branch 0
+        set ends {}
+        set roots {}
+        foreach group [sink_groups $leaves $::env(BRANCH_LOADS)] {
+            lassign $group centre members
+            set place [free_point {*}$centre]
+            set heads {}
+            foreach term $members {
+                set end [box_centre [[$term getInst] getBBox]]
+                lappend heads {*}[paired_chain [list [sta_pin $term]] [free_way $place $end] $step \
+                    ${label}_branch_${branch}_[llength $heads]]
+            }
+            set buffer [insert_buffer -buffer_cell $::trunk_cell -load_pins $heads -location $place \
+                -buffer_name ${label}_branch_$branch -net_name ${label}_branch_$branch]
+            set buffer [$block findInst [get_full_name $buffer]]
+            lappend ::trunk_cells $buffer
+            lappend ends [list $buffer $place]
+            incr branch
+        }
+        foreach item [shared_trunk ${label}_trunk $root $ends $step] {
+            set head [insert_buffer -buffer_cell $::trunk_cell -load_pins [list [lindex $item 0]] -location $root \
+                -buffer_name ${label}_head -net_name ${label}_head]
+            set head [$block findInst [get_full_name $head]]
+            lappend ::trunk_cells $head
+            lappend roots [sta_pin [$head findITerm A]]
+        }
+
+        # Fan buffers at the root drive the chains' heads, FAN_LOADS at most each
+        for {set first 0} {$first < [llength $roots]} {incr first $::env(FAN_LOADS)} {
+            set part [lrange $roots $first [expr {$first + $::env(FAN_LOADS) - 1}]]
+            set fan [insert_buffer -buffer_cell $::trunk_cell -load_pins $part -location $root \
+                -buffer_name ${label}_fan -net_name ${label}_fan]
+            lappend ::trunk_cells [$block findInst [get_full_name $fan]]
+        }
+        set chain [lrange $::trunk_cells $before end]
+        set ::trunk_cells [lrange $::trunk_cells 0 [expr {$before - 1}]]
+        lappend cells {*}$chain
+        foreach inst $chain {
+            [[clock_output $inst] getNet] setDoNotTouch 1
+        }
+        puts "clock trunk: $label to [llength $loads] loads through $index leaf buffers and $branch branches"
+        return $cells
     }
+
     set reset_cells {}
-    set reset_step [expr {$step / 2}]
     foreach domain {core rx} {
         set driver {}
         set most 0
@@ -618,49 +810,30 @@ if {$::env(CLOCK_STEP) eq "tree"} {
         if {$driver eq ""} { error "clock trunk: no output gate in u_reset/u_${domain}_reset" }
         set net [[$driver findITerm X] getNet]
         strip_buffers $net "the $domain reset" {buf|clkbuf}
-        set loads {}
+        lappend reset_cells {*}[signal_tree reset_$domain $net [free_point {*}[box_centre [$driver getBBox]]] $::env(RESET_REACH)]
+    }
+
+    # Scan mode trees
+    # scan_mode is constant in both modes, so timing gives its nets no transition and repair leaves the inverter
+    # chains that placement strung from the south pin to the muxes, the reset bypass and the scan output gates
+    # with slow edges. Those repair cells come off in pairs, and the port's net and each net behind the design's
+    # own buffers and inverters get a tree by location like the resets'.
+    set mode_nets [list [list [[$block findBTerm scan_mode] getNet] [free_point {*}[port_place scan_mode]]]]
+    set mode_count 0
+    while {[llength $mode_nets]} {
+        set mode_nets [lassign $mode_nets item]
+        lassign $item net root
+        strip_buffers $net scan_mode {buf|clkbuf|inv|clkinv} {^(rebuffer|load_slew)\d+$}
         foreach term [$net getITerms] {
-            if {[$term isInputSignal]} { lappend loads $term }
-        }
-        set root [box_centre [$driver getBBox]]
-        set leaves {}
-        set index 0
-        foreach group [sink_groups $loads $::env(RESET_LOADS)] {
-            lassign $group centre members
-            set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins [lmap term $members { sta_pin $term }] \
-                -location [free_point {*}$centre] -buffer_name reset_leaf_${domain}_$index -net_name reset_${domain}_$index]
-            set buffer [$block findInst [get_full_name $buffer]]
-            lappend reset_cells $buffer
-            lappend leaves [$buffer findITerm A]
-            incr index
-        }
-        set before [llength $::trunk_cells]
-        set branch 0
-        foreach group [sink_groups $leaves $::env(BRANCH_LOADS)] {
-            lassign $group centre members
-            set place [free_point {*}$centre]
-            set heads {}
-            foreach term $members {
-                set end [box_centre [[$term getInst] getBBox]]
-                lappend heads {*}[buffer_chain [list [sta_pin $term]] [way $place $end] $trunk_cell $reset_step \
-                    reset_branch_${domain}_${branch}_[llength $heads]]
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$inst getMaster] getName]]} {
+                set next [[clock_output $inst] getNet]
+                if {$next ne "NULL"} { lappend mode_nets [list $next [free_point {*}[box_centre [$inst getBBox]]]] }
             }
-            set buffer [insert_buffer -buffer_cell $trunk_cell -load_pins $heads -location $place \
-                -buffer_name reset_branch_${domain}_$branch -net_name reset_branch_${domain}_$branch]
-            lappend ::trunk_cells [$block findInst [get_full_name $buffer]]
-            buffer_chain [list [sta_pin [[$block findInst [get_full_name $buffer]] findITerm A]]] [way $root $place] \
-                $trunk_cell $reset_step reset_branch_${domain}_${branch}_root 0 1
-            incr branch
         }
-        # The chains' cells are kept out of the trunk's list, so they get no trunk rule and stay movable. Their
-        # nets are held from repair, which else strings slew buffers along them.
-        set chain [lrange $::trunk_cells $before end]
-        set ::trunk_cells [lrange $::trunk_cells 0 [expr {$before - 1}]]
-        lappend reset_cells {*}$chain
-        foreach inst $chain {
-            [[$inst findITerm X] getNet] setDoNotTouch 1
-        }
-        puts "clock trunk: $domain reset to [llength $loads] loads through $index leaf buffers and $branch branches"
+        lappend reset_cells {*}[signal_tree scan_mode_$mode_count $net $root $::env(RESET_REACH)]
+        incr mode_count
     }
 
     # Trunk wires
@@ -679,7 +852,12 @@ if {$::env(CLOCK_STEP) eq "tree"} {
             if {[lsearch -exact $trunk_nets [$net getName]] < 0} { lappend trunk_nets [$net getName] }
         }
     }
-    foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net $net }
+    # Marked as clock nets, the trunk's nets keep to the clock layers in the global route; as signal nets they
+    # ran for up to a millimetre on met1 where met3 was full
+    foreach net $trunk_nets {
+        assign_ndr -ndr clock_trunk -net $net
+        [$block findNet $net] setSigType CLOCK
+    }
 
     detailed_placement
     foreach inst [concat $::trunk_cells $leaf_gates] { $inst setPlacementStatus FIRM }
@@ -688,10 +866,8 @@ if {$::env(CLOCK_STEP) eq "tree"} {
 
     # Trees below the sub-taps
     # Leaf gates that synthesis added get their own trees, since a listed net's gates are left as they are
-    set tree_nets [lmap inst [concat $subtaps $leaf_gates] { [[clock_output $inst] getNet] getName }]
-    foreach clock {rx hclk} {
-        lappend tree_nets [[[[dict get $muxes $clock] findITerm X] getNet] getName]
-    }
+    set tree_nets [lmap inst $leaf_gates { [[clock_output $inst] getNet] getName }]
+    lappend tree_nets [[[[dict get $muxes hclk] findITerm X] getNet] getName]
     clock_tree_synthesis -clk_nets $tree_nets -buf_list $::env(TREE_BUFFERS) -max_slew $::env(TREE_MAX_SLEW) \
         -max_skew $::env(TREE_MAX_SKEW) -apply_ndr none
     estimate_parasitics -placement
@@ -700,25 +876,34 @@ if {$::env(CLOCK_STEP) eq "tree"} {
     # The builder times each tap's tree alone. Delay cells ahead of the earlier sub-taps and leaf gates line up the
     # middle of each one's arrival window with the latest sub-tap's: as many coarse cells as fit in the lag, then
     # fine ones. A leaf gate whose registers lie far apart stays late.
-    set groups [dict create]
-    foreach inst [concat $subtaps $leaf_gates] {
-        dict set groups [$inst getName] [list $inst [clock_sinks [[clock_output $inst] getNet]]]
+    # rx_clk is lined up on its own.
+    set core_subtaps [concat {*}[dict values [dict remove $subtaps rx]]]
+    foreach {label members} [list core [concat $core_subtaps [lmap inst $leaf_gates {
+        if {$inst in $rx_gates} continue
+        set inst
+    }]] rx [concat [dict get $subtaps rx] $rx_gates]] {
+        set groups [dict create]
+        foreach inst $members {
+            dict set groups [$inst getName] [list $inst [clock_sinks [[clock_output $inst] getNet]]]
+        }
+        set references [lmap inst [expr {$label eq "core" ? $core_subtaps : [dict get $subtaps rx]}] { $inst getName }]
+        balance $groups $::env(BALANCE_CELLS) clock_delay $references
     }
-    balance $groups $::env(BALANCE_CELLS) clock_delay [lmap inst $subtaps { $inst getName }]
-    dict for {region inst} $taps {
+    dict for {region inst} [dict merge $taps [dict create rx $rx_tap]] {
         set times [arrivals [clock_sinks [[clock_output $inst] getNet]]]
-        set tap_time [get_property [sta_pin [clock_input $inst]] arrival_max_rise]
+        set input [expr {$inst eq $rx_mux ? [$inst findITerm A0] : [clock_input $inst]}]
+        set tap_time [get_property [sta_pin $input] arrival_max_rise]
         puts [format "clock trunk: %s tap at %.3f ns, sinks from %.3f to %.3f ns" $region $tap_time \
             [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
     }
 
     # Repair must keep the trunk, the taps, the reset trees and the delay cells; the muxes follow once the scan
     # clock is lined up
-    foreach inst [concat $::trunk_cells $leaf_gates $subtaps $reset_cells] {
+    foreach inst [concat $::trunk_cells $leaf_gates {*}[dict values $subtaps] $reset_cells] {
         if {![string match *mux2* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
     }
     foreach inst [$block getInsts] {
-        if {[string match clock_delay_* [$inst getName]]} { $inst setDoNotTouch 1 }
+        if {[regexp {^clock_(delay|leaf)_} [$inst getName]]} { $inst setDoNotTouch 1 }
     }
     write_db $out/3_1_tree.odb
     exit
@@ -733,7 +918,7 @@ dict for {clock mux} $muxes {
     dict set sinks $clock [clock_sinks [[$mux findITerm X] getNet]]
 }
 set taps [dict map {clock pins} $sinks { list [[dict get $muxes $clock] findITerm A1] $pins }]
-balance $taps $::env(BALANCE_CELLS) scan_delay {core}
+balance $taps $::env(BALANCE_CELLS) scan_delay [dict keys $taps]
 dict for {clock pins} $sinks {
     set times [arrivals $pins]
     puts [format "scan clock: %s tree from %.3f to %.3f ns in shift" $clock [tcl::mathfunc::min {*}$times] \

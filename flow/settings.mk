@@ -9,7 +9,8 @@ BUILD := build/flow
 # Kit
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
-CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+KIT_CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_LEF := $(BUILD)/views/sky130_fd_sc_hd_merged.lef
 RC_SETTINGS := $(PLATFORM_DIR)/setRC.tcl
 CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -87,17 +88,27 @@ PICTURE_RENDER_WIDTH := 2400
 
 # Clock tree
 # The trunk and the scan clock run on met3 and met4 under a rule of double width and spacing, with a buffer at
-# most TRUNK_STEP um apart. Each region's sinks are split into groups of about TAP_SINKS under one sub-tap, each
-# within one band or column and about TAP_REACH um across.
+# most TRUNK_STEP um apart, in pairs of inverters where the chain allows. Each region's sinks are split into groups of about TAP_SINKS under one sub-tap, each
+# within one band or column and about TAP_REACH um across, and each group into parts of at most LEAF_SINKS and
+# about LEAF_REACH um across under one leaf buffer. Fan buffers at a tap drive at most FAN_LOADS chain heads each, and a trunk repeater at most
+# TRUNK_LOADS ways on.
 CLOCK_LAYERS := met3-met4
 CLOCK_LAYERS_NDR := met3:met4
 TRUNK_BUFFER := sky130_fd_sc_hd__clkbuf_16
+TRUNK_INVERTER := sky130_fd_sc_hd__clkinv_16
 TRUNK_STEP := 1000
 TAP_SINKS := 150
 TAP_REACH := 500
+LEAF_SINKS := 24
+LEAF_REACH := 150
+LEAF_BUFFER := sky130_fd_sc_hd__clkbuf_16
 BRANCH_LOADS := 4
-# Loads of each leaf buffer of the reset trees
+FAN_LOADS := 6
+TRUNK_LOADS := 2
+# Loads and reach in um of each leaf buffer of the reset and scan mode trees, and their buffer spacing in um
 RESET_LOADS := 60
+RESET_REACH := 300
+RESET_STEP := 500
 TREE_BUFFERS := sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 TREE_MAX_SLEW := 0.18
 TREE_MAX_SKEW := 0.25
@@ -123,6 +134,9 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 ECO_ROUNDS := 5
 ECO_SETUP_MARGIN := 0.02
 ECO_HOLD_MARGIN := 0.02
+# The flow's extraction reads slews at the slow corner up to 14% under the sign-off extraction's, so the routed
+# repair aims 20% under the slew limit
+ECO_SLEW_MARGIN := 20
 
 # GDS
 KIT_CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
