@@ -24,7 +24,7 @@ proc eco_rounds {} {
 # their nets
 proc eco_hold_rounds {} {
     set_opt_config -keep_port_buffers 1
-    repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(ECO_HOLD_MARGIN) -design_args [eco_design_args] \
+    repair_routed_timing -rounds $::env(ECO_ROUNDS) -hold_margin $::env(SHIFT_HOLD_MARGIN) -design_args [eco_design_args] \
         -extract_args {-for_timing} -route_args [eco_route_args]
 }
 
