@@ -21,7 +21,7 @@ export PLACE_DENSITY PLACE_PADDING PLACE_SEED SLEW_MARGIN CAP_MARGIN PLACE_SETUP
 export TYPICAL_LIB SRAM_POWER_W SUPPLY_VOLTS
 export CLOCK_LAYERS CLOCK_LAYERS_NDR TRUNK_BUFFER TRUNK_INVERTER TRUNK_STEP TAP_SINKS TAP_REACH LEAF_SINKS LEAF_REACH LEAF_BUFFER BRANCH_LOADS FAN_LOADS TRUNK_LOADS RESET_LOADS RESET_REACH RESET_STEP TREE_BUFFERS TREE_MAX_SLEW TREE_MAX_SKEW
 export BALANCE_CELLS BALANCE_COARSE BALANCE_FINE BALANCE_ROUNDS CLOCK_SETUP_MARGIN HOLD_MARGIN
-export ROUTE_ADJUSTMENTS ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN DIODE_CELL ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS RCX_RULES
+export ROUTE_ADJUSTMENTS ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN SHIFT_HOLD_MARGIN DIODE_CELL ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS RCX_RULES_SLOW RCX_RULES_TYPICAL RCX_RULES_FAST VIA_OHMS
 
 FLOOR_SETTINGS := $(PLACE_UTILIZATION) $(MAX_ASPECT) $(WEST_BAND) $(EAST_BAND) $(NORTH_STRIP) $(SOUTH_STRIP) \
 	$(CHANNEL) $(CENTRE_BAND) $(COLUMN_GAP) $(MACRO_HALO) $(CORE_MARGIN) $(TAP_CELL) $(TAP_DISTANCE) \
@@ -38,11 +38,12 @@ VIEWS_DIR := $(BUILD)/views
 macro-views: $(SRAM_LIB) $(CELL_LEF)
 
 $(VIEWS_DIR)/inputs.sha: FORCE
-	@$(PYTHON) flow/stamp.py $@ flow/macro_views.py flow/cell_views.py $(KIT_SRAM_LIB) $(KIT_SRAM_LEF) $(KIT_CELL_LEF)
+	@$(PYTHON) flow/stamp.py $@ flow/macro_views.py flow/cell_views.py $(KIT_SRAM_LIB) $(KIT_SRAM_LEF) $(KIT_CELL_LEF) \
+		$(KIT_CELL_GDS)
 
 $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) &: $(VIEWS_DIR)/inputs.sha
 	$(PYTHON) flow/macro_views.py --lib $(KIT_SRAM_LIB) --lef $(KIT_SRAM_LEF) --out $(VIEWS_DIR)
-	$(PYTHON) flow/cell_views.py --lef $(KIT_CELL_LEF) --out $(VIEWS_DIR)
+	$(PYTHON) flow/cell_views.py --lef $(KIT_CELL_LEF) --gds $(KIT_CELL_GDS) --out $(VIEWS_DIR)
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -134,13 +135,13 @@ $(CTS_DIR)/3_cts.def: $(CTS_DIR)/inputs.sha
 # Routing: global route and antenna repair, then detailed route, filler cells and extracted timing
 ROUTE_DIR := $(BUILD)/route
 ROUTE_SETTINGS := $(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(DIODE_CELL) $(ANTENNA_MARGIN) $(ROUTE_ITERATIONS) $(FILL_CELLS) \
-	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN)
+	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(SHIFT_CORNERS) $(SHIFT_HOLD_MARGIN)
 ROUTED_DEF := $(ROUTE_DIR)/4_3_fill.def
 route: $(ROUTED_DEF)
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/3_cts.def FORCE
 	@$(PYTHON) flow/stamp.py $@ $(CTS_DIR)/3_cts.def $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl $(ECO_SCRIPT) flow/supplies.tcl \
-		$(SRAM_LEF) $(RCX_RULES) \
+		$(SRAM_LEF) $(CELL_LEF) $(RCX_RULES_SLOW) $(RCX_RULES_TYPICAL) $(RCX_RULES_FAST) \
 		--value "$(ROUTE_SETTINGS)"
 
 GLOBAL_ROUTE := $(ROUTE_DIR)/4_1_global.odb
@@ -156,11 +157,14 @@ $(GLOBAL_ROUTE): $(ROUTE_DIR)/inputs.sha
 $(ROUTED_DEF): $(GLOBAL_ROUTE)
 	STAGE_DIR=$(ROUTE_DIR) ROUTE_STEP=detail $(PNR) $(PNR_LOG) $(ROUTE_DIR)/detail.log flow/route.tcl > /dev/null \
 		|| { tail -30 $(ROUTE_DIR)/detail.log; exit 1; }
-	STAGE_DIR=$(ROUTE_DIR) ROUTE_STEP=shift $(PNR) $(PNR_LOG) $(ROUTE_DIR)/shift.log flow/route.tcl > /dev/null \
-		|| { tail -30 $(ROUTE_DIR)/shift.log; exit 1; }
+	rm -f $(ROUTE_DIR)/4_2_shift.odb
+	for corner in $(SHIFT_CORNERS); do \
+		STAGE_DIR=$(ROUTE_DIR) ROUTE_STEP=shift SHIFT_CORNER=$$corner $(PNR) $(PNR_LOG) $(ROUTE_DIR)/shift_$$corner.log \
+			flow/route.tcl > /dev/null || { tail -30 $(ROUTE_DIR)/shift_$$corner.log; exit 1; }; \
+	done
 	STAGE_DIR=$(ROUTE_DIR) ROUTE_STEP=fill $(PNR) $(PNR_LOG) $(ROUTE_DIR)/fill.log flow/route.tcl > /dev/null \
 		|| { tail -30 $(ROUTE_DIR)/fill.log; exit 1; }
-	cat $(ROUTE_DIR)/global.json $(ROUTE_DIR)/shift.json $(ROUTE_DIR)/route.json
+	cat $(ROUTE_DIR)/global.json $(foreach corner,$(SHIFT_CORNERS),$(ROUTE_DIR)/shift_$(corner).json) $(ROUTE_DIR)/route.json
 
 # GDS: the routed DEF streamed with the layouts of the kit's cells and the SRAM
 GDS_DIR := $(BUILD)/gds
@@ -303,14 +307,14 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 early: $(PLACE_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
-# Landing checks: the lead's sign-off groups that need no layout, then the flow at full size through detailed
-# routing with its own checks, each seen to fail on a bad input, the early sign-off of the placed layout and the
-# equivalence of the routed netlist with the RTL
+# Landing checks: the sign-off groups that need no layout, then the flow at full size through detailed routing and
+# GDS with its own checks, each seen to fail on a bad input, the early sign-off of the placed layout, the
+# equivalence of the routed netlist with the RTL and the hand-off views
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) check-floorplan-fails check-pins-fails check-route-fails check-clock-report-fails
-	$(MAKE) route
-	$(MAKE) check-floorplan check-pins check-route early equiv
+	$(MAKE) gds
+	$(MAKE) check-floorplan check-pins check-route early equiv check-equiv-fails views check-views-fails
 
 FORCE:
 
@@ -324,6 +328,6 @@ include flow/views.mk
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) check-floorplan check-pins check-route equiv || status=1; \
+	$(MAKE) clock-report clock-stages || status=1; \
+	$(MAKE) check-floorplan check-pins check-route equiv views || status=1; \
 	exit $$status

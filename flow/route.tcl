@@ -3,15 +3,17 @@
 # ROUTE_STEP global: global route, judged by its overflow, then antenna repair on the global routes.
 # ROUTE_STEP detail: detailed route, then repair of timing and limits on the extracted routed layout in the
 # functional mode (the ECO rounds).
-# ROUTE_STEP shift: ECO rounds for hold in the scan shift mode, at three corners.
+# ROUTE_STEP shift: ECO rounds for hold in the scan shift mode, at the corner SHIFT_CORNER.
 # ROUTE_STEP fill: last ECO rounds for setup in the functional mode, filler cells, and the timing of the
 # extracted layout at both corners.
 
 set out $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
 
-# The shift mode's hold at the scan ports came out worst at the typical corner, so its step loads that too
-set corners [expr {$::env(ROUTE_STEP) eq "shift" ? {slow typical fast} : {slow fast}}]
+# The shift mode's hold rounds run once for each corner, in a session of its own: the port budgets count from the
+# register nearest the mean clock arrival, and with several corners loaded that register differs from the one
+# that sign-off takes at each corner alone
+set corners [expr {$::env(ROUTE_STEP) eq "shift" ? [list $::env(SHIFT_CORNER)] : {slow fast}}]
 define_corners {*}$corners
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -23,7 +25,7 @@ foreach corner $corners {
 switch $::env(ROUTE_STEP) {
     global { read_db $::env(CTS_DIR)/3_cts.odb }
     detail { read_db $out/4_1_global.odb }
-    shift { read_db $out/4_2_eco.odb }
+    shift { read_db [expr {[file exists $out/4_2_shift.odb] ? "$out/4_2_shift.odb" : "$out/4_2_eco.odb"}] }
     fill { read_db $out/4_2_shift.odb }
 }
 set ::clock_tree_built 1
@@ -34,6 +36,11 @@ if {$::env(ROUTE_STEP) eq "shift"} {
     read_sdc $::env(FUNC_SDC)
 }
 source $::env(RC_SETTINGS)
+if {$::env(ROUTE_STEP) ne "global"} {
+    foreach {layer ohms} $::env(VIA_OHMS) {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_PLACE)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -77,7 +84,7 @@ if {$::env(ROUTE_STEP) eq "detail"} {
     # ECO rounds
     # Setup, hold, slew and load are repaired on the extracted routes of the functional mode at both corners, and
     # each round is routed and extracted again; a round that makes things worse is undone. Port buffers stay.
-    set_extraction_rules_file $::env(RCX_RULES)
+    set_extraction_rules_file $::env(RCX_RULES_SLOW)
     source $::env(ECO_SCRIPT)
     eco_rounds
     write_db $out/4_2_eco.odb
@@ -88,7 +95,7 @@ if {$::env(ROUTE_STEP) eq "shift"} {
     # ECO rounds in shift
     # The scan ports and the shift paths are timed against scan_clk in this mode alone, so their hold is mended
     # here, on the layout that the functional rounds left. Setup has over 18 ns in hand in this mode.
-    set_extraction_rules_file $::env(RCX_RULES)
+    set_extraction_rules_file $::env(RCX_RULES_[string toupper $::env(SHIFT_CORNER)])
     source $::env(ECO_SCRIPT)
     eco_hold_rounds
     set figures {}
@@ -96,7 +103,7 @@ if {$::env(ROUTE_STEP) eq "shift"} {
         set path [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -group_path_count 1] 0]
         lappend figures [format {"shift_hold_%s_ns": %.3f} $corner [get_property $path slack]]
     }
-    set file [open $out/shift.json w]
+    set file [open $out/shift_$::env(SHIFT_CORNER).json w]
     puts $file "{[join $figures {, }]}"
     close $file
     write_db $out/4_2_shift.odb
@@ -106,7 +113,7 @@ if {$::env(ROUTE_STEP) eq "shift"} {
 # Last ECO rounds in the functional mode
 # Setup again, after the hold buffers of the shift mode; hold is not repaired and no buffer is taken out, so the
 # shift mode's hold buffers stay.
-set_extraction_rules_file $::env(RCX_RULES)
+set_extraction_rules_file $::env(RCX_RULES_SLOW)
 source $::env(ECO_SCRIPT)
 eco_setup_rounds
 
@@ -118,7 +125,7 @@ write_db $out/4_3_fill.odb
 write_def $out/4_3_fill.def
 
 # Extracted timing at both corners
-set_extraction_rules_file $::env(RCX_RULES)
+set_extraction_rules_file $::env(RCX_RULES_SLOW)
 extract_parasitics -for_timing
 set figures {}
 foreach corner {slow fast} {

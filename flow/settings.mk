@@ -127,13 +127,27 @@ DIODE_CELL := sky130_fd_sc_hd__diode_2
 ANTENNA_MARGIN := 30
 ROUTE_ITERATIONS := 30
 FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
-RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+# Extraction of the routed layout by the kit's rules at their worst and best corners, with the kit's typical
+# contact resistance for each cut (rcl1 and rcvia to rcvia4 of its ngspice r+c models), in ohms a cut. The
+# setup and slew rounds extract at the slow corner's rules, and the shift mode's hold rounds at their own corner's.
+# The platform's own rules read setup 0.34 ns better than sign-off's extraction on the same layout.
+KIT_RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+RCX_RULES_SLOW := $(KIT_RCX_RULES).max.calibre
+RCX_RULES_TYPICAL := $(KIT_RCX_RULES).nom.calibre
+RCX_RULES_FAST := $(KIT_RCX_RULES).min.calibre
+VIA_OHMS := mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 
 # ECO
 # Rounds of repair on the extracted routed layout, and the slack they aim for
 ECO_ROUNDS := 5
-ECO_SETUP_MARGIN := 0.02
+# The flow's extraction reads setup about 0.06 ns better than sign-off's with the same rules
+ECO_SETUP_MARGIN := 0.1
 ECO_HOLD_MARGIN := 0.02
+# Corners of the shift mode's hold rounds, in order, and the hold slack they aim for. The port budgets in shift
+# count from the register nearest the mean arrival, which the flow picks on its own extraction, and sign-off's
+# choice read the receiver inputs' hold up to 0.11 ns worse than the flow.
+SHIFT_CORNERS := fast typical
+SHIFT_HOLD_MARGIN := 0.15
 # The flow's extraction reads slews at the slow corner up to 14% under the sign-off extraction's, so the routed
 # repair aims 20% under the slew limit
 ECO_SLEW_MARGIN := 20
