@@ -20,10 +20,6 @@ LIB_$(FAST_CORNER) := $(FAST_LIB)
 RC_$(SLOW_CORNER) := max
 RC_$(TYPICAL_CORNER) := nom
 RC_$(FAST_CORNER) := min
-KIT_RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-# Ohms a cut, the kit's typical contact resistances (rcl1 and rcvia to rcvia4 of
-# libs.tech/ngspice/r+c/res_typical__cap_typical.spice), at every corner as sign-off takes them
-VIA_OHMS := mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 PHYSICAL_CELLS := sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*
 
 SPEF_OF = $(HANDOFF_DIR)/$(DESIGN)_$(1).$(RC_$(1)).spef
