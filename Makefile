@@ -1,7 +1,8 @@
 # pastel_ppf implementation flow
 #
 # Each stage keeps its database in build/flow/<stage>/ and is run again only when the content of one of
-# its inputs or settings changes; flow/stamp.py keeps a hash of them for make to compare dates with.
+# its inputs or settings changes; flow/stamp.py keeps a hash of them for make to compare dates with. The cell
+# LEF is an input of every layout stage, since each database keeps the cells as the LEF gave them.
 
 include flow/settings.mk
 include tools/tools.mk
@@ -88,7 +89,7 @@ PLACE_SETTINGS := $(PLACE_DENSITY) $(PLACE_PADDING) $(PLACE_SEED) $(SLEW_MARGIN)
 place: $(PLACE_DIR)/2_place.def
 
 $(PLACE_DIR)/inputs.sha: $(FLOOR_DIR)/1_scan.def FORCE
-	@$(PYTHON) flow/stamp.py $@ $(FLOOR_DIR)/1_scan.def $(SYNTH_NETLIST) $(FUNC_SDC) flow/place.tcl flow/anchors.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(FLOOR_DIR)/1_scan.def $(SYNTH_NETLIST) $(FUNC_SDC) $(CELL_LEF) flow/place.tcl flow/anchors.tcl \
 		flow/scan_stitch.py flow/netlist.py flow/place_timing.tcl flow/paths_by_unit.py --value "$(PLACE_SETTINGS)"
 
 $(PLACE_DIR)/2_place.def: $(PLACE_DIR)/inputs.sha
@@ -116,7 +117,7 @@ CTS_SETTINGS := $(CLOCK_LAYERS) $(CLOCK_LAYERS_NDR) $(TRUNK_BUFFER) $(TRUNK_INVE
 cts: $(CTS_DIR)/3_cts.def
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/2_place.def FORCE
-	@$(PYTHON) flow/stamp.py $@ $(PLACE_DIR)/2_place.def $(FUNC_SDC) $(SHIFT_SDC) flow/clock_trunk.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(PLACE_DIR)/2_place.def $(FUNC_SDC) $(SHIFT_SDC) $(CELL_LEF) flow/clock_trunk.tcl \
 		flow/clock_repair.tcl flow/shift_repair.tcl flow/supplies.tcl --value "$(CTS_SETTINGS)"
 
 $(CTS_DIR)/3_cts.def: $(CTS_DIR)/inputs.sha

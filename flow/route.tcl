@@ -28,18 +28,29 @@ switch $::env(ROUTE_STEP) {
     shift { read_db [expr {[file exists $out/4_2_shift.odb] ? "$out/4_2_shift.odb" : "$out/4_2_eco.odb"}] }
     fill { read_db $out/4_2_shift.odb }
 }
+source $::env(RC_SETTINGS)
+if {$::env(ROUTE_STEP) ne "global"} {
+    foreach {layer ohms} $::env(VIA_OHMS) {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
+# The port budgets count from the register nearest the mean clock arrival, which is chosen when the constraints
+# are read. On a routed layout they are read after an extraction, since on unextracted wires the flow chose a
+# register that arrived 0.3 ns later at ff in shift mode than sign-off's choice, and hid the inputs' hold misses.
+if {$::env(ROUTE_STEP) ne "global"} {
+    set rules [expr {$::env(ROUTE_STEP) eq "shift" ? "RCX_RULES_[string toupper $::env(SHIFT_CORNER)]" : "RCX_RULES_SLOW"}]
+    set_extraction_rules_file $::env($rules)
+}
+if {$::env(ROUTE_STEP) in {shift fill}} {
+    extract_parasitics -for_timing
+}
 set ::clock_tree_built 1
 if {$::env(ROUTE_STEP) eq "shift"} {
     read_sdc $::env(SHIFT_SDC)
 } else {
     set ::scan_en_free 1
     read_sdc $::env(FUNC_SDC)
-}
-source $::env(RC_SETTINGS)
-if {$::env(ROUTE_STEP) ne "global"} {
-    foreach {layer ohms} $::env(VIA_OHMS) {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_PLACE)
@@ -84,7 +95,6 @@ if {$::env(ROUTE_STEP) eq "detail"} {
     # ECO rounds
     # Setup, hold, slew and load are repaired on the extracted routes of the functional mode at both corners, and
     # each round is routed and extracted again; a round that makes things worse is undone. Port buffers stay.
-    set_extraction_rules_file $::env(RCX_RULES_SLOW)
     source $::env(ECO_SCRIPT)
     eco_rounds
     write_db $out/4_2_eco.odb
@@ -95,7 +105,6 @@ if {$::env(ROUTE_STEP) eq "shift"} {
     # ECO rounds in shift
     # The scan ports and the shift paths are timed against scan_clk in this mode alone, so their hold is mended
     # here, on the layout that the functional rounds left. Setup has over 18 ns in hand in this mode.
-    set_extraction_rules_file $::env(RCX_RULES_[string toupper $::env(SHIFT_CORNER)])
     source $::env(ECO_SCRIPT)
     eco_hold_rounds
     set figures {}
@@ -113,7 +122,11 @@ if {$::env(ROUTE_STEP) eq "shift"} {
 # Last ECO rounds in the functional mode
 # Setup again, after the hold buffers of the shift mode; hold is not repaired and no buffer is taken out, so the
 # shift mode's hold buffers stay.
-set_extraction_rules_file $::env(RCX_RULES_SLOW)
+# The hold rounds of the shift mode mend the scan inputs and the receiver inputs partly by turning port buffers
+# into delay gates, and the setup rounds of the functional mode turned them back. The delay gates are held.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {__(dlygate|dlymetal)\w*$} [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+}
 source $::env(ECO_SCRIPT)
 eco_setup_rounds
 
@@ -125,7 +138,6 @@ write_db $out/4_3_fill.odb
 write_def $out/4_3_fill.def
 
 # Extracted timing at both corners
-set_extraction_rules_file $::env(RCX_RULES_SLOW)
 extract_parasitics -for_timing
 set figures {}
 foreach corner {slow fast} {

@@ -4,6 +4,16 @@ read_liberty $::env(LIBERTY)
 read_liberty $::env(SRAM_LIB)
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
+
+# Ports that the netlist leaves unconnected (unused input bits); the SPEF names them, and the timer warns that it
+# finds no pin for them, which the load check allows for these alone
+set file [open $::env(OUT).unconnected w]
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set net [get_nets -quiet $name]
+    if {$net eq "" || ![llength [get_pins -quiet -of_objects $net]]} { puts $file "pin '$name' not found" }
+}
+close $file
 read_spef $::env(SPEF)
 read_sdc $::env(SDC)
 

@@ -44,15 +44,17 @@ corners = [item.split("=", 1) for item in args.corner]
 modes = {"func": args.func_sdc, "shift": args.shift_sdc}
 source = pathlib.Path(args.figures) if args.figures else work
 
-# The first session extracts the routed wires and the others read them, so an extraction of an earlier layout goes
-spef = work / "routed.spef"
-if not args.figures and spef.exists():
-    spef.unlink()
+# The first session of each corner extracts the routed wires with that corner's rules and the other reads them, so
+# an extraction of an earlier layout goes
+if not args.figures:
+    for old in work.glob("routed*.spef"):
+        old.unlink()
 
 results = {}
 for mode, sdc in modes.items():
     for corner, liberty in corners:
         out = source / f"{mode}_{corner}.json"
+        spef = work / f"routed_{corner}.spef"
         if not args.figures:
             environment = dict(os.environ, MODE=mode, CORNER=corner, LIBERTY=liberty, SDC=sdc,
                                DATABASE=args.database, SPEF=str(spef), OUT=str(out))

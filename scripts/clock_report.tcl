@@ -14,11 +14,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(RC_SETTINGS)
 
-# Parasitics of the routed wires, extracted once and read again at the other corners
+# Parasitics of the routed wires, extracted with the corner's rules and contact resistances in the first mode and
+# read again in the other
 if {[file exists $::env(SPEF)]} {
     read_spef $::env(SPEF)
 } else {
-    set_extraction_rules_file $::env(RCX_RULES)
+    foreach {layer ohms} $::env(VIA_OHMS) {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    set_extraction_rules_file $::env(RCX_RULES_[string toupper $::env(CORNER)])
     extract_parasitics -for_timing
     write_spef $::env(SPEF)
 }
