@@ -329,6 +329,5 @@ include flow/views.mk
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) clock-report clock-stages || status=1; \
-	$(MAKE) check-floorplan check-pins check-route equiv views || status=1; \
+	$(MAKE) -k clock-report clock-stages check-floorplan check-pins check-route equiv views || status=1; \
 	exit $$status

@@ -11,18 +11,34 @@ described in the plan.
 Hand-off views
 --------------
 
-``make gds`` builds the layout, and the other views come from the same run:
+``make views`` builds every view from the routed layout into ``build/flow/handoff/`` and
+reads each one back with the tool that takes it; it fails if one does not load. The
+figures of these notes come from sign-off run 10, a ``make signoff`` from a clean
+checkout of commit d5fb4e9.
 
-================================== ===================================================================
-view                               where
-================================== ===================================================================
-GDS, with the SRAMs merged         ``build/flow/gds/pastel_ppf.gds``
-routed DEF                         ``build/flow/route/4_3_fill.def``
-gate-level netlist                 ``build/flow/route/pastel_ppf.v``
-constraints                        ``constraints/pastel_ppf_func.sdc``, ``constraints/pastel_ppf_shift.sdc``
-pin order                          ``flow/pin_order.tsv``
-clock report                       ``runs/clock_report.txt`` (``make clock-report``)
-================================== ===================================================================
+=============================================== ===================================================== ===========================
+view                                            file                                                  read back by
+=============================================== ===================================================== ===========================
+GDS, with the SRAMs merged                      ``pastel_ppf.gds``                                    KLayout
+routed database and DEF                         ``pastel_ppf.odb``, ``pastel_ppf.def``                the router
+abstract LEF: die, pins, obstructions on met1   ``pastel_ppf.lef``                                    the router
+to met4, met5 straps as VDD and VSS pins
+netlist with supply pins and physical cells     ``pastel_ppf_lvs.v``                                  the router
+netlist for timing                              ``pastel_ppf.v``                                      the router and the timer
+SPEF at each corner, named by its extraction    ``pastel_ppf_CORNER.RULES.spef``                      the timer
+corner
+SDC of each mode, standalone                    ``pastel_ppf_func.sdc``, ``pastel_ppf_shift.sdc``     the timer, at every corner
+Liberty model of each mode and corner           ``pastel_ppf_MODE_CORNER.lib``                        the timer, in a top
+pin order                                       ``flow/pin_order.tsv``                                ``make check-pins``
+clock report                                    ``runs/clock_report.txt`` (``make clock-report``)
+=============================================== ===================================================== ===========================
+
+The SPEF is extracted with the kit's max, nom and min rules and its contact resistances,
+as sign-off extracts, at ss, tt and ff (``pastel_ppf_ss_100C_1v60.max.spef`` and so on). The standalone SDC states each port budget against one register of
+the layout (``-reference_pin``), the one nearest the mean clock arrival of that clock's
+registers at every corner, so it sources nothing from outside. Each Liberty model is
+written in a session of its own corner, without the SDC's driving cells, so that a fast
+model does not carry slow clock-to-output figures.
 
 Pins
 ----
@@ -70,6 +86,17 @@ east edges and feeds it there, at both ends and nowhere else, so the block's own
 drop counts. Sign-off takes exactly these points as the power sources (``[power]`` in the sign-off
 configuration, written by ``flow/power_sources.py``). Every SRAM's ``vccd1`` and
 ``vssd1`` joins the straps through via4, and the grid is sized for 10 mW an SRAM.
+Sign-off's power and drop figures count 4 mW for each SRAM, as the specification gives it,
+and the rest of the block at the testbench's workload: 216.7 mW in all and a static drop of
+1.37% (24.7 mV) in run 10, both estimates.
+
+Estimates
+---------
+
+The SRAM has a typical Liberty view only. Every timing figure on a path through an SRAM
+uses that view with a 10% derate at every corner, and the power and IR drop take the SRAM
+at the specification's 4 mW, so these figures are estimates. The clock latencies and the
+register-to-register timing elsewhere use the kit's ss, tt and ff cell models.
 
 Clocks
 ------
@@ -78,22 +105,56 @@ Clocks
 clock        period    notes
 ============ ========= ====================================================================
 ``core_clk`` 9.259 ns  enters at the middle of the north edge; trunk, three regional gates, ungated branch
-``rx_clk``   12.5 ns   enters in the middle of the west edge's centre band
+``rx_clk``   12.5 ns   enters in the middle of the west edge, beside its mux
 ``hclk``     20 ns     enters on the north edge, west of ``core_clk``
 ``scan_clk`` 40 ns     shift mode only; reaches all three trees through ``u_mux_core``, ``_rx`` and ``_hclk``
 ============ ========= ====================================================================
 
 The three functional clocks are asynchronous to each other, and every crossing goes
-through a synchronizer inside the block. The latencies that the SoC has to balance
-against are those of ``runs/clock_report.txt``. On the current routed layout
-``core_clk`` reaches its registers 3.8 to 5.1 ns after its pin at the typical corner and
-6.7 to 8.9 ns at the slow corner, and ``rx_clk`` 1.8 to 1.9 ns and 3.1 to 3.3 ns. The
-route is not clean yet, so these figures will move, and the specification's 4.5 ns
-insertion is not met. Port budgets count from the mean arrival of the port registers, so
-the block's own latency does not eat into them.
+through a synchronizer inside the block. For the SoC's balance point the block's clock
+latency is that of its registers, from the clock pin, in ns (run 10, late arrivals with
+the 5% derate, from ``runs/clock_report.txt``):
 
-``scan_mode`` is static: it is 0 in every functional mode and selects ``scan_clk``
-when 1. In shift mode ``scan_en`` is 1 and the chains shift on ``scan_clk``.
+============================== ============== ============== ==============
+clock                          ss             tt             ff
+============================== ============== ============== ==============
+``core_clk``                   3.63 to 4.54   1.98 to 2.49   1.29 to 1.64
+``rx_clk``                     2.98 to 3.57   1.63 to 1.93   1.08 to 1.27
+``hclk``                       3.11 to 3.20   1.71 to 1.77   1.11 to 1.15
+``scan_clk``, all three trees  6.40 to 7.52   3.48 to 4.10   2.27 to 2.68
+============================== ============== ============== ==============
+
+The port budgets count from the mean arrival of each clock's registers, so the block's
+latency does not eat into them: a neighbour that launches or captures at the mean arrival
+sees the budgets below.
+
+``scan_mode`` and ``scan_en`` are static: both are 0 in functional mode, and the SoC
+changes them only with the clocks stopped. The clock muxes are not glitch-free.
+
+Port budgets
+------------
+
+These are the constraints' budgets at the block's pins, from the mean clock arrival at the
+block's registers of that clock. Inputs are driven by at most ``sky130_fd_sc_hd__buf_4`` and
+outputs loaded with at most 20 fF.
+
+========================================= ======== ======================== =========================
+ports                                     clock    input delay, max and min output delay, max and min
+========================================= ======== ======================== =========================
+``rcv_data``, ``rcv_valid``               rx_clk   5.0 and 0 ns
+``rcv_ready``                             rx_clk                            5.0 and 0 ns
+``fire_*``                                core_clk 4.0 and 0 ns
+``st_tready``                             core_clk 4.6 and 0 ns
+``st_tdata``, ``st_tvalid``, ``st_tlast`` core_clk                          4.6 and 0 ns
+``wave_in_*``                             core_clk 4.2 and 0 ns
+``wave_out_*``                            core_clk                          4.2 and 0 ns
+``ahb_*`` inputs, ``hresetn``             hclk     11.0 and 0 ns
+``ahb_*`` outputs                         hclk                              11.0 and 0 ns
+every port in shift mode                  scan_clk 10.0 and 0 ns            10.0 and 0 ns
+========================================= ======== ======================== =========================
+
+``core_rst_n`` and ``rx_rst_n`` are bounded to one ``core_clk`` period (9.259 ns) from the
+pin to the first synchronizer stages.
 
 Resets
 ------
@@ -116,3 +177,15 @@ The block has 24 scan chains, each from ``scan_in[k]`` to ``scan_out[k]``: 17 on
 ``core_clk``'s registers, 6 on ``rx_clk``'s and one on ``hclk``'s, 22,685 flip-flops in
 all. No chain ends on the first stage of a synchronizer. In functional mode
 ``scan_mode`` and ``scan_en`` must be tied low at the SoC.
+
+============ ============= =========== ==================================================================
+mode         ``scan_mode`` ``scan_en`` what happens
+============ ============= =========== ==================================================================
+functional   0             0           the muxes pass the functional clocks, flip-flops take their data
+shift        1             1           ``scan_clk`` drives all three trees, every clock gate is open, the
+                                       chains shift, and every reset synchronizer output is held inactive
+============ ============= =========== ==================================================================
+
+In shift mode the chains' outputs are valid 10 ns after the mean arrival of ``scan_clk``
+at the registers, and ``scan_in`` is sampled with the same budget. ``scan_out`` is held at
+0 in functional mode.

@@ -40,28 +40,46 @@ flip-flops, named ``stage_1`` and ``stage_2``) and ``reset_sync`` (two flip-flop
 asynchronous clear and a scan bypass).
 
 Sizes live in ``pastel_pkg``: ``LANES`` (2 to 10), ``CARRY_ENTRIES``,
-``SQUEEZE_ROUND_TRIP`` and ``LANE_STAGES``. ``LANES`` is 2. The first synthesis at full
-size gave 87,971 cells at 2 lanes and 116,729 at the planned 8, about 5,000 cells for
-each further pair of lanes, so 2 lanes come nearest the planned 83,000 cells, which the
-requirements make the rule. The count is still about 5,000 cells over the plan, mostly
-in the written maps and the packer (see the first synthesis run record).
+``SQUEEZE_ROUND_TRIP`` and ``LANE_STAGES``. ``LANES`` is 2. The frozen RTL synthesizes to
+87,672 cells at 2 lanes (87,684 instances with the twelve SRAMs), and the first synthesis
+gave 116,729 at the planned 8, about 5,000 cells for each further pair of lanes, so 2
+lanes come nearest the planned 83,000 cells, which the requirements make the rule. The
+count is still about 4,700 cells over the plan, mostly in the written maps and the packer
+(see the first synthesis run record).
 
 Clocks and regions
 ------------------
 
-``core_clk`` passes ``u_mux_core`` next to its pin at mid north, then our own trunk of
-placed buffers to four taps. Each of the three regions sits behind one
-``sky130_fd_sc_hd__sdlclkp_4`` at its tap, whose test enable is ``scan_en``.
+``core_clk`` passes ``u_mux_core`` next to its pin at mid north, and the mux drives the
+four taps side by side in the north strip just below it: the three regional gates, each a
+``sky130_fd_sc_hd__sdlclkp_4`` whose test enable is ``scan_en``, and one ``clkbuf_16``
+for the ungated branch. From this hub every register has a way along the bands and
+columns that never turns back.
 
-The taps sit side by side in the north strip just below the pin, which gives every
-register a way along the bands and columns that never turns back. Each tap drives, through
-a buffer on each side, branches of ``clkbuf_16`` trunk buffers at most 1 mm apart on a rule
-of double width and spacing. The branches follow the shortest way along the bands and
-columns to the sub-taps, each of which drives about 150 registers within one band or
-column and about 500 um across, and the tree builder builds only the short trees below the
-sub-taps. Delay cells ahead of the earlier sub-taps centre every group's arrival on the
-latest one. The two reset synchronizers reach their registers through trees built the same
-way, with a leaf buffer for every 60 registers.
+Each region's registers and SRAM clock pins are split by location into groups of at most
+150, each within one band or column and about 500 um across, by halving a group across
+its longer side until it fits. A sub-tap (``clkbuf_16``) at the middle of each group
+drives leaf buffers (``clkbuf_16``), each for at most 24 registers within about 150 um,
+so every register is two buffers from its branch. The sub-taps on one leg of the way
+from the hub (one band or column, on one side of the turn into it) are taken four at a
+time from the hub outwards, and a branch buffer at the nearest of each four drives short
+chains to the others.
+
+The ways from the hub to the branch buffers run on met3 and met4 under a rule of double
+width and spacing, with a ``clkinv_16`` repeater at most every millimetre. Ways that
+start alike share their repeaters, two ways at most to a repeater, so a corridor carries
+one trunk for several branches. A branch buffer behind an odd number of inverters is an
+inverter too. At the hub each way has a ``clkbuf_16`` head, and fan buffers of at most
+six heads each sit between the tap and the heads, since a clock gate cannot drive them
+all. Delay cells ahead of the earlier sub-taps centre each group's window of arrivals on
+the latest sub-tap's, measured on the placement once before any delay cell goes in.
+
+rx_clk is built the same way, with its mux in the west band as the tap, halfway up the
+column of port fronts. hclk keeps a tree from the tree builder, since its 702 registers
+sit together at the north edge. The two reset synchronizers and the ``scan_mode`` net
+reach their loads through trees of the same kind, with a leaf buffer for at most 60
+loads within about 300 um and repeaters every 500 um, since these nets are timed as
+signals.
 
 ============================ ======================================================================
 branch                       contents
@@ -84,9 +102,10 @@ it in the next cycle. Two rules keep gating invisible:
   region's ``wake`` already included in the cycle before, for example ``retire_active``.
 
 Synthesis adds leaf gates (the same cell) below the regional gates for register groups
-that share an enable. rx_clk and hclk have ordinary trees. ``scan_clk`` reaches the
-three muxes, the rx_clk and hclk ones through delay that lines up the three trees in
-shift mode.
+that share an enable, and the tree builder gives each its own tree. ``scan_clk`` reaches
+the three muxes from the south edge. Delay cells ahead of the earlier muxes line up the
+middles of the three trees' windows in shift mode, so that the crossings are paths of one
+clock that meet hold.
 
 Resets
 ------
@@ -292,12 +311,45 @@ path                                budget at ss, 1.60 V, 100 C, 5% OCV
 =================================== ==================================================================
 register to register, core_clk      9.259 - 0.28 = 8.98 ns, less clock-to-output, setup and skew: about five full-adder or mux4 levels of 1.2 ns, four on paths that cross a bank row
 bank read                           half a period from the falling edge, less the SRAM's access time with its 10% derate
-region enable                       one period less the gate's lead over its leaves (up to about 2.8 ns for the ingress region)
+region enable                       one period less the gate's lead over its leaves (about 3.5 ns, the gate being next to the mux)
 ``wave_in`` to stage 1              9.259 - 4.2 - 0.28 = 4.78 ns, so stage 1 sits at the west edge
 stage 1 to stage 2                  a full period across the core
 ``st_*`` in and out                 9.259 - 4.6 - 0.28 = 4.38 ns, so the output slice sits at the east edge
 ``rcv_*`` in and out                12.5 - 5.0 - 0.38 = 7.12 ns
 ``fire_*`` in                       9.259 - 4.0 - 0.28 = 4.98 ns to the capture register
 ``ahb_*`` in and out                20 - 11 - 0.6 = 8.4 ns
-core_clk insertion                  4.5 ns, of which the mux and two gate levels take about 1.9 ns
+core_clk insertion                  4.5 ns from the pin to the farthest leaf, derived below
 =================================== ==================================================================
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The farthest ``core_clk`` registers lie about 3.7 mm of trunk from the hub, at the
+south-west and south-east corners. The budget below follows that way stage by stage at ss,
+from the kit's slow tables for each cell at the load it drives. One millimetre of the
+trunk's double-width met3 and met4 has about 0.2 pF and, with its vias, 200 to 400 ohm in
+the extraction, so the wire itself adds only 0.02 to 0.06 ns a step. The time goes into
+the cells, and a ``clkinv_16`` drives a step in about 0.37 ns where a ``clkbuf_16`` takes
+0.55 to 0.6 ns at the slew it sees there.
+
+================================= ============================ ============ ==========
+stage                             cell and load                kit ss (ns)  budget (ns)
+================================= ============================ ============ ==========
+pin and clock mux                 ``mux2_4``, four taps        0.44 to 0.62 0.50
+regional gate                     ``sdlclkp_4``, its fans      0.49 to 0.54 0.55
+fan                               ``clkbuf_16``, six heads     0.38 to 0.41 0.40
+head and first millimetre         ``clkbuf_16``, 0.26 pF       0.48 to 0.52 0.50
+three repeaters                   ``clkinv_16``, 0.25 pF each  0.37         1.15
+branch buffer                     ``clkbuf_16``, 0.1 pF        0.42 to 0.44 0.45
+wires between the stages                                                    0.25
+sub-tap                           ``clkbuf_16``, its leaves    0.33 to 0.35 0.35
+leaf                              ``clkbuf_16``, 24 registers  0.34 to 0.36 0.35
+================================= ============================ ============ ==========
+
+This adds up to 4.5 ns for the farthest way, with no delay cell on it, so the delay
+cells that balance the nearer sub-taps must stay below the latest one's arrival. rx_clk
+has no regional gate and at most 1.3 mm from its mux in the west band to the ports at the
+corners, which leaves its 3.5 ns with about 1 ns to spare. At tt the same ways take about
+60% of these figures and at ff about 40%; the inverters scale less than the buffers and
+delay cells, so the skew at every corner is measured on the routed layout.
+

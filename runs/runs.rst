@@ -14,9 +14,14 @@ date       stage reached WNS (ns) TNS (ns) hold (ns) overflow DRC    cell area (
 2026-12-25 route, run 5  -0.088   -0.09    -0.334    2,571    0      1,408,052       floorplan-closure
 2026-12-25 route, run 6  +0.020   0        -0.184    2,387    4      1,401,509       floorplan-closure
 2026-12-25 route, run 7  +0.022   0        -0.044    2,387    4      1,402,451       floorplan-closure
+2026-12-26 route, run 8  -0.101   -0.48    +0.016    2,979    0      1,374,278       clock-closure
+2026-12-26 route, run 9  -0.305   -3.92    -0.004    2,097    14     1,391,945       clock-closure
+2026-12-26 route, run 10 -0.031   -0.031   -0.016    3,493    0      1,399,978       clock-closure
 ========== ============= ======== ======== ========= ======== ====== =============== ===============
 
-The global-route experiments that led to run 4 are tabled in the floorplan-closure record.
+The global-route experiments that led to run 4 are tabled in the floorplan-closure record, and the clock-tree
+and global-route experiments between runs 7 and 10 in the clock-closure record. Run 10 is the clean-checkout
+``make signoff`` of the release.
 Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks. Clock tree
 slack is the flow's own on estimated wires (setup at ss, hold at ff). Routed runs give sign-off's worst
 setup and hold over every mode and corner, the global route's overflow and the markers of the kit's DRC deck.
