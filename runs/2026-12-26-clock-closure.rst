@@ -156,7 +156,14 @@ rules), gives in ns at ss::
     slow     rx       earliest        0.026       0.422       0.000       1.098       0.729       0.343       0.000       0.305   2.922
 
 On sign-off's parasitics the insertion is met (4.48 ns for core_clk, 3.47 ns for rx_clk),
-and the skew is not (0.82 ns in the packer region, 0.90 ns across the domain). At tt and ff
+and the skew is not (0.82 ns in the packer region, 0.90 ns across the domain).
+
+One more attempt after run 10 added to each sub-tap's estimated middle 0.2 ns for each
+millimetre of way from the hub, the routed penalty that run 10 showed, so that the near
+sub-taps get more delay. On the clock report at ss the domain skew fell from 0.914 to
+0.657 ns and the packer and ungated regions met 0.5 (0.458, 0.468), but ingress and commit
+stayed over (0.657, 0.541), the delay cells pushed the latest core_clk sink to 4.58 ns and
+rx_clk's to 3.76 ns, and the overflow was 2,877. It was not kept. At tt and ff
 every clock target is met. The skew and insertion misses of the clock report at ss stay
 open with its figures. What would close them is a balance on the routed and extracted
 clock, a scripted ECO that adds delay ahead of the early sub-taps and routes them again,
