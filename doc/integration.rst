@@ -34,11 +34,13 @@ clock report                                    ``runs/clock_report.txt`` (``mak
 =============================================== ===================================================== ===========================
 
 The SPEF is extracted with the kit's max, nom and min rules and its contact resistances,
-as sign-off extracts, at ss, tt and ff (``pastel_ppf_ss_100C_1v60.max.spef`` and so on). The standalone SDC states each port budget against one register of
-the layout (``-reference_pin``), the one nearest the mean clock arrival of that clock's
-registers at every corner, so it sources nothing from outside. Each Liberty model is
-written in a session of its own corner, without the SDC's driving cells, so that a fast
-model does not carry slow clock-to-output figures.
+as sign-off extracts, at ss, tt and ff (``pastel_ppf_ss_100C_1v60.max.spef`` and so on).
+The standalone SDC states each port budget against one register of the layout
+(``-reference_pin``), the one nearest the mean clock arrival of that clock's registers at
+every corner, so it sources nothing from outside. Sign-off takes the register nearest the
+mean at each corner alone, so the views read shift-mode hold at ff 2 ps apart from
+sign-off in run 10. Each Liberty model is written in a session of its own corner, without
+the SDC's driving cells, so that a fast model does not carry slow clock-to-output figures.
 
 Pins
 ----
