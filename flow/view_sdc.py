@@ -33,7 +33,7 @@ while index < len(lines):
     line = lines[index]
     index += 1
 
-    # The helper is sourced only for its procedures, which are resolved below
+    # The port-budget procedures are sourced only to be resolved below, so the source line goes
     if re.fullmatch(r"source\s+\S*/sdc\.tcl", line.strip()):
         continue
 
