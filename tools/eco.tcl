@@ -1,4 +1,4 @@
-# Repair rounds on the routed layout, with laypnr's own commands
+# Repair rounds on the routed layout, and the layers of the clock trunk, with laypnr's own commands
 #
 # Sourced by flow/route.tcl. Each round repairs on the extracted routes, routes and extracts again, and is
 # undone if it makes things worse. Port buffers are kept (set_opt_config -keep_port_buffers), since a round
@@ -34,4 +34,10 @@ proc eco_setup_rounds {} {
     repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_hold \
         -extract_args {-for_timing} -repair_args {-skip_buffer_removal} -design_args [eco_design_args] \
         -route_args [eco_route_args]
+}
+
+# Nets held to a layer range (min-max) in global and detailed routing and in the repairs; nets behind buffers
+# that a repair adds take the range over
+proc keep_net_layers {names layers} {
+    set_net_routing -layers $layers [get_nets $names]
 }
