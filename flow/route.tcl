@@ -1,8 +1,11 @@
 # Routing of pastel_ppf
 #
 # ROUTE_STEP global: global route, judged by its overflow, then antenna repair on the global routes.
-# ROUTE_STEP detail: detailed route, then repair of timing and limits on the extracted routed layout in the
-# functional mode (the ECO rounds).
+# ROUTE_STEP detail: detailed route.
+# ROUTE_STEP balance: the sub-taps and leaf gates lined up on the extracted routes at the slow corner
+# (flow/clock_balance.tcl).
+# ROUTE_STEP eco: repair of timing and limits on the extracted routed layout in the functional mode (the ECO
+# rounds).
 # ROUTE_STEP shift: ECO rounds for hold in the scan shift mode, at the corner SHIFT_CORNER.
 # ROUTE_STEP fill: last ECO rounds for setup in the functional mode, filler cells, and the timing of the
 # extracted layout at both corners.
@@ -13,7 +16,12 @@ set_thread_count $::env(THREADS)
 # The shift mode's hold rounds run once for each corner, in a session of its own: the port budgets count from the
 # register nearest the mean clock arrival, and with several corners loaded that register differs from the one
 # that sign-off takes at each corner alone
-set corners [expr {$::env(ROUTE_STEP) eq "shift" ? [list $::env(SHIFT_CORNER)] : {slow fast}}]
+# The balance times the clock at the slow corner alone.
+set corners [switch $::env(ROUTE_STEP) {
+    shift { list $::env(SHIFT_CORNER) }
+    balance { list slow }
+    default { list slow fast }
+}]
 define_corners {*}$corners
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -25,6 +33,8 @@ foreach corner $corners {
 switch $::env(ROUTE_STEP) {
     global { read_db $::env(CTS_DIR)/3_cts.odb }
     detail { read_db $out/4_1_global.odb }
+    balance { read_db $out/4_2_route.odb }
+    eco { read_db $out/4_2_balance.odb }
     shift { read_db [expr {[file exists $out/4_2_shift.odb] ? "$out/4_2_shift.odb" : "$out/4_2_eco.odb"}] }
     fill { read_db $out/4_2_shift.odb }
 }
@@ -42,7 +52,7 @@ if {$::env(ROUTE_STEP) ne "global"} {
     set rules [expr {$::env(ROUTE_STEP) eq "shift" ? "RCX_RULES_[string toupper $::env(SHIFT_CORNER)]" : "RCX_RULES_SLOW"}]
     set_extraction_rules_file $::env($rules)
 }
-if {$::env(ROUTE_STEP) in {shift fill}} {
+if {$::env(ROUTE_STEP) in {balance eco shift fill}} {
     extract_parasitics -for_timing
 }
 set ::clock_tree_built 1
@@ -53,6 +63,15 @@ if {$::env(ROUTE_STEP) eq "shift"} {
     read_sdc $::env(FUNC_SDC)
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+# The layer range of clock nets alone left 19 mm of the trunk on met1 and 13 mm on met2 in run 10, up to 762 um
+# on one net where met3 was full at the hub, so each net of the trunk rule is held to the clock layers by name
+# as well (run 11: 0.3 mm on met1)
+source $::env(ECO_SCRIPT)
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk_nets [$net getName] }
+}
+keep_net_layers $trunk_nets $::env(CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_PLACE)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -91,11 +110,21 @@ if {$::env(ROUTE_STEP) eq "detail"} {
         -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
     write_db $out/4_2_route.odb
     write_def $out/4_2_route.def
+    exit
+}
 
+if {$::env(ROUTE_STEP) eq "balance"} {
+    source $::env(FLOW_DIR)/clock_balance.tcl
+    balance_routed clock_routed_delay $::env(BALANCE_CELLS) $::env(BALANCE_COARSE) $::env(BALANCE_FINE) \
+        $::env(BALANCE_ROUTED_ROUNDS)
+    write_db $out/4_2_balance.odb
+    exit
+}
+
+if {$::env(ROUTE_STEP) eq "eco"} {
     # ECO rounds
     # Setup, hold, slew and load are repaired on the extracted routes of the functional mode at both corners, and
     # each round is routed and extracted again; a round that makes things worse is undone. Port buffers stay.
-    source $::env(ECO_SCRIPT)
     eco_rounds
     write_db $out/4_2_eco.odb
     exit
@@ -105,7 +134,6 @@ if {$::env(ROUTE_STEP) eq "shift"} {
     # ECO rounds in shift
     # The scan ports and the shift paths are timed against scan_clk in this mode alone, so their hold is mended
     # here, on the layout that the functional rounds left. Setup has over 18 ns in hand in this mode.
-    source $::env(ECO_SCRIPT)
     eco_hold_rounds
     set figures {}
     foreach corner $corners {
@@ -123,11 +151,12 @@ if {$::env(ROUTE_STEP) eq "shift"} {
 # Setup again, after the hold buffers of the shift mode; hold is not repaired and no buffer is taken out, so the
 # shift mode's hold buffers stay.
 # The hold rounds of the shift mode mend the scan inputs and the receiver inputs partly by turning port buffers
-# into delay gates, and the setup rounds of the functional mode turned them back. The delay gates are held.
+# into delay gates, and the setup rounds of the functional mode turned them back. The delay gates are held, and
+# so are the clock delay buffers that the hold rounds also use: in run 11 a setup round made a clkdlybuf4s25_1
+# on a receiver input a buf_2, and that input's shift-mode hold at ff fell from +0.15 to -0.014 ns at sign-off.
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {__(dlygate|dlymetal)\w*$} [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+    if {[regexp {__(dlygate|dlymetal|clkdlybuf)\w*$} [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
 }
-source $::env(ECO_SCRIPT)
 eco_setup_rounds
 
 # Filler cells in every gap of the rows

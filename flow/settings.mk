@@ -117,6 +117,8 @@ BALANCE_CELLS := sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2
 BALANCE_COARSE := 0.96
 BALANCE_FINE := 0.19
 BALANCE_ROUNDS := 4
+# Rounds of the balance on the extracted routes, each placed, routed and extracted again
+BALANCE_ROUTED_ROUNDS := 3
 CLOCK_SETUP_MARGIN := 0.05
 HOLD_MARGIN := 0.1
 
