@@ -150,6 +150,16 @@ def location(inst):
     return x, y
 
 
+def pin_location(bterm, inset=10.0):
+    """Point inside the core nearest the middle of a pin, inset um from the core's edge."""
+    box = bterm.getBBox()
+    core = block.getCoreArea()
+    margin = int(inset * block.getDbUnitsPerMicron())
+    x = min(max((box.xMin() + box.xMax()) // 2, core.xMin() + margin), core.xMax() - margin)
+    y = min(max((box.yMin() + box.yMax()) // 2, core.yMin() + margin), core.yMax() - margin)
+    return x, y
+
+
 chains = []
 for key, group in sorted(groups.items()):
     count = shares[key]
@@ -232,16 +242,19 @@ for index, (key, chain) in enumerate(chains):
     removed += untie(scan_out)
 
     # The interface keeps scan_out at 0 in functional mode, so each chain leaves through an AND with scan_mode.
-    # Port buffering leaves out ports that case analysis holds, so the gate gets its port buffer here.
+    # Port buffering leaves out ports that case analysis holds, so the gate gets its port buffer here. Gate and
+    # buffer sit at the pin: in the functional mode their nets are constant and no repair sees their slew, while
+    # the wire from the chain's last flip-flop to the gate is timed and repaired in both modes. A buffer left at
+    # the flip-flop drove 740 um of wire to its pin at 0.85 ns of slew at ss.
     gate = odb.dbInst.create(block, gate_master, f"scan_out_gate_{index}")
-    gate.setLocation(*location(chain[-1]))
+    gate.setLocation(*pin_location(scan_out))
     gate.setPlacementStatus("PLACED")
     gate.findITerm("A").connect(previous)
     gate.findITerm("B").connect(scan_mode)
     gated = odb.dbNet.create(block, f"scan_out_gated_{index}")
     gate.findITerm("X").connect(gated)
     buffer = odb.dbInst.create(block, buffer_master, f"scan_out_buffer_{index}")
-    buffer.setLocation(*location(chain[-1]))
+    buffer.setLocation(*pin_location(scan_out))
     buffer.setPlacementStatus("PLACED")
     buffer.findITerm("A").connect(gated)
     output = odb.dbNet.create(block, f"scan_out_{index}")
