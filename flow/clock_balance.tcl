@@ -10,7 +10,7 @@
 # earlier than the latest one in their clock domain: as many coarse cells as fit in the lag, then fine ones.
 # The target is taken once, in the first round, so that no tap is moved past the latest. Each round is placed,
 # routed and extracted again; a tap that a round took past the target by over a quarter of a fine cell gives
-# back the cell next to it in the next round, and the last round only gives cells back.
+# back the fine cell next to it in the next round, and the last round only gives cells back.
 
 proc balance_sta_pin {iterm} {
     get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -78,11 +78,15 @@ proc balance_output {inst} {
 # Taps of each domain: the sub-taps, and the clock gates that synthesis added (the regional gates excepted)
 proc balance_taps {} {
     set block [ord::get_db_block]
-    set rx_mux ""
-    foreach term [[[$block findBTerm rx_clk] getNet] getITerms] {
-        if {[string match *mux2* [[[$term getInst] getMaster] getName]]} { set rx_mux [[$term getInst] getName] }
+    set muxes [dict create]
+    foreach {domain port} {core core_clk rx rx_clk} {
+        foreach term [[[$block findBTerm $port] getNet] getITerms] {
+            if {[string match *mux2* [[[$term getInst] getMaster] getName]]} {
+                dict set muxes [[$term getInst] getName] $domain
+            }
+        }
     }
-    if {$rx_mux eq ""} { error "clock balance: rx_clk reaches no clock mux" }
+    if {[llength [dict keys $muxes]] != 2} { error "clock balance: core_clk and rx_clk reach [dict keys $muxes]" }
     set taps [dict create core {} rx {}]
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -94,8 +98,10 @@ proc balance_taps {} {
         if {[$output getNet] eq "NULL"} continue
         set sinks [balance_sinks [$output getNet]]
         if {![llength $sinks]} continue
-        set domain [expr {[balance_mux [balance_input $inst]] eq $rx_mux ? "rx" : "core"}]
-        dict lappend taps $domain [list $inst $sinks]
+        # A gate behind the hclk mux is left alone
+        set mux [balance_mux [balance_input $inst]]
+        if {![dict exists $muxes $mux]} continue
+        dict lappend taps [dict get $muxes $mux] [list $inst $sinks]
     }
     return $taps
 }
@@ -110,6 +116,7 @@ proc balance_window {sinks} {
 proc balance_take_out {cell} {
     set input [[$cell findITerm A] getNet]
     set output [[$cell findITerm X] getNet]
+    set held_net [$input isDoNotTouch]
     $cell setDoNotTouch 0
     foreach net [list $input $output] { $net setDoNotTouch 0 }
     foreach term [$output getITerms] {
@@ -124,6 +131,7 @@ proc balance_take_out {cell} {
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $output
     if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+    $input setDoNotTouch $held_net
 }
 
 proc balance_routed {prefix cells coarse fine rounds} {
@@ -154,7 +162,9 @@ proc balance_routed {prefix cells coarse fine rounds} {
                 set tap [lindex $member 0]
                 # A tap that a cell of an earlier round took past the target by over a quarter of a fine cell gives
                 # back the cell next to it
-                if {$middle > $target + $fine / 4 && [llength [dict get $ahead [$tap getName]]]} {
+                # A coarse cell is never given back, since that would leave the tap a coarse step early
+                set last [lindex [dict get $ahead [$tap getName]] end]
+                if {$middle > $target + $fine / 4 && $last ne "" && [[$last getMaster] getName] eq [lindex $cells 1]} {
                     lappend surplus $tap
                     continue
                 }
@@ -223,6 +233,19 @@ proc balance_routed {prefix cells coarse fine rounds} {
         puts "clock balance: round $round, [llength $added] delay cells ahead of [llength $plan] taps,\
             [llength $surplus] taken out, [join [lmap {cell time} $unit {format "%s %.3f ns" $cell $time}] {, }]"
     }
+
+    # How far legalisation took each delay cell from its tap
+    set far 0.0
+    dict for {name cells_ahead} $ahead {
+        set tap_box [[$block findInst $name] getBBox]
+        foreach cell $cells_ahead {
+            set box [$cell getBBox]
+            set distance [expr {(abs([$box xMin] - [$tap_box xMin]) + abs([$box yMin] - [$tap_box yMin])) \
+                / double([$block getDbUnitsPerMicron])}]
+            set far [expr {max($far, $distance)}]
+        }
+    }
+    puts [format "clock balance: delay cells at most %.1f um from their taps" $far]
 
     # The windows that are left, by domain, and each tap's middle before and after, in a table
     set table [open $::env(STAGE_DIR)/clock_balance.txt w]

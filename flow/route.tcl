@@ -117,6 +117,7 @@ if {$::env(ROUTE_STEP) eq "balance"} {
     source $::env(FLOW_DIR)/clock_balance.tcl
     balance_routed clock_routed_delay $::env(BALANCE_CELLS) $::env(BALANCE_COARSE) $::env(BALANCE_FINE) \
         $::env(BALANCE_ROUTED_ROUNDS)
+    check_placement -verbose
     write_db $out/4_2_balance.odb
     exit
 }
