@@ -134,9 +134,69 @@ proc balance_take_out {cell} {
     $input setDoNotTouch $held_net
 }
 
+# Delay cells of the clock step ahead of a tap, the one next to it first
+proc balance_chain {tap} {
+    set chain {}
+    set term [balance_input $tap]
+    while {1} {
+        set driver [balance_driver [$term getNet]]
+        if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} break
+        lappend chain [$driver getInst]
+        set term [[$driver getInst] findITerm A]
+    }
+    return $chain
+}
+
+proc balance_delay {cell} {
+    expr {[get_property [balance_sta_pin [$cell findITerm X]] arrival_max_rise] \
+        - [get_property [balance_sta_pin [$cell findITerm A]] arrival_max_rise]}
+}
+
+# The clock step's delay cells go first, nearest the tap first, from every tap that they take later than the
+# latest tap without such cells, so that this tap sets the domain's target. In run 12 the latest rx_clk sub-taps had
+# three or four of them, and the latest rx_clk sink reached 3.49 ns against 3.5.
+proc balance_unpad {taps} {
+    set surplus {}
+    dict for {domain members} $taps {
+        set floors {}
+        set middles {}
+        foreach member $members {
+            lassign [balance_window [lindex $member 1]] early late
+            set middle [expr {($early + $late) / 2}]
+            set chain [balance_chain [lindex $member 0]]
+            set delays [lmap cell $chain { balance_delay $cell }]
+            lappend middles $middle
+            lappend floors [expr {$middle - ([llength $delays] ? [tcl::mathop::+ {*}$delays] : 0.0)}]
+            lappend chains [list $chain $delays]
+        }
+        set target [tcl::mathfunc::max {*}$floors]
+        set count 0
+        foreach member $members middle $middles entry $chains {
+            lassign $entry chain delays
+            foreach cell $chain delay $delays {
+                if {$middle <= $target} break
+                lappend surplus $cell
+                set middle [expr {$middle - $delay}]
+                incr count
+            }
+        }
+        puts [format "clock balance: %s, latest tap without delay cells at %.3f ns, %d cells of the clock step given back" \
+            $domain $target $count]
+        unset chains
+    }
+    if {![llength $surplus]} return
+    global_route -start_incremental
+    foreach cell $surplus { balance_take_out $cell }
+    source $::env(FLOW_DIR)/supplies.tcl
+    global_route -end_incremental
+    detailed_route {*}[eco_route_args]
+    extract_parasitics -for_timing
+}
+
 proc balance_routed {prefix cells coarse fine rounds} {
     set block [ord::get_db_block]
     set taps [balance_taps]
+    balance_unpad $taps
     set unit [dict create [lindex $cells 0] $coarse [lindex $cells 1] $fine]
     set targets [dict create]
     set first [dict create]
