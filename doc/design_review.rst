@@ -4,8 +4,9 @@ Design review
 The plan was reviewed by reviewers who had no part in it, with only the requirements
 and the plan in hand. They worked concrete cases through it and reported the faults
 they could show. A second review of the plan added the cases S1 to S6, and a third
-review of the changed floorplan the cases F1 to F8, and a fourth review of the rebuilt clock
-structure the cases C1 to C19. The plan and
+review of the changed floorplan the cases F1 to F8, a fourth review of the rebuilt clock
+structure the cases C1 to C19, and a fifth review of the routed clock balance the cases D1
+to D19. The plan and
 the specification were then fixed as below. The last column names the bench run
 (``+test=NAME``), the protocol model or the layout run that covers each case; "open"
 marks a run that has not been made yet or a target that a run still misses.
@@ -27,7 +28,7 @@ R8  The SRAM Liberty charges about 3 mW a clocked port, and the limits add 4 mW 
 R9  Headers, trailers and padding cost about 3.5 beats a slot back to back, so the packer FIFO fills within two blocks.                                                                    moderate The specification states the commit time and the sustained rate, and the figures are taken on blocks that start with the packer empty.                                     ``workload`` figures and its sustained-rate line
 R10 The 576 map bits of a slot would cross the die from twelve ingress writers.                                                                                                            moderate The written maps sit in one block beside the commit.                                                                                                                       global route of sign-off run 7 (2,387 over capacity, usage 53.6%) and its detailed route with no violations
 R11 A close-only record gives row channel * 3 + 3, which is the next channel's return 0.                                                                                                   moderate Close-only records update the close bits and are never written.                                                                                                            Murphi message model; ``window``
-R12 The clock mux and two gate levels take about 1.9 ns, leaving about 2.6 ns of the 4.5 ns insertion for trunk and leaves.                                                                moderate Budgets stated in the plan, derived stage by stage for the rebuilt clock structure.                                                                                        clock report of run 10: core_clk insertion 3.63 to 4.54 ns at ss (open), met at tt and ff
+R12 The clock mux and two gate levels take about 1.9 ns, leaving about 2.6 ns of the 4.5 ns insertion for trunk and leaves.                                                                moderate Budgets stated in the plan, derived stage by stage for the rebuilt clock structure.                                                                                        clock report of run 13: core_clk insertion 4.085 to 4.395 ns at ss, met at every corner
 === ====================================================================================================================================================================================== ======== ========================================================================================================================================================================== =================================================================================================================================================================================
 
 Second review
@@ -51,18 +52,18 @@ The floorplan was changed after the first sign-off runs (routing-only halos of 4
 column gaps of 90 um, a larger centre band, and the bank-side registers fixed at their
 pins), and the changed plan was reviewed in the same way.
 
-== ============================================================================================================================================================================= ======== ============================================================================================================================================================================================================================================================================================ ==================================================================
+== ============================================================================================================================================================================= ======== ============================================================================================================================================================================================================================================================================================ =====================================================================================
 #  failing case                                                                                                                                                                  severity fix, or reason for none                                                                                                                                                                                                                                                                      covered by
-== ============================================================================================================================================================================= ======== ============================================================================================================================================================================================================================================================================================ ==================================================================
+== ============================================================================================================================================================================= ======== ============================================================================================================================================================================================================================================================================================ =====================================================================================
 F1 The 55% starting utilization holds only with the halos (1.28 mm2) left out of the area it is counted over. Over the core less the macros the same cells fill 33.6%.           serious  No change. The specification counts the starting utilization over the area outside the banks and their halos, and the plan now says so. The halos are room for the wires at the banks' edges, and the first floorplan without them overflowed by 102,223. The die stays under 7 mm2 at 6.82. floorplan check (``make check-floorplan``); sign-off ``placement``
 F2 The centre band must hold about 0.74 mm2 of cells in 0.83 mm2 of rows, about 90% where the plan counts on 55%.                                                                serious  No change to the bands. The global route of the layout is 2,387 over capacity at 53.6% usage, and the detailed route ends with no violations.                                                                                                                                                global and detailed route of sign-off run 7; sign-off ``routing``
 F3 The register-to-register budget of seven full-adder or mux4 levels leaves no time for clock-to-output, setup or skew.                                                         moderate Budget restated: about five levels, four on paths that cross a bank row.                                                                                                                                                                                                                     sign-off ``slack``
-F4 The route from the core_clk pin to the farthest ingress registers is about 3.7 mm, so the trunk, the mux and the gates alone take about 4.1 ns of the 4.5 ns insertion at ss. moderate Corrected by measurement (stage table of run 7): a millimetre of trunk wire took 0.02 to 0.06 ns and the clkbuf_16 driving it 0.5 to 0.63 ns, and delay cells added 0.6 to 2.0 ns to every latest path. The rebuilt trunk reaches the farthest registers in 4.3 to 4.5 ns.                    clock report and stage table of sign-off run 10
+F4 The route from the core_clk pin to the farthest ingress registers is about 3.7 mm, so the trunk, the mux and the gates alone take about 4.1 ns of the 4.5 ns insertion at ss. moderate Corrected by measurement (stage table of run 7): a millimetre of trunk wire took 0.02 to 0.06 ns and the clkbuf_16 driving it 0.5 to 0.63 ns, and delay cells added 0.6 to 2.0 ns to every latest path. The rebuilt trunk reaches the farthest registers in 4.3 to 4.5 ns.                   clock report and stage table of sign-off run 13 (latest core_clk sink 4.395 ns at ss)
 F5 The plan gave the block's met5 straps no pitch or offset, on the layer that belongs to the SoC grid.                                                                          moderate The plan now states the straps at the SoC grid's width, pitch and offset, and the integration notes give their heights and feed points.                                                                                                                                                      sign-off ``grid`` and ``ir``
 F6 The 10% derate of the SRAM's typical-only view is far below the kit's ss to tt ratio of about 1.9.                                                                            minor    No change. The derate is the specification's, and every result on an SRAM path is marked as an estimate. The half-period read keeps about 2.1 ns even at 1.9 times the access time.                                                                                                          sign-off ``slack`` (estimate)
 F7 Some SRAM pins lie off their port's edge (read address bits 7 and 8 on the write edge, the write port's clock, selects and address bits 2 to 8 on a side edge facing a gap).  minor    The plan lists them. Their wires run through the halos.                                                                                                                                                                                                                                      sign-off ``routing``
 F8 The band widths add to 2,620.30 um against a core of 2,620.16 um, and the SRAM is 416.54 um high, not 416.5.                                                                  minor    The plan gives the figures after snapping to the grid, and the SRAM's height in full.                                                                                                                                                                                                        none needed
-== ============================================================================================================================================================================= ======== ============================================================================================================================================================================================================================================================================================ ==================================================================
+== ============================================================================================================================================================================= ======== ============================================================================================================================================================================================================================================================================================ =====================================================================================
 
 Fourth review: the clock structure
 ----------------------------------
@@ -71,26 +72,58 @@ The clock structure was rebuilt from the stage table of sign-off run 7 (the mux 
 an inverter trunk shared by ways that start alike, own leaf buffers below each sub-tap, and rx_clk
 built the same way), and the changed plan was reviewed in the same way.
 
-=== =================================================================================================================================================== ======== ================================================================================================================================================================================================================================================ =================================================
-#   failing case                                                                                                                                        severity fix, or reason for none                                                                                                                                                                                                                          covered by
-=== =================================================================================================================================================== ======== ================================================================================================================================================================================================================================================ =================================================
-C1  The leaf gates that synthesis adds drive trees of their own, so a register behind one can sit a gate and two tree levels later than its neighbours. serious  No change. The balance lines up each leaf gate like a sub-tap, and the clock report measures every register behind them in its region's skew.                                                                                                    clock report of sign-off run 10 (skew open at ss)
-C2  The 4.5 ns insertion is not derived, and the farthest way, about 3.6 mm from the hub, needs 8 to 12 cells after the mux and two gates.              serious  The plan now derives it stage by stage from the kit's slow tables (Clock insertion), and the stage table measures it.                                                                                                                            clock report and stage table of run 10 (open at ss)
-C3  The delay cells are sized once on placement estimates at ss, and delay cells, inverters and buffers scale differently to ff.                        serious  Tried: a balance on the global route's parasitics made rx_clk's skew 0.85 ns, because the global route's detours put the far ways 0.7 ns late. The placement estimate stays, and skew is measured at every corner and mode on the routed layout. clock report of run 10 at ss, tt and ff (skew open at ss)
-C4  Hold between the three trees in shift mode rests on delay cells ahead of the rx_clk and hclk muxes.                                                 serious  No chain crosses trees, since each chain stays in one domain. The crossings are timed in shift mode at every corner and repaired for hold in the shift rounds, one corner to a session.                                                          sign-off slack, shift, run 10
-C5  The port budgets assume a clock latency that the plan does not state.                                                                               serious  The budgets count from the mean clock arrival at each clock's port registers, so the block's latency does not eat into them. The integration notes give the latencies at every corner for the SoC's balance point.                               sign-off clocks and sdc, run 10; integration notes
-C6  The plan has a head for every way and also ways that share a repeater.                                                                              moderate Wording fixed: each first repeater, and each branch buffer within a step of the hub, has one head.                                                                                                                                               none needed
-C7  Rise and fall arrivals and the duty cycle are not covered, with a half-period SRAM read on the falling edge.                                        moderate Every way has an even number of inverters. Sign-off checks pulse width on every clock pin at every corner. The SoC's duty cycle is not given in the requirements.                                                                                sign-off slack (pulse width), run 10
-C8  A bank's clk1 and its read capture need not share a leaf, which costs the half-period read about 0.4 ns of OCV.                                     moderate No change. The read is timed by sign-off with the SRAM's derate and is marked an estimate.                                                                                                                                                       sign-off slack, run 10 (estimate)
-C9  Routing tracks and crosstalk along the trunks are not budgeted.                                                                                     moderate The shared trunk carries one trunk for several ways. Crosstalk is not among the sign-off checks and is not analysed.                                                                                                                             global route of run 10; crosstalk open
-C10 The region enable gets less than the plan's figure, since the gate is next to the mux.                                                              moderate The plan's lead is corrected to about 3.5 ns. The enable paths are timed by sign-off.                                                                                                                                                            sign-off slack, run 10
-C11 No clock slew limit is stated.                                                                                                                      moderate Sign-off allows 150 ps at a clock pin at tt and the constraints 0.75 ns everywhere. The leaves drive at most 24 registers within 150 um for this.                                                                                                sign-off clocks and electrical, run 10
-C12 Repair and the tree builder could rework the hand-built nets.                                                                                       moderate The trunk, taps, sub-taps, leaves and delay cells are held from repair, and the builder runs only on the leaf gates' and hclk's nets. The stage table lists each way's cells on the routed layout.                                               stage table of run 10
-C13 The hub in the north strip is crowded.                                                                                                              moderate No change. The north strip holds most of the global route's overflow, and the detailed route ends with no violations.                                                                                                                            routing of run 10; overflow listed
-C14 The gated-flop share is not counted.                                                                                                                minor    The clock report counts it at 88.6%.                                                                                                                                                                                                             clock report of run 10
-C15 The rx_clk pin position and insertion are not derived.                                                                                              minor    The pin is in the middle of the west edge, beside its mux, and the plan gives the budget.                                                                                                                                                        clock report of run 10
-C16 scan_clk enters at the south edge, far from the three muxes.                                                                                        minor    No change. The feed is part of the shift-mode line-up, and shift mode runs at 40 ns.                                                                                                                                                             clock report of run 10, shift rows
-C17 scan_en gets no tree and is untimed, and the mode switch is not glitch-free.                                                                        minor    Both scan controls are constant in each mode. The integration notes say that they change only with the clocks stopped.                                                                                                                           integration notes
-C18 The clock report's measurement is not defined.                                                                                                      minor    The report states it: late arrivals of rising edges at register and macro clock pins, from the clock pin, at three corners in both modes.                                                                                                        clock report
-C19 The reset and scan_mode trees' leaves of 60 loads may break a fanout limit.                                                                         minor    The leaves hold 60 loads within about 300 um. Sign-off's fanout, slew and recovery checks cover them.                                                                                                                                            sign-off electrical and slack, run 10
-=== =================================================================================================================================================== ======== ================================================================================================================================================================================================================================================ =================================================
+=== =================================================================================================================================================== ======== =========================================================================================================================================================================================================================================================================================================== ==================================================
+#   failing case                                                                                                                                        severity fix, or reason for none                                                                                                                                                                                                                                                                                     covered by
+=== =================================================================================================================================================== ======== =========================================================================================================================================================================================================================================================================================================== ==================================================
+C1  The leaf gates that synthesis adds drive trees of their own, so a register behind one can sit a gate and two tree levels later than its neighbours. serious  No change. The balance lines up each leaf gate like a sub-tap, and the clock report measures every register behind them in its region's skew.                                                                                                                                                               clock report of sign-off run 13
+C2  The 4.5 ns insertion is not derived, and the farthest way, about 3.6 mm from the hub, needs 8 to 12 cells after the mux and two gates.              serious  The plan now derives it stage by stage from the kit's slow tables (Clock insertion), and the stage table measures it.                                                                                                                                                                                       clock report and stage table of run 13
+C3  The delay cells are sized once on placement estimates at ss, and delay cells, inverters and buffers scale differently to ff.                        serious  The sub-taps are lined up on the placement estimate at the clock step and again on the extracted routes at ss after detailed routing (routed balance). A balance on the global route's parasitics was tried and made rx_clk's skew 0.85 ns. Skew is measured at every corner and mode on the routed layout. clock report of run 13 at ss, tt and ff
+C4  Hold between the three trees in shift mode rests on delay cells ahead of the rx_clk and hclk muxes.                                                 serious  No chain crosses trees, since each chain stays in one domain. The crossings are timed in shift mode at every corner and repaired for hold in the shift rounds, one corner to a session.                                                                                                                     sign-off slack, shift, run 13
+C5  The port budgets assume a clock latency that the plan does not state.                                                                               serious  The budgets count from the mean clock arrival at each clock's port registers, so the block's latency does not eat into them. The integration notes give the latencies at every corner for the SoC's balance point.                                                                                          sign-off clocks and sdc, run 13; integration notes
+C6  The plan has a head for every way and also ways that share a repeater.                                                                              moderate Wording fixed: each first repeater, and each branch buffer within a step of the hub, has one head.                                                                                                                                                                                                          none needed
+C7  Rise and fall arrivals and the duty cycle are not covered, with a half-period SRAM read on the falling edge.                                        moderate Every way has an even number of inverters. Sign-off checks pulse width on every clock pin at every corner. The SoC's duty cycle is not given in the requirements.                                                                                                                                           sign-off slack (pulse width), run 13
+C8  A bank's clk1 and its read capture need not share a leaf, which costs the half-period read about 0.4 ns of OCV.                                     moderate No change. The read is timed by sign-off with the SRAM's derate and is marked an estimate.                                                                                                                                                                                                                  sign-off slack, run 13 (estimate)
+C9  Routing tracks and crosstalk along the trunks are not budgeted.                                                                                     moderate The shared trunk carries one trunk for several ways. Crosstalk is not among the sign-off checks and is not analysed.                                                                                                                                                                                        global route of run 13; crosstalk open
+C10 The region enable gets less than the plan's figure, since the gate is next to the mux.                                                              moderate The plan's lead is corrected to about 3.5 ns. The enable paths are timed by sign-off.                                                                                                                                                                                                                       sign-off slack, run 13
+C11 No clock slew limit is stated.                                                                                                                      moderate Sign-off allows 150 ps at a clock pin at tt and the constraints 0.75 ns everywhere. The leaves drive at most 24 registers within 150 um for this.                                                                                                                                                           sign-off clocks and electrical, run 13
+C12 Repair and the tree builder could rework the hand-built nets.                                                                                       moderate The trunk, taps, sub-taps, leaves and delay cells are held from repair, and the builder runs only on the leaf gates' and hclk's nets. The stage table lists each way's cells on the routed layout.                                                                                                          stage table of run 13
+C13 The hub in the north strip is crowded.                                                                                                              moderate No change. The north strip holds most of the global route's overflow, and the detailed route ends with no violations.                                                                                                                                                                                       routing of run 13; overflow listed
+C14 The gated-flop share is not counted.                                                                                                                minor    The clock report counts it at 88.6%.                                                                                                                                                                                                                                                                        clock report of run 13
+C15 The rx_clk pin position and insertion are not derived.                                                                                              minor    The pin is in the middle of the west edge, beside its mux, and the plan gives the budget.                                                                                                                                                                                                                   clock report of run 13
+C16 scan_clk enters at the south edge, far from the three muxes.                                                                                        minor    No change. The feed is part of the shift-mode line-up, and shift mode runs at 40 ns.                                                                                                                                                                                                                        clock report of run 13, shift rows
+C17 scan_en gets no tree and is untimed, and the mode switch is not glitch-free.                                                                        minor    Both scan controls are constant in each mode. The integration notes say that they change only with the clocks stopped.                                                                                                                                                                                      integration notes
+C18 The clock report's measurement is not defined.                                                                                                      minor    The report states it: late arrivals of rising edges at register and macro clock pins, from the clock pin, at three corners in both modes.                                                                                                                                                                   clock report
+C19 The reset and scan_mode trees' leaves of 60 loads may break a fanout limit.                                                                         minor    The leaves hold 60 loads within about 300 um. Sign-off's fanout, slew and recovery checks cover them.                                                                                                                                                                                                       sign-off electrical and slack, run 13
+=== =================================================================================================================================================== ======== =========================================================================================================================================================================================================================================================================================================== ==================================================
+
+Fifth review: the routed clock balance
+--------------------------------------
+
+The trunk's nets were then held to met3 and met4 by name, and a route step was added that
+lines up the sub-taps and leaf gates again on the extracted routes at ss. The changed
+plan, the layout scripts and run 11's clock report were reviewed in the same way.
+
+=== =========================================================================================================================== ======== =================================================================================================================================================================================================================================== ==========================================================
+#   failing case                                                                                                                severity fix, or reason for none                                                                                                                                                                                                             covered by
+=== =========================================================================================================================== ======== =================================================================================================================================================================================================================================== ==========================================================
+D1  A tap past the target gives back its last cell even where that is a coarse one, which would leave it about 1 ns early.      serious  Only a fine cell is given back now. A tap given only coarse cells keeps them.                                                                                                                                                       clock report of run 13: region skew at most 0.294 ns at ss
+D2  rx_clk's latest sink reaches 3.480 ns at ss against 3.5, where the plan expected about 1 ns in hand.                        serious  The latest rx_clk sub-taps were late through the clock step's delay cells. The routed balance now takes those cells off first wherever they make a tap later than the latest tap without any, and the plan gives the routed figure. clock report of run 13 (rx_clk 3.321 ns at ss)
+D3  The clock report shows 0.153 ns of clock-pin slew at tt on ingress against the 150 ps of C11, and its verdict ignores slew. serious  No change. The report's slews come from the flow's own extraction. Sign-off judges the clock-pin slew at tt on its own parasitics and passes.                                                                                       sign-off clocks, run 13
+D4  A leaf gate below a sub-tap would be counted in both windows and corrected twice.                                           moderate No such nesting exists. The clock step keeps the leaf gates out of the sub-tap groups and hangs them on the branches, so no register is in two windows.                                                                             clock step (sub-tap groups)
+D5  Every tap not behind the rx_clk mux counts as core_clk, so a gate behind hclk would be delayed to core_clk's target.        moderate Taps are now classed by the core_clk or rx_clk mux they come through, and any other is left alone. Run 13 balances 284 core_clk taps (260 sub-taps, 24 leaf gates) and 68 rx_clk taps.                                              routed balance log, run 13
+D6  The nets of the inserted delay cells may be routed without the layer hold of the trunk.                                     moderate A net behind a new buffer takes over the layer hold of the net it splits, and every later step holds each net of the trunk rule again. The routed trunk has 0.49 mm of met1 and 0.72 mm of met2 in all, none over 50 um on one net. routed DEF of run 13
+D7  Giving a cell back leaves the net ahead of the tap open to repair.                                                          moderate Fixed. The net's hold is restored after the cell is taken out.                                                                                                                                                                      routed balance step
+D8  Displacement of the inserted cells is neither bounded nor reported, and the step checks no placement.                       moderate The step reports the largest displacement (29.7 um in run 13) and ends with a placement check. Sign-off's DRC and routing checks judge the result.                                                                                  routed balance log and sign-off drc, routing, run 13
+D9  In shift mode at ss hclk's tree is about 0.5 ns earlier than the other two, and no shift hold round runs at ss.             moderate No change. Shift-mode hold is timed by sign-off at ss, tt and ff and met.                                                                                                                                                           sign-off slack, run 13
+D10 The shift step reads an old shift database if one is left in the folder.                                                    moderate The route rule deletes it before the shift rounds, so every run starts from the ECO step's database.                                                                                                                                Makefile, route rule
+D11 The result rests on picosecond thresholds after multithreaded routing, and repeatability is not shown.                      moderate The thread count is fixed at 8. Run 12 from a clean checkout reproduced run 11's balance line by line, its overflow and its slacks.                                                                                                 runs 11 and 12
+D12 Moving near taps later is not shown to leave setup, hold, the region enables and the half-period reads intact.              moderate Sign-off times all of them at every corner and mode and passes.                                                                                                                                                                     sign-off slack, run 13
+D13 The balance looks at rising edges only, and the delay cells' rise and fall differ.                                          minor    Sign-off checks pulse width at every clock pin at every corner and passes.                                                                                                                                                          sign-off slack, run 13
+D14 Rounding down leaves taps up to 0.19 ns short of the target.                                                                minor    No change, since rounding down moves no tap past the latest. The core_clk windows lie within 0.31 ns at ss.                                                                                                                         clock report of run 13
+D15 A tap of a few registers gets as many delay cells as a sub-tap of 150.                                                      minor    No change. Such taps are leaf gates with their own registers, and the extra cells are counted in sign-off's power.                                                                                                                  sign-off power, run 13
+D16 The ECO and fill steps extract at the slow rules for the fast corner too.                                                   minor    No change. Those rounds repair setup and limits, and the shift hold rounds extract at their own corner's rules. Sign-off extracts each corner on its own.                                                                           sign-off parasitics and slack, run 13
+D17 Holding every clock delay buffer in the last setup rounds may cost setup at the receiver and scan inputs.                   minor    Sign-off setup passes at every corner with them held.                                                                                                                                                                               sign-off slack, run 13
+D18 The plan, this review and the integration notes do not describe the routed balance.                                         minor    The plan describes it, this review lists its cases, and the integration notes take their latencies from run 13.                                                                                                                     plan, integration notes
+D19 The step does not fail when its result misses a target.                                                                     minor    No change. The clock report judges the final layout at every corner and mode and fails on a miss.                                                                                                                                   clock report of run 13
+=== =========================================================================================================================== ======== =================================================================================================================================================================================================================================== ==========================================================
+

@@ -13,8 +13,8 @@ Hand-off views
 
 ``make views`` builds every view from the routed layout into ``build/flow/handoff/`` and
 reads each one back with the tool that takes it; it fails if one does not load. The
-figures of these notes come from sign-off run 10, a ``make signoff`` from a clean
-checkout of commit d5fb4e9.
+figures of these notes come from sign-off run 13, a ``make signoff`` from a clean
+checkout of commit b8619c9.
 
 =============================================== ===================================================== ===========================
 view                                            file                                                  read back by
@@ -38,8 +38,8 @@ as sign-off extracts, at ss, tt and ff (``pastel_ppf_ss_100C_1v60.max.spef`` and
 The standalone SDC states each port budget against one register of the layout
 (``-reference_pin``), the one nearest the mean clock arrival of that clock's registers at
 every corner, so it sources nothing from outside. Sign-off takes the register nearest the
-mean at each corner alone, so the views read shift-mode hold at ff 2 ps apart from
-sign-off in run 10. Each Liberty model is written in a session of its own corner, without
+mean at each corner alone, and in run 13 the views read every mode's setup and hold
+within 7 ps of sign-off's. Each Liberty model is written in a session of its own corner, without
 the SDC's driving cells, so that a fast model does not carry slow clock-to-output figures.
 
 Pins
@@ -89,8 +89,8 @@ drop counts. Sign-off takes exactly these points as the power sources (``[power]
 configuration, written by ``flow/power_sources.py``). Every SRAM's ``vccd1`` and
 ``vssd1`` joins the straps through via4, and the grid is sized for 10 mW an SRAM.
 Sign-off's power and drop figures count 4 mW for each SRAM, as the specification gives it,
-and the rest of the block at the testbench's workload: 216.7 mW in all and a static drop of
-1.37% (24.7 mV) in run 10, both estimates.
+and the rest of the block at the testbench's workload: 218.2 mW in all and a static drop of
+1.42% (25.5 mV) in run 13, both estimates.
 
 Estimates
 ---------
@@ -114,16 +114,16 @@ clock        period    notes
 
 The three functional clocks are asynchronous to each other, and every crossing goes
 through a synchronizer inside the block. For the SoC's balance point the block's clock
-latency is that of its registers, from the clock pin, in ns (run 10, late arrivals with
+latency is that of its registers, from the clock pin, in ns (run 13, late arrivals with
 the 5% derate, from ``runs/clock_report.txt``):
 
 ============================== ============== ============== ==============
 clock                          ss             tt             ff
 ============================== ============== ============== ==============
-``core_clk``                   3.63 to 4.54   1.98 to 2.49   1.29 to 1.64
-``rx_clk``                     2.98 to 3.57   1.63 to 1.93   1.08 to 1.27
-``hclk``                       3.11 to 3.20   1.71 to 1.77   1.11 to 1.15
-``scan_clk``, all three trees  6.40 to 7.52   3.48 to 4.10   2.27 to 2.68
+``core_clk``                   4.09 to 4.39   2.20 to 2.39   1.44 to 1.58
+``rx_clk``                     3.07 to 3.32   1.67 to 1.84   1.11 to 1.22
+``hclk``                       2.65 to 2.79   1.46 to 1.55   0.96 to 1.01
+``scan_clk``, all three trees  6.52 to 7.27   3.57 to 3.94   2.35 to 2.59
 ============================== ============== ============== ==============
 
 The port budgets count from the mean arrival of each clock's registers, so the block's

@@ -71,8 +71,21 @@ start alike share their repeaters, two ways at most to a repeater, so a corridor
 one trunk for several branches. A branch buffer behind an odd number of inverters is an
 inverter too. At the hub each way has a ``clkbuf_16`` head, and fan buffers of at most
 six heads each sit between the tap and the heads, since a clock gate cannot drive them
-all. Delay cells ahead of the earlier sub-taps centre each group's window of arrivals on
-the latest sub-tap's, measured on the placement once before any delay cell goes in.
+all. Every net of the trunk is held to met3 and met4 by name, because the router took
+met1 where met3 was full at the hub and the far ways then came out up to 0.6 ns late.
+
+The sub-taps and leaf gates are lined up twice. At the clock tree step, delay cells
+(``clkdlybuf4s50_2`` for about 0.96 ns, ``clkbuf_2`` for about 0.19 ns) ahead of the
+earlier ones centre each group's window of arrivals on the latest sub-tap's, as the
+placement estimates it. The routed trunk still comes out 0.2 to 0.65 ns later than that
+estimate, more for the longer ways, so after detailed routing the same balance runs again
+on the extracted routes at ss. It first takes the clock step's delay cells off every tap
+that they make later than the latest tap without any, so that this tap sets the target.
+The target is the middle of the latest window in each domain, taken once, and a tap that
+a fine cell took more than about 0.05 ns past it gives that cell back in the next round. Three rounds, each placed, routed and extracted
+again, the last of which only gives cells back, leave every core_clk window between 4.08
+and 4.40 ns at ss and every rx_clk window between 3.06 and 3.33 ns (run 13). Only the taps behind the core_clk and rx_clk muxes are
+balanced, each domain on its own.
 
 rx_clk is built the same way, with its mux in the west band as the tap, halfway up the
 column of port fronts. hclk keeps a tree from the tree builder, since its 702 registers
@@ -347,9 +360,11 @@ leaf                              ``clkbuf_16``, 24 registers  0.34 to 0.36 0.35
 ================================= ============================ ============ ==========
 
 This adds up to 4.5 ns for the farthest way, with no delay cell on it, so the delay
-cells that balance the nearer sub-taps must stay below the latest one's arrival. rx_clk
+cells that balance the nearer sub-taps must stay below the latest one's arrival. Run 13
+reaches 4.39 ns on this way at ss, and the routed balance puts no cell on it. rx_clk
 has no regional gate and at most 1.3 mm from its mux in the west band to the ports at the
-corners, which leaves its 3.5 ns with about 1 ns to spare. At tt the same ways take about
+corners, so its budget was expected to leave about 1 ns of its 3.5 ns. The routed rx_clk
+reaches 3.32 ns at ss (run 13), so less than a fifth of that margin is there. At tt the same ways take about
 60% of these figures and at ff about 40%; the inverters scale less than the buffers and
 delay cells, so the skew at every corner is measured on the routed layout.
 

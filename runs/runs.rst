@@ -17,11 +17,15 @@ date       stage reached WNS (ns) TNS (ns) hold (ns) overflow DRC    cell area (
 2026-12-26 route, run 8  -0.101   -0.48    +0.016    2,979    0      1,374,278       clock-closure
 2026-12-26 route, run 9  -0.305   -3.92    -0.004    2,097    14     1,391,945       clock-closure
 2026-12-26 route, run 10 -0.031   -0.031   -0.016    3,493    0      1,399,978       clock-closure
+2026-12-26 route, run 11 +0.062   0        +0.090    3,042    n/a    n/a             routed-balance
+2026-12-26 route, run 12 +0.062   0        +0.090    3,042    0      1,412,166       routed-balance
+2026-12-26 route, run 13 +0.130   0        +0.087    3,042    0      1,411,208       routed-balance
 ========== ============= ======== ======== ========= ======== ====== =============== ===============
 
 The global-route experiments that led to run 4 are tabled in the floorplan-closure record, and the clock-tree
 and global-route experiments between runs 7 and 10 in the clock-closure record. Run 10 is the clean-checkout
-``make signoff`` of the release.
+``make signoff`` of release 1.0. Run 11 was judged by sign-off's slack, electrical and clocks checks alone.
+Runs 12 and 13 are clean-checkout ``make signoff`` runs, and run 13, of release 1.1, gave SIGNOFF PASS.
 Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks. Clock tree
 slack is the flow's own on estimated wires (setup at ss, hold at ff). Routed runs give sign-off's worst
 setup and hold over every mode and corner, the global route's overflow and the markers of the kit's DRC deck.

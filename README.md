@@ -5,15 +5,17 @@ return records from twelve receiver ports, puts them back into firing order in t
 512x32 SRAM reorder banks, turns them into 32-bit points (range in 2 mm units and a
 range-dependent reflectivity gain) and sends them to the packet DMA as 4,096-byte
 payloads on a 256-bit AXI4-Stream. It is one hardened level, `pastel_ppf`, on sky130hd
-at 108 MHz, with a core clock trunk feeding three regionally gated regions. It is not
-signed off: the table below says what is met and what is open.
+at 108 MHz, with a core clock trunk feeding three regionally gated regions. It is signed
+off: sign-off run 13, a `make signoff` from a clean checkout of commit b8619c9, gave
+SIGNOFF PASS in both modes at ss, tt and ff. The table below says what is met and what is
+open.
 
-![routed layout of sign-off run 10](runs/2026-12-26-release-routed.png)
+![routed layout of sign-off run 13](runs/2026-12-26-signoff-routed.png)
 
 ## Targets and results
 
-Figures are from sign-off run 10, a `make signoff` from a clean checkout of commit
-d5fb4e9 (`runs/2026-12-26-clock-closure.rst`), unless the row names another source.
+Figures are from sign-off run 13, a `make signoff` from a clean checkout of commit
+b8619c9 (`runs/2026-12-26-routed-balance.rst`), unless the row names another source.
 Those marked "estimate" rest on the SRAMs' typical-only model.
 
 | target | limit | measured | source |
@@ -27,48 +29,40 @@ Those marked "estimate" rest on the SRAMs' typical-only model.
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
 | die area, aspect | at most 6,815,612 um2 (the freeze outline) and under 7 mm2, at most 1.3 | 6,815,612 um2 (2,640.40 x 2,581.28 um), 1.02 | sign-off `placement`, `goals` |
 | starting utilization outside macros and halos | 55% | 55.1% | floorplan check |
-| global route overflow | 0 before detailed routing | 3,493 (usage 54.2%) (open) | global route |
+| global route overflow | 0 before detailed routing | 3,042 (usage 54.1%) (open) | global route |
 | router violations, DRC markers | 0 | 0, 0 | sign-off `routing`, `drc` |
 | antenna, LVS | clean | pass, pass | sign-off `antenna`, `lvs` |
-| setup, func, ss / tt / ff | at least 0 | -0.031 ns (one endpoint) / +2.175 ns / +2.962 ns | sign-off `slack` |
-| hold, func, worst corner | at least 0 | +0.129 ns | sign-off `slack` |
-| hold, shift, ss / tt / ff | at least 0 | +0.290 ns / +0.049 ns / -0.016 ns (one endpoint) | sign-off `slack` |
-| recovery and removal | at least 0 | met at every corner | sign-off `slack` |
-| slew, load and fanout | within the limits | 4 pins over 0.75 ns at ss (up to 0.846 ns), all on the net to `scan_out[9]` | sign-off `electrical` |
-| clock-pin slew at tt, port registers near the mean | 150 ps | 120 ps; core_clk port registers up to 0.553 ns from their mean at ss against 0.5 | sign-off `clocks` |
-| core_clk insertion at ss / tt / ff | at most 4.5 ns | 3.63 to 4.54 ns / 1.98 to 2.49 ns / 1.29 to 1.64 ns (was 5.56 ns at ss in run 7) | clock report |
-| core_clk skew at ss, domain / worst region | 0.6 / 0.5 ns | 0.914 / 0.853 ns (met at tt and ff) | clock report |
-| rx_clk insertion and skew at ss | 3.5 / 0.6 ns | 3.57 / 0.59 ns (met at tt and ff; was 4.69 / 0.52 at ss) | clock report |
+| setup, func, ss / tt / ff | at least 0 | +0.130 ns / +2.199 ns / +2.984 ns | sign-off `slack` |
+| hold, func, ss / tt / ff | at least 0 | +0.466 ns / +0.223 ns / +0.121 ns | sign-off `slack` |
+| hold, shift, ss / tt / ff | at least 0 | +0.449 ns / +0.191 ns / +0.087 ns | sign-off `slack` |
+| recovery and removal | at least 0 | met at every corner (removal +0.167 ns at ff at least) | sign-off `slack` |
+| slew, load and fanout | within the limits | no pin over (slew at most 0.556 ns at ss, on an SRAM address pin) | sign-off `electrical` |
+| clock-pin slew at tt, port registers near the mean | 150 ps; 0.5 ns | 117 ps; core_clk port registers at most 0.152 ns and rx_clk's 0.203 ns from their mean at ss | sign-off `clocks` |
+| core_clk insertion at ss / tt / ff | at most 4.5 ns | 4.086 to 4.392 ns / 2.195 to 2.388 ns / 1.436 to 1.579 ns (4.54 ns at ss in run 10, 5.56 ns in run 7) | clock report |
+| core_clk skew at ss, domain / worst region | 0.6 / 0.5 ns | 0.306 / 0.294 ns (0.194 / 0.164 at tt, 0.143 / 0.122 at ff; 0.914 / 0.853 at ss in run 10) | clock report |
+| rx_clk insertion and skew at ss | 3.5 / 0.6 ns | 3.321 / 0.253 ns (3.57 / 0.59 at ss in run 10) | clock report |
 | core_clk flip-flops behind regional gates | at least 85% | 88.6% | clock report |
-| power at the workload | reported | 216.7 mW (estimate) | sign-off `power` |
-| static IR drop | at most 2% a rail | 1.37% (24.7 mV) (estimate) | sign-off `ir` |
+| power at the workload | reported | 218.2 mW (estimate) | sign-off `power` |
+| static IR drop | at most 2% a rail | 1.42% (25.5 mV) (estimate) | sign-off `ir` |
 | equivalence of the routed netlist | proved | proved in two steps (about 25 s) | `make equiv` |
 | hand-off views | each loads | every view of `make views` loads | `make views` |
 
 ## Status
 
-The block is not signed off. Sign-off run 10, a `make signoff` from a clean checkout of
-commit d5fb4e9, ended in SIGNOFF FAIL with 26 checks passed: slack, clocks and electrical
-failed. Since run 7 the clock structure was rebuilt from a stage-by-stage measurement of
-the clock paths, which took the core_clk insertion at ss from 5.56 to 4.54 ns and rx_clk's
-from 4.69 to 3.57 ns, and DRC, the slew on constant nets, recovery and the routed-netlist
-equivalence closed. The record is `runs/2026-12-26-clock-closure.rst`. Every miss that is
-left is listed in `signoff/pending` with its figure and cause:
+The block is signed off. Sign-off run 13, a `make signoff` from a clean checkout of
+commit b8619c9, ended in SIGNOFF PASS with 29 checks passed, and the clock report, the
+stage table, the floorplan, pin and route checks, the equivalence proof and the hand-off
+views passed after it. Since the release run (run 10) the clock trunk's nets are held to
+met3 and met4 in every routing step, and a route step balances the sub-taps again on the
+extracted routes at ss. That took the core_clk domain skew at ss from 0.914 to 0.306 ns,
+its latest sink from 4.54 to 4.39 ns and rx_clk's from 3.57 to 3.32 ns, and closed the
+setup, shift-hold, clock and slew misses of run 10. The record is
+`runs/2026-12-26-routed-balance.rst`.
 
-- At ss, with the kit's extraction rules, the core_clk insertion reaches 4.54 ns against 4.5
-  and rx_clk's 3.57 ns against 3.5 (4.48 and 3.47 ns on sign-off's own parasitics), and the skew is 0.60 to 0.85 ns in three regions
-  against 0.5 and 0.91 ns across the domain against 0.6. Sign-off sees the same as 0.553 ns
-  between a core_clk port register and their mean, against 0.5. The delay cells line up
-  the sub-taps on the placement's estimate, and the far ways' trunks are routed partly on
-  met1 near the hub, which makes them up to 0.6 ns slower than estimated. Every clock
-  target is met at tt and ff.
-- Setup misses by 0.031 ns at ss on one endpoint, and shift-mode hold by 0.016 ns at ff on
-  one receiver input.
-- The net from `scan_out_buffer_9` to the `scan_out[9]` pin, 740 um long, has up to 0.846
-  ns of slew at ss. The scan stitch leaves each chain's output buffer near its last
-  flip-flop, and repair keeps port buffers in place.
-- The global route is 3,493 over capacity before detailed routing, in the north strip at
-  the clock hub and the register file. The detailed route ends with no violations.
+One item of the flow's own bars stays open and is listed in `signoff/pending`: the global
+route is 3,042 over capacity before detailed routing, almost all at the east end of the
+north strip where the register file turns into the east band. The detailed route ends
+with no violations, and no sign-off check depends on it.
 
 Flat timing across a hierarchy does not apply: pastel-ppf is one level.
 
@@ -103,7 +97,7 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 | `make place` | floorplan, power grid, scan, placement |
 | `make cts` | clock trunk, sub-taps and leaves, reset and scan-mode trees, repair |
 | `make global-route` | the global route, to judge a placement |
-| `make route` | detailed route, ECO rounds in both modes, fillers |
+| `make route` | detailed route, the clock balanced on the extracted routes, ECO rounds in both modes, fillers |
 | `make gds` | the GDS with the SRAMs merged |
 | `make clock-report` | clock arrivals and skew by region at every corner and mode (`runs/clock_report.txt`) |
 | `make clock-stages` | the clock paths stage by stage, with sign-off's parasitics |
@@ -112,14 +106,11 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 | `make ci` | the landing checks |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the clock report and stage table, the project's own checks, the equivalence proof and the views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
-A clean checkout of commit d5fb4e9 ran `make signoff` to the end (run 10): the flow
-reproduced the layout of the experiment it was committed from exactly, sign-off gave
-SIGNOFF FAIL as above, and the clock report, the floorplan, pin and route checks, the
-equivalence proof and the hand-off views ran after it. The clock report's misses stopped
-that make call before the stage table, which was then made on the same build; `make
-signoff` now runs all its follow-up checks whatever one of them gives. `make signoff` exits
-with 2 while items are open. `make ci` on a fresh clone of the same commit, with an empty
-HOME, passed in 22.5 minutes.
+A clean checkout of commit b8619c9 ran `make signoff` to the end (run 13) in 55 minutes,
+with nothing reused from an earlier build: sign-off gave SIGNOFF PASS, and the clock
+report, stage table, floorplan, pin and route checks, the equivalence proof and the
+hand-off views passed after it. `make signoff` exits with 2 while an item is open. `make
+ci` on a fresh clone of CIHASH, with an empty HOME, passed in CIMIN minutes.
 
 ## Documents
 
@@ -134,13 +125,11 @@ HOME, passed in 22.5 minutes.
   port budgets, resets and scan for the SoC.
 - `runs/`: the table of runs and a record of each run that decided something.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit d5fb4e9, the flow and constraints that sign-off run 10 built from a
-clean checkout; the commits after it only record that run. The block is not signed off:
-run 10 ended in SIGNOFF FAIL with the misses listed above and in `signoff/pending`. The
-hand-off views (GDS, routed database and DEF, abstract LEF, netlists for LVS and timing,
-SPEF at three corners, an SDC for each mode and Liberty models for each mode and corner)
-come from `make views` in `build/flow/handoff/`, and the integration notes describe them,
-with the clock latencies, port budgets, supply feed points, resets and scan. The run is
-compared line by line with the table above in the clock-closure record.
+Release 1.1 is commit b8619c9, signed off by run 13; the commits after it only record
+that run. The hand-off views (GDS, routed database and DEF, abstract LEF, netlists for LVS
+and timing, SPEF at three corners, an SDC for each mode and Liberty models for each mode
+and corner) come from `make views` in `build/flow/handoff/`, and the integration notes
+describe them, with the clock latencies, port budgets, supply feed points, resets and
+scan. Release 1.0 (commit d5fb4e9, sign-off run 10) was not signed off.
