@@ -50,9 +50,10 @@ sub-tap by sub-tap on the extracted routes at ss, the sub-taps near the hub and 
 middle of the centre band arrived first (3.63 to 3.80 ns) and those at the far corners
 last (4.30 to 4.34 ns), where the clock tree step had estimated all of them between 3.44
 and 3.69 ns. The routed trunk is 0.2 to 0.65 ns slower than the estimate, and the more so
-the longer the way. The estimate prices the double-width wires by their layers, and the
-kit's extraction with its contact resistances gives them more resistance and capacitance
-than that.
+the longer the way. The estimate prices the double-width wires by their layers, while the
+kit's extraction with its contact resistances finds more on the long ways (the
+clock-closure record measured 240 to 790 ohm on a 1 mm way that the estimate prices at
+157).
 
 A route step now lines up the sub-taps and leaf gates again on the extracted routes at ss
 (``flow/clock_balance.tcl``). It takes as its target the middle of the latest window in
@@ -138,11 +139,24 @@ Global route overflow
 ---------------------
 
 Run 11's global route is 3,042 over capacity (met1 2,002, met2 314, met3 694, met4 32),
-against 3,493 in run 10. The map has almost all of it at the east end of the north strip,
-where the register file meets the corner into the east band, with short columns in the
-centre band and a patch at the south-east corner. The trunk nets held to their layers
-there take no met1 any more. The detailed route ends with no violations, and the overflow
-stays open with the attempts that the clock-closure record tables.
+against 3,493 in run 10, and runs 12 and 13 give the same. The map has most of it at the
+east end of the north strip, where the register file meets the corner into the
+east band, with short columns in the centre band and a patch at the south-east corner.
+Of the congestion report's 3,034 tracks over, 1,977 lie east of x = 2,150 um and north
+of y = 2,400 um. Counted by the cells that their nets join, the nets there are mostly the
+register file's configuration bus to its copies in ``u_cfg`` and the lanes' reads of
+those copies, most of them through the repair's buffers. The clock trunk is a small share
+of them, and held to its layers it takes no met1 there any more.
+
+One more attempt, judged at the global route from run 13's synthesis and floorplan,
+thinned that corner. A placement blockage of at most 40% cell density
+over it (x from 2,150 um and y from 2,400 um to the die's edge), held during the first
+global placement only, took the corner's share down to about 580 tracks, but the cells
+it moved crowded the north strip further west, and the global route came to 3,361 over
+capacity in all (met1 1,440, met2 820, met3 972, met4 129). The wider north strip tried
+before made it 21,233. The north strip carries the register file, its copies and the
+clock hub, and each change tried only moved the overflow along it. The detailed route
+ends with no violations, and the overflow stays open.
 
 Sign-off
 --------

@@ -60,9 +60,10 @@ setup, shift-hold, clock and slew misses of run 10. The record is
 `runs/2026-12-26-routed-balance.rst`.
 
 One item of the flow's own bars stays open and is listed in `signoff/pending`: the global
-route is 3,042 over capacity before detailed routing, almost all at the east end of the
-north strip where the register file turns into the east band. The detailed route ends
-with no violations, and no sign-off check depends on it.
+route is 3,042 over capacity before detailed routing, two thirds of it at the east end of the
+north strip where the register file's configuration bus meets its copies. A density cap
+over that corner moved the overflow west along the north strip (3,361 in all). The
+detailed route ends with no violations, and no sign-off check depends on it.
 
 Flat timing across a hierarchy does not apply: pastel-ppf is one level.
 
@@ -110,7 +111,8 @@ A clean checkout of commit b8619c9 ran `make signoff` to the end (run 13) in 55 
 with nothing reused from an earlier build: sign-off gave SIGNOFF PASS, and the clock
 report, stage table, floorplan, pin and route checks, the equivalence proof and the
 hand-off views passed after it. `make signoff` exits with 2 while an item is open. `make
-ci` on a fresh clone of CIHASH, with an empty HOME, passed in CIMIN minutes.
+ci` on a fresh clone of f702df2, with an empty HOME, passed in 27.6 minutes; the commits
+after it change only documents and the open items' text.
 
 ## Documents
 
