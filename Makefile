@@ -18,11 +18,11 @@ export FUNC_SDC SHIFT_SDC DONT_USE KEEP_MODULES RESETS FLOW_DIR
 export PLACE_UTILIZATION MAX_ASPECT WEST_BAND EAST_BAND NORTH_STRIP SOUTH_STRIP CHANNEL CENTRE_BAND COLUMN_GAP
 export MACRO_HALO CORE_MARGIN TAP_CELL TAP_DISTANCE PIN_LAYER_WEST_EAST PIN_LAYER_NORTH_SOUTH
 export MET5_WIDTH MET5_PITCH MET5_OFFSET MET4_WIDTH MET4_PITCH MET4_OFFSET MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export PLACE_DENSITY PLACE_PADDING PLACE_SEED SLEW_MARGIN CAP_MARGIN PLACE_SETUP_MARGIN DONT_USE_PLACE
+export PLACE_DENSITY PLACE_PADDING PLACE_SEED SLEW_MARGIN CAP_MARGIN PLACE_SETUP_MARGIN DONT_USE_PLACE SPARE_PITCH SPARE_CELLS
 export TYPICAL_LIB SRAM_POWER_W SUPPLY_VOLTS
 export CLOCK_LAYERS CLOCK_LAYERS_NDR TRUNK_BUFFER TRUNK_INVERTER TRUNK_STEP TAP_SINKS TAP_REACH LEAF_SINKS LEAF_REACH LEAF_BUFFER BRANCH_LOADS FAN_LOADS TRUNK_LOADS RESET_LOADS RESET_REACH RESET_STEP TREE_BUFFERS TREE_MAX_SLEW TREE_MAX_SKEW
 export BALANCE_CELLS BALANCE_COARSE BALANCE_FINE BALANCE_ROUNDS BALANCE_ROUTED_ROUNDS CLOCK_SETUP_MARGIN HOLD_MARGIN
-export ROUTE_ADJUSTMENTS ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN SHIFT_HOLD_MARGIN DIODE_CELL ANTENNA_MARGIN ROUTE_ITERATIONS FILL_CELLS RCX_RULES_SLOW RCX_RULES_TYPICAL RCX_RULES_FAST VIA_OHMS
+export ROUTE_ADJUSTMENTS ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN SHIFT_HOLD_MARGIN DIODE_CELL ANTENNA_MARGIN ROUTE_ITERATIONS DECAP_CELLS FILL_CELLS RCX_RULES_SLOW RCX_RULES_TYPICAL RCX_RULES_FAST VIA_OHMS
 
 FLOOR_SETTINGS := $(PLACE_UTILIZATION) $(MAX_ASPECT) $(WEST_BAND) $(EAST_BAND) $(NORTH_STRIP) $(SOUTH_STRIP) \
 	$(CHANNEL) $(CENTRE_BAND) $(COLUMN_GAP) $(MACRO_HALO) $(CORE_MARGIN) $(TAP_CELL) $(TAP_DISTANCE) \
@@ -84,13 +84,13 @@ $(FLOOR_DIR)/1_scan.def: $(FLOOR_DIR)/inputs.sha
 
 # Placement: global, scan stitch by location, then repair and detailed placement
 PLACE_DIR := $(BUILD)/place
-PLACE_SETTINGS := $(PLACE_DENSITY) $(PLACE_PADDING) $(PLACE_SEED) $(SLEW_MARGIN) $(CAP_MARGIN) $(PLACE_SETUP_MARGIN) $(DONT_USE_PLACE) \
+PLACE_SETTINGS := $(PLACE_DENSITY) $(PLACE_PADDING) $(PLACE_SEED) $(SPARE_PITCH) $(SPARE_CELLS) $(SLEW_MARGIN) $(CAP_MARGIN) $(PLACE_SETUP_MARGIN) $(DONT_USE_PLACE) \
 	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 place: $(PLACE_DIR)/2_place.def
 
 $(PLACE_DIR)/inputs.sha: $(FLOOR_DIR)/1_scan.def FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOOR_DIR)/1_scan.def $(SYNTH_NETLIST) $(FUNC_SDC) $(CELL_LEF) flow/place.tcl flow/anchors.tcl \
-		flow/scan_stitch.py flow/netlist.py flow/place_timing.tcl flow/paths_by_unit.py --value "$(PLACE_SETTINGS)"
+		flow/scan_stitch.py flow/spares.tcl flow/netlist.py flow/place_timing.tcl flow/paths_by_unit.py --value "$(PLACE_SETTINGS)"
 
 $(PLACE_DIR)/2_place.def: $(PLACE_DIR)/inputs.sha
 	mkdir -p $(PLACE_DIR)
@@ -135,7 +135,7 @@ $(CTS_DIR)/3_cts.def: $(CTS_DIR)/inputs.sha
 
 # Routing: global route and antenna repair, then detailed route, filler cells and extracted timing
 ROUTE_DIR := $(BUILD)/route
-ROUTE_SETTINGS := $(BALANCE_CELLS) $(BALANCE_COARSE) $(BALANCE_FINE) $(BALANCE_ROUTED_ROUNDS) $(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(DIODE_CELL) $(ANTENNA_MARGIN) $(ROUTE_ITERATIONS) $(FILL_CELLS) \
+ROUTE_SETTINGS := $(BALANCE_CELLS) $(BALANCE_COARSE) $(BALANCE_FINE) $(BALANCE_ROUTED_ROUNDS) $(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(DIODE_CELL) $(ANTENNA_MARGIN) $(ROUTE_ITERATIONS) $(DECAP_CELLS) $(FILL_CELLS) \
 	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(SHIFT_CORNERS) $(SHIFT_HOLD_MARGIN)
 ROUTED_DEF := $(ROUTE_DIR)/4_3_fill.def
 route: $(ROUTED_DEF)
@@ -273,6 +273,13 @@ check-floorplan-fails:
 	grep "inside a bank's halo" $(BUILD)/check_floorplan_fails.txt
 	grep "not under 7 mm2" $(BUILD)/check_floorplan_fails.txt
 	grep "without scan" $(BUILD)/check_floorplan_fails.txt
+	grep "spares: cluster 1 lacks" $(BUILD)/check_floorplan_fails.txt
+	grep "spares: 1 inputs not tied to their cluster's tie cell, such as spare_1_1/A" $(BUILD)/check_floorplan_fails.txt
+	grep "spares: 1 spare flip-flops on no clock, such as spare_1_2" $(BUILD)/check_floorplan_fails.txt
+	grep "spares: 1 cells farther than 170 um from a cluster, such as u_fire/seq_reg" $(BUILD)/check_floorplan_fails.txt
+	$(PYTHON) scripts/spare_list.py --def tests/cases/floorplan_misses.def --cells "$(SPARE_CELLS)" --halo $(MACRO_HALO) \
+		--sram $(SRAM) --sram-lef $(KIT_SRAM_LEF) --out $(BUILD)/spares_fails.tsv > $(BUILD)/spare_list_fails.txt; test $$? -eq 1
+	grep "spare list: cluster 1 holds" $(BUILD)/spare_list_fails.txt
 
 # Pins of the placed design against the pin order handed to the neighbours
 check-pins: $(PLACE_DIR)/2_place.def

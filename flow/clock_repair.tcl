@@ -13,6 +13,11 @@ read_liberty -corner fast $::env(FAST_LIB)
 read_liberty -corner fast $::env(SRAM_LIB)
 read_db $out/3_2_scan.odb
 
+# Spare flip-flops, free while the tree was built, are held from here on
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 set ::scan_en_free 1

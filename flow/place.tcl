@@ -42,6 +42,10 @@ if {$::env(PLACE_STEP) eq "global"} {
 source $::env(FLOW_DIR)/supplies.tcl
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
+# Spare cell clusters
+source $::env(FLOW_DIR)/spares.tcl
+source $::env(FLOW_DIR)/supplies.tcl
+
 # Port buffers, then electrical repair
 # scan_mode is under case analysis in the functional mode, so repair leaves its net alone unless told
 buffer_ports -inputs -outputs

@@ -83,6 +83,15 @@ PLACE_SETUP_MARGIN := 0.1
 DONT_USE_PLACE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
 	sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlx* \
 	sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dlrbn* sky130_fd_sc_hd__dlrbp*
+# Spare cells
+# A cluster for each area of at most SPARE_PITCH um square, so that every cell has one within SPARE_REACH um
+# (half the square's diagonal); the plan derives the pitch and the contents
+SPARE_PITCH := 240
+SPARE_REACH := 170
+SPARE_CELLS := sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_2 \
+	sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2 \
+	sky130_fd_sc_hd__and2_2 sky130_fd_sc_hd__or2_2 sky130_fd_sc_hd__xor2_2 sky130_fd_sc_hd__mux2_2 \
+	sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdfrtp_1 sky130_fd_sc_hd__sdfstp_1
 PICTURE_WIDTH := 900
 PICTURE_RENDER_WIDTH := 2400
 
@@ -128,7 +137,12 @@ ROUTE_ADJUSTMENTS := 0.3 0.2 0.1 0.05
 DIODE_CELL := sky130_fd_sc_hd__diode_2
 ANTENNA_MARGIN := 30
 ROUTE_ITERATIONS := 30
-FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+# Decap cells go into every gap of three sites or more, largest first, and fill_1 and fill_2 into what is left.
+# The filler step takes the widest cell that fits, so fill_4 and fill_8, as wide as decap_4 and decap_8, are
+# left out. The plan derives what the decap covers.
+DECAP_CELLS := sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
+	sky130_fd_sc_hd__decap_3
+FILL_CELLS := sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 # Extraction of the routed layout by the kit's rules at their worst and best corners, with the kit's typical
 # contact resistance for each cut (rcl1 and rcvia to rcvia4 of its ngspice r+c models), in ohms a cut. The
 # setup and slew rounds extract at the slow corner's rules, and the shift mode's hold rounds at their own corner's.

@@ -29,6 +29,7 @@ HANDOFF_DEF := $(HANDOFF_DIR)/$(DESIGN).def
 HANDOFF_LEF := $(HANDOFF_DIR)/$(DESIGN).lef
 LVS_NETLIST := $(HANDOFF_DIR)/$(DESIGN)_lvs.v
 TIMING_NETLIST := $(HANDOFF_DIR)/$(DESIGN).v
+SPARE_LIST := $(HANDOFF_DIR)/$(DESIGN)_spares.tsv
 HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
 HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),$(call SPEF_OF,$(corner)))
 HANDOFF_LIB := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib))
@@ -45,8 +46,14 @@ VIEW_ENV = DESIGN=$(DESIGN) DATABASE=$(ROUTED_DB) ROUTED_DEF=$(ROUTED_DEF)
 
 .PHONY: views check-views-fails
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(HANDOFF_WORK)/arrival_$(mode).tsv $(HANDOFF_WORK)/model_$(mode).sdc)
-views: $(HANDOFF_LIB) $(VIEW_CHECKS)
+views: $(HANDOFF_LIB) $(VIEW_CHECKS) $(SPARE_LIST)
 	@grep -h "^view check:" $(HANDOFF_WORK)/*.log
+
+# Spare cells of the routed layout, with their kinds and places
+$(SPARE_LIST): $(ROUTED_DEF) scripts/spare_list.py
+	mkdir -p $(HANDOFF_DIR)
+	$(PYTHON) scripts/spare_list.py --def $(ROUTED_DEF) --cells "$(SPARE_CELLS)" --halo $(MACRO_HALO) --sram $(SRAM) \
+		--sram-lef $(KIT_SRAM_LEF) --source "the routed DEF" --out $@
 
 # GDS
 # The merged GDS is taken as the gds target left it and is never a prerequisite, because its rule goes by dates

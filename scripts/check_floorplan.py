@@ -6,6 +6,7 @@ Every miss is printed, and the exit code is 1 if there is any.
 
 import argparse
 import collections
+import math
 import os
 import re
 import sys
@@ -221,11 +222,20 @@ cell_area = sum(size_of(component)[0] * size_of(component)[1] for component in c
                 if component["master"] != sram and not component["master"].startswith(("sky130_fd_sc_hd__fill", "sky130_fd_sc_hd__decap")))
 free_area = (core[2] - core[0]) * (core[3] - core[1]) - sum((c - a) * (d - b) for a, b, c, d in halo_boxes)
 utilization = cell_area / free_area if free_area > 0 else 1.0
-low, high = number("PLACE_UTILIZATION") - 0.05, number("PLACE_UTILIZATION") + 0.12
-if not low <= utilization <= high:
-    miss(f"utilization: {100 * utilization:.1f}% of the area outside macros and halos, outside {100 * low:.0f} to {100 * high:.0f}%")
+# Spares are counted apart. Taps and placement's repair added 11.6 points in run 13 and 11.9 once the spares were
+# in, so a placement more than 13 points over its start has repair that ran away.
+spare_area = sum(size_of(component)[0] * size_of(component)[1] for name, component in components.items()
+                 if re.match(r"spare_\d+_(tie|\d+)$", name))
+spare_share = spare_area / free_area if free_area > 0 else 0.0
+start = number("PLACE_UTILIZATION")
+low, high = start - 0.05, start + 0.13
+if not low <= utilization - spare_share <= high:
+    miss(f"utilization: {100 * utilization:.1f}% of the area outside macros and halos, {100 * (utilization - spare_share):.1f}% "
+         f"without the spares, outside {100 * low:.0f} to {100 * high:.0f}%")
 else:
-    good(f"utilization: {100 * utilization:.1f}% of the area outside macros and halos (start {100 * number('PLACE_UTILIZATION'):.0f}%, taps and repair on top)")
+    good(f"utilization: {100 * utilization:.1f}% of the area outside macros and halos (start {100 * start:.0f}%, "
+         f"{100 * spare_share:.1f} points of spares, {100 * (utilization - spare_share - start):.1f} of taps and repair, "
+         f"at most {100 * (high - start):.0f})")
 
 # Pins
 SIDES = [
@@ -308,7 +318,9 @@ for name, net in nets.items():
         else:
             loads[name].append((inst, pin))
 port_net = {name: pin["net"] for name, pin in pins.items()}
-flops = {name for name, component in components.items() if re.match(r"sky130_fd_sc_hd__sdf", component["master"])}
+SPARE = re.compile(r"spare_(\d+)_(tie|\d+)$")
+flops = {name for name, component in components.items()
+         if re.match(r"sky130_fd_sc_hd__sdf", component["master"]) and not SPARE.match(name)}
 
 
 def domain_of(flop):
@@ -437,6 +449,85 @@ if enable is None or enable_loads > 64:
 if not [text for text in misses if text.startswith("scan")]:
     summary = ", ".join(f"{clock} {len(values)} of {min(values)} to {max(values)}" for clock, values in sorted(lengths.items()))
     good(f"scan: {len(chains)} chains ({summary}), scan_en on a tree of {enable_loads} first loads")
+
+# Spare cells
+# Every cluster holds the tie cell and the cells of SPARE_CELLS, its inputs are tied to its own tie cell (clock
+# pins to a clock), its outputs are open, and every other cell has a cluster within SPARE_REACH um
+clusters = collections.defaultdict(list)
+for name, component in components.items():
+    found = SPARE.match(name)
+    if found:
+        clusters[int(found.group(1))].append(name)
+wanted = collections.Counter(settings["SPARE_CELLS"].split() + ["sky130_fd_sc_hd__conb_1"])
+reach = number("SPARE_REACH")
+if not clusters:
+    miss("spares: no spare cell clusters")
+centres = {}
+for cluster, members in sorted(clusters.items()):
+    found = collections.Counter(components[name]["master"] for name in members)
+    if found != wanted:
+        lacking = sorted((wanted - found).elements())
+        extra = sorted((found - wanted).elements())
+        miss(f"spares: cluster {cluster} lacks {lacking or 'nothing'} and has {extra or 'nothing'} besides")
+    boxes = [box_of(components[name]) for name in members]
+    centres[cluster] = (sum(box[0] + box[2] for box in boxes) / (2 * len(boxes)),
+                        sum(box[1] + box[3] for box in boxes) / (2 * len(boxes)))
+    spread = max(max(abs((box[0] + box[2]) / 2 - centres[cluster][0]), abs((box[1] + box[3]) / 2 - centres[cluster][1]))
+                 for box in boxes)
+    if spread > 40.0:
+        miss(f"spares: cluster {cluster} spreads {spread:.1f} um from its middle")
+untied = []
+driven = []
+clocked = set()
+for name, net in nets.items():
+    for inst, pin in net["terms"]:
+        found = SPARE.match(inst)
+        if not found or found.group(2) == "tie":
+            continue
+        if pin in OUTPUTS:
+            if len(net["terms"]) > 1:
+                driven.append(f"{inst}/{pin}")
+        elif pin == "CLK":
+            if name in driver and not name.startswith("spare_"):
+                clocked.add(inst)
+        elif name not in (f"spare_{found.group(1)}_low", f"spare_{found.group(1)}_high"):
+            untied.append(f"{inst}/{pin}")
+inputs_tied = collections.Counter()
+for name, net in nets.items():
+    found = re.fullmatch(r"spare_(\d+)_(low|high)", name)
+    if found:
+        inputs_tied[int(found.group(1))] += sum(1 for inst, pin in net["terms"] if SPARE.match(inst) and pin not in OUTPUTS)
+for cluster in sorted(clusters):
+    if inputs_tied[cluster] == 0:
+        untied.append(f"every input of cluster {cluster}")
+unclocked = sorted(name for members in clusters.values() for name in members
+                   if re.match(r"sky130_fd_sc_hd__sdf", components[name]["master"]) and name not in clocked)
+if unclocked:
+    miss(f"spares: {len(unclocked)} spare flip-flops on no clock, such as {unclocked[0]}")
+if untied:
+    miss(f"spares: {len(untied)} inputs not tied to their cluster's tie cell, such as {untied[0]}")
+if driven:
+    miss(f"spares: {len(driven)} outputs of spare cells drive a net, such as {driven[0]}")
+far = []
+worst = 0.0
+physical = ("sky130_fd_sc_hd__fill", "sky130_fd_sc_hd__decap", "sky130_fd_sc_hd__tap")
+for name, component in components.items():
+    if component["master"] == sram or component["master"].startswith(physical) or SPARE.match(name) or not centres:
+        continue
+    x, y = (lambda box: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))(box_of(component))
+    nearest = min(math.hypot(x - a, y - b) for a, b in centres.values())
+    worst = max(worst, nearest)
+    if nearest > reach:
+        far.append((nearest, name))
+if far:
+    distance, name = max(far)
+    miss(f"spares: {len(far)} cells farther than {reach:g} um from a cluster, such as {name} at {distance:.0f} um")
+if not [text for text in misses if text.startswith("spares")]:
+    pairs = [min(math.hypot(a - c, b - d) for other, (c, d) in centres.items() if other != cluster)
+             for cluster, (a, b) in centres.items()] if len(centres) > 1 else [0.0]
+    good(f"spares: {len(clusters)} clusters of {sum(wanted.values())} cells ({sum(len(m) for m in clusters.values())} in all), "
+         f"nearest neighbours {min(pairs):.0f} to {max(pairs):.0f} um apart, every cell within {worst:.0f} um of one "
+         f"(at most {reach:g})")
 
 print(f"{len(misses)} missed" if misses else "floorplan and scan targets met")
 sys.exit(1 if misses else 0)
