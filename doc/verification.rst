@@ -218,9 +218,9 @@ unknown during and after the receiver reset, in run ``reset_rx``::
 Results
 -------
 
-All ten runs pass on the current RTL in Verilator and in the four-state simulator, and on the
-synthesized netlist from three random start states and from all ones, the scan phase included. On
-the placed netlist every run fails (see below).
+All ten runs pass on the current RTL in Verilator and in the four-state simulator. In sign-off run
+13 they also pass on the synthesized and on the routed netlist from three random start states and
+from all ones, the scan phase included (see Open failures).
 
 =========== =============== ====== ======== ============ ==============
 run         core_clk cycles blocks payloads Verilator ms four-state ms
@@ -291,17 +291,32 @@ address phase taken while ``ahb_hready`` is low      ``hreadyout 0 hresp 0 while
 Open failures
 -------------
 
-========================= ============ ======= ==============================================================
-netlist or RTL            run          cycle   failure
-========================= ============ ======= ==============================================================
-placed netlist, scan      every run    13      ``scan_out`` is 0x0000a4, not 0, in functional mode (pastel-ppf
-stitched                                       interface, Scan). The chain ends drive ``scan_out`` directly,
-                                               so they need gating with ``scan_mode`` to meet the interface.
-========================= ============ ======= ==============================================================
+No run fails now. Besides the runs on the RTL, sign-off's ``gatesim`` check runs the ten runs
+in Verilator on two netlists, each from three random start states and from all ones:
 
-No run fails on the RTL or on the synthesized netlist. The chain ends are to be gated with
-``scan_mode`` in the layout, and the bench keeps checking ``scan_out`` for 0 in functional mode only.
-Until then the failures of the placed netlist hide whatever else it does, the scan phase included.
+================ ========================================================= ==========================
+netlist          source                                                    sign-off run 13
+================ ========================================================= ==========================
+synthesized      ``files.synth``, the netlist of synthesis                 10 of 10 runs pass from
+                 (``build/flow/synth/pastel_ppf.v``)                       every start state
+routed           written by sign-off from ``files.def``, the routed        10 of 10 runs pass from
+                 layout (``build/flow/route/4_3_fill.def``), with the      every start state
+                 stitched scan chains, the clock trees and the repair's
+                 cells
+================ ========================================================= ==========================
+
+``gatesim`` passed 20 of 20 items in sign-off run 13, a ``make signoff`` from a clean checkout
+of b8619c9.
+
+Before the scan outputs were gated, the placed and stitched netlist failed every run at cycle
+13, because the chain ends drove ``scan_out`` directly and it read 0x0000a4 in functional mode
+(pastel-ppf interface, Scan). The scan stitch now takes each chain out through an AND with
+``scan_mode`` and a buffer at its pin, and the routed netlist holds ``scan_out`` at 0 in
+functional mode in every run.
+
+The project's own runs (``make bench`` and ``make bench-sim``) are on the RTL only. No netlist
+runs in the four-state simulator, and the netlists run with the kit's functional cell models,
+without delays.
 
 Not checked
 -----------
