@@ -22,11 +22,11 @@ R2  Base 100 retires while port 3 holds firing 110. The base moves to 101, firin
 R3  A record passes the window check at t, its slot times out at t+1, and the write lands at t+2 with a stale epoch and a map bit for the next firing.                                     serious  Write fence: maps and rows are read no earlier than two cycles after the retire starts. A set map bit with a stale tag gives a point flagged invalid.                      Murphi pipeline model (a fence of one cycle fails); ``timeout``
 R4  st_tready low for 2,500 cycles with a firing every 1,000: firings 111 and 112 are dropped but their records written, and their blocks go out with old descriptors.                     serious  A valid bit for each descriptor. A slot without one times out and says so in its header. Forced retires continue until the held firing's slot is free.                     Murphi message model; ``stall``
 R5  core_rst_n reached the rx side only through a synchronizer, so up to 36 records were accepted and flushed. hresetn went through a synchronizer, losing the first access.               serious  The reset handshake of the plan: the core enters reset only once every rcv_ready is low. hresetn goes straight to the AHB slave.                                           ``reset_core``, ``reset_rx``, ``reset_ahb``
-R6  In shift mode scan_clk drives trees of about 4.5, 2 and 1 ns insertion, and hclk port registers sit 1.8 ns off the mean.                                                               serious  scan_clk reaches the rx_clk and hclk muxes through delay that lines up the three trees.                                                                                    sign-off run 7 in mode ``shift`` at ss, tt and ff: ``clocks`` passes (port registers of the three domains near one mean); hold at the scan and receiver ports is open by 0.044 ns
+R6  In shift mode scan_clk drives trees of about 4.5, 2 and 1 ns insertion, and hclk port registers sit 1.8 ns off the mean.                                                               serious  scan_clk reaches the rx_clk and hclk muxes through delay that lines up the three trees.                                                                                    sign-off run 13 in mode ``shift`` at ss, tt and ff: ``clocks`` passes (scan_clk's 2,198 port registers at most 0.410 ns from their mean at ss, against 1.2) and ``slack`` passes, the worst shift hold +0.087 ns at ff
 R7  At about 3,000 cells a lane the sizing rule picks 10 lanes, but the stream carries 8 points a beat.                                                                                    serious  No change to the rule. The throughput figures use ``min(LANES, 8)``. The first synthesis gave more cells than planned, and the rule picked 2 lanes.                        first synthesis run record; ``workload`` figures
-R8  The SRAM Liberty charges about 3 mW a clocked port, and the limits add 4 mW on top. A grid sized for 4 mW a macro fails.                                                               serious  Grid sized for about 10 mW a macro, fed at the SoC's feed points stated in the integration notes.                                                                          sign-off run 7: ``power`` 209.3 mW and ``ir`` 1.34% (24.1 mV) at the feed points of the integration notes, both estimates
+R8  The SRAM Liberty charges about 3 mW a clocked port, and the limits add 4 mW on top. A grid sized for 4 mW a macro fails.                                                               serious  Grid sized for about 10 mW a macro, fed at the SoC's feed points stated in the integration notes.                                                                          sign-off run 13: ``power`` 218.2 mW and ``ir`` 1.42% (25.5 mV) at the feed points of the integration notes, both estimates
 R9  Headers, trailers and padding cost about 3.5 beats a slot back to back, so the packer FIFO fills within two blocks.                                                                    moderate The specification states the commit time and the sustained rate, and the figures are taken on blocks that start with the packer empty.                                     ``workload`` figures and its sustained-rate line
-R10 The 576 map bits of a slot would cross the die from twelve ingress writers.                                                                                                            moderate The written maps sit in one block beside the commit.                                                                                                                       global route of sign-off run 7 (2,387 over capacity, usage 53.6%) and its detailed route with no violations
+R10 The 576 map bits of a slot would cross the die from twelve ingress writers.                                                                                                            moderate The written maps sit in one block beside the commit.                                                                                                                       global route of sign-off run 13 (3,042 over capacity, usage 54.1%, still open against the flow's own bar) and its detailed route with no violations
 R11 A close-only record gives row channel * 3 + 3, which is the next channel's return 0.                                                                                                   moderate Close-only records update the close bits and are never written.                                                                                                            Murphi message model; ``window``
 R12 The clock mux and two gate levels take about 1.9 ns, leaving about 2.6 ns of the 4.5 ns insertion for trunk and leaves.                                                                moderate Budgets stated in the plan, derived stage by stage for the rebuilt clock structure.                                                                                        clock report of run 13: core_clk insertion 4.085 to 4.395 ns at ss, met at every corner
 === ====================================================================================================================================================================================== ======== ========================================================================================================================================================================== =================================================================================================================================================================================
