@@ -208,7 +208,7 @@ clock-report: $(ROUTED_DEF) scripts/clock_report.py scripts/clock_report.tcl
 # The same report on figures that miss their targets: it must fail and name the misses
 check-clock-report-fails:
 	$(PYTHON) scripts/clock_report.py --tool unused --database unused --work $(BUILD)/clock_report_fails \
-		$(CLOCK_REPORT_ARGS) --figures scripts/tests/clock_report_misses --out $(BUILD)/clock_report_fails.txt \
+		$(CLOCK_REPORT_ARGS) --figures tests/cases/clock_report_misses --out $(BUILD)/clock_report_fails.txt \
 		> /dev/null; test $$? -eq 1
 	grep "gated share % 80.0" $(BUILD)/clock_report_fails.txt
 	grep "func slow: ingress insertion 4.700" $(BUILD)/clock_report_fails.txt
@@ -299,9 +299,9 @@ check-route: $(ROUTED_DEF) flow/route_checks.tcl scripts/check_route.py
 # The same check on planted misses: it must fail on them and on a pending row whose item is met
 check-route-fails:
 	mkdir -p $(BUILD)
-	$(PYTHON) scripts/check_route.py --checks scripts/tests/route_misses/checks.json \
-		--timing scripts/tests/route_misses/timing.json --drc scripts/tests/route_misses/drc.rpt \
-		--pending scripts/tests/route_misses/pending > $(BUILD)/check_route_fails.txt; test $$? -eq 1
+	$(PYTHON) scripts/check_route.py --checks tests/cases/route_misses/checks.json \
+		--timing tests/cases/route_misses/timing.json --drc tests/cases/route_misses/drc.rpt \
+		--pending tests/cases/route_misses/pending > $(BUILD)/check_route_fails.txt; test $$? -eq 1
 	grep "MISS  illegal_macros: 1" $(BUILD)/check_route_fails.txt
 	grep "MISS  unrouted_nets: 3" $(BUILD)/check_route_fails.txt
 	grep "MISS  setup_slow: -0.2" $(BUILD)/check_route_fails.txt
