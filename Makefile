@@ -290,20 +290,23 @@ check-pins-fails: $(PLACE_DIR)/2_place.def
 	grep "east edge: pin 7 is" $(BUILD)/check_pins_fails.txt
 
 # The routed design against the flow's bars, with the misses that signoff/pending lists excused
+CHECK_ROUTE = $(PYTHON) scripts/check_route.py --checks $(ROUTE_DIR)/route_checks.json --timing $(ROUTE_DIR)/route.json \
+	--global-route $(ROUTE_DIR)/global.json --drc $(ROUTE_DIR)/route_drc.rpt --pending signoff/pending
 check-route: $(ROUTED_DEF) flow/route_checks.tcl scripts/check_route.py
 	DATABASE=$(ROUTE_DIR)/4_3_fill.odb OUT=$(ROUTE_DIR)/route_checks.json $(PNR) $(PNR_LOG) $(ROUTE_DIR)/checks.log \
 		flow/route_checks.tcl > /dev/null || { tail -20 $(ROUTE_DIR)/checks.log; exit 1; }
-	$(PYTHON) scripts/check_route.py --checks $(ROUTE_DIR)/route_checks.json --timing $(ROUTE_DIR)/route.json \
-		--drc $(ROUTE_DIR)/route_drc.rpt --pending signoff/pending
+	$(CHECK_ROUTE)
 
-# The same check on planted misses: it must fail on them and on a pending row whose item is met
+# The same check on planted misses: it must fail on them and report a pending row whose item is met
 check-route-fails:
 	mkdir -p $(BUILD)
 	$(PYTHON) scripts/check_route.py --checks tests/cases/route_misses/checks.json \
-		--timing tests/cases/route_misses/timing.json --drc tests/cases/route_misses/drc.rpt \
-		--pending tests/cases/route_misses/pending > $(BUILD)/check_route_fails.txt; test $$? -eq 1
+		--timing tests/cases/route_misses/timing.json --global-route tests/cases/route_misses/global.json \
+		--drc tests/cases/route_misses/drc.rpt --pending tests/cases/route_misses/pending \
+		> $(BUILD)/check_route_fails.txt; test $$? -eq 1
 	grep "MISS  illegal_macros: 1" $(BUILD)/check_route_fails.txt
 	grep "MISS  unrouted_nets: 3" $(BUILD)/check_route_fails.txt
+	grep "MISS  global_overflow: 12" $(BUILD)/check_route_fails.txt
 	grep "MISS  setup_slow: -0.2" $(BUILD)/check_route_fails.txt
 	grep "open  router_drc: 1 (pending)" $(BUILD)/check_route_fails.txt
 	grep "stale hold_fast: 0.05 is met, but signoff/pending still lists it" $(BUILD)/check_route_fails.txt

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Holds the routed design to the flow's bars: no illegal macro, open supply pin, unrouted net or router DRC
-violation, and no negative setup or hold slack at either corner, unless signoff/pending lists the item.
+"""Holds the routed design to the flow's bars: no illegal macro, open supply pin, unrouted net, global route
+overflow or router DRC violation, and no negative setup or hold slack at either corner, unless signoff/pending
+lists the item.
 
 An item is excused by a row route_ITEM in the pending file (a key of the project's own, without a colon). Every miss is printed, and the exit code is 1 if
 any miss is not excused. A row for an item that is met is reported as stale, since it must go.
@@ -14,6 +15,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--checks", required=True, help="JSON of flow/route_checks.tcl")
 parser.add_argument("--timing", required=True, help="JSON of the extracted timing at the end of the route")
+parser.add_argument("--global-route", required=True, help="JSON of the global route's figures")
 parser.add_argument("--drc", required=True, help="the detailed router's violation report")
 parser.add_argument("--pending", required=True)
 parser.add_argument("--name", default="pastel_ppf")
@@ -23,6 +25,7 @@ figures = {}
 for path in (args.checks, args.timing):
     figures.update(json.load(open(path)))
 drc_text = open(args.drc).read()
+figures["global_overflow"] = json.load(open(args.global_route))["overflow"]
 figures["router_drc"] = len(re.findall(r"^\s*violation type:", drc_text, re.M))
 
 excused = set()
@@ -35,6 +38,7 @@ items = {
     "illegal_macros": figures["illegal_macros"] > 0,
     "open_supplies": figures["open_supplies"] > 0,
     "unrouted_nets": figures["unrouted_nets"] > 0,
+    "global_overflow": figures["global_overflow"] > 0,
     "router_drc": figures["router_drc"] > 0,
 }
 for key in ("setup_slow_ns", "hold_slow_ns", "setup_fast_ns", "hold_fast_ns"):

@@ -59,8 +59,9 @@ its latest sink from 4.54 to 4.39 ns and rx_clk's from 3.57 to 3.32 ns, and clos
 setup, shift-hold, clock and slew misses of run 10. The record is
 `runs/2026-12-26-routed-balance.rst`.
 
-One item of the flow's own bars stays open and is listed in `signoff/pending`: the global
-route is 3,042 over capacity before detailed routing, two thirds of it at the east end of the
+One item of the flow's own bars stays open and is listed in `signoff/pending` (row
+`route_global_overflow`, which the route check excuses): the global route is 3,042 over
+capacity before detailed routing, two thirds of it at the east end of the
 north strip where the register file's configuration bus meets its copies. A density cap
 over that corner moved the overflow west along the north strip (3,361 in all). The
 detailed route ends with no violations, and no sign-off check depends on it.
