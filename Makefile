@@ -297,12 +297,15 @@ check-route: $(ROUTED_DEF) flow/route_checks.tcl scripts/check_route.py
 		flow/route_checks.tcl > /dev/null || { tail -20 $(ROUTE_DIR)/checks.log; exit 1; }
 	$(CHECK_ROUTE)
 
-# The same check on planted misses: it must fail on them and report a pending row whose item is met
+# The same check on planted misses: it must fail on them, whatever the open status, and report a pending row whose
+# item is met. A miss that pending lists alone gives the open status (0 unless given), and clean figures give 0.
+ROUTE_CLEAN := --checks tests/cases/route_clean/checks.json --timing tests/cases/route_clean/timing.json \
+	--drc tests/cases/route_clean/drc.rpt
 check-route-fails:
 	mkdir -p $(BUILD)
 	$(PYTHON) scripts/check_route.py --checks tests/cases/route_misses/checks.json \
 		--timing tests/cases/route_misses/timing.json --global-route tests/cases/route_misses/global.json \
-		--drc tests/cases/route_misses/drc.rpt --pending tests/cases/route_misses/pending \
+		--drc tests/cases/route_misses/drc.rpt --pending tests/cases/route_misses/pending --open-status 2 \
 		> $(BUILD)/check_route_fails.txt; test $$? -eq 1
 	grep "MISS  illegal_macros: 1" $(BUILD)/check_route_fails.txt
 	grep "MISS  unrouted_nets: 3" $(BUILD)/check_route_fails.txt
@@ -310,6 +313,15 @@ check-route-fails:
 	grep "MISS  setup_slow: -0.2" $(BUILD)/check_route_fails.txt
 	grep "open  router_drc: 1 (pending)" $(BUILD)/check_route_fails.txt
 	grep "stale hold_fast: 0.05 is met, but signoff/pending still lists it" $(BUILD)/check_route_fails.txt
+	$(PYTHON) scripts/check_route.py $(ROUTE_CLEAN) --global-route tests/cases/route_open/global.json \
+		--pending tests/cases/route_open/pending --open-status 2 > $(BUILD)/check_route_open.txt; test $$? -eq 2
+	grep "open  global_overflow: 3042 (pending)" $(BUILD)/check_route_open.txt
+	! grep -E "^(MISS|stale)" $(BUILD)/check_route_open.txt
+	$(PYTHON) scripts/check_route.py $(ROUTE_CLEAN) --global-route tests/cases/route_open/global.json \
+		--pending tests/cases/route_open/pending > /dev/null
+	$(PYTHON) scripts/check_route.py $(ROUTE_CLEAN) --global-route tests/cases/route_clean/global.json \
+		--pending tests/cases/route_clean/pending --open-status 2 > $(BUILD)/check_route_clean.txt
+	test "$$(grep -c "^ok    " $(BUILD)/check_route_clean.txt)" -eq 9
 
 # Early sign-off of the placed layout: constraints in every mode and corner, and the tap rule
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -331,11 +343,29 @@ include tools/equiv.mk
 include flow/views.mk
 
 # The whole build from a clean checkout to GDS, then the sign-off command and the project's own checks. Each
-# runs even when an earlier one fails, and the target fails if any did.
+# runs even when an earlier one fails. The recipe ends with 1 if any failed, with 2 if none failed but an item of
+# signoff/pending is still open, and with 0 when clean, and its last line says which.
 .PHONY: signoff
+SIGNOFF_REPORT := build/signoff/$(DESIGN)/report.json
+
+# The checks that sign-off left open after an exit of 0, from its report: none after SIGNOFF PASS
+SIGNOFF_OPEN = $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	names = [report["name"] + ":" + name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a")]; \
+	print("" if report["verdict"] == "PASS" else " ".join(names) or report["verdict"])' $(SIGNOFF_REPORT)
+
+# Make turns every failed recipe into its own exit of 2, so the route check runs once more for its open status.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 signoff: gds
-	status=0; \
+	status=0; open=; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	if [ $$status -eq 0 ]; then open=$$($(SIGNOFF_OPEN)) || status=1; fi; \
 	$(MAKE) -k clock-report clock-stages check-floorplan check-pins check-route equiv views || status=1; \
-	exit $$status
+	routed=$$($(CHECK_ROUTE) --open-status 2); \
+	case $$? in \
+	0) ;; \
+	2) open="$$open $$(printf '%s\n' "$$routed" | sed -n 's/^open  \([a-z_]*\):.*/route_\1/p')" ;; \
+	*) status=1 ;; \
+	esac; \
+	if [ $$status -ne 0 ]; then echo "make signoff: failed"; exit 1; fi; \
+	if [ -n "$$(echo $$open)" ]; then echo "make signoff: open items:" $$open; exit 2; fi; \
+	echo "make signoff: clean"

@@ -4,7 +4,8 @@ overflow or router DRC violation, and no negative setup or hold slack at either 
 lists the item.
 
 An item is excused by a row route_ITEM in the pending file (a key of the project's own, without a colon). Every miss is printed, and the exit code is 1 if
-any miss is not excused. A row for an item that is met is reported as stale, since it must go.
+any miss is not excused, --open-status (0 unless given) if every miss is excused, and 0 with no miss. A row for an
+item that is met is reported as stale, since it must go.
 """
 
 import argparse
@@ -19,6 +20,7 @@ parser.add_argument("--global-route", required=True, help="JSON of the global ro
 parser.add_argument("--drc", required=True, help="the detailed router's violation report")
 parser.add_argument("--pending", required=True)
 parser.add_argument("--name", default="pastel_ppf")
+parser.add_argument("--open-status", type=int, default=0, help="exit code when every miss is excused")
 args = parser.parse_args()
 
 figures = {}
@@ -45,10 +47,12 @@ for key in ("setup_slow_ns", "hold_slow_ns", "setup_fast_ns", "hold_fast_ns"):
     items[key.removesuffix("_ns")] = figures[key] < 0
 
 failed = 0
+opened = 0
 for item, missed in items.items():
     value = figures.get(item, figures.get(item + "_ns"))
     if missed and item in excused:
         print(f"open  {item}: {value} (pending)")
+        opened += 1
     elif missed:
         print(f"MISS  {item}: {value}")
         failed += 1
@@ -57,4 +61,4 @@ for item, missed in items.items():
     else:
         print(f"ok    {item}: {value}")
 print(f"{failed} missed" if failed else "routed design within the flow's bars or pending")
-sys.exit(1 if failed else 0)
+sys.exit(1 if failed else args.open_status if opened else 0)

@@ -111,9 +111,30 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 A clean checkout of commit b8619c9 ran `make signoff` to the end (run 13) in 55 minutes,
 with nothing reused from an earlier build: sign-off gave SIGNOFF PASS, and the clock
 report, stage table, floorplan, pin and route checks, the equivalence proof and the
-hand-off views passed after it. `make signoff` exits with 2 while an item is open. `make
-ci` on a fresh clone of f702df2, with an empty HOME, passed in 27.6 minutes; the commits
-after it change only documents and the open items' text.
+hand-off views passed after it. `make ci` on a fresh clone of f702df2, with an empty HOME,
+passed in 27.6 minutes. The commits after it change documents and the open items, move the
+checks' test inputs to `tests/cases`, let the route check hold the global route's overflow
+too and give `make signoff` the summary below. `make ci` has not been run on them as a
+whole. Its failing-input checks of the route, the clock report and the floorplan pass, and
+the route check gives 0 on run 13's routed figures with the overflow listed.
+
+The recipe of `make signoff` ends with a line that says how the run ended, and with a
+status to match:
+
+| last line | recipe's status | when |
+|---|---|---|
+| `make signoff: clean` | 0 | sign-off gave SIGNOFF PASS, every own check passed and no item of `signoff/pending` is open |
+| `make signoff: open items: KEY ...` | 2 | nothing failed, but sign-off gave SIGNOFF OPEN (keys `pastel_ppf:CHECK`) or the route check excused a miss that `signoff/pending` lists (keys `route_ITEM`) |
+| `make signoff: failed` | 1 | sign-off gave SIGNOFF FAIL or ERROR, or an own check failed |
+
+Make turns every failed recipe into an exit of its own of 2, so `make signoff` exits with 0
+for a clean run and with 2 for the other two, and make's message after that line gives the
+recipe's status (`Error 2` for open items, `Error 1` for a failure). The sign-off
+command's own verdict line, further up, tells SIGNOFF PASS from SIGNOFF OPEN, so open items
+after SIGNOFF PASS are the project's own. While the global route overflow is listed, a
+`make signoff` of the current tree should end with `make signoff: open items:
+route_global_overflow`. No whole run has been made since this summary was added (run 13
+ended before it).
 
 ## Documents
 
