@@ -231,6 +231,24 @@ $(CLOCK_STAGES): $(ROUTE_DIR)/4_3_fill.odb $(PARASITICS_DIR)/ss_100C_1v60.spef $
 		--work $(ROUTE_DIR)/clock_stages --corner slow=$(SLOW_LIB)=$(PARASITICS_DIR)/ss_100C_1v60.spef \
 		--corner typical=$(TYPICAL_LIB)=$(PARASITICS_DIR)/tt_025C_1v80.spef --out $@
 
+# Decap budget by floorplan area: the switching charge of a clock edge at tt, on the hand-off SPEF and at
+# sign-off's workload activity, against the decap cells that the row gaps of the routed layout can take. The
+# database, SPEF and activity have no rule here, so this never runs the flow or sign-off. BUILD and DECAP_RUN
+# point it at an earlier build, as in make decap-budget BUILD=/var/cache/pastel-r14/flow DECAP_RUN="sign-off run 13".
+DECAP_CELLS := sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 \
+	sky130_fd_sc_hd__decap_12
+DECAP_RUN := the current build
+DECAP_ACTIVITY = $(dir $(BUILD))signoff/$(DESIGN)/activity/activity.tcl
+DECAP_BUDGET_ARGS = --tool "$(PNR) $(PNR_LOG)" --liberty $(TYPICAL_LIB) --liberty $(KIT_SRAM_LIB) \
+	--clock core_clk --clock rx_clk --clock hclk $(addprefix --decap ,$(DECAP_CELLS)) \
+	--cell-spice $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice \
+	--models $(PDK_ROOT)/sky130A/libs.tech/ngspice
+.PHONY: decap-budget
+decap-budget:
+	$(PYTHON) scripts/decap_budget.py $(DECAP_BUDGET_ARGS) --database $(ROUTED_DB) \
+		--spef $(call SPEF_OF,$(TYPICAL_CORNER)) --activity $(DECAP_ACTIVITY) --run "$(DECAP_RUN)" \
+		--work build/decap_budget --out runs/decap_budget.txt
+
 routed-picture: $(ROUTE_DIR)/routed.png
 
 $(ROUTE_DIR)/routed.png: $(ROUTED_DEF) flow/picture.tcl

@@ -102,6 +102,7 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 | `make gds` | the GDS with the SRAMs merged |
 | `make clock-report` | clock arrivals and skew by region at every corner and mode (`runs/clock_report.txt`) |
 | `make clock-stages` | the clock paths stage by stage, with sign-off's parasitics |
+| `make decap-budget` | switching charge per clock edge against the decap that the row gaps take, by floorplan area (`runs/decap_budget.txt`; see the plan's decoupling budget) |
 | `make equiv` | the routed netlist proved equal to the synthesized one, and that to the RTL unit by unit |
 | `make views` | the hand-off views in `build/flow/handoff/`, each loaded back (see the integration notes) |
 | `make ci` | the landing checks |
