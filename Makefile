@@ -243,11 +243,25 @@ DECAP_BUDGET_ARGS = --tool "$(PNR) $(PNR_LOG)" --liberty $(TYPICAL_LIB) --libert
 	--clock core_clk --clock rx_clk --clock hclk $(addprefix --decap ,$(DECAP_CELLS)) \
 	--cell-spice $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice \
 	--models $(PDK_ROOT)/sky130A/libs.tech/ngspice
-.PHONY: decap-budget
+.PHONY: decap-budget check-decap-budget-fails
 decap-budget:
 	$(PYTHON) scripts/decap_budget.py $(DECAP_BUDGET_ARGS) --database $(ROUTED_DB) \
 		--spef $(call SPEF_OF,$(TYPICAL_CORNER)) --activity $(DECAP_ACTIVITY) --run "$(DECAP_RUN)" \
 		--work build/decap_budget --out runs/decap_budget.txt
+
+# The same budget on a database that does not exist, then on a small layout with rows in the south strip alone:
+# it must fail on both and name the cause
+check-decap-budget-fails:
+	mkdir -p build/decap_budget_fails
+	$(PYTHON) scripts/decap_budget.py $(DECAP_BUDGET_ARGS) --database build/decap_budget_fails/missing.odb \
+		--spef /dev/null --activity /dev/null --run "no database" --work build/decap_budget_fails \
+		--out build/decap_budget_fails/missing.txt 2> build/decap_budget_fails/missing.log; test $$? -eq 1
+	grep "no such input: build/decap_budget_fails/missing.odb" build/decap_budget_fails/missing.log
+	$(PYTHON) scripts/decap_budget.py $(DECAP_BUDGET_ARGS) --database tests/cases/floorplan_misses.def \
+		--lef $(TECH_LEF) --lef $(KIT_CELL_LEF) --lef $(KIT_SRAM_LEF) --spef /dev/null --activity /dev/null \
+		--run "planted misses" --work build/decap_budget_fails --out build/decap_budget_fails/rows.txt \
+		2> build/decap_budget_fails/rows.log; test $$? -eq 1
+	grep "no rows in the north strip, centre band, south channel 1, south channel 2" build/decap_budget_fails/rows.log
 
 routed-picture: $(ROUTE_DIR)/routed.png
 
@@ -336,7 +350,7 @@ early: $(PLACE_DIR)/2_place.def
 # equivalence of the routed netlist with the RTL and the hand-off views
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
-	$(MAKE) check-floorplan-fails check-pins-fails check-route-fails check-clock-report-fails
+	$(MAKE) check-floorplan-fails check-pins-fails check-route-fails check-clock-report-fails check-decap-budget-fails
 	$(MAKE) gds
 	$(MAKE) check-floorplan check-pins check-route early equiv check-equiv-fails views check-views-fails
 
