@@ -368,3 +368,95 @@ reaches 3.32 ns at ss (run 13), so less than a fifth of that margin is there. At
 60% of these figures and at ff about 40%; the inverters scale less than the buffers and
 delay cells, so the skew at every corner is measured on the routed layout.
 
+
+Decoupling
+~~~~~~~~~~
+
+After detailed routing the fill step puts the kit's decap cells into every row gap that
+can take one, largest first (``decap_12``, ``decap_8``, ``decap_6``, ``decap_4``,
+``decap_3``), and plain fill only where none fits. A gap of 5 sites, for example, takes a
+``decap_4`` and a ``fill_1``. The taps stay where the tap rule puts them.
+
+A decap cell is one n-channel and one p-channel transistor, each with its gate on one rail
+and its source and drain on the other, so its capacitance is the gate area times the
+oxide capacitance. The gate areas come from the kit's cell netlist and the oxide from the
+kit's tt device models (``toxe`` of 4.148 nm for ``nfet_01v8`` and 4.230 nm for
+``pfet_01v8_hvt``, ``epsrox`` 3.9), which gives 8.33 and 8.16 fF/um2. An AC simulation of
+the same netlists in ngspice at 108 MHz and 1.8 V reads 2 to 6% lower. The budget uses
+the oxide figures.
+
+========== ===== =============== ========== ============
+cell       sites gate area (um2) oxide (fF) ngspice (fF)
+========== ===== =============== ========== ============
+decap_12   12    6.717           55.3       51.7
+decap_8    8     4.104           33.8       31.7
+decap_6    6     2.797           23.0       21.7
+decap_4    4     1.491           12.3       11.8
+decap_3    3     0.838           6.9        6.8
+========== ===== =============== ========== ============
+
+The switching charge of an edge is counted as Q = C x VDD at 1.8 V in each floorplan
+area. Every net of the ``core_clk``, ``rx_clk`` and ``hclk`` trees switches at each edge,
+gated or not and as if the three clocks' edges came together. The data nets switch at the
+workload's activity from sign-off's power check, and all of a ``core_clk`` cycle's
+transitions are taken at its active edge. Pin capacitance is the tt Liberty's, and wire
+capacitance, coupling included, comes from the tt hand-off SPEF. A net draws its charge
+through its driver, so its wire counts in the driver's area and each load pin in the area
+of its cell. The clock pins are the 22,709 register and bank clock pins, and the clock
+network is the rest of the clock nets, the buffers', inverters', muxes' and gates' inputs
+and all the wire.
+
+The areas are those of the floorplan, found from the bank boxes. The channels lie between
+the two bank rows of each block, and the column gaps have no rows. Run 13 has fill cells
+only, so the decap is what its gaps would take. The share is the charge that this decap
+gives at a droop of 5% of VDD (90 mV) divided by the charge of one edge, and the droop is
+that charge over the decap alone. The figures below are estimates from sign-off run 13.
+
+============= =============== ================== ========= ========== ===== ==========
+area          clock pins (pC) clock network (pC) data (pC) decap (nF) share droop (mV)
+============= =============== ================== ========= ========== ===== ==========
+west band                30.0               52.3      48.4       0.07  0.05       1924
+north strip               6.7               48.5       9.4       0.05  0.07       1256
+north channel             3.8               19.4       8.5       0.03  0.08       1099
+centre band              25.6               46.8     129.6       0.93  0.41        217
+south channel             2.7                8.4       8.9       0.03  0.13        717
+south strip               3.8                8.3      15.5       0.06  0.20        454
+east band                 9.7               17.1      44.0       0.36  0.45        199
+all                      82.4              200.8     264.3       1.52  0.25        359
+============= =============== ================== ========= ========== ===== ==========
+
+The gaps are the runs of fill and empty sites between the other cells of a row. Run 13
+has 424,057 fill sites and no empty ones, and 88% of the fill area would become decap.
+
+============= ================== ========== ======== ======= ======= ======= ======= ===========
+area          gaps under 3 sites other gaps decap_12 decap_8 decap_6 decap_4 decap_3 decap (um2)
+============= ================== ========== ======== ======= ======= ======= ======= ===========
+west band                  4,906      3,319      343     457     540   1,036   1,225      23,561
+north strip                1,537      1,923      365     366     347     571     572      16,754
+north channel              1,002      1,010      200     241     182     271     309       9,298
+centre band                8,677     23,122    9,352   6,100   4,345   5,809   5,246     282,856
+south channel                798        879      231     205     161     246     229       8,820
+south strip                1,286      1,843      533     407     332     551     473      19,102
+east band                  3,720      7,713    4,030   1,871   1,473   1,995   1,814     107,088
+all                       21,926     39,809   15,054   9,647   7,380  10,479   9,868     467,478
+============= ================== ========== ======== ======= ======= ======= ======= ===========
+
+The gaps take 1.52 nF in all, 61% of it in the centre band, and cover a quarter of an
+edge's charge at 5% droop. The west band and the north strip cover only 5 to 7%, because
+their rows are 93% and 85% full and they hold the port fronts' ``rx_clk`` registers and
+the clock hub with its trunk heads. Their droop figures exceed VDD, which says only that
+the decap cells alone cannot carry these areas through an edge.
+
+The figures err both ways. Counting every clock net at every edge overstates what an
+edge takes, but the count leaves out the cells' internal charge, which sign-off's power
+puts at about one and a half times the switching charge (87 mW of internal power in the
+cells against 56.8 mW of switching power in run 13), and the SRAMs' own charge. It also
+leaves out every other decoupling: the data nets that do not switch in a cycle keep
+2.6 nF between the rails through their drivers (0.66 nF in the west band), and the
+diffusions, the wells and the grid add more, which are not derived here. No layout with decap cells has been measured yet.
+
+``make decap-budget BUILD=/var/cache/pastel-r14/flow DECAP_RUN="sign-off run 13"``
+regenerates both tables from run 13's routed database, tt hand-off SPEF and sign-off
+activity in 20 to 25 s, and keeps the full report in the runs folder. On a layout that
+the fill step has given decap, the same report also counts the decap cells placed in
+each area.
