@@ -231,6 +231,38 @@ $(CLOCK_STAGES): $(ROUTE_DIR)/4_3_fill.odb $(PARASITICS_DIR)/ss_100C_1v60.spef $
 		--work $(ROUTE_DIR)/clock_stages --corner slow=$(SLOW_LIB)=$(PARASITICS_DIR)/ss_100C_1v60.spef \
 		--corner typical=$(TYPICAL_LIB)=$(PARASITICS_DIR)/tt_025C_1v80.spef --out $@
 
+# Decap budget by floorplan area: the switching charge of a clock edge at tt, on the hand-off SPEF and at
+# sign-off's workload activity, against the decap cells that the row gaps of the routed layout can take. The
+# database, SPEF and activity have no rule here, so this never runs the flow or sign-off. BUILD and DECAP_RUN
+# point it at an earlier build, as in make decap-budget BUILD=/var/cache/pastel-r14/flow DECAP_RUN="sign-off run 13".
+DECAP_CELLS := sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 \
+	sky130_fd_sc_hd__decap_12
+DECAP_RUN := the current build
+DECAP_ACTIVITY = $(dir $(BUILD))signoff/$(DESIGN)/activity/activity.tcl
+DECAP_BUDGET_ARGS = --tool "$(PNR) $(PNR_LOG)" --liberty $(TYPICAL_LIB) --liberty $(KIT_SRAM_LIB) \
+	--clock core_clk --clock rx_clk --clock hclk $(addprefix --decap ,$(DECAP_CELLS)) \
+	--cell-spice $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/spice/sky130_fd_sc_hd.spice \
+	--models $(PDK_ROOT)/sky130A/libs.tech/ngspice
+.PHONY: decap-budget check-decap-budget-fails
+decap-budget:
+	$(PYTHON) scripts/decap_budget.py $(DECAP_BUDGET_ARGS) --database $(ROUTED_DB) \
+		--spef $(call SPEF_OF,$(TYPICAL_CORNER)) --activity $(DECAP_ACTIVITY) --run "$(DECAP_RUN)" \
+		--work build/decap_budget --out runs/decap_budget.txt
+
+# The same budget on a database that does not exist, then on a small layout with rows in the south strip alone:
+# it must fail on both and name the cause
+check-decap-budget-fails:
+	mkdir -p build/decap_budget_fails
+	$(PYTHON) scripts/decap_budget.py $(DECAP_BUDGET_ARGS) --database build/decap_budget_fails/missing.odb \
+		--spef /dev/null --activity /dev/null --run "no database" --work build/decap_budget_fails \
+		--out build/decap_budget_fails/missing.txt 2> build/decap_budget_fails/missing.log; test $$? -eq 1
+	grep "no such input: build/decap_budget_fails/missing.odb" build/decap_budget_fails/missing.log
+	$(PYTHON) scripts/decap_budget.py $(DECAP_BUDGET_ARGS) --database tests/cases/floorplan_misses.def \
+		--lef $(TECH_LEF) --lef $(KIT_CELL_LEF) --lef $(KIT_SRAM_LEF) --spef /dev/null --activity /dev/null \
+		--run "planted misses" --work build/decap_budget_fails --out build/decap_budget_fails/rows.txt \
+		2> build/decap_budget_fails/rows.log; test $$? -eq 1
+	grep "no rows in the north strip, centre band, south channel 1, south channel 2" build/decap_budget_fails/rows.log
+
 routed-picture: $(ROUTE_DIR)/routed.png
 
 $(ROUTE_DIR)/routed.png: $(ROUTED_DEF) flow/picture.tcl
@@ -340,7 +372,7 @@ early: $(PLACE_DIR)/2_place.def
 # equivalence of the routed netlist with the RTL and the hand-off views
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
-	$(MAKE) check-floorplan-fails check-pins-fails check-route-fails check-clock-report-fails
+	$(MAKE) check-floorplan-fails check-pins-fails check-route-fails check-clock-report-fails check-decap-budget-fails
 	$(MAKE) gds
 	$(MAKE) check-floorplan check-pins check-route early equiv check-equiv-fails views check-views-fails
 
