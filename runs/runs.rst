@@ -30,3 +30,5 @@ Slack at synthesis is its own estimate. Placement slack is at the slow corner wi
 slack is the flow's own on estimated wires (setup at ss, hold at ff). Routed runs give sign-off's worst
 setup and hold over every mode and corner, the global route's overflow and the markers of the kit's DRC deck.
 Cell area leaves out the SRAMs (3,414,462 um2) and the taps.
+Regions for the configuration copies, tried at the global route on run 13's synthesis and floorplan and
+not kept, are in the config-copies record.
