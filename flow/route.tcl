@@ -72,8 +72,35 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk_nets [$net getName] }
 }
 keep_net_layers $trunk_nets $::env(CLOCK_LAYERS)
+
+# Nets into the SRAMs keep to met1-met3 but for the way into the pin. Sign-off's antenna rule credits no diffusion
+# on met4's side walls, so the 0.06 um2 of gate that the run-time LEF gives an SRAM input allows only about 14 um
+# of met4 on its net, and in run 14 an address net with 89 um of it failed there.
+set sram_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} { lappend sram_nets [[$term getNet] getName] }
+    }
+}
+keep_net_layers [lsort -unique $sram_nets] $::env(SRAM_NET_LAYERS)
 set_dont_use $::env(DONT_USE_PLACE)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The clock's cells stay where the balance left them
+# The legalisation of the shift mode's hold buffers in the crowded west band moved rx_clk's sub-taps and delay cells
+# by up to 38 um in run 14, and its latest sink went from 3.44 to 3.60 ns at ss. From the ECO rounds on, every cell
+# of the trunk, the trees and the scan clock is held in place, and it is free again in the routed database.
+set clock_cells {}
+if {$::env(ROUTE_STEP) in {eco shift fill}} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(clock_|scan_(trunk|branch|delay)_|u_mux_|u_gate_)} [$inst getName]] \
+                && ![string match *dlclkp* [[$inst getMaster] getName]]} continue
+        if {[$inst getPlacementStatus] ni {PLACED FIRM}} continue
+        $inst setPlacementStatus FIRM
+        lappend clock_cells $inst
+    }
+}
 
 if {$::env(ROUTE_STEP) eq "global"} {
 
@@ -158,7 +185,50 @@ if {$::env(ROUTE_STEP) eq "shift"} {
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {__(dlygate|dlymetal|clkdlybuf)\w*$} [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
 }
+
+# Delay cells on long nets
+# Some of the delay cells that the shift mode's hold rounds made of buffers at the receiver inputs drive long nets,
+# and the setup rounds, which hold them, left 0.8 to 1.3 ns of slew there in run 14, with their repeaters far off
+# along the wires. Each such cell gets a buffer beside it that takes its loads over, ahead of the setup rounds.
+regexp {set_max_transition\s+([0-9.]+)} [read [open $::env(FUNC_SDC)]] -> slew_limit
+set bound [expr {$slew_limit * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0}]
+set drives {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {__(dlygate|dlymetal|clkdlybuf)\w*$} [[$inst getMaster] getName]]} continue
+    if {[regexp {^(clock|scan)_} [$inst getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+    if {[get_property [get_pins [string map {\\ {}} [$inst getName]]/X] slew_max] <= $bound} continue
+    lappend drives $inst
+}
+if {[llength $drives]} {
+    global_route -start_incremental
+    set index 0
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach inst $drives {
+        set net [[$inst findITerm X] getNet]
+        set loads [lmap term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            get_pins [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        }]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $::env(DRIVE_BUFFER) -load_pins $loads -location [list [expr {$x / double($dbu)}] \
+            [expr {$y / double($dbu)}]] -buffer_name delay_drive_$index -net_name delay_drive_$index
+        incr index
+    }
+    detailed_placement
+    source $::env(FLOW_DIR)/supplies.tcl
+    global_route -end_incremental
+    detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+}
+puts "fill: [llength $drives] delay cells over [format %.3f $bound] ns of slew given a buffer"
+
+# Setup rounds, which also mend what the new buffers took
 eco_setup_rounds
+
+foreach inst $clock_cells { $inst setPlacementStatus PLACED }
 
 # Decap and filler cells in every gap of the rows
 # The free site kept beside each conb_1 for npc.2 gets a fill_1 first, since the filler step would put a decap

@@ -137,6 +137,10 @@ ROUTE_ADJUSTMENTS := 0.3 0.2 0.1 0.05
 DIODE_CELL := sky130_fd_sc_hd__diode_2
 ANTENNA_MARGIN := 30
 ROUTE_ITERATIONS := 30
+# Nets into the SRAMs' pins, held off met4 for the antenna rule of their inputs
+SRAM_NET_LAYERS := met1-met3
+# Buffer put beside a held delay cell that drives a long net
+DRIVE_BUFFER := sky130_fd_sc_hd__buf_4
 # Decap cells go into every gap of three sites or more, largest first, and fill_1 and fill_2 into what is left.
 # The filler step takes the widest cell that fits, so fill_4 and fill_8, as wide as decap_4 and decap_8, are
 # left out. The plan derives what the decap covers.
