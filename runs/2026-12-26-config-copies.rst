@@ -122,6 +122,11 @@ for timing, but not for routing, since no way out of the corner has room for 512
 wires. The copies belong beside the registers they copy, and the lanes' table cells beside
 the copies, which is where the placer already puts them.
 
+The placer already swells cells where its own estimate of the routes is congested, without
+being asked to. On the layout with the spare cells (overflow 3,303), asking for it with
+``-routability_driven`` in the first global placement gave the same placed DEF, byte for
+byte.
+
 Not run: detailed routing and sign-off of the attempts, a soft region (the 40% density cap
 over the corner is in the routed-balance record), a region for the register file itself,
 and other placement seeds.

@@ -596,7 +596,8 @@ everything["area"] = "all"
 for line in figures + [everything]:
     line["total"] = line["pins"] + line["network"] + line["data"]
     line["share"] = line["expected"] * 1e3 * allowed / line["total"]
-    line["droop"] = line["total"] / (line["expected"] * 1e3) if line["expected"] else math.inf
+    held = line["expected"] + line["idle"]
+    line["droop"] = line["total"] / (held * 1e3) if held else math.inf
     report.append(f"{line['area']:14} {line['row']:10.0f} {line['sinks']:8d} {line['pins']:8.2f} "
                   f"{line['network']:8.2f} {line['data']:8.2f} {line['total']:9.2f} {line['placed']:9.3f} "
                   f"{line['expected']:9.3f} {line['share']:6.2f} {1000 * line['droop']:9.0f} "
@@ -604,7 +605,7 @@ for line in figures + [everything]:
 report += [f"{name:14} no rows and no cells" for name in empty]
 report.append("")
 report.append("expect: decap that the gaps take; share: its charge at the allowed droop over the charge of an edge; "
-              "droop: that charge over the expected decap alone; idle: data nets that do not switch in a cycle.")
+              "droop: that charge over the expected decap and the idle capacitance; idle: data nets that do not switch in a cycle.")
 report += ["", "Decap placed in the database", ""]
 for name in order:
     if placed[name]:
