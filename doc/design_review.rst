@@ -22,13 +22,13 @@ R2  Base 100 retires while port 3 holds firing 110. The base moves to 101, firin
 R3  A record passes the window check at t, its slot times out at t+1, and the write lands at t+2 with a stale epoch and a map bit for the next firing.                                     serious  Write fence: maps and rows are read no earlier than two cycles after the retire starts. A set map bit with a stale tag gives a point flagged invalid.                      Murphi pipeline model (a fence of one cycle fails); ``timeout``
 R4  st_tready low for 2,500 cycles with a firing every 1,000: firings 111 and 112 are dropped but their records written, and their blocks go out with old descriptors.                     serious  A valid bit for each descriptor. A slot without one times out and says so in its header. Forced retires continue until the held firing's slot is free.                     Murphi message model; ``stall``
 R5  core_rst_n reached the rx side only through a synchronizer, so up to 36 records were accepted and flushed. hresetn went through a synchronizer, losing the first access.               serious  The reset handshake of the plan: the core enters reset only once every rcv_ready is low. hresetn goes straight to the AHB slave.                                           ``reset_core``, ``reset_rx``, ``reset_ahb``
-R6  In shift mode scan_clk drives trees of about 4.5, 2 and 1 ns insertion, and hclk port registers sit 1.8 ns off the mean.                                                               serious  scan_clk reaches the rx_clk and hclk muxes through delay that lines up the three trees.                                                                                    sign-off run 13 in mode ``shift`` at ss, tt and ff: ``clocks`` passes (scan_clk's 2,198 port registers at most 0.410 ns from their mean at ss, against 1.2) and ``slack`` passes, the worst shift hold +0.087 ns at ff
+R6  In shift mode scan_clk drives trees of about 4.5, 2 and 1 ns insertion, and hclk port registers sit 1.8 ns off the mean.                                                               serious  scan_clk reaches the rx_clk and hclk muxes through delay that lines up the three trees.                                                                                    sign-off run 15 in mode ``shift`` at ss, tt and ff: ``clocks`` passes (scan_clk's 2,198 port registers at most 0.390 ns from their mean at ss, against 1.2) and ``slack`` passes, the worst shift hold +0.033 ns at ff
 R7  At about 3,000 cells a lane the sizing rule picks 10 lanes, but the stream carries 8 points a beat.                                                                                    serious  No change to the rule. The throughput figures use ``min(LANES, 8)``. The first synthesis gave more cells than planned, and the rule picked 2 lanes.                        first synthesis run record; ``workload`` figures
-R8  The SRAM Liberty charges about 3 mW a clocked port, and the limits add 4 mW on top. A grid sized for 4 mW a macro fails.                                                               serious  Grid sized for about 10 mW a macro, fed at the SoC's feed points stated in the integration notes.                                                                          sign-off run 13: ``power`` 218.2 mW and ``ir`` 1.42% (25.5 mV) at the feed points of the integration notes, both estimates
+R8  The SRAM Liberty charges about 3 mW a clocked port, and the limits add 4 mW on top. A grid sized for 4 mW a macro fails.                                                               serious  Grid sized for about 10 mW a macro, fed at the SoC's feed points stated in the integration notes.                                                                          sign-off run 15: ``power`` 225.3 mW and ``ir`` 1.46% (26.3 mV) at the feed points of the integration notes, both estimates
 R9  Headers, trailers and padding cost about 3.5 beats a slot back to back, so the packer FIFO fills within two blocks.                                                                    moderate The specification states the commit time and the sustained rate, and the figures are taken on blocks that start with the packer empty.                                     ``workload`` figures and its sustained-rate line
-R10 The 576 map bits of a slot would cross the die from twelve ingress writers.                                                                                                            moderate The written maps sit in one block beside the commit.                                                                                                                       global route of sign-off run 13 (3,042 over capacity, usage 54.1%, still open against the flow's own bar) and its detailed route with no violations
+R10 The 576 map bits of a slot would cross the die from twelve ingress writers.                                                                                                            moderate The written maps sit in one block beside the commit.                                                                                                                       global route of sign-off run 15 (3,437 over capacity, usage 54.7%, still open against the flow's own bar) and its detailed route with no violations
 R11 A close-only record gives row channel * 3 + 3, which is the next channel's return 0.                                                                                                   moderate Close-only records update the close bits and are never written.                                                                                                            Murphi message model; ``window``
-R12 The clock mux and two gate levels take about 1.9 ns, leaving about 2.6 ns of the 4.5 ns insertion for trunk and leaves.                                                                moderate Budgets stated in the plan, derived stage by stage for the rebuilt clock structure.                                                                                        clock report of run 13: core_clk insertion 4.085 to 4.395 ns at ss, met at every corner
+R12 The clock mux and two gate levels take about 1.9 ns, leaving about 2.6 ns of the 4.5 ns insertion for trunk and leaves.                                                                moderate Budgets stated in the plan, derived stage by stage for the rebuilt clock structure.                                                                                        clock report of run 15: core_clk insertion 4.075 to 4.360 ns at ss, met at every corner
 === ====================================================================================================================================================================================== ======== ========================================================================================================================================================================== =================================================================================================================================================================================
 
 Second review
@@ -56,9 +56,9 @@ pins), and the changed plan was reviewed in the same way.
 #  failing case                                                                                                                                                                  severity fix, or reason for none                                                                                                                                                                                                                                                                      covered by
 == ============================================================================================================================================================================= ======== ============================================================================================================================================================================================================================================================================================ =====================================================================================
 F1 The 55% starting utilization holds only with the halos (1.28 mm2) left out of the area it is counted over. Over the core less the macros the same cells fill 33.6%.           serious  No change. The specification counts the starting utilization over the area outside the banks and their halos, and the plan now says so. The halos are room for the wires at the banks' edges, and the first floorplan without them overflowed by 102,223. The die stays under 7 mm2 at 6.82. floorplan check (``make check-floorplan``); sign-off ``placement``
-F2 The centre band must hold about 0.74 mm2 of cells in 0.83 mm2 of rows, about 90% where the plan counts on 55%.                                                                serious  No change to the bands. The global route of the layout is 2,387 over capacity at 53.6% usage, and the detailed route ends with no violations.                                                                                                                                                global and detailed route of sign-off run 7; sign-off ``routing``
+F2 The centre band must hold about 0.74 mm2 of cells in 0.83 mm2 of rows, about 90% where the plan counts on 55%.                                                                serious  No change to the bands. The global route of the layout is 3,437 over capacity at 54.7% usage (run 15), and the detailed route ends with no violations.                                                                                                                                                global and detailed route of sign-off run 15; sign-off ``routing``
 F3 The register-to-register budget of seven full-adder or mux4 levels leaves no time for clock-to-output, setup or skew.                                                         moderate Budget restated: about five levels, four on paths that cross a bank row.                                                                                                                                                                                                                     sign-off ``slack``
-F4 The route from the core_clk pin to the farthest ingress registers is about 3.7 mm, so the trunk, the mux and the gates alone take about 4.1 ns of the 4.5 ns insertion at ss. moderate Corrected by measurement (stage table of run 7): a millimetre of trunk wire took 0.02 to 0.06 ns and the clkbuf_16 driving it 0.5 to 0.63 ns, and delay cells added 0.6 to 2.0 ns to every latest path. The rebuilt trunk reaches the farthest registers in 4.3 to 4.5 ns.                   clock report and stage table of sign-off run 13 (latest core_clk sink 4.395 ns at ss)
+F4 The route from the core_clk pin to the farthest ingress registers is about 3.7 mm, so the trunk, the mux and the gates alone take about 4.1 ns of the 4.5 ns insertion at ss. moderate Corrected by measurement (stage table of run 7): a millimetre of trunk wire took 0.02 to 0.06 ns and the clkbuf_16 driving it 0.5 to 0.63 ns, and delay cells added 0.6 to 2.0 ns to every latest path. The rebuilt trunk reaches the farthest registers in 4.3 to 4.5 ns.                   clock report and stage table of sign-off run 15 (latest core_clk sink 4.360 ns at ss)
 F5 The plan gave the block's met5 straps no pitch or offset, on the layer that belongs to the SoC grid.                                                                          moderate The plan now states the straps at the SoC grid's width, pitch and offset, and the integration notes give their heights and feed points.                                                                                                                                                      sign-off ``grid`` and ``ir``
 F6 The 10% derate of the SRAM's typical-only view is far below the kit's ss to tt ratio of about 1.9.                                                                            minor    No change. The derate is the specification's, and every result on an SRAM path is marked as an estimate. The half-period read keeps about 2.1 ns even at 1.9 times the access time.                                                                                                          sign-off ``slack`` (estimate)
 F7 Some SRAM pins lie off their port's edge (read address bits 7 and 8 on the write edge, the write port's clock, selects and address bits 2 to 8 on a side edge facing a gap).  minor    The plan lists them. Their wires run through the halos.                                                                                                                                                                                                                                      sign-off ``routing``

@@ -13,8 +13,8 @@ Hand-off views
 
 ``make views`` builds every view from the routed layout into ``build/flow/handoff/`` and
 reads each one back with the tool that takes it; it fails if one does not load. The
-figures of these notes come from sign-off run 13, a ``make signoff`` from a clean
-checkout of commit b8619c9.
+figures of these notes come from sign-off run 15, a ``make signoff`` from a clean
+checkout of commit e66f71d (release 1.2).
 
 =============================================== ===================================================== ===========================
 view                                            file                                                  read back by
@@ -30,6 +30,7 @@ corner
 SDC of each mode, standalone                    ``pastel_ppf_func.sdc``, ``pastel_ppf_shift.sdc``     the timer, at every corner
 Liberty model of each mode and corner           ``pastel_ppf_MODE_CORNER.lib``                        the timer, in a top
 pin order                                       ``flow/pin_order.tsv``                                ``make check-pins``
+spare cells: cluster, area, kind and place      ``pastel_ppf_spares.tsv``                             ``scripts/spare_list.py``
 clock report                                    ``runs/clock_report.txt`` (``make clock-report``)
 =============================================== ===================================================== ===========================
 
@@ -38,8 +39,8 @@ as sign-off extracts, at ss, tt and ff (``pastel_ppf_ss_100C_1v60.max.spef`` and
 The standalone SDC states each port budget against one register of the layout
 (``-reference_pin``), the one nearest the mean clock arrival of that clock's registers at
 every corner, so it sources nothing from outside. Sign-off takes the register nearest the
-mean at each corner alone, and in run 13 the views read every mode's setup and hold
-within 7 ps of sign-off's. Each Liberty model is written in a session of its own corner, without
+mean at each corner alone, and in run 15 the views read every mode's setup and hold
+within 4 ps of sign-off's. Each Liberty model is written in a session of its own corner, without
 the SDC's driving cells, so that a fast model does not carry slow clock-to-output figures.
 
 Pins
@@ -89,8 +90,8 @@ drop counts. Sign-off takes exactly these points as the power sources (``[power]
 configuration, written by ``flow/power_sources.py``). Every SRAM's ``vccd1`` and
 ``vssd1`` joins the straps through via4, and the grid is sized for 10 mW an SRAM.
 Sign-off's power and drop figures count 4 mW for each SRAM, as the specification gives it,
-and the rest of the block at the testbench's workload: 218.2 mW in all and a static drop of
-1.42% (25.5 mV) in run 13, both estimates.
+and the rest of the block at the testbench's workload: 225.3 mW in all and a static drop of
+1.46% (26.3 mV) in run 15, both estimates.
 
 Estimates
 ---------
@@ -114,16 +115,16 @@ clock        period    notes
 
 The three functional clocks are asynchronous to each other, and every crossing goes
 through a synchronizer inside the block. For the SoC's balance point the block's clock
-latency is that of its registers, from the clock pin, in ns (run 13, late arrivals with
+latency is that of its registers, from the clock pin, in ns (run 15, late arrivals with
 the 5% derate, from ``runs/clock_report.txt``):
 
 ============================== ============== ============== ==============
 clock                          ss             tt             ff
 ============================== ============== ============== ==============
-``core_clk``                   4.09 to 4.39   2.20 to 2.39   1.44 to 1.58
-``rx_clk``                     3.07 to 3.32   1.67 to 1.84   1.11 to 1.22
-``hclk``                       2.65 to 2.79   1.46 to 1.55   0.96 to 1.01
-``scan_clk``, all three trees  6.52 to 7.27   3.57 to 3.94   2.35 to 2.59
+``core_clk``                   4.08 to 4.36   2.19 to 2.39   1.43 to 1.59
+``rx_clk``                     3.20 to 3.46   1.74 to 1.89   1.15 to 1.27
+``hclk``                       3.07 to 3.17   1.70 to 1.75   1.10 to 1.13
+``scan_clk``, all three trees  6.54 to 7.17   3.52 to 3.93   2.29 to 2.57
 ============================== ============== ============== ==============
 
 The port budgets count from the mean arrival of each clock's registers, so the block's
@@ -177,7 +178,8 @@ Scan
 
 The block has 24 scan chains, each from ``scan_in[k]`` to ``scan_out[k]``: 17 on
 ``core_clk``'s registers, 6 on ``rx_clk``'s and one on ``hclk``'s, 22,685 flip-flops in
-all. No chain ends on the first stage of a synchronizer. In functional mode
+all. No chain ends on the first stage of a synchronizer. The 270 spare flip-flops are in
+no chain. In functional mode
 ``scan_mode`` and ``scan_en`` must be tied low at the SoC.
 
 ============ ============= =========== ==================================================================
@@ -191,3 +193,32 @@ shift        1             1           ``scan_clk`` drives all three trees, ever
 In shift mode the chains' outputs are valid 10 ns after the mean arrival of ``scan_clk``
 at the registers, and ``scan_in`` is sampled with the same budget. ``scan_out`` is held at
 0 in functional mode.
+
+Spare cells
+-----------
+
+The base layers hold 90 clusters of spare cells for a fix in metal only, one in every
+piece of the standard-cell areas no larger than 240 um either way, so that every cell of
+the block has a cluster within 170 um (149 um at most on run 15's layout). Each cluster has a
+``conb_1`` tie cell, two ``inv_2``, two ``buf_2``, two ``nand2_2``, two ``nor2_2``, an
+``and2_2``, an ``or2_2``, an ``xor2_2``, a ``mux2_2`` and the flip-flops ``sdfxtp_1``,
+``sdfrtp_1`` and ``sdfstp_1``. The plan gives the reasons for the contents and the pitch.
+
+``make views`` writes the list of the routed layout as ``pastel_ppf_spares.tsv``, one line
+a cell with its cluster, area, instance, kind and lower left corner, and fails if a
+cluster has lost or changed a cell. A spare cell is named ``spare_N_K`` and its cluster's
+tie cell ``spare_N_tie``. Every input sits on the nets ``spare_N_low`` (data, scan enable
+and scan input) or ``spare_N_high`` (reset and set), and every output is open. The
+flip-flops' clocks come from leaf buffers of the ungated ``core_clk`` branch, so a fix
+takes a flip-flop with its clock already balanced. A fix cuts a spare's input from the tie
+net, wires it to its new driver and wires the output to its loads, all in metal and vias.
+
+Decoupling
+----------
+
+The fill step puts the kit's decap cells (``decap_12`` down to ``decap_3``) into every row
+gap of three sites or more, and ``fill_1`` or ``fill_2`` into what is left. The plan
+derives what they cover of the switching charge of a clock edge in each area. The
+decap cells are in the GDS, the DEF and the netlist for LVS, and the timing netlist leaves
+them out with the taps and the other fillers.
+

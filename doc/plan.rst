@@ -83,8 +83,8 @@ on the extracted routes at ss. It first takes the clock step's delay cells off e
 that they make later than the latest tap without any, so that this tap sets the target.
 The target is the middle of the latest window in each domain, taken once, and a tap that
 a fine cell took more than about 0.05 ns past it gives that cell back in the next round. Three rounds, each placed, routed and extracted
-again, the last of which only gives cells back, leave every core_clk window between 4.08
-and 4.40 ns at ss and every rx_clk window between 3.06 and 3.33 ns (run 13). Only the taps behind the core_clk and rx_clk muxes are
+again, the last of which only gives cells back, leave every core_clk sink between 4.07
+and 4.34 ns at ss and every rx_clk sink between 3.19 and 3.45 ns (run 15). Only the taps behind the core_clk and rx_clk muxes are
 balanced, each domain on its own.
 
 rx_clk is built the same way, with its mux in the west band as the tap, halfway up the
@@ -316,6 +316,50 @@ are laid at the grid's own pitch and width (3.2 um wide, VDD and VSS alternating
 every 54.4 um, the first VSS strap 13.6 um above the core's lower edge), so they lie under
 the SoC's straps, and they reach each SRAM's ``vccd1`` and ``vssd1`` rings through via4.
 
+Spare cells
+-----------
+
+The next change to the block is expected to be a small functional fix in metal only, so
+the base layers carry clusters of spare cells that such a fix can wire up. Each cluster
+holds what a fix of a few gates and a register needs:
+
+=================== ===== ============================================================
+cell                count use
+=================== ===== ============================================================
+``conb_1``          1     tie cell, its ``LO`` on every data input, ``HI`` on reset and set
+``inv_2``           2     inverters
+``buf_2``           2     buffers, also for a longer patch wire
+``nand2_2``         2
+``nor2_2``          2
+``and2_2``          1
+``or2_2``           1
+``xor2_2``          1
+``mux2_2``          1     also the hold loop of a spare flip-flop
+``sdfxtp_1``        1     flip-flop with scan, as most of the design's registers
+``sdfrtp_1``        1     flip-flop with scan and reset
+``sdfstp_1``        1     flip-flop with scan and set
+=================== ===== ============================================================
+
+A cluster takes 16 cells and 178.9 um2. The clusters are placed after the first global
+placement, as the flow's notes on engineering changes advise. A script finds the
+standard-cell areas from the rows and the bank boxes (the west and east bands, the north
+and south strips, the two channels and the centre band) and cuts each into equal pieces
+no larger than 240 um either way, with a cluster at the middle of each piece. No point
+of an area is then more than half a piece's diagonal, 170 um, from a cluster, and
+detailed placement legalises the cells around that middle. This gives 90 clusters and
+1,440 cells of 16,103 um2, 1.6% of the 87,672 synthesized cells and 1.5% of their area
+with scan (0.8 points of utilization). On run 15's layout every cell has a cluster within
+149 um.
+
+Every input is tied to the cluster's own tie cell and every output is left open. The
+gates and tie cells are held from repair from the start. The flip-flops are left free
+until the tree is built, since the tree builder cannot move a held cell, and are held
+after it. Their clock pins hang on the ungated ``core_clk`` branch, so they are balanced
+like every other register and a fix can use them in any region; a fix inside a gated
+region takes its enable into the mux ahead of ``D``. ``SCE`` and ``SCD`` are tied low and
+the spares are in no scan chain, so a spare flip-flop that a fix puts to use is not
+scan-tested unless the fix also stitches it in.
+
 Budgets
 -------
 
@@ -360,11 +404,12 @@ leaf                              ``clkbuf_16``, 24 registers  0.34 to 0.36 0.35
 ================================= ============================ ============ ==========
 
 This adds up to 4.5 ns for the farthest way, with no delay cell on it, so the delay
-cells that balance the nearer sub-taps must stay below the latest one's arrival. Run 13
-reaches 4.39 ns on this way at ss, and the routed balance puts no cell on it. rx_clk
+cells that balance the nearer sub-taps must stay below the latest one's arrival. Run 15
+reaches 4.36 ns on this way at ss, and the routed balance puts no cell on it. rx_clk
 has no regional gate and at most 1.3 mm from its mux in the west band to the ports at the
 corners, so its budget was expected to leave about 1 ns of its 3.5 ns. The routed rx_clk
-reaches 3.32 ns at ss (run 13), so less than a fifth of that margin is there. At tt the same ways take about
+reaches 3.46 ns at ss (run 15, 3.32 ns in run 13), so only 0.04 ns of that margin is
+left. At tt the same ways take about
 60% of these figures and at ff about 40%; the inverters scale less than the buffers and
 delay cells, so the skew at every corner is measured on the routed layout.
 
@@ -375,7 +420,9 @@ Decoupling
 After detailed routing the fill step puts the kit's decap cells into every row gap that
 can take one, largest first (``decap_12``, ``decap_8``, ``decap_6``, ``decap_4``,
 ``decap_3``), and plain fill only where none fits. A gap of 5 sites, for example, takes a
-``decap_4`` and a ``fill_1``. The taps stay where the tap rule puts them.
+``decap_4`` and a ``fill_1``. The site kept free beside each tie cell takes a ``fill_1``,
+since a decap cell there would break npc.2 as the tie cell's other neighbours do. The taps
+stay where the tap rule puts them.
 
 A decap cell is one n-channel and one p-channel transistor, each with its gate on one rail
 and its source and drain on the other, so its capacitance is the gate area times the
@@ -407,56 +454,52 @@ network is the rest of the clock nets, the buffers', inverters', muxes' and gate
 and all the wire.
 
 The areas are those of the floorplan, found from the bank boxes. The channels lie between
-the two bank rows of each block, and the column gaps have no rows. Run 13 has fill cells
-only, so the decap is what its gaps would take. The share is the charge that this decap
-gives at a droop of 5% of VDD (90 mV) divided by the charge of one edge, and the droop is
-that charge over the decap alone. The figures below are estimates from sign-off run 13.
+the two bank rows of each block, and the column gaps have no rows. The share is the
+charge that the decap gives at a droop of 5% of VDD (90 mV) divided by the charge of one
+edge. The droop is that charge over the decap and the capacitance that the data nets which
+do not switch in a cycle keep between the rails through their drivers (2.6 nF in all,
+0.67 nF in the west band). The figures below are estimates from sign-off run 15, whose
+fill step placed the decap, and the second table gives its gaps and the decap that they
+take largest first.
 
 ============= =============== ================== ========= ========== ===== ==========
 area          clock pins (pC) clock network (pC) data (pC) decap (nF) share droop (mV)
 ============= =============== ================== ========= ========== ===== ==========
-west band                30.0               52.3      48.4       0.07  0.05       1924
-north strip               6.7               48.5       9.4       0.05  0.07       1256
-north channel             3.8               19.4       8.5       0.03  0.08       1099
-centre band              25.6               46.8     129.6       0.93  0.41        217
-south channel             2.7                8.4       8.9       0.03  0.13        717
-south strip               3.8                8.3      15.5       0.06  0.20        454
-east band                 9.7               17.1      44.0       0.36  0.45        199
-all                      82.4              200.8     264.3       1.52  0.25        359
+west band                30.2               56.1      48.5       0.06  0.04        186
+north strip               6.8               50.3       9.5       0.05  0.07        253
+north channel             3.9               20.7       8.5       0.03  0.07        171
+centre band              25.8               50.5     129.9       0.91  0.40        112
+south channel             2.8                9.8       9.0       0.02  0.09        150
+south strip               3.9                9.7      15.2       0.05  0.17        143
+east band                 9.9               19.7      43.9       0.35  0.43         99
+all                      83.4              216.9     264.4       1.47  0.23        138
 ============= =============== ================== ========= ========== ===== ==========
-
-The gaps are the runs of fill and empty sites between the other cells of a row. Run 13
-has 424,057 fill sites and no empty ones, and 88% of the fill area would become decap.
 
 ============= ================== ========== ======== ======= ======= ======= ======= ===========
 area          gaps under 3 sites other gaps decap_12 decap_8 decap_6 decap_4 decap_3 decap (um2)
 ============= ================== ========== ======== ======= ======= ======= ======= ===========
-west band                  4,906      3,319      343     457     540   1,036   1,225      23,561
-north strip                1,537      1,923      365     366     347     571     572      16,754
-north channel              1,002      1,010      200     241     182     271     309       9,298
-centre band                8,677     23,122    9,352   6,100   4,345   5,809   5,246     282,856
-south channel                798        879      231     205     161     246     229       8,820
-south strip                1,286      1,843      533     407     332     551     473      19,102
-east band                  3,720      7,713    4,030   1,871   1,473   1,995   1,814     107,088
-all                       21,926     39,809   15,054   9,647   7,380  10,479   9,868     467,478
+west band                  4,224      2,676      317     377     426     799   1,010      19,521
+north strip                1,542      1,772      376     392     321     465     518      16,251
+north channel                936        859      212     166     139     243     250       8,043
+centre band                8,878     23,121    8,973   6,026   4,309   5,916   5,202     276,525
+south channel                628        657      190     141     116     196     185       6,810
+south strip                1,282      1,707      454     392     309     495     455      17,245
+east band                  3,636      7,576    3,952   1,854   1,426   1,923   1,768     104,861
+all                       21,126     38,368   14,474   9,348   7,046  10,037   9,388     449,256
 ============= ================== ========== ======== ======= ======= ======= ======= ===========
 
-The gaps take 1.52 nF in all, 61% of it in the centre band, and cover a quarter of an
-edge's charge at 5% droop. The west band and the north strip cover only 5 to 7%, because
+The decap comes to 1.465 nF in all, 62% of it in the centre band, and covers 23% of an
+edge's charge at 5% droop. The west band and the north strip cover only 4 to 7%, because
 their rows are 93% and 85% full and they hold the port fronts' ``rx_clk`` registers and
-the clock hub with its trunk heads. Their droop figures exceed VDD, which says only that
-the decap cells alone cannot carry these areas through an edge.
+the clock hub with its trunk heads. With the idle nets' capacitance an edge drops them by
+186 and 253 mV, against 112 mV in the centre band and 138 mV over the block.
 
 The figures err both ways. Counting every clock net at every edge overstates what an
 edge takes, but the count leaves out the cells' internal charge, which sign-off's power
-puts at about one and a half times the switching charge (87 mW of internal power in the
-cells against 56.8 mW of switching power in run 13), and the SRAMs' own charge. It also
-leaves out every other decoupling: the data nets that do not switch in a cycle keep
-2.6 nF between the rails through their drivers (0.66 nF in the west band), and the
-diffusions, the wells and the grid add more, which are not derived here. No layout with decap cells has been measured yet.
+puts at about twice the switching charge (116.9 mW of internal power against 60.1 mW of
+switching power in run 15), and the SRAMs' own charge. It also leaves out the
+capacitance of the diffusions, the wells and the grid, which is not derived here.
 
-``make decap-budget BUILD=/var/cache/pastel-r14/flow DECAP_RUN="sign-off run 13"``
-regenerates both tables from run 13's routed database, tt hand-off SPEF and sign-off
-activity in 20 to 25 s, and keeps the full report in the runs folder. On a layout that
-the fill step has given decap, the same report also counts the decap cells placed in
-each area.
+``make decap-budget`` regenerates both tables from the routed database, the tt hand-off
+SPEF and sign-off's activity in about 20 s, and keeps the full report in
+``runs/decap_budget.txt`` with the decap cells placed in each area.

@@ -4,7 +4,8 @@ pastel-ppf verification
 The top-level testbench ``pastel_tb`` (``tb/pastel_tb.sv``) drives all ports of ``pastel_ppf``
 and checks every output against pastel-ppf interface. It knows nothing of the units inside. Its
 stimulus and the blocks it expects come from the Python reference model (``model/ppf_model.py``)
-through the cases in ``tests/cases``, which ``tests/cases/generate.py`` writes. The design stands
+through the bench cases in ``tests/cases``, one folder a run, which ``tests/cases/generate.py``
+writes. The same folder holds the planted misses of the project's layout checks. The design stands
 once in the bench as ``dut``, and the bench reads no signal inside it.
 
 Reference model
@@ -295,7 +296,7 @@ No run fails now. Besides the runs on the RTL, sign-off's ``gatesim`` check runs
 in Verilator on two netlists, each from three random start states and from all ones:
 
 ================ ========================================================= ==========================
-netlist          source                                                    sign-off run 13
+netlist          source                                                    sign-off run 15
 ================ ========================================================= ==========================
 synthesized      ``files.synth``, the netlist of synthesis                 10 of 10 runs pass from
                  (``build/flow/synth/pastel_ppf.v``)                       every start state
@@ -305,8 +306,8 @@ routed           written by sign-off from ``files.def``, the routed        10 of
                  cells
 ================ ========================================================= ==========================
 
-``gatesim`` passed 20 of 20 items in sign-off run 13, a ``make signoff`` from a clean checkout
-of b8619c9.
+``gatesim`` passed 20 of 20 items in sign-off run 15, a ``make signoff`` from a clean checkout
+of e66f71d, with the spare cells in the routed netlist, as it had in run 13.
 
 Before the scan outputs were gated, the placed and stitched netlist failed every run at cycle
 13, because the chain ends drove ``scan_out`` directly and it read 0x0000a4 in functional mode

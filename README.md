@@ -5,17 +5,18 @@ return records from twelve receiver ports, puts them back into firing order in t
 512x32 SRAM reorder banks, turns them into 32-bit points (range in 2 mm units and a
 range-dependent reflectivity gain) and sends them to the packet DMA as 4,096-byte
 payloads on a 256-bit AXI4-Stream. It is one hardened level, `pastel_ppf`, on sky130hd
-at 108 MHz, with a core clock trunk feeding three regionally gated regions. It is signed
-off: sign-off run 13, a `make signoff` from a clean checkout of commit b8619c9, gave
-SIGNOFF PASS in both modes at ss, tt and ff. The table below says what is met and what is
-open.
+at 108 MHz, with a core clock trunk feeding three regionally gated regions. Its base
+layers carry 90 clusters of spare cells for a fix in metal only and decap cells in every
+row gap that takes one. It is signed off: sign-off run 15, a `make signoff` from a clean
+checkout of commit e66f71d (release 1.2), gave SIGNOFF PASS in both modes at ss, tt and
+ff. The table below says what is met and what is open.
 
-![routed layout of sign-off run 13](runs/2026-12-26-signoff-routed.png)
+![routed layout of sign-off run 15](runs/2026-12-26-release-1.2-routed.png)
 
 ## Targets and results
 
-Figures are from sign-off run 13, a `make signoff` from a clean checkout of commit
-b8619c9 (`runs/2026-12-26-routed-balance.rst`), unless the row names another source.
+Figures are from sign-off run 15, a `make signoff` from a clean checkout of commit
+e66f71d (`runs/2026-12-26-spares-decap.rst`), unless the row names another source.
 Those marked "estimate" rest on the SRAMs' typical-only model.
 
 | target | limit | measured | source |
@@ -29,42 +30,47 @@ Those marked "estimate" rest on the SRAMs' typical-only model.
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
 | die area, aspect | at most 6,815,612 um2 (the freeze outline) and under 7 mm2, at most 1.3 | 6,815,612 um2 (2,640.40 x 2,581.28 um), 1.02 | sign-off `placement`, `goals` |
 | starting utilization outside macros and halos | 55% | 55.1% | floorplan check |
-| global route overflow | 0 before detailed routing | 3,042 (usage 54.1%) (open) | global route |
+| global route overflow | 0 before detailed routing | 3,437 (usage 54.7%) (open; 3,042 in run 13) | global route |
 | router violations, DRC markers | 0 | 0, 0 | sign-off `routing`, `drc` |
 | antenna, LVS | clean | pass, pass | sign-off `antenna`, `lvs` |
-| setup, func, ss / tt / ff | at least 0 | +0.130 ns / +2.199 ns / +2.984 ns | sign-off `slack` |
-| hold, func, ss / tt / ff | at least 0 | +0.466 ns / +0.223 ns / +0.121 ns | sign-off `slack` |
-| hold, shift, ss / tt / ff | at least 0 | +0.449 ns / +0.191 ns / +0.087 ns | sign-off `slack` |
-| recovery and removal | at least 0 | met at every corner (removal +0.167 ns at ff at least) | sign-off `slack` |
-| slew, load and fanout | within the limits | no pin over (slew at most 0.556 ns at ss, on an SRAM address pin) | sign-off `electrical` |
-| clock-pin slew at tt, port registers near the mean | 150 ps; 0.5 ns | 117 ps; core_clk port registers at most 0.152 ns and rx_clk's 0.203 ns from their mean at ss | sign-off `clocks` |
-| core_clk insertion at ss / tt / ff | at most 4.5 ns | 4.086 to 4.392 ns / 2.195 to 2.388 ns / 1.436 to 1.579 ns (4.54 ns at ss in run 10, 5.56 ns in run 7) | clock report |
-| core_clk skew at ss, domain / worst region | 0.6 / 0.5 ns | 0.306 / 0.294 ns (0.194 / 0.164 at tt, 0.143 / 0.122 at ff; 0.914 / 0.853 at ss in run 10) | clock report |
-| rx_clk insertion and skew at ss | 3.5 / 0.6 ns | 3.321 / 0.253 ns (3.57 / 0.59 at ss in run 10) | clock report |
-| core_clk flip-flops behind regional gates | at least 85% | 88.6% | clock report |
-| power at the workload | reported | 218.2 mW (estimate) | sign-off `power` |
-| static IR drop | at most 2% a rail | 1.42% (25.5 mV) (estimate) | sign-off `ir` |
+| setup, func, ss / tt / ff | at least 0 | +0.160 ns / +2.254 ns / +3.016 ns | sign-off `slack` |
+| hold, func, ss / tt / ff | at least 0 | +0.414 ns / +0.229 ns / +0.122 ns | sign-off `slack` |
+| hold, shift, ss / tt / ff | at least 0 | +0.323 ns / +0.070 ns / +0.033 ns | sign-off `slack` |
+| recovery and removal | at least 0 | met at every corner (removal +0.214 ns at ff at least) | sign-off `slack` |
+| slew, load and fanout | within the limits | no pin over (slew at most 0.503 ns at ss, on an SRAM address pin) | sign-off `electrical` |
+| clock-pin slew at tt, port registers near the mean | 150 ps; 0.5 ns | 131 ps; core_clk port registers at most 0.205 ns and rx_clk's 0.138 ns from their mean at ss | sign-off `clocks` |
+| core_clk insertion at ss / tt / ff | at most 4.5 ns | 4.075 to 4.360 ns / 2.186 to 2.391 ns / 1.432 to 1.591 ns (4.392 ns at ss in run 13, 4.54 ns in run 10) | clock report |
+| core_clk skew at ss, domain / worst region | 0.6 / 0.5 ns | 0.285 / 0.271 ns (0.205 / 0.163 at tt, 0.159 / 0.120 at ff; 0.306 / 0.294 at ss in run 13) | clock report |
+| rx_clk insertion and skew at ss | 3.5 / 0.6 ns | 3.461 / 0.260 ns (3.321 / 0.253 in run 13) | clock report |
+| core_clk flip-flops behind regional gates | at least 85% | 87.2% (88.6% in run 13, before the 270 spare flip-flops on the ungated branch) | clock report |
+| power at the workload | reported | 225.3 mW (estimate; 218.2 mW in run 13) | sign-off `power` |
+| static IR drop | at most 2% a rail | 1.46% (26.3 mV) (estimate) | sign-off `ir` |
 | equivalence of the routed netlist | proved | proved in two steps (about 25 s) | `make equiv` |
 | hand-off views | each loads | every view of `make views` loads | `make views` |
+| spare cells | a cluster within about 150 to 200 um of every cell | 90 clusters of 16 cells, every cell within 149 um of one | floorplan check |
+| decap cells | in every gap that takes one | 50,281 cells, 449,155 um2, 1.465 nF (estimate), 23% of an edge's switching charge at 5% droop | `make decap-budget` |
 
 ## Status
 
-The block is signed off. Sign-off run 13, a `make signoff` from a clean checkout of
-commit b8619c9, ended in SIGNOFF PASS with 29 checks passed, and the clock report, the
+The block is signed off. Sign-off run 15, a `make signoff` from a clean checkout of
+commit e66f71d, ended in SIGNOFF PASS with 29 checks passed, and the clock report, the
 stage table, the floorplan, pin and route checks, the equivalence proof and the hand-off
-views passed after it. Since the release run (run 10) the clock trunk's nets are held to
-met3 and met4 in every routing step, and a route step balances the sub-taps again on the
-extracted routes at ss. That took the core_clk domain skew at ss from 0.914 to 0.306 ns,
-its latest sink from 4.54 to 4.39 ns and rx_clk's from 3.57 to 3.32 ns, and closed the
-setup, shift-hold, clock and slew misses of run 10. The record is
-`runs/2026-12-26-routed-balance.rst`.
+views passed after it. Since release 1.1 (run 13) the base layers hold 90 clusters of
+spare cells and 50,281 decap cells. The first whole sign-off with them (run 14) failed on
+an antenna at a bank address pin and on slew at receiver inputs, and the project's clock
+report on it missed rx_clk's insertion. The route now keeps the nets into the SRAMs off
+met4, gives held delay cells on long nets a buffer and holds the clock's cells in place
+in the ECO rounds, and run 15 met every target. The record is
+`runs/2026-12-26-spares-decap.rst`.
 
 One item of the flow's own bars stays open and is listed in `signoff/pending` (row
-`route_global_overflow`, which the route check excuses): the global route is 3,042 over
-capacity before detailed routing, two thirds of it at the east end of the
-north strip where the register file's configuration bus meets its copies. A density cap
-over that corner moved the overflow west along the north strip (3,361 in all). The
-detailed route ends with no violations, and no sign-off check depends on it.
+`route_global_overflow`, which the route check excuses): the global route is 3,437 over
+capacity before detailed routing (3,042 in run 13), most of it at the east end of the
+north strip, where the gain table is held three times over (the register file's gain
+registers, their copies in `u_cfg` and the lanes' first table cells). Placement regions
+that moved the copies and table cells beside the lanes made it 21,252 to 42,167 (the
+config-copies record), and a density cap over the corner 3,361. The detailed route ends
+with no violations, and no sign-off check depends on it.
 
 Flat timing across a hierarchy does not apply: pastel-ppf is one level.
 
@@ -109,15 +115,12 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 | `make ci` | the landing checks |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the clock report and stage table, the project's own checks, the equivalence proof and the views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
-A clean checkout of commit b8619c9 ran `make signoff` to the end (run 13) in 55 minutes,
-with nothing reused from an earlier build: sign-off gave SIGNOFF PASS, and the clock
-report, stage table, floorplan, pin and route checks, the equivalence proof and the
-hand-off views passed after it. `make ci` on a fresh clone of f702df2, with an empty HOME,
-passed in 27.6 minutes. The commits after it change documents and the open items, move the
-checks' test inputs to `tests/cases`, let the route check hold the global route's overflow
-too and give `make signoff` the summary below. `make ci` has not been run on them as a
-whole. Its failing-input checks of the route, the clock report and the floorplan pass, and
-the route check gives 0 on run 13's routed figures with the overflow listed.
+A clean checkout of commit e66f71d ran `make signoff SIGNOFF_ARGS=--record` to the end
+(run 15) in 68 minutes, with nothing reused from an earlier build: sign-off gave SIGNOFF
+PASS, and the clock report, stage table, floorplan, pin and route checks, the equivalence
+proof and the hand-off views passed after it. `.ci/run` with an empty HOME passed on a
+fresh clone of 64f8885 in 35 minutes, beside run 15's sign-off on the same machine. The
+commits after 64f8885 change only documents, the run records and `signoff/pending`.
 
 The recipe of `make signoff` ends with a line that says how the run ended, and with a
 status to match:
@@ -132,10 +135,8 @@ Make turns every failed recipe into an exit of its own of 2, so `make signoff` e
 for a clean run and with 2 for the other two, and make's message after that line gives the
 recipe's status (`Error 2` for open items, `Error 1` for a failure). The sign-off
 command's own verdict line, further up, tells SIGNOFF PASS from SIGNOFF OPEN, so open items
-after SIGNOFF PASS are the project's own. While the global route overflow is listed, a
-`make signoff` of the current tree should end with `make signoff: open items:
-route_global_overflow`. No whole run has been made since this summary was added (run 13
-ended before it).
+after SIGNOFF PASS are the project's own. While the global route overflow is listed, a `make signoff` of the current tree ends with
+`make signoff: open items: route_global_overflow`, as run 15 did, after SIGNOFF PASS.
 
 ## Documents
 
@@ -150,11 +151,30 @@ ended before it).
   port budgets, resets and scan for the SoC.
 - `runs/`: the table of runs and a record of each run that decided something.
 
+## Release 1.2
+
+Release 1.2 is commit e66f71d, signed off by run 15; the commits after it change only
+documents and run records. Since release 1.1 it adds to the base layers, with the RTL and the locked limits
+unchanged:
+
+- 90 clusters of spare cells (a tie cell, inverters, buffers, NAND2, NOR2, AND2, OR2, XOR2,
+  a mux and the three scan flip-flop kinds), one in every piece of the standard-cell areas
+  of at most 240 um a side, so that every cell has one within 149 um; the flip-flops are
+  clocked from the ungated core_clk branch. The plan derives them, and `make views` writes
+  their list (`pastel_ppf_spares.tsv`), which the integration notes describe.
+- decap cells in every row gap of three sites or more, 1.465 nF in all, which the plan's
+  decoupling budget sets against each area's switching charge.
+- route changes found by run 14: nets into the SRAMs off met4, a buffer beside each held
+  delay cell on a long net, and the clock's cells held in place from the ECO rounds on.
+
+The spare flip-flops cost about 7 mW of clock power (225.3 mW against 218.2 mW, estimates),
+and the worst shift-mode hold is +0.033 ns at ff against +0.087 ns.
+
 ## Release 1.1
 
-Release 1.1 is commit b8619c9, signed off by run 13; the commits after it only record
-that run. The hand-off views (GDS, routed database and DEF, abstract LEF, netlists for LVS
-and timing, SPEF at three corners, an SDC for each mode and Liberty models for each mode
-and corner) come from `make views` in `build/flow/handoff/`, and the integration notes
-describe them, with the clock latencies, port budgets, supply feed points, resets and
-scan. Release 1.0 (commit d5fb4e9, sign-off run 10) was not signed off.
+Release 1.1 is commit b8619c9, signed off by run 13, with the same hand-off views (GDS,
+routed database and DEF, abstract LEF, netlists for LVS and timing, SPEF at three
+corners, an SDC for each mode and Liberty models for each mode and corner) from
+`make views` in `build/flow/handoff/`, which the integration notes describe with the clock
+latencies, port budgets, supply feed points, resets and scan. Release 1.0 (commit d5fb4e9,
+sign-off run 10) was not signed off.
