@@ -119,8 +119,9 @@ A clean checkout of commit e66f71d ran `make signoff SIGNOFF_ARGS=--record` to t
 (run 15) in 68 minutes, with nothing reused from an earlier build: sign-off gave SIGNOFF
 PASS, and the clock report, stage table, floorplan, pin and route checks, the equivalence
 proof and the hand-off views passed after it. `.ci/run` with an empty HOME passed on a
-fresh clone of 64f8885 in 35 minutes, beside run 15's sign-off on the same machine. The
-commits after 64f8885 change only documents, the run records and `signoff/pending`.
+fresh clone of 64f8885 in 35 minutes, beside run 15's sign-off on the same machine, and
+on a fresh clone of 1d7a0a1, which adds only documents, run records and the text of the
+open row in `signoff/pending`, in 30.4 minutes on its own.
 
 The recipe of `make signoff` ends with a line that says how the run ended, and with a
 status to match:
