@@ -181,8 +181,8 @@ words       content
 =========== ==================================================================================
 0           payload count: 0 for the first payload after core reset, then +1 (wraps at 2^32)
 1           bits 15:0, offset: the word index in this payload of the first block header or padding word. Bits 31:16 are 0
-2           bits 15:0 ``LATE_COUNT``, bits 31:16 ``FIRE_DROP_COUNT``, as they stand when the beat is formed
-3           bits 15:0 ``INVALID_COUNT``, bits 31:16 are 0
+2           bits 15:0 ``LATE_COUNT``, bits 31:16 ``FIRE_DROP_COUNT``, as they stand when the beat is formed (saturated, as the registers)
+3           bits 15:0 ``INVALID_COUNT`` as it stands when the beat is formed (saturated), bits 31:16 are 0
 4 to 7      0
 8 to 1022   blocks, then padding
 1023        CRC-32 of words 0 to 1022 (bytes 0 to 4091)
@@ -313,20 +313,20 @@ response.
 ======= =================== ====== ========== =======================================================
 address name                access reset      meaning
 ======= =================== ====== ========== =======================================================
-0x000   ``ID``              RO     0x50504601 block identification
+0x000   ``ID``              RO     0x50504602 block identification; bits 7:0 are the revision
 0x004   ``LANES``           RO     LANES      number of lanes
 0x010   ``TIMEOUT``         RW     2560        bits 19:0, retire timeout in core_clk cycles, at least 2
 0x014   ``FLUSH_CYCLES``    RW     512        bits 15:0, idle cycles before a payload is padded
 0x018   ``RANGE_SCALE``     RW     0x8000     bits 15:0, range scale (unsigned, /65536)
 0x01C   ``GAIN_SHIFT``      RW     8          bits 3:0, reflectivity shift
 0x020   ``CFG_STATUS``      RO     0          bit 0, a configuration update is on its way to the core
-0x040   ``LATE_COUNT``      RO     0          bits 15:0, late records dropped
-0x044   ``FIRE_DROP_COUNT`` RO     0          bits 15:0, firings dropped
-0x048   ``INVALID_COUNT``   RO     0          bits 15:0, invalid points sent
-0x04C   ``TIMEOUT_COUNT``   RO     0          bits 15:0, retires by timeout
-0x050   ``FORCED_COUNT``    RO     0          bits 15:0, forced retires
-0x054   ``BLOCK_COUNT``     RO     0          bits 15:0, blocks started
-0x058   ``PAYLOAD_COUNT``   RO     0          bits 15:0, payloads started
+0x040   ``LATE_COUNT``      RO     0          bits 15:0, late records dropped (saturates)
+0x044   ``FIRE_DROP_COUNT`` RO     0          bits 15:0, firings dropped (saturates)
+0x048   ``INVALID_COUNT``   RO     0          bits 15:0, invalid points sent (saturates)
+0x04C   ``TIMEOUT_COUNT``   RO     0          bits 15:0, retires by timeout (saturates)
+0x050   ``FORCED_COUNT``    RO     0          bits 15:0, forced retires (saturates)
+0x054   ``BLOCK_COUNT``     RO     0          bits 15:0, blocks started (wraps)
+0x058   ``PAYLOAD_COUNT``   RO     0          bits 15:0, payloads started (wraps)
 0x080   ``GAIN[0]``         RW     0x0100     bits 15:0, gain table entry 0
 ...     ...
 0x0FC   ``GAIN[31]``        RW     0x0100     bits 15:0, gain table entry 31
@@ -336,11 +336,26 @@ Any other address, any size other than a word, and any unaligned address give th
 two-cycle ERROR response (``ahb_hreadyout`` low with ``ahb_hresp`` high, then both
 high), and the transfer has no effect.
 
-The counters wrap at 2^16 and are cleared by the core reset. Their register values are
+The counters are cleared by the core reset, and by nothing else. The five error
+counters, ``LATE_COUNT``, ``FIRE_DROP_COUNT``, ``INVALID_COUNT``, ``TIMEOUT_COUNT`` and
+``FORCED_COUNT``, count up to 0xFFFF and then hold 0xFFFF until the core reset, so that a
+monitor that reads them seldom sees a total since the core reset, or 0xFFFF if there
+were more. A counter that can count more than one event in a cycle (``LATE_COUNT``
+takes up to 12 late records a cycle, one a port, and ``INVALID_COUNT`` up to one invalid
+point a lane) goes to 0xFFFF when its sum would pass 0xFFFF: ``LATE_COUNT`` at 0xFFF5
+with 12 late records in one cycle becomes 0xFFFF. ``BLOCK_COUNT`` and ``PAYLOAD_COUNT``
+number blocks and payloads and wrap at 2^16, as the 32-bit block and payload counts of
+the headers wrap at 2^32. Their register values are
 copies that the core sends to the hclk side continually. A read returns a value that
 was current at most 32 cycles of ``hclk`` before the read. The counter registers read
 0 while the core is in reset, and for up to 8 cycles of ``hclk`` after ``hresetn`` rises,
-until the first copy has arrived.
+until the first copy has arrived. ``hresetn`` clears only these copies: a counter that
+holds 0xFFFF reads 0 after ``hresetn`` until the first copy has arrived, and 0xFFFF
+from then on.
+
+Bits 7:0 of ``ID`` are the revision of the block: 0x01 for release 1.2, whose base layers
+hold the spare cells, and 0x02 for release 1.3, which makes the error counters saturate
+by a change in metal only. Bits 31:8 are 0x505046 in every revision.
 
 Configuration updates
 ~~~~~~~~~~~~~~~~~~~~~
@@ -445,6 +460,11 @@ two ports closing the same firing in one cycle                                  
 two ports setting map bits in one cycle                                               both set; every port has its own map
 an AHB write to a configuration value the core is using                               the core takes the new value at some cycle; blocks in flight may use either value
 an AHB read of a counter that changes                                                 old or new value
+an error counter at 0xFFFF that counts again                                          holds 0xFFFF; the payload header carries 0xFFFF too
+an error counter whose sum in one cycle would pass 0xFFFF                             0xFFFF
+a copy to the hclk side in transit while an error counter saturates                   the read gives the old value or 0xFFFF, never a wrapped one
+a core reset while an error counter holds 0xFFFF                                      the counter is 0, and so are its register and header word after the next copy
+``hresetn`` alone while an error counter holds 0xFFFF                                 the register reads 0 until the first copy has arrived, then 0xFFFF
 ``st_tready`` low when the flush time is reached                                      no flush while a beat waits
 a core reset while a record is offered                                                the record is either accepted before ``rcv_ready`` falls, and lost with the FIFO, or not accepted
 a late close-only record                                                              dropped and counted in ``LATE_COUNT`` like any late record
