@@ -146,6 +146,7 @@ module commit_sched
   logic [STATUS_W-1:0]      fire_drop_count_q;
   logic [STATUS_W-1:0]      timeout_count_q;
   logic [STATUS_W-1:0]      forced_count_q;
+  logic [STATUS_W:0]        late_count_sum;
 
   // Commit-region state read by the ungated branch
   logic                     finished_id_q;
@@ -452,7 +453,9 @@ module commit_sched
     age_diff_b_q <= age_now_a_q - age_stamp_a_q;
   end
 
-  // Status counters
+  // Status counters: the error counts saturate at all ones until the core reset
+  assign late_count_sum = {1'b0, late_count_q} + (STATUS_W + 1)'(late_sum_q);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       late_sum_q <= '0;
@@ -465,15 +468,15 @@ module commit_sched
       late_sum_q <= count_ports(late_drop);
       fire_drop_q <= drop_held || drop_stale || drop_duplicate;
       if (late_sum_q != '0) begin
-        late_count_q <= late_count_q + STATUS_W'(late_sum_q);
+        late_count_q <= late_count_sum[STATUS_W] ? '1 : late_count_sum[STATUS_W-1:0];
       end
-      if (fire_drop_q) begin
+      if (fire_drop_q && fire_drop_count_q != '1) begin
         fire_drop_count_q <= fire_drop_count_q + 1'b1;
       end
-      if (start_pulse_q && retire_status_q[1]) begin
+      if (start_pulse_q && retire_status_q[1] && timeout_count_q != '1) begin
         timeout_count_q <= timeout_count_q + 1'b1;
       end
-      if (start_pulse_q && retire_status_q[2]) begin
+      if (start_pulse_q && retire_status_q[2] && forced_count_q != '1) begin
         forced_count_q <= forced_count_q + 1'b1;
       end
     end

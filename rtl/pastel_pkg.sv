@@ -69,7 +69,7 @@ package pastel_pkg;
   localparam int HEADER_WORDS = 24;
   localparam logic [31:0] BLOCK_MARKER = 32'h5050_4642;
   localparam logic [31:0] PAD_WORD = 32'h0000_0000;
-  localparam logic [31:0] ID_VALUE = 32'h5050_4601;
+  localparam logic [31:0] ID_VALUE = 32'h5050_4602;
 
   // configuration defaults
   localparam logic [TIMEOUT_W-1:0] TIMEOUT_DEFAULT = 20'd2560;

@@ -501,12 +501,15 @@ module pastel_ppf
     );
   end
 
-  // invalid point count
+  // invalid point count, saturating at all ones until the core reset
+  logic [STATUS_W:0] invalid_count_sum;
+  assign invalid_count_sum = {1'b0, invalid_count} + (STATUS_W + 1)'(invalid_inc);
+
   always_ff @(posedge commit_clk or negedge core_rst_int_n) begin
     if (!core_rst_int_n) begin
       invalid_count <= '0;
     end else if (invalid_inc != 4'd0) begin
-      invalid_count <= invalid_count + STATUS_W'(invalid_inc);
+      invalid_count <= invalid_count_sum[STATUS_W] ? '1 : invalid_count_sum[STATUS_W-1:0];
     end
   end
 
