@@ -46,19 +46,37 @@ $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) &: $(VIEWS_DIR)/inputs.sha
 	$(PYTHON) flow/macro_views.py --lib $(KIT_SRAM_LIB) --lef $(KIT_SRAM_LEF) --out $(VIEWS_DIR)
 	$(PYTHON) flow/cell_views.py --lef $(KIT_CELL_LEF) --gds $(KIT_CELL_GDS) --out $(VIEWS_DIR)
 
-# Synthesis
+# Base RTL
+# The base layers are release 1.2's layout, built from its RTL: rtl/ with the change of release 1.3 taken back.
+# The checksums make sure that the files are release 1.2's to the byte, so that the base layers come out the same.
+BASE_RTL_DIR := $(BUILD)/base_rtl
+BASE_PATCH := flow/release-1.2-rtl.patch
+BASE_SUMS := flow/release-1.2-rtl.sha256
+BASE_RTL_FILES := $(addprefix $(BASE_RTL_DIR)/,$(RTL_FILES))
+.PHONY: base-rtl
+base-rtl: $(BASE_RTL_DIR)/rtl.done
+
+$(BASE_RTL_DIR)/rtl.done: $(RTL_FILES) $(BASE_PATCH) $(BASE_SUMS)
+	rm -rf $(BASE_RTL_DIR)
+	mkdir -p $(BASE_RTL_DIR)
+	cp -r rtl $(BASE_RTL_DIR)/
+	patch -s -p0 -d $(BASE_RTL_DIR) < $(BASE_PATCH)
+	grep -v '^#' $(BASE_SUMS) | (cd $(BASE_RTL_DIR) && sha256sum --quiet --strict -c -)
+	touch $@
+
+# Synthesis of the base layers' RTL
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 synth: $(SYNTH_NETLIST)
 counts: $(SYNTH_DIR)/unit_cells.rst
 
-$(SYNTH_DIR)/inputs.sha: $(SRAM_LIB) FORCE
-	@$(PYTHON) flow/stamp.py $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF) \
+$(SYNTH_DIR)/inputs.sha: $(SRAM_LIB) $(BASE_RTL_DIR)/rtl.done FORCE
+	@$(PYTHON) flow/stamp.py $@ $(BASE_RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF) \
 		--value "$(THREADS) $(DONT_USE) $(KEEP_MODULES) $(RESETS) $(SLOW_LIB) $(TECH_LEF) $(KIT_CELL_LEF)"
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	mkdir -p $(SYNTH_DIR)
-	printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/rtl.list
+	printf '%s\n' $(abspath $(BASE_RTL_FILES)) > $(SYNTH_DIR)/rtl.list
 	SYNTH_OUT=$(SYNTH_DIR) RTL_LIST=$(SYNTH_DIR)/rtl.list TOP=$(DESIGN) SDC=$(FUNC_SDC) CELL_LEF=$(KIT_CELL_LEF) \
 		$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
