@@ -146,7 +146,11 @@ module commit_sched
   logic [STATUS_W-1:0]      fire_drop_count_q;
   logic [STATUS_W-1:0]      timeout_count_q;
   logic [STATUS_W-1:0]      forced_count_q;
-  logic [STATUS_W:0]        late_count_sum;
+  logic                     late_high_full_q;
+  logic                     fire_drop_full_q;
+  logic                     timeout_full_q;
+  logic                     forced_full_q;
+  logic [4:0]               late_low_sum;
 
   // Commit-region state read by the ungated branch
   logic                     finished_id_q;
@@ -453,13 +457,20 @@ module commit_sched
     age_diff_b_q <= age_now_a_q - age_stamp_a_q;
   end
 
-  // Status counters: the error counts saturate at all ones until the core reset
-  assign late_count_sum = {1'b0, late_count_q} + (STATUS_W + 1)'(late_sum_q);
+  // Status counters
+  // The error counts saturate at all ones until the core reset. Each keeps a flag of its own that is set as it
+  // reaches all ones (for the late count, as bits 15 to 4 do), so that the wide compare is a cycle ahead of its
+  // use and off the adder's path; the metal-only fix of release 1.3 builds the same logic from spare cells.
+  assign late_low_sum = {1'b0, late_count_q[3:0]} + {1'b0, late_sum_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       late_sum_q <= '0;
       fire_drop_q <= 1'b0;
+      late_high_full_q <= 1'b0;
+      fire_drop_full_q <= 1'b0;
+      timeout_full_q <= 1'b0;
+      forced_full_q <= 1'b0;
       late_count_q <= '0;
       fire_drop_count_q <= '0;
       timeout_count_q <= '0;
@@ -467,16 +478,21 @@ module commit_sched
     end else begin
       late_sum_q <= count_ports(late_drop);
       fire_drop_q <= drop_held || drop_stale || drop_duplicate;
-      if (late_sum_q != '0) begin
-        late_count_q <= late_count_sum[STATUS_W] ? '1 : late_count_sum[STATUS_W-1:0];
+      late_high_full_q <= late_high_full_q || (late_low_sum[4] && late_count_q[STATUS_W-1:4] == 12'hFFE);
+      fire_drop_full_q <= fire_drop_full_q || (fire_drop_q && fire_drop_count_q == 16'hFFFE);
+      timeout_full_q <= timeout_full_q || (start_pulse_q && retire_status_q[1] && timeout_count_q == 16'hFFFE);
+      forced_full_q <= forced_full_q || (start_pulse_q && retire_status_q[2] && forced_count_q == 16'hFFFE);
+      if (!late_high_full_q) begin
+        late_count_q[STATUS_W-1:4] <= late_count_q[STATUS_W-1:4] + 12'(late_low_sum[4]);
       end
-      if (fire_drop_q && fire_drop_count_q != '1) begin
+      late_count_q[3:0] <= late_high_full_q && late_low_sum[4] ? 4'hF : late_low_sum[3:0];
+      if (fire_drop_q && !fire_drop_full_q) begin
         fire_drop_count_q <= fire_drop_count_q + 1'b1;
       end
-      if (start_pulse_q && retire_status_q[1] && timeout_count_q != '1) begin
+      if (start_pulse_q && retire_status_q[1] && !timeout_full_q) begin
         timeout_count_q <= timeout_count_q + 1'b1;
       end
-      if (start_pulse_q && retire_status_q[2] && forced_count_q != '1) begin
+      if (start_pulse_q && retire_status_q[2] && !forced_full_q) begin
         forced_count_q <= forced_count_q + 1'b1;
       end
     end

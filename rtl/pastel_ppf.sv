@@ -501,15 +501,22 @@ module pastel_ppf
     );
   end
 
-  // invalid point count, saturating at all ones until the core reset
-  logic [STATUS_W:0] invalid_count_sum;
-  assign invalid_count_sum = {1'b0, invalid_count} + (STATUS_W + 1)'(invalid_inc);
+  // invalid point count, saturating at all ones until the core reset, with a flag for bits 15 to 4 at all ones
+  // as the late count in the commit scheduler has
+  logic       invalid_high_full_q;
+  logic [4:0] invalid_low_sum;
+  assign invalid_low_sum = {1'b0, invalid_count[3:0]} + {1'b0, invalid_inc};
 
   always_ff @(posedge commit_clk or negedge core_rst_int_n) begin
     if (!core_rst_int_n) begin
+      invalid_high_full_q <= 1'b0;
       invalid_count <= '0;
-    end else if (invalid_inc != 4'd0) begin
-      invalid_count <= invalid_count_sum[STATUS_W] ? '1 : invalid_count_sum[STATUS_W-1:0];
+    end else begin
+      invalid_high_full_q <= invalid_high_full_q || (invalid_low_sum[4] && invalid_count[STATUS_W-1:4] == 12'hFFE);
+      if (!invalid_high_full_q) begin
+        invalid_count[STATUS_W-1:4] <= invalid_count[STATUS_W-1:4] + 12'(invalid_low_sum[4]);
+      end
+      invalid_count[3:0] <= invalid_high_full_q && invalid_low_sum[4] ? 4'hF : invalid_low_sum[3:0];
     end
   end
 
