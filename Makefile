@@ -64,22 +64,38 @@ $(BASE_RTL_DIR)/rtl.done: $(RTL_FILES) $(BASE_PATCH) $(BASE_SUMS)
 	grep -v '^#' $(BASE_SUMS) | (cd $(BASE_RTL_DIR) && sha256sum --quiet --strict -c -)
 	touch $@
 
-# Synthesis of the base layers' RTL
+# Synthesis, of the base layers' RTL and of release 1.3's, against which the fixed layout is proved
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+FIX_SYNTH_DIR := $(BUILD)/fix_synth
+FIX_SYNTH_NETLIST := $(FIX_SYNTH_DIR)/$(DESIGN).v
+.PHONY: fix-synth
 synth: $(SYNTH_NETLIST)
+fix-synth: $(FIX_SYNTH_NETLIST)
 counts: $(SYNTH_DIR)/unit_cells.rst
 
+SYNTH_VALUES = --value "$(THREADS) $(DONT_USE) $(KEEP_MODULES) $(RESETS) $(SLOW_LIB) $(TECH_LEF) $(KIT_CELL_LEF)"
+
 $(SYNTH_DIR)/inputs.sha: $(SRAM_LIB) $(BASE_RTL_DIR)/rtl.done FORCE
-	@$(PYTHON) flow/stamp.py $@ $(BASE_RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF) \
-		--value "$(THREADS) $(DONT_USE) $(KEEP_MODULES) $(RESETS) $(SLOW_LIB) $(TECH_LEF) $(KIT_CELL_LEF)"
+	@$(PYTHON) flow/stamp.py $@ $(BASE_RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF) $(SYNTH_VALUES)
+
+$(FIX_SYNTH_DIR)/inputs.sha: $(SRAM_LIB) FORCE
+	@$(PYTHON) flow/stamp.py $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF) $(SYNTH_VALUES)
+
+# Arguments: the stage's folder and its RTL
+define synthesize
+	mkdir -p $(1)
+	printf '%s\n' $(abspath $(2)) > $(1)/rtl.list
+	SYNTH_OUT=$(1) RTL_LIST=$(1)/rtl.list TOP=$(DESIGN) SDC=$(FUNC_SDC) CELL_LEF=$(KIT_CELL_LEF) \
+		$(SYNTHESIZE) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]" $(1)/synth.log || true
+endef
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
-	mkdir -p $(SYNTH_DIR)
-	printf '%s\n' $(abspath $(BASE_RTL_FILES)) > $(SYNTH_DIR)/rtl.list
-	SYNTH_OUT=$(SYNTH_DIR) RTL_LIST=$(SYNTH_DIR)/rtl.list TOP=$(DESIGN) SDC=$(FUNC_SDC) CELL_LEF=$(KIT_CELL_LEF) \
-		$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
+	$(call synthesize,$(SYNTH_DIR),$(BASE_RTL_FILES))
+
+$(FIX_SYNTH_NETLIST): $(FIX_SYNTH_DIR)/inputs.sha
+	$(call synthesize,$(FIX_SYNTH_DIR),$(RTL_FILES))
 
 $(SYNTH_DIR)/unit_cells.rst: $(SYNTH_NETLIST) flow/unit_cells.py
 	$(PYTHON) flow/unit_cells.py $(SYNTH_NETLIST) --top $(DESIGN) --out $@
