@@ -1,0 +1,61 @@
+// Checkers that the counter proofs bind into the RTL
+
+// Yosys's own frontend reads this file, because slang takes $global_clock only under a global
+// clocking block. The global clock ticks at every solver step, so with multiclock on the checks
+// see every edge of every clock and every change of an asynchronous reset.
+
+// Between two steps without a reset, from any start state: at 0xFFFF the count stays there, below
+// it the count never falls, and it never grows by more than the limit of the step before unless it
+// goes to 0xFFFF.
+module saturation_props (
+  input logic        rst_n,
+  input logic [15:0] count,
+  input logic [15:0] limit
+);
+
+  logic        started = 1'b0;
+  logic        rst_before;
+  logic [15:0] count_before;
+  logic [15:0] limit_before;
+
+  always @($global_clock) begin
+    started <= 1'b1;
+    rst_before <= rst_n;
+    count_before <= count;
+    limit_before <= limit;
+  end
+
+  always @* begin
+    if (started && rst_before && rst_n) begin
+      if (count_before == 16'hffff) begin
+        held: assert (count == 16'hffff);
+      end else begin
+        rises: assert (count >= count_before);
+        step: assert (count == 16'hffff || count - count_before <= limit_before);
+      end
+    end
+  end
+
+endmodule
+
+// From a reset in the first step on, the value never passes its limit
+module bound_props (
+  input logic        rst_n,
+  input logic [15:0] value,
+  input logic [15:0] limit
+);
+
+  logic started = 1'b0;
+
+  always @($global_clock) begin
+    started <= 1'b1;
+  end
+
+  always @* begin
+    if (!started) begin
+      assume (!rst_n);
+    end
+    bound: assert (value <= limit);
+  end
+
+endmodule
