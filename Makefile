@@ -383,12 +383,14 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 early: $(PLACE_DIR)/2_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
-# Landing checks: the sign-off groups that need no layout, then the flow at full size through detailed routing and
-# GDS with its own checks, each seen to fail on a bad input, the early sign-off of the placed layout, the
-# equivalence of the routed netlist with the RTL and the hand-off views
+# Landing checks: the sign-off groups that need no layout, the counter proofs and their failure on release 1.2's
+# RTL, then the flow at full size through detailed routing and GDS with its own checks, each seen to fail on a bad
+# input, the early sign-off of the placed layout, the equivalence of the routed netlist with the RTL and the
+# hand-off views
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
-	$(MAKE) check-floorplan-fails check-pins-fails check-route-fails check-clock-report-fails check-decap-budget-fails
+	$(MAKE) check-floorplan-fails check-pins-fails check-route-fails check-clock-report-fails check-decap-budget-fails \
+		proofs check-proofs-fail
 	$(MAKE) gds
 	$(MAKE) check-floorplan check-pins check-route early equiv check-equiv-fails views check-views-fails
 
@@ -396,6 +398,7 @@ FORCE:
 
 include tools/equiv.mk
 include flow/views.mk
+include tests/formal/formal.mk
 
 # The whole build from a clean checkout to GDS, then the sign-off command and the project's own checks. Each
 # runs even when an earlier one fails. The recipe ends with 1 if any failed, with 2 if none failed but an item of
