@@ -92,7 +92,7 @@ The test command, which CI runs on every landing, is
 
 It needs the machine's installed tools: the sign-off command `signoff`, the tools of the
 flow (synthesis, place and route, simulation and equivalence; `tools/README.rst` names
-them, their versions and which one runs each step), OpenROAD, Yosys, Verilator, KLayout
+them, their versions and which one runs each step), OpenROAD, Yosys with SymbiYosys and Yices, Verilator, KLayout
 and the sky130A PDK with its SRAM macros under `$PDK_ROOT`. `build/` holds every result
 and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 
@@ -100,6 +100,8 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 |---|---|
 | `make bench` | the ten testbench runs in Verilator |
 | `make bench-sim` | the same runs in the four-state simulator |
+| `make proofs` | the formal proofs that the five error counters saturate (pastel-ppf verification, Proofs) |
+| `make check-proofs-fail` | the same proofs on release 1.2's RTL, each of which must end in a counterexample |
 | `make model` | the Murphi models of the reorder window (outside CI; needs the Debian package rumur) |
 | `make synth counts` | synthesis at full size and cells by unit |
 | `make place` | floorplan, power grid, scan, placement |
