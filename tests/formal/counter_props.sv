@@ -4,9 +4,8 @@
 // clocking block. The global clock ticks at every solver step, so with multiclock on the checks
 // see every edge of every clock and every change of an asynchronous reset.
 
-// Between two steps without a reset, from any start state: at 0xFFFF the count stays there, below
-// it the count never falls, and it never grows by more than the limit of the step before unless it
-// goes to 0xFFFF.
+// Between two steps without a reset: at 0xFFFF the count stays there, below it the count never
+// falls, and it never grows by more than the limit of the step before unless it goes to 0xFFFF.
 module saturation_props (
   input logic        rst_n,
   input logic [15:0] count,
@@ -56,6 +55,37 @@ module bound_props (
       assume (!rst_n);
     end
     bound: assert (value <= limit);
+  end
+
+endmodule
+
+// The core reset is asserted in the first step, so the base case starts from the reset state
+module reset_start (
+  input logic rst_n
+);
+
+  logic started = 1'b0;
+
+  always @($global_clock) begin
+    started <= 1'b1;
+  end
+
+  always @* begin
+    if (!started) begin
+      assume (!rst_n);
+    end
+  end
+
+endmodule
+
+// The flag is set exactly when every bit of the count is one
+module full_flag_props (
+  input logic [15:0] count,
+  input logic        full
+);
+
+  always @* begin
+    flag: assert (full == &count);
   end
 
 endmodule
