@@ -101,7 +101,7 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 | `make bench` | the ten testbench runs in Verilator |
 | `make bench-sim` | the same runs in the four-state simulator |
 | `make proofs` | the formal proofs that the five error counters saturate (pastel-ppf verification, Proofs) |
-| `make check-proofs-fail` | the same proofs on release 1.2's RTL, each of which must end in a counterexample |
+| `make check-proofs-fail` | the counter checks of those proofs on release 1.2's RTL, each of which must end in a counterexample |
 | `make model` | the Murphi models of the reorder window (outside CI; needs the Debian package rumur) |
 | `make synth counts` | synthesis at full size and cells by unit |
 | `make place` | floorplan, power grid, scan, placement |
