@@ -16,7 +16,7 @@ PAYLOAD_WORDS = 1024
 FIRST_BLOCK_WORD = 8
 CRC_WORD = PAYLOAD_WORDS - 1
 BLOCK_MARKER = 0x50504642
-ID_VALUE = 0x50504601
+ID_VALUE = 0x50504602
 CORE_NS = 9.259
 RX_NS = 12.5
 HCLK_NS = 20.0
@@ -111,6 +111,9 @@ COUNTERS = {
     0x054: 'block',
     0x058: 'payload',
 }
+# error counters hold 0xFFFF until the core reset, the others wrap
+SATURATING = {'late', 'fire_drop', 'invalid', 'timeout', 'forced'}
+COUNTER_MAX = 0xFFFF
 WRITABLE = [0x010, 0x014, 0x018, 0x01C] + [GAIN_BASE + 4 * i for i in range(32)]
 READ_ONLY = [0x000, 0x004, 0x020] + sorted(COUNTERS)
 
@@ -485,10 +488,16 @@ class TimedModel:
             self.set_counter(name, 0)
 
     def set_counter(self, name, value):
-        value &= 0xFFFF
+        if name in SATURATING:
+            value = min(value, COUNTER_MAX)
+        value &= COUNTER_MAX
         if self.counters[name] != value:
             self.counters[name] = value
-            self.counter_history[name].append((self.cycle, value))
+            history = self.counter_history[name]
+            # several events in one cycle give one new value
+            if history[-1][0] == self.cycle:
+                history.pop()
+            history.append((self.cycle, value))
 
     def bump(self, name):
         self.set_counter(name, self.counters[name] + 1)
