@@ -447,6 +447,8 @@ class TimedModel:
         self.blocks = []
         self.block_done = []
         self.reads = []
+        self.payload_status = []
+        self.status_marks = []
         self.events = []
         self.notes = collections.Counter()
         self.counter_history = {name: [(-10 ** 9, 0)] for name in COUNTERS.values()}
@@ -552,6 +554,9 @@ class TimedModel:
         seq = fire['seq']
         record = {'seq': seq, 'descriptor': (fire['time'], fire['azimuth']), 'arrival': self.cycle,
                   'index': fire['index']}
+        if fire.get('repeat'):
+            self.drop_only(fire)
+            return
         if not self.window_open:
             self.window_open = True
             self.base = seq
@@ -578,6 +583,22 @@ class TimedModel:
             return
         self.held = record
         self.events.append((self.cycle, 'held', seq))
+
+    def drop_only(self, fire):
+        """A repeated firing carries the bench's noise as descriptor, so it must be dropped."""
+        seq = fire['seq']
+        d = self.distance(seq)
+        if not self.window_open:
+            raise ModelError('repeated firing seq %d would open the window' % seq)
+        if self.held is not None or d >= 2048:
+            self.bump('fire_drop')
+            self.events.append((self.cycle, 'dropped' if self.held is not None else 'stale', seq))
+            return
+        if (d < 9 or (d == 9 and self.retire is None)) and seq in self.slots and self.slots[seq].fired:
+            self.bump('fire_drop')
+            self.events.append((self.cycle, 'duplicate', seq))
+            return
+        raise ModelError('repeated firing seq %d at d = %d would be taken' % (seq, d))
 
     def store(self, record):
         slot = self.slot(record['seq'])
@@ -795,6 +816,8 @@ class TimedModel:
                 self.payload_position = FIRST_BLOCK_WORD
                 self.padding = False
                 self.bump('payload')
+                self.payload_status.append((self.counters['late'], self.counters['fire_drop'],
+                                            self.counters['invalid']))
             return
         need = min(BEAT_WORDS, CRC_WORD - self.payload_position)
         if self.padding:
@@ -975,10 +998,13 @@ class TimedModel:
         return 1 if self.cycle < self.status_busy_until else 0
 
     def counter_read(self, name):
+        """A value, a range (low, high), or a set of values where the copy may still be 0."""
         if self.core_settled_in_reset():
             return (0, 0)
         low, high = self.counter_range(name, self.cycle, COUNTER_LAG)
         if self.core_reset_asserted or self.cycle < self.counter_zero_until:
+            if low == high:
+                return frozenset((0, high))
             low = 0
         return (low, high)
 
@@ -1073,6 +1099,20 @@ class TimedModel:
                                 'azimuth': command.azimuth, 'index': fires})
                 fires += 1
                 self.run_until(self.cycle + 1)
+            elif op == 'fire_repeat':
+                for _ in range(command.count):
+                    self.take_fire({'seq': command.seq % SEQ_MOD, 'time': 0, 'azimuth': 0,
+                                    'index': fires, 'repeat': True})
+                    fires += 1
+                    self.run_until(self.cycle + 1)
+            elif op == 'rec_repeat':
+                queue = self.bench_queues[command.port]
+                for _ in range(command.count):
+                    queue.append((self.cycle, command.record, index))
+            elif op == 'expect_status':
+                if self.in_payload:
+                    raise ModelError('payload status expected at %d while a payload is open' % self.cycle)
+                self.status_marks.append((index, len(self.payload_status)))
             elif op == 'rec':
                 self.bench_queues[command.port].append((self.cycle + command.gap * 1.35,
                                                         command.record, index))

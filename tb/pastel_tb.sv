@@ -51,6 +51,9 @@ module pastel_tb;
   localparam logic [7:0] OP_LABEL = 8'h15;
   localparam logic [7:0] OP_BOUNDS = 8'h16;
   localparam logic [7:0] OP_SCAN = 8'h17;
+  localparam logic [7:0] OP_EXPECT_STATUS = 8'h18;
+  localparam logic [7:0] OP_FIRE_REPEAT = 8'h19;
+  localparam logic [7:0] OP_REC_REPEAT = 8'h1A;
 
   // things a run can be required to have seen
   localparam int SEEN_STRADDLE = 0;
@@ -234,6 +237,8 @@ module pastel_tb;
   logic [55:0] ring [PORTS][RING];
   int ring_head [PORTS];
   int ring_tail [PORTS];
+  int burst_left [PORTS];
+  logic [47:0] burst_record [PORTS];
   int gap_left [PORTS];
   bit gap_loaded [PORTS];
   bit rx_drop = 1'b0;
@@ -253,6 +258,8 @@ module pastel_tb;
     for (int port = 0; port < PORTS; port++) begin
       ring_head[port] = 0;
       ring_tail[port] = 0;
+      burst_left[port] = 0;
+      burst_record[port] = '0;
       gap_left[port] = 0;
       gap_loaded[port] = 1'b0;
       accepted[port] = 0;
@@ -263,13 +270,36 @@ module pastel_tb;
     return ring_head[port] == ring_tail[port];
   endfunction
 
+  function automatic bit ring_full(int port);
+    return ((ring_tail[port] + 1) % RING) == ring_head[port];
+  endfunction
+
   function automatic void push_record(int port, logic [7:0] gap, logic [47:0] record);
-    if (((ring_tail[port] + 1) % RING) == ring_head[port]) begin
+    if (ring_full(port)) begin
       fail($sformatf("bench queue of port %0d overflows", port));
+      return;
+    end
+    if (burst_left[port] > 0) begin
+      fail($sformatf("a record of port %0d is queued ahead of the rest of a burst", port));
       return;
     end
     ring[port][ring_tail[port]] = {gap, record};
     ring_tail[port] = (ring_tail[port] + 1) % RING;
+  endfunction
+
+  // a burst goes into the queue a record at a time, as fast as the port can take it
+  function automatic void feed_burst(int port);
+    if (burst_left[port] > 0 && !ring_full(port)) begin
+      ring[port][ring_tail[port]] = {8'd0, burst_record[port]};
+      ring_tail[port] = (ring_tail[port] + 1) % RING;
+      burst_left[port]--;
+    end
+  endfunction
+
+  function automatic void drop_queue(int port);
+    ring_head[port] = ring_tail[port];
+    burst_left[port] = 0;
+    gap_loaded[port] = 1'b0;
   endfunction
 
   // records are taken at the rising edge, offered from the falling edge
@@ -284,10 +314,7 @@ module pastel_tb;
         if (rate_mask[port]) fail($sformatf("port %0d refuses a record with its FIFO drained", port));
       end
       // the receiver drops what it offers once the core reset has stopped the port
-      if (!core_rst_n && rcv_ready[port] === 1'b0) begin
-        ring_head[port] = ring_tail[port];
-        gap_loaded[port] = 1'b0;
-      end
+      if (!core_rst_n && rcv_ready[port] === 1'b0) drop_queue(port);
     end
     if (core_rst_n && rx_rst_n) rx_edges_since_release++;
     else rx_edges_since_release = 0;
@@ -306,10 +333,8 @@ module pastel_tb;
   always @(negedge rx_clk) begin
     logic [63:0] junk;
     for (int port = 0; port < PORTS; port++) begin
-      if (rx_drop) begin
-        ring_head[port] = ring_tail[port];
-        gap_loaded[port] = 1'b0;
-      end
+      if (rx_drop) drop_queue(port);
+      feed_burst(port);
       if (!ring_empty(port) && !gap_loaded[port]) begin
         gap_left[port] = int'(ring[port][ring_head[port]][55:48]);
         gap_loaded[port] = 1'b1;
@@ -389,6 +414,7 @@ module pastel_tb;
     logic unselected;
     logic busy;
     logic [7:0] other_waits;
+    logic either;
   } transfer_t;
 
   transfer_t ahb_queue [AHB_RING];
@@ -427,9 +453,15 @@ module pastel_tb;
 
   function automatic void finish_transfer(transfer_t transfer, int waits);
     if (!transfer.write && !transfer.error) begin
-      if ($isunknown(ahb_hrdata) || ahb_hrdata < transfer.low || ahb_hrdata > transfer.high)
+      // a counter copy that may not have arrived yet reads as 0 or as the value, nothing between
+      if (transfer.either) begin
+        if ($isunknown(ahb_hrdata) || (ahb_hrdata != transfer.low && ahb_hrdata != transfer.high))
+          fail($sformatf("read of 0x%03h gives 0x%08h, expected 0x%08h or 0x%08h", transfer.address,
+                         ahb_hrdata, transfer.low, transfer.high));
+      end else if ($isunknown(ahb_hrdata) || ahb_hrdata < transfer.low || ahb_hrdata > transfer.high) begin
         fail($sformatf("read of 0x%03h gives 0x%08h, expected 0x%08h to 0x%08h", transfer.address,
                        ahb_hrdata, transfer.low, transfer.high));
+      end
     end
     if (transfer.write && transfer.expect_wait && waits == 0)
       fail($sformatf("write of 0x%03h during an update got no wait state", transfer.address));
@@ -598,6 +630,9 @@ module pastel_tb;
   bit padding = 1'b0;
   logic [15:0] last_late = '0;
   logic [15:0] last_drop = '0;
+  bit status_armed = 1'b0;
+  logic [95:0] status_expected = '0;
+  int status_checked = 0;
   longint block_number = 0;
   int strict_started = 0;
   int strict_done = 0;
@@ -874,8 +909,20 @@ module pastel_tb;
           fail($sformatf("payload status 0x%08h is beyond late %0d drops %0d", word, late_bound, drop_bound));
         last_late = word[15:0];
         last_drop = word[31:16];
+        if (status_armed && (word[15:0] < status_expected[95:80] || word[15:0] > status_expected[79:64]
+                             || word[31:16] < status_expected[63:48] || word[31:16] > status_expected[47:32]))
+          fail($sformatf("payload %0d has LATE_COUNT %0d and FIRE_DROP_COUNT %0d, expected %0d to %0d and %0d to %0d",
+                         payload_number, word[15:0], word[31:16], status_expected[95:80], status_expected[79:64],
+                         status_expected[63:48], status_expected[47:32]));
       end
-      3: if (word != 0) fail($sformatf("payload word 3 is 0x%08h with no invalid point sent", word));
+      3: begin
+        if (word != 0) fail($sformatf("payload word 3 is 0x%08h with no invalid point sent", word));
+        if (status_armed && (word[15:0] < status_expected[31:16] || word[15:0] > status_expected[15:0]))
+          fail($sformatf("payload %0d has INVALID_COUNT %0d, expected %0d to %0d", payload_number, word[15:0],
+                         status_expected[31:16], status_expected[15:0]));
+        if (status_armed) status_checked++;
+        status_armed = 1'b0;
+      end
       default: if (word != 0) fail($sformatf("payload header word %0d is 0x%08h", position, word));
     endcase
   endfunction
@@ -1092,6 +1139,7 @@ module pastel_tb;
       fail($sformatf("%0d expected blocks never arrived, the next is seq %0d", count_left(),
                      expect_word(expected_pointer + 1)[11:0]));
     if (block_active) fail("the run ends inside a block");
+    if (status_armed) fail("no payload came to show the expected counters");
     if (stall_threshold > 0 && longest_block_stall >= stall_threshold) seen[SEEN_BLOCK_STALL] = 1'b1;
     if ((seen & seen_required) != seen_required)
       fail($sformatf("the run did not see all it must: 0x%04h of 0x%04h", seen & seen_required, seen_required));
@@ -1115,6 +1163,7 @@ module pastel_tb;
     end
     $display("run %s: %0d blocks, %0d payloads, %0d core_clk cycles", test, strict_done, payloads_started,
              core_cycle);
+    if (status_checked > 0) $display("%0d payload headers checked against the model's counters", status_checked);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures", failures);
     $finish;
@@ -1157,6 +1206,25 @@ module pastel_tb;
         end
         OP_FIRE: fire(command[91:80], command[79:64], command[63:0]);
         OP_REC: push_record(int'(command[99:96]), command[95:88], command[47:0]);
+        OP_FIRE_REPEAT:
+          for (int count = 0; count < int'(command[31:0]) && !run_over; count++) begin
+            logic [63:0] junk;
+            junk = noise();
+            fire(command[91:80], junk[15:0], noise());
+          end
+        OP_REC_REPEAT: begin
+          if (burst_left[command[99:96]] > 0)
+            fail($sformatf("command %0d starts a burst on port %0d before the last has been queued", index,
+                           command[99:96]));
+          burst_record[command[99:96]] = command[47:0];
+          burst_left[command[99:96]] = int'(command[63:48]);
+        end
+        OP_EXPECT_STATUS: begin
+          if (payload_open || status_armed)
+            fail($sformatf("command %0d expects the counters of the next payload while one is open", index));
+          status_expected = command[95:0];
+          status_armed = 1'b1;
+        end
         OP_WRITE, OP_READ: begin
           transfer.write = op == OP_WRITE;
           transfer.address = command[91:80];
@@ -1169,6 +1237,7 @@ module pastel_tb;
           transfer.unselected = op == OP_WRITE && command[96];
           transfer.busy = op == OP_WRITE && command[95];
           transfer.other_waits = op == OP_WRITE ? command[71:64] : 8'd0;
+          transfer.either = op == OP_READ && command[98];
           queue_transfer(transfer);
           if (!command[99]) wait_ahb(index);
         end
@@ -1216,7 +1285,7 @@ module pastel_tb;
         OP_RESET_RX: begin
           rx_rst_n = 1'b0;
           rx_drop = 1'b1;
-          for (int port = 0; port < PORTS; port++) ring_head[port] = ring_tail[port];
+          for (int port = 0; port < PORTS; port++) drop_queue(port);
           repeat (int'(command[15:0])) @(negedge core_clk);
           @(negedge rx_clk);
           rx_rst_n = 1'b1;
@@ -1235,6 +1304,7 @@ module pastel_tb;
           follow_transfer.unselected = 1'b0;
           follow_transfer.busy = 1'b0;
           follow_transfer.other_waits = 8'd0;
+          follow_transfer.either = command[76];
           follow_active = command[65:64] != 2'd0;
           reset_length = int'(command[75:68]);
           reset_request = 1;
@@ -1283,7 +1353,7 @@ module pastel_tb;
 
   function automatic bit queues_empty(logic [11:0] mask);
     for (int port = 0; port < PORTS; port++)
-      if (mask[port] && (!ring_empty(port) || rcv_valid[port])) return 1'b0;
+      if (mask[port] && (!ring_empty(port) || burst_left[port] > 0 || rcv_valid[port])) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -1303,7 +1373,7 @@ module pastel_tb;
     core_rst_n = 1'b0;
     rx_rst_n = 1'b0;
     rx_drop = 1'b1;
-    for (int port = 0; port < PORTS; port++) ring_head[port] = ring_tail[port];
+    for (int port = 0; port < PORTS; port++) drop_queue(port);
     reset_request = 2;
     for (int cycle = 1; cycle <= length + RESET_ALL_STAGGER; cycle++) begin
       @(negedge core_clk);
@@ -1329,7 +1399,7 @@ module pastel_tb;
     core_rst_n = 1'b0;
     rx_rst_n = 1'b0;
     rx_drop = 1'b1;
-    for (int port = 0; port < PORTS; port++) ring_head[port] = ring_tail[port];
+    for (int port = 0; port < PORTS; port++) drop_queue(port);
     repeat (SCAN_ENTRY_CYCLES) @(negedge core_clk);
 
     // capture mode, entered while scan_clk is low

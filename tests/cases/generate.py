@@ -23,6 +23,7 @@ OPS = {
     'sync_queues': 0x0A, 'reset_core': 0x0B, 'reset_rx': 0x0C, 'reset_ahb': 0x0D,
     'reset_all': 0x0E, 'lenient': 0x0F, 'rate_check': 0x10, 'check_ports': 0x11, 'wave': 0x12,
     'expect_seen': 0x13, 'lanes': 0x14, 'label': 0x15, 'bounds': 0x16, 'scan': 0x17,
+    'expect_status': 0x18, 'fire_repeat': 0x19, 'rec_repeat': 0x1A,
 }
 
 # things a run must have seen by its end
@@ -112,6 +113,20 @@ class Script:
 
     def rec(self, port, record, gap=0):
         return self.add('rec', port=port, record=record, gap=gap)
+
+    def fire_repeat(self, seq, count):
+        """The same firing once a cycle, count times; the model makes sure that each is dropped."""
+        command = self.add('fire_repeat', seq=seq % SEQ_MOD, count=count)
+        self.fires += count
+        return command
+
+    def rec_repeat(self, port, record, count):
+        """The same record offered count times back to back, which the bench feeds as the port takes them."""
+        return self.add('rec_repeat', port=port, record=record, count=count)
+
+    def expect_status(self):
+        """Words 2 and 3 of the next payload to begin, as the model gives them."""
+        return self.add('expect_status')
 
     def records(self, per_port, interleave=True, gaps=0):
         """Offer the records of several ports, interleaved the way ports deliver them."""
@@ -275,6 +290,8 @@ def encode_command(command):
         args = (c.port << 96) | (min(c.gap, 255) << 88) | c.record.encode()
     elif c.op in ('write', 'read'):
         flags = ((1 << 99) if c.pipelined else 0) | ((1 << 97) if c.error else 0)
+        if c.op == 'read' and getattr(c, 'either', False):
+            flags |= 1 << 98
         if c.op == 'write':
             flags |= (1 << 98) if c.expect_wait else 0
             flags |= (1 << 96) if c.unselected else 0
@@ -308,6 +325,8 @@ def encode_command(command):
         low, high = getattr(c, 'expected', (0, 0))
         value = c.value if c.follow == 'write' else low
         args = (c.address << 80) | (c.length << 68) | (follow << 64) | (value << 32) | high
+        if getattr(c, 'either', False):
+            args |= 1 << 76
     elif c.op == 'reset_all':
         last = {'core': 0, 'rx': 1, 'ahb': 2}[c.last]
         args = (last << 16) | c.length
@@ -327,6 +346,16 @@ def encode_command(command):
         args = c.number
     elif c.op == 'bounds':
         args = (c.watchdog << 32) | (c.drop << 16) | c.late
+    elif c.op == 'fire_repeat':
+        args = (c.seq << 80) | c.count
+    elif c.op == 'rec_repeat':
+        if c.count >= 1 << 16:
+            raise ValueError('burst too long in %r' % command)
+        args = (c.port << 96) | (c.count << 48) | c.record.encode()
+    elif c.op == 'expect_status':
+        args = 0
+        for low, high in (c.late, c.drop, c.invalid):
+            args = (args << 32) | (low << 16) | high
     elif c.op in ('ahb_sync', 'end'):
         args = 0
     return (op << 120) | (delay << 100) | args
@@ -392,18 +421,46 @@ def finish(script, variants):
                     raise ppf.ModelError('read %d is an error in some timings only' % command.index)
                 command.expected = (0, 0)
                 continue
+            # a copy that may still be 0 gives 0 or the value, never one between
+            values = [value[0] if isinstance(value, tuple) and value[0] == value[1] else value
+                      for value in values]
+            allowed = set()
+            for value in values:
+                if isinstance(value, frozenset):
+                    allowed |= value
+                elif isinstance(value, int):
+                    allowed.add(value)
+            if (any(isinstance(value, frozenset) for value in values) and len(allowed) == 2
+                    and 0 in allowed and not any(isinstance(value, tuple) for value in values)):
+                command.expected = (0, max(allowed))
+                command.either = True
+                continue
             lows, highs = [], []
             for value in values:
                 if isinstance(value, tuple):
                     lows.append(value[0])
                     highs.append(value[1])
+                elif isinstance(value, frozenset):
+                    lows.append(min(value))
+                    highs.append(max(value))
                 else:
                     lows.append(value)
                     highs.append(value)
             command.expected = (min(lows), max(highs))
 
-    # timing figures for the expected file
+    # payload words 2 and 3 after a status mark
     models = expected.models
+    for command in script.commands:
+        if command.op == 'expect_status':
+            values = []
+            for model in models:
+                position = dict(model.status_marks)[command.index]
+                if position >= len(model.payload_status):
+                    raise ppf.ModelError('%s: no payload begins after command %d' % (script.name, command.index))
+                values.append(model.payload_status[position])
+            command.late, command.drop, command.invalid = [(min(field), max(field)) for field in zip(*values)]
+
+    # timing figures for the expected file
     for position, block in enumerate(expected.blocks):
         timeouts = set()
         idle = True
