@@ -85,7 +85,9 @@
       "+test=reset_core",
       "+test=reset_rx",
       "+test=reset_ahb",
-      "+test=reset_all"
+      "+test=reset_all",
+      "+test=saturate_late",
+      "+test=saturate_drop"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3,7 +3,8 @@
 BENCH_GOAL := $(.DEFAULT_GOAL)
 
 BENCH_BUILD ?= build/bench
-BENCH_RUNS := workload window timeout stall registers config reset_core reset_rx reset_ahb reset_all
+BENCH_RUNS := workload window timeout stall registers config reset_core reset_rx reset_ahb reset_all \
+	saturate_late saturate_drop
 BENCH_THREADS := 4
 BENCH_PERIOD_NS := 9.259
 BENCH_TB := tb/pastel_tb.sv
@@ -28,9 +29,9 @@ bench: $(BENCH_BINARY)
 	  status=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
-	    printf '%-11s pass %6d ms\n' $$run $$milliseconds; \
+	    printf '%-13s pass %6d ms\n' $$run $$milliseconds; \
 	  else \
-	    printf '%-11s FAIL %6d ms\n' $$run $$milliseconds; grep -m 5 "BENCH FAIL\|%Error" $$log; failed=1; \
+	    printf '%-13s FAIL %6d ms\n' $$run $$milliseconds; grep -m 5 "BENCH FAIL\|%Error" $$log; failed=1; \
 	  fi; \
 	done; \
 	grep -h "^FIGURE" $(BENCH_BUILD)/workload.log || true; \

@@ -1470,6 +1470,113 @@ def run_reset_all(s):
     s.expect_seen('flush', 'wave_valid', 'scan')
 
 
+def close_all(s, seq):
+    s.records([[s.closer(seq, port)] for port in range(PORTS)])
+
+
+def read_copies(s, name):
+    """hresetn alone: the counter's copy reads 0 until it has arrived, then its value."""
+    s.add('reset_ahb', length=2, follow='read', address=REG[name], value=0, size=2)
+    for _ in range(4):
+        s.read(name, pipelined=True)
+    s.read(name)
+    s.wait(40)
+    s.read(name)
+    s.write('FLUSH_CYCLES', 16)
+    s.wait(60)
+
+
+def cleared_by_core_reset(s, seq):
+    """A core reset clears the counters, in the registers and in the next payload's header."""
+    s.add('reset_core', length=32)
+    s.wait(100)
+    s.read('LATE_COUNT', pipelined=True)
+    s.read('FIRE_DROP_COUNT')
+    s.expect_status()
+    s.fire(seq)
+    close_all(s, seq)
+    s.sync()
+    s.sync_flush()
+    s.wait(100)
+    s.read('LATE_COUNT', pipelined=True)
+    s.read('FIRE_DROP_COUNT')
+    s.expect_seen('flush')
+
+
+def run_saturate_late(s):
+    s.prologue()
+    s.write('TIMEOUT', 20000)
+    s.write('FLUSH_CYCLES', 16)
+    s.wait(60)
+    seq = 3100
+    late = seq - 1
+    s.fire(seq)
+    s.fire(seq + 1)
+
+    # every port at its full rate up to 0xFFF5
+    below = 0xFFF5
+    for port in range(PORTS):
+        count = below // PORTS + (1 if port < below % PORTS else 0)
+        s.rec_repeat(port, s.record(late, port, port % 3), count)
+    s.sync_queues()
+    s.wait(100)
+    s.read('LATE_COUNT', pipelined=True)
+    s.read('FIRE_DROP_COUNT')
+    s.expect_status()
+    close_all(s, seq)
+    s.sync()
+    s.sync_flush()
+
+    # one late record on each port in the same rx_clk cycle takes it past 0xFFFF, and twelve more hold it there
+    for _ in range(2):
+        s.records([[s.record(late, 5, 1)] for port in range(PORTS)])
+        s.sync_queues()
+        s.wait(100)
+        s.read('LATE_COUNT')
+    s.expect_status()
+    close_all(s, seq + 1)
+    s.sync()
+    s.sync_flush()
+
+    read_copies(s, 'LATE_COUNT')
+    cleared_by_core_reset(s, 2000)
+
+
+def run_saturate_drop(s):
+    s.prologue()
+    s.write('TIMEOUT', 70000)
+    s.write('FLUSH_CYCLES', 16)
+    s.wait(60)
+    seq = 1700
+    s.fire(seq)
+    s.fire(seq + 1)
+
+    # duplicates and stale firings, one a cycle, up to 0xFFF0
+    below = 0xFFF0
+    s.fire_repeat(seq + 1, below // 2)
+    s.fire_repeat(seq - 1, below - below // 2)
+    s.wait(100)
+    s.read('LATE_COUNT', pipelined=True)
+    s.read('FIRE_DROP_COUNT')
+    s.expect_status()
+    close_all(s, seq)
+    s.sync()
+    s.sync_flush()
+
+    # sixteen more reach 0xFFFF and count once past it
+    s.fire_repeat(seq + 1, 8)
+    s.fire_repeat(seq, 8)
+    s.wait(100)
+    s.read('FIRE_DROP_COUNT')
+    s.expect_status()
+    close_all(s, seq + 1)
+    s.sync()
+    s.sync_flush()
+
+    read_copies(s, 'FIRE_DROP_COUNT')
+    cleared_by_core_reset(s, 600)
+
+
 RUNS = [
     ('workload', run_workload),
     ('window', run_window),
@@ -1481,6 +1588,8 @@ RUNS = [
     ('reset_rx', run_reset_rx),
     ('reset_ahb', run_reset_ahb),
     ('reset_all', run_reset_all),
+    ('saturate_late', run_saturate_late),
+    ('saturate_drop', run_saturate_drop),
 ]
 
 
@@ -1509,7 +1618,7 @@ def main():
         for block in expected.blocks:
             key = tuple(sorted(block.statuses))
             statuses[key] = statuses.get(key, 0) + 1
-        print('%-11s %5d commands %4d blocks about %6d cycles  statuses %s'
+        print('%-13s %5d commands %4d blocks about %6d cycles  statuses %s'
               % (name, len(script.commands), len(expected.blocks), cycles, statuses))
         if args.verbose:
             for event in expected.models[0].events:
