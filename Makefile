@@ -31,7 +31,7 @@ FLOOR_SETTINGS := $(PLACE_UTILIZATION) $(MAX_ASPECT) $(WEST_BAND) $(EAST_BAND) $
 
 .PHONY: all macro-views synth counts floorplan place cts global-route route gds picture routed-picture congestion-map clock-report check-clock-report-fails pin-order \
 	ir-estimate check-floorplan \
-	check-floorplan-fails check-pins check-pins-fails check-route check-route-fails early ci FORCE
+	check-floorplan-fails check-pins check-pins-fails check-route check-route-fails check-bench-fails early ci FORCE
 all: gds
 
 # Run-time views of the SRAM and the cells for the flow
@@ -329,6 +329,21 @@ check-floorplan-fails:
 		--sram $(SRAM) --sram-lef $(KIT_SRAM_LEF) --out $(BUILD)/spares_fails.tsv > $(BUILD)/spare_list_fails.txt; test $$? -eq 1
 	grep "spare list: cluster 1 holds" $(BUILD)/spare_list_fails.txt
 
+# The saturation runs on release 1.2's RTL, whose error counters wrap at 2^16: both must fail, and on the counters
+BASE_BENCH_BUILD := $(BUILD)/bench_base
+check-bench-fails: $(BASE_RTL_DIR)/rtl.done
+	rm -f $(BASE_BENCH_BUILD)/saturate_late.log $(BASE_BENCH_BUILD)/saturate_drop.log
+	! $(MAKE) --no-print-directory bench BENCH_RTL="$(BASE_RTL_FILES)" BENCH_BUILD=$(BASE_BENCH_BUILD) \
+		BENCH_RUNS="saturate_late saturate_drop"
+	grep "BENCH FAIL .*: read of 0x040 gives 0x00000001, expected 0x0000ffff to 0x0000ffff" \
+		$(BASE_BENCH_BUILD)/saturate_late.log
+	grep "BENCH FAIL .*: payload 1 has LATE_COUNT 13 and FIRE_DROP_COUNT 0, expected 65535 to 65535" \
+		$(BASE_BENCH_BUILD)/saturate_late.log
+	grep "BENCH FAIL .*: read of 0x044 gives 0x00000000, expected 0x0000ffff to 0x0000ffff" \
+		$(BASE_BENCH_BUILD)/saturate_drop.log
+	grep "BENCH FAIL .*: payload 1 has LATE_COUNT 0 and FIRE_DROP_COUNT 0, expected 0 to 0 and 65535 to 65535" \
+		$(BASE_BENCH_BUILD)/saturate_drop.log
+
 # Pins of the placed design against the pin order handed to the neighbours
 check-pins: $(PLACE_DIR)/2_place.def
 	$(PYTHON) scripts/check_pins.py --def $< --order flow/pin_order.tsv
@@ -388,7 +403,8 @@ early: $(PLACE_DIR)/2_place.def
 # equivalence of the routed netlist with the RTL and the hand-off views
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
-	$(MAKE) check-floorplan-fails check-pins-fails check-route-fails check-clock-report-fails check-decap-budget-fails
+	$(MAKE) check-floorplan-fails check-pins-fails check-route-fails check-clock-report-fails check-decap-budget-fails \
+		check-bench-fails
 	$(MAKE) gds
 	$(MAKE) check-floorplan check-pins check-route early equiv check-equiv-fails views check-views-fails
 

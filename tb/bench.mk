@@ -34,7 +34,7 @@ bench: $(BENCH_BINARY)
 	    printf '%-13s FAIL %6d ms\n' $$run $$milliseconds; grep -m 5 "BENCH FAIL\|%Error" $$log; failed=1; \
 	  fi; \
 	done; \
-	grep -h "^FIGURE" $(BENCH_BUILD)/workload.log || true; \
+	grep -hs "^FIGURE" $(BENCH_BUILD)/workload.log || true; \
 	exit $$failed
 
 $(BENCH_BINARY): $(BENCH_TB) $(BENCH_RTL) tb/bench.mk
