@@ -30,7 +30,8 @@ accept exactly those alternatives:
 - a status that is either a normal close or a timeout,
 - a point word computed with the old or the new lane configuration,
 - a counter read that may be up to 32 hclk cycles old, or 0 in the first 8 hclk cycles after
-  ``hresetn`` and early in a core reset,
+  ``hresetn`` and early in a core reset (where the counter has not changed within the time a copy
+  may lag, the bench takes 0 or its value and nothing between),
 - ``CFG_STATUS`` after a write that a core reset has overtaken, until the registers sent again have
   arrived.
 
@@ -39,6 +40,16 @@ The model keeps ``CFG_STATUS`` apart from the updates themselves. Only a write s
 reset. A write during a core reset starts nothing and waits for nothing. The core takes it with the
 rest of the registers when it leaves reset. Once a core reset has lasted 80 core_clk cycles, every
 counter must read 0.
+
+The model counts as release 1.3 does. ``LATE_COUNT``, ``FIRE_DROP_COUNT``, ``INVALID_COUNT``,
+``TIMEOUT_COUNT`` and ``FORCED_COUNT`` stop at 0xFFFF and only a core reset clears them, while
+``BLOCK_COUNT`` and ``PAYLOAD_COUNT`` wrap at 2^16 and the block and payload counts of the headers at
+2^32. The model adds the late records of one cycle one at a time, each step held at 0xFFFF, which
+gives the same value as a sum in one cycle that is held there. It keeps one value a cycle in a
+counter's history, so that a read's range holds only values that the register can show. For every
+payload it begins, it notes ``LATE_COUNT``, ``FIRE_DROP_COUNT`` and ``INVALID_COUNT`` as they stand,
+which is what words 2 and 3 carry, and a run can ask the bench to check the next payload against
+those values (see below).
 
 Where the timings disagree on anything else, for example the order of blocks, the generator stops
 and the case has to be given more margin. ``make cases`` writes the cases again and fails when they
@@ -83,6 +94,19 @@ The bus ``ahb_hready`` is this slave's ``ahb_hreadyout``, except during the data
 to another slave (``ahb_hsel`` low), which the bench answers with its own wait states. The address
 phase behind such a transfer is held until ``ahb_hready`` rises and must be taken exactly once.
 
+Payload words 2 and 3 are checked in every payload to be no lower than in the one before and no
+higher than the model's largest count, and word 3 to be 0, since no invalid point can be sent. After
+the command ``expect_status`` the next payload to begin must carry exactly the model's counts, or
+lie within the range the timings give. The command is only given while no payload is open, the bench
+fails if one is, and a run fails if no payload follows.
+
+Tens of thousands of events would make a case file of megabytes, so the bench repeats them itself.
+``fire_repeat`` gives one firing once a core_clk cycle, a given number of times. Its descriptor is
+random, so the model stops with an error unless every one of them is dropped. ``rec_repeat`` gives
+one record a given number of times on one port, fed into the port's queue as fast as the port takes
+it. A record queued on that port behind an unfinished burst is a bench failure. With them the case of
+``saturate_late`` has 113 commands and that of ``saturate_drop`` 77.
+
 A block with a timeout status must arrive no sooner than ``TIMEOUT`` cycles after its firing. The
 workload run fails when a measured block commits slower than the interface states (48 cycles, or
 ``ceil(576 / min(LANES, 8))`` for 576 points). A run also fails when an expected block never arrives, when a wait for the design runs past its
@@ -125,54 +149,106 @@ The bench has no parameter of its own to set. It runs from the project root with
 Runs
 ----
 
-============ ============================================================================================
-run          what it checks
-============ ============================================================================================
-workload     Traffic of mixed densities on all ports across the sequence wrap, with AHB transfers and a
-             random pass-through bus for the activity. It then measures the commit time of single
-             blocks with every row holding ``min(LANES, 8)`` points and with 576 points, and the
-             sustained rate of nine blocks back to back of each kind.
-window       A full window with port 3 holding firing base + 10 at its head when the retire of the base
-             starts, by close or by force (R2), firings into a full window with one or more forced
-             retires, some of sequences never fired, a firing while another is held, a held firing
-             repeated in each cycle around the end of its forced retire, duplicate, stale and
-             consecutive firings, late and ahead-of-window records, repeated returns, and records and
-             a firing at ``d`` = 9.
-timeout      Timeouts of a firing that one port never closes and of sequences that were never fired,
-             the last close swept in one-cycle steps across the timeout (R3), two timeouts back to back,
-             a change of ``TIMEOUT``, a pause in firing of more than three ``TIMEOUT`` periods (S1),
-             and a firing at ``d`` = 9 swept through a retire by timeout, which must be held and never
-             dropped.
-stall        ``st_tready`` held low across thirteen firings with a held firing, dropped firings and
-             forced retires after it (R4), back-pressure longer than ``FLUSH_CYCLES`` inside a block, a
-             block across a payload boundary followed by a payload that begins with its tail and is
-             flushed, and a stream that is ready about half the time.
-registers    Reset values, read and write of every register with its unused bits, writes to read-only
-             registers, ERROR responses for unmapped, unaligned and non-word transfers, transfers not
-             taken, wait states and ``CFG_STATUS`` during updates, reads, read-only writes and ERROR
-             responses during an update (none may wait), a waiting write followed at once by a read,
-             a read-only write or an ERROR transfer, transfers held behind another slave's wait
-             states, and every counter after known events.
-config       Bit-exact points after changes of ``RANGE_SCALE``, ``GAIN_SHIFT`` and the ``GAIN`` table,
-             extremes and falling gains included, close-only records on every channel with and without
-             end of firing (R11), and repeated returns that replace earlier ones.
-reset_core   ``core_rst_n`` alone at its minimum length after random traffic, asserted in each cycle of
-             a record crossing and of a configuration update, then records offered from the release,
-             a firing ignored at the second edge and one taken at the third, counters cleared and the
-             registers sent to the core again. At the end a long core reset, in which the counters
-             read 0, writes get no wait state and ``CFG_STATUS`` reads 1 after them, and a block after
-             it with the written configuration.
-reset_rx     ``rx_rst_n`` alone at its minimum length in mid-traffic, swept over a record crossing.
-             Records already written stay in their blocks, lost ones may be missing, and a firing
-             without its closes retires by timeout. A port head waiting ahead of the window is lost.
-reset_ahb    ``hresetn`` alone after random register contents, with a block in flight or a
-             configuration update on its way, and a transfer in the first hclk cycle after it (R5),
-             among them reads of ``CFG_STATUS`` (0) and ``BLOCK_COUNT``. Blocks afterwards use the
-             reset configuration.
-reset_all    All three resets together after random traffic and register writes, each at its minimum
-             length and each of them in turn released last, swept over a record crossing and a
-             configuration update. Then scan mode as described above, and back.
-============ ============================================================================================
+============== ============================================================================================
+run            what it checks
+============== ============================================================================================
+workload       Traffic of mixed densities on all ports across the sequence wrap, with AHB transfers and a
+               random pass-through bus for the activity. It then measures the commit time of single
+               blocks with every row holding ``min(LANES, 8)`` points and with 576 points, and the
+               sustained rate of nine blocks back to back of each kind.
+window         A full window with port 3 holding firing base + 10 at its head when the retire of the base
+               starts, by close or by force (R2), firings into a full window with one or more forced
+               retires, some of sequences never fired, a firing while another is held, a held firing
+               repeated in each cycle around the end of its forced retire, duplicate, stale and
+               consecutive firings, late and ahead-of-window records, repeated returns, and records and
+               a firing at ``d`` = 9.
+timeout        Timeouts of a firing that one port never closes and of sequences that were never fired,
+               the last close swept in one-cycle steps across the timeout (R3), two timeouts back to back,
+               a change of ``TIMEOUT``, a pause in firing of more than three ``TIMEOUT`` periods (S1),
+               and a firing at ``d`` = 9 swept through a retire by timeout, which must be held and never
+               dropped.
+stall          ``st_tready`` held low across thirteen firings with a held firing, dropped firings and
+               forced retires after it (R4), back-pressure longer than ``FLUSH_CYCLES`` inside a block, a
+               block across a payload boundary followed by a payload that begins with its tail and is
+               flushed, and a stream that is ready about half the time.
+registers      Reset values, read and write of every register with its unused bits, writes to read-only
+               registers, ERROR responses for unmapped, unaligned and non-word transfers, transfers not
+               taken, wait states and ``CFG_STATUS`` during updates, reads, read-only writes and ERROR
+               responses during an update (none may wait), a waiting write followed at once by a read,
+               a read-only write or an ERROR transfer, transfers held behind another slave's wait
+               states, and every counter after known events.
+config         Bit-exact points after changes of ``RANGE_SCALE``, ``GAIN_SHIFT`` and the ``GAIN`` table,
+               extremes and falling gains included, close-only records on every channel with and without
+               end of firing (R11), and repeated returns that replace earlier ones.
+reset_core     ``core_rst_n`` alone at its minimum length after random traffic, asserted in each cycle of
+               a record crossing and of a configuration update, then records offered from the release,
+               a firing ignored at the second edge and one taken at the third, counters cleared and the
+               registers sent to the core again. At the end a long core reset, in which the counters
+               read 0, writes get no wait state and ``CFG_STATUS`` reads 1 after them, and a block after
+               it with the written configuration.
+reset_rx       ``rx_rst_n`` alone at its minimum length in mid-traffic, swept over a record crossing.
+               Records already written stay in their blocks, lost ones may be missing, and a firing
+               without its closes retires by timeout. A port head waiting ahead of the window is lost.
+reset_ahb      ``hresetn`` alone after random register contents, with a block in flight or a
+               configuration update on its way, and a transfer in the first hclk cycle after it (R5),
+               among them reads of ``CFG_STATUS`` (0) and ``BLOCK_COUNT``. Blocks afterwards use the
+               reset configuration.
+reset_all      All three resets together after random traffic and register writes, each at its minimum
+               length and each of them in turn released last, swept over a record crossing and a
+               configuration update. Then scan mode as described above, and back.
+saturate_late  Late records (``d`` >= 2048) on all twelve ports at the full port rate take ``LATE_COUNT``
+               to 0xFFF5, which the register and word 2 of the next payload must show. One late record on
+               each port in the same rx_clk cycle then takes it past 0xFFFF, and twelve more come at
+               0xFFFF. Register and payload header must show 0xFFFF. After ``hresetn`` alone the register
+               reads 0 or 0xFFFF in the first 8 hclk cycles and 0xFFFF after them, and after a core reset
+               register and header show 0.
+saturate_drop  Duplicates of a stored firing and stale firings, one a cycle, take ``FIRE_DROP_COUNT`` to
+               0xFFF0 (65,520 drops), checked in the register and the next payload. Sixteen more reach
+               0xFFFF and count once past it. Then ``hresetn`` alone and a core reset, as in
+               ``saturate_late``.
+============== ============================================================================================
+
+Saturation of the error counters
+--------------------------------
+
+Each error counter has one kind of evidence that it holds 0xFFFF:
+
+=================== ==================================================================================
+counter             evidence
+=================== ==================================================================================
+``LATE_COUNT``      run ``saturate_late``
+``FIRE_DROP_COUNT`` run ``saturate_drop``
+``TIMEOUT_COUNT``   proofs (below)
+``FORCED_COUNT``    proofs (below)
+``INVALID_COUNT``   proofs (below)
+=================== ==================================================================================
+
+The two runs are as short as the interface allows. Twelve ports take a record every rx_clk cycle, so
+65,536 late records need 68.3 us, and a firing is dropped at most once a core_clk cycle, so 65,536
+drops need 606.8 us. ``saturate_late`` lasts 81 us and ``saturate_drop`` 619 us. The twelve records
+that take ``LATE_COUNT`` from 0xFFF5 past 0xFFFF are offered in the same rx_clk cycle to ports that
+are built alike, but the ports do not show whether the crossing hands them to the core in one
+core_clk cycle. Either way the counter must end at 0xFFFF.
+
+For the other three counters a run would not do. Every retire by timeout or by force gives a block
+of at least 24 header words, three beats of the stream, so 65,536 of them take at least 1.8 ms of
+simulated time, at least four minutes at the gate level for each netlist and start state. An
+invalid point needs a corrupt bank word, which the ports cannot make.
+
+Each new run was seen to fail on the release 1.2 RTL, whose counters wrap. ``make
+check-bench-fails`` builds the bench on that RTL in ``build/flow/bench_base`` and passes only when
+both runs fail with these lines, among others::
+
+    saturate_late  BENCH FAIL cycle 7893: read of 0x040 gives 0x00000001, expected 0x0000ffff to 0x0000ffff
+                   BENCH FAIL cycle 8024: payload 1 has LATE_COUNT 13 and FIRE_DROP_COUNT 0, expected 65535 to 65535 and 0 to 0
+    saturate_drop  BENCH FAIL cycle 66053: read of 0x044 gives 0x00000000, expected 0x0000ffff to 0x0000ffff
+                   BENCH FAIL cycle 66074: payload 1 has LATE_COUNT 0 and FIRE_DROP_COUNT 0, expected 0 to 0 and 65535 to 65535
+
+Proofs
+~~~~~~
+
+*This paragraph is left for the proofs of TIMEOUT_COUNT, FORCED_COUNT and INVALID_COUNT, and is
+written with them.*
 
 Figures
 -------
@@ -202,11 +278,13 @@ and the last of nine blocks.
 Running
 -------
 
-``make bench`` builds the bench in Verilator and runs all ten runs, ``make bench-sim`` runs them in
-the four-state simulator, and ``make cases`` writes the cases again from the model and fails when
+``make bench`` builds the bench in Verilator and runs all twelve runs, ``make bench-sim`` runs them
+in the four-state simulator, and ``make cases`` writes the cases again from the model and fails when
 they differ from the committed ones. Logs go to ``build/bench``, or to ``BENCH_BUILD`` when it is
-given. All ten runs take about 3 s together in Verilator and about 4.5 s in the four-state
-simulator. The Verilator build takes about a minute on 4 threads.
+given. All twelve runs take about 4 s together in Verilator and about 7 s in the four-state
+simulator, well inside the 40 s that the design allows the bench. The Verilator build takes about
+40 s on 4 threads. Each run's watchdog is three times the cycles of the model's slowest timing plus
+20,000, so 220,472 core_clk cycles for ``saturate_drop``.
 
 In the four-state simulator the bench also checks at every edge, once the resets have acted,
 that no control output is unknown (``st_tvalid``, ``st_tlast``, ``wave_out_valid``,
@@ -219,37 +297,46 @@ unknown during and after the receiver reset, in run ``reset_rx``::
 Results
 -------
 
-All ten runs pass on the current RTL in Verilator and in the four-state simulator. In sign-off run
-13 they also pass on the synthesized and on the routed netlist from three random start states and
-from all ones, the scan phase included (see Open failures).
+All twelve runs pass on the release 1.3 RTL in Verilator and in the four-state simulator. In
+sign-off run 13 the first ten also passed on the synthesized and on the routed netlist from three
+random start states and from all ones, the scan phase included (see Open failures). The times below
+are wall-clock times on a shared machine and vary by a third from one run to the next.
 
-=========== =============== ====== ======== ============ ==============
-run         core_clk cycles blocks payloads Verilator ms four-state ms
-=========== =============== ====== ======== ============ ==============
-workload              14850     60       21          289            883
-window                13550    224       20          216            453
-timeout               32001    156       38          361            560
-stall                 11362     25       11          174            248
-registers              7256     13        4          130            213
-config                 8923     24       21          253            281
-reset_core            25150     67       99          582            703
-reset_rx               8437     39       21          162            304
-reset_ahb             29156     45       42          518            409
-reset_all             17537     20       37          275            300
-total                168222    673      314         2960           4354
-=========== =============== ====== ======== ============ ==============
+============= =============== ========= ====== ======== ============ ==============
+run           core_clk cycles simulated blocks payloads Verilator ms four-state ms
+============= =============== ========= ====== ======== ============ ==============
+workload                14850    138 us     60       21          337           1131
+window                  13550    125 us    224       20          199            418
+timeout                 32001    296 us    156       38          412            516
+stall                   11362    105 us     25       11          283            491
+registers                7256     67 us     13        4          135            189
+config                   8923     83 us     24       21          239            320
+reset_core              25150    233 us     67       99          479            958
+reset_rx                 8437     78 us     39       21          128            269
+reset_ahb               29156    270 us     45       42          426            761
+reset_all               17537    162 us     20       37          327            450
+saturate_late            8746     81 us      3        3          133            447
+saturate_drop           66794    619 us      3        3          795            777
+total                  243762   2257 us    679      320         3893           6727
+============= =============== ========= ====== ======== ============ ==============
 
 The sign-off mutant and coverage checks gave, before and after the scan phase and the register
-tests described above:
+tests described above, and with the release 1.3 RTL and the two saturation runs:
 
-==================================== ============ ============
-figure                               before       after
-==================================== ============ ============
-random mutants caught                29 of 30     30 of 30
-control mutants caught               19 of 20     19 of 20
-line coverage                        99.2 %       99.2 %
-branch coverage                      98.9 %       98.9 %
-==================================== ============ ============
+==================================== ============ ============ ============
+figure                               before       after        release 1.3
+==================================== ============ ============ ============
+random mutants caught                29 of 30     30 of 30     30 of 30
+control mutants caught               19 of 20     19 of 20     19 of 20
+line coverage                        99.2 %       99.2 %       99.2 %
+branch coverage                      98.9 %       98.9 %       98.4 %
+==================================== ============ ============ ============
+
+The last column comes from ``signoff run signoff/pastel_ppf.toml --only bench,coverage,mutants``
+(report in ``build/signoff-function/report.json``). Branch coverage falls because the sum of
+``INVALID_COUNT`` and its saturation add branches that no run can reach. No mutant of that draw
+fell in the saturation of ``LATE_COUNT`` or ``FIRE_DROP_COUNT``, so the mutant figures say nothing
+about the two new runs. Their evidence is the failure on the release 1.2 RTL.
 
 The random survivor (``u_core_reset.bypass`` stuck at 0 in ``stage_2 || bypass`` of
 ``reset_sync``) left a synchronizer's output in reset for two scan_clk edges after ``scan_mode``
@@ -260,12 +347,13 @@ ERROR response is under way. ``ahb_hready`` is only low then during this slave's
 states, when ``data_config`` is already 1, or during another slave's data phase, when no transfer of
 this slave is in its data phase. No AHB-Lite master can therefore make it show at a port. The
 ``registers`` run now drives ``ahb_hready`` from another slave's wait states, which reaches that
-path, and a copy of the RTL with this change made by hand still passes all ten runs. We leave it as
+path, and a copy of the RTL with this change made by hand still passed all ten runs. We leave it as
 a survivor. Reading ``CFG_STATUS`` after writes to read-only registers does not reach it either.
 
 The lines and branches that no run reaches are the saturation of the lap counters in
-``commit_sched`` (lines 375, 402 and 405), ``sum >= ROWS`` in ``packer_fifo`` and the count of
-invalid points in ``pastel_ppf``, for which no bank word can be corrupted from the ports.
+``commit_sched`` (lines 376, 403 and 406), ``sum >= ROWS`` in ``packer_fifo`` and the count of
+invalid points in ``pastel_ppf`` with its saturation (lines 511 and 512), for which no bank word can
+be corrupted from the ports.
 
 Each of the newer checks was seen to fail on a copy of the RTL with a matching fault:
 
@@ -289,10 +377,17 @@ address phase taken while ``ahb_hready`` is low      ``hreadyout 0 hresp 0 while
                                                      data phase``
 ==================================================== ====================================================
 
+The two checks that the saturation runs brought in were seen to fail on copies of the
+``saturate_late`` case. With the reads after ``hresetn`` set to expect 0 or 0x10000, the bench gave
+``read of 0x040 gives 0x0000ffff, expected 0x00000000 or 0x00010000``, which a range would have let
+through. With the first payload set to expect 0xFFF4, it gave ``payload 0 has LATE_COUNT 65525 and
+FIRE_DROP_COUNT 0, expected 65524 to 65524 and 0 to 0``. On this RTL the read in the first hclk
+cycle after ``hresetn`` gave 0 and the reads after it 0xFFFF.
+
 Open failures
 -------------
 
-No run fails now. Besides the runs on the RTL, sign-off's ``gatesim`` check runs the ten runs
+No run fails now. Besides the runs on the RTL, sign-off's ``gatesim`` check runs the bench's runs
 in Verilator on two netlists, each from three random start states and from all ones:
 
 ================ ========================================================= ==========================
@@ -309,6 +404,11 @@ routed           written by sign-off from ``files.def``, the routed        10 of
 ``gatesim`` passed 20 of 20 items in sign-off run 15, a ``make signoff`` from a clean checkout
 of e66f71d, with the spare cells in the routed netlist, as it had in run 13.
 
+The two saturation runs came after run 15 and have not yet run on a netlist. The netlists simulate
+about 7.5 us of simulated time a second (``timeout``, 296 us, takes 40 s), so ``saturate_drop`` will
+take about 83 s and ``saturate_late`` about 11 s for each netlist and start state. That brings the
+twelve runs to about 300 s a simulation, against 208 s for the first ten.
+
 Before the scan outputs were gated, the placed and stitched netlist failed every run at cycle
 13, because the chain ends drove ``scan_out`` directly and it read 0x0000a4 in functional mode
 (pastel-ppf interface, Scan). The scan stitch now takes each chain out through an AND with
@@ -324,6 +424,8 @@ Not checked
 
 The bench does not check ``st_tdata`` while ``st_tvalid`` is low or ``ahb_hrdata`` outside a read,
 which the interface leaves free. It cannot corrupt a bank word, so invalid points and
-``INVALID_COUNT`` are only seen to stay 0. The counters are not run to their wrap at 2^16. Scan
+``INVALID_COUNT`` are only seen to stay 0. ``LATE_COUNT`` and ``FIRE_DROP_COUNT`` are run past
+0xFFFF, the other three error counters rest on proofs, and ``BLOCK_COUNT``, ``PAYLOAD_COUNT`` and the
+32-bit counts of the headers are not run to their wrap. Scan
 mode is only seen in capture with an idle core. Shifting (``scan_en`` = 1), the chains and the clock
 gates' test enable are left to the layout's own checks.

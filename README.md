@@ -98,7 +98,7 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 
 | target | what it does |
 |---|---|
-| `make bench` | the ten testbench runs in Verilator |
+| `make bench` | the twelve testbench runs in Verilator |
 | `make bench-sim` | the same runs in the four-state simulator |
 | `make model` | the Murphi models of the reorder window (outside CI; needs the Debian package rumur) |
 | `make synth counts` | synthesis at full size and cells by unit |
