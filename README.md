@@ -98,7 +98,7 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 
 | target | what it does |
 |---|---|
-| `make bench` | the ten testbench runs in Verilator |
+| `make bench` | the twelve testbench runs in Verilator |
 | `make bench-sim` | the same runs in the four-state simulator |
 | `make proofs` | the formal proofs that the five error counters saturate (pastel-ppf verification, Proofs) |
 | `make check-proofs-fail` | the counter checks of those proofs on release 1.2's RTL, each of which must end in a counterexample |
