@@ -206,14 +206,39 @@ $(ROUTED_DEF): $(GLOBAL_ROUTE)
 		|| { tail -30 $(ROUTE_DIR)/fill.log; exit 1; }
 	cat $(ROUTE_DIR)/global.json $(foreach corner,$(SHIFT_CORNERS),$(ROUTE_DIR)/shift_$(corner).json) $(ROUTE_DIR)/route.json
 
-# GDS: the routed DEF streamed with the layouts of the kit's cells and the SRAM
+# Metal-only fix of release 1.3 on the routed base layers: spare gates and flip-flops rewired by flow/fix_patch.py,
+# the touched nets routed again by flow/fix.tcl. Its layout is the final one.
+FIX_DIR := $(BUILD)/fix
+FINAL_DB := $(FIX_DIR)/5_2_fix.odb
+FINAL_DEF := $(FIX_DIR)/5_2_fix.def
+FIX_EDITS := $(FIX_DIR)/edits.tsv
+.PHONY: fix
+fix: $(FINAL_DEF)
+
+$(FIX_DIR)/inputs.sha: $(ROUTED_DEF) $(FIX_SYNTH_NETLIST) FORCE
+	@$(PYTHON) flow/stamp.py $@ $(ROUTED_DEF) $(ROUTE_DIR)/4_3_fill.odb $(FIX_SYNTH_NETLIST) $(FUNC_SDC) flow/fix_patch.py \
+		flow/fix.tcl $(CELL_LEF) $(SRAM_LEF) $(RCX_RULES_SLOW) --value "$(ROUTE_SETTINGS)"
+
+$(FINAL_DEF): $(FIX_DIR)/inputs.sha
+	mkdir -p $(FIX_DIR)
+	BASE_DEF=$(ROUTED_DEF) FIX_SYNTH=$(FIX_SYNTH_NETLIST) FIX_EDITS=$(FIX_EDITS) $(ODB_PYTHON) flow/fix_patch.py \
+		> $(FIX_DIR)/patch.log 2>&1 || { tail -20 $(FIX_DIR)/patch.log; exit 1; }
+	grep "^fix patch:" $(FIX_DIR)/patch.log
+	STAGE_DIR=$(FIX_DIR) BASE_DB=$(ROUTE_DIR)/4_3_fill.odb FIX_EDITS=$(FIX_EDITS) FIX_STEP=global $(PNR) $(PNR_LOG) \
+		$(FIX_DIR)/global.log flow/fix.tcl > /dev/null || { tail -30 $(FIX_DIR)/global.log; exit 1; }
+	STAGE_DIR=$(FIX_DIR) FIX_STEP=detail $(PNR) $(PNR_LOG) $(FIX_DIR)/detail.log flow/fix.tcl > /dev/null \
+		|| { tail -30 $(FIX_DIR)/detail.log; exit 1; }
+	grep -h "^fix:" $(FIX_DIR)/global.log $(FIX_DIR)/timing.txt
+	cat $(FIX_DIR)/fix.json
+
+# GDS: the final DEF streamed with the layouts of the kit's cells and the SRAM
 GDS_DIR := $(BUILD)/gds
 GDS := $(GDS_DIR)/$(DESIGN).gds
 gds: $(GDS)
 
-$(GDS): $(ROUTED_DEF) flow/gds.py
+$(GDS): $(FINAL_DEF) flow/gds.py
 	mkdir -p $(GDS_DIR)
-	$(KLAYOUT) -zz -rd def=$(abspath $(ROUTED_DEF)) -rd out=$(abspath $@) -rd tech=$(LAYER_TECH) \
+	$(KLAYOUT) -zz -rd def=$(abspath $(FINAL_DEF)) -rd out=$(abspath $@) -rd tech=$(LAYER_TECH) \
 		-rd lefs="$(abspath $(TECH_LEF)) $(abspath $(CELL_LEF)) $(abspath $(SRAM_LEF))" \
 		-rd gds="$(KIT_CELL_GDS) $(KIT_SRAM_GDS)" -r flow/gds.py > $(GDS_DIR)/gds.log 2>&1 \
 		|| { tail -20 $(GDS_DIR)/gds.log; exit 1; }
@@ -227,17 +252,18 @@ $(ROUTE_DIR)/congestion.png: $(ROUTED_DEF) flow/congestion_map.py
 		--report $(ROUTE_DIR)/congestion.rpt --out $(ROUTE_DIR)/congestion.ppm
 	convert $(ROUTE_DIR)/congestion.ppm -scale 400% -strip $@
 
-# Netlist of the routed design
-$(ROUTE_DIR)/$(DESIGN).v: $(ROUTED_DEF) flow/write_netlist.tcl
-	DATABASE=$(ROUTE_DIR)/4_3_fill.odb NETLIST_OUT=$@ $(PNR) $(PNR_LOG) $(ROUTE_DIR)/netlist.log flow/write_netlist.tcl \
-		> /dev/null || { tail -20 $(ROUTE_DIR)/netlist.log; exit 1; }
+# Netlist of the final layout
+FINAL_NETLIST := $(FIX_DIR)/$(DESIGN).v
+$(FINAL_NETLIST): $(FINAL_DEF) flow/write_netlist.tcl
+	DATABASE=$(FINAL_DB) NETLIST_OUT=$@ $(PNR) $(PNR_LOG) $(FIX_DIR)/netlist.log flow/write_netlist.tcl \
+		> /dev/null || { tail -20 $(FIX_DIR)/netlist.log; exit 1; }
 
 # Clock report of the routed design at every corner and mode, for hand-off
 CLOCK_REPORT_ARGS = --func-sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --corner slow=$(SLOW_LIB) \
 	--corner typical=$(TYPICAL_LIB) --corner fast=$(FAST_LIB)
-clock-report: $(ROUTED_DEF) scripts/clock_report.py scripts/clock_report.tcl
-	$(PYTHON) scripts/clock_report.py --tool "$(PNR) $(PNR_LOG)" --database $(ROUTE_DIR)/4_3_fill.odb \
-		--work $(ROUTE_DIR)/clock_report $(CLOCK_REPORT_ARGS) --out runs/clock_report.txt
+clock-report: $(FINAL_DEF) scripts/clock_report.py scripts/clock_report.tcl
+	$(PYTHON) scripts/clock_report.py --tool "$(PNR) $(PNR_LOG)" --database $(FINAL_DB) \
+		--work $(FIX_DIR)/clock_report $(CLOCK_REPORT_ARGS) --out runs/clock_report.txt
 
 # The same report on figures that miss their targets: it must fail and name the misses
 check-clock-report-fails:
@@ -254,15 +280,15 @@ check-clock-report-fails:
 # corners with the sign-off parasitics. The database and the SPEFs have no rule here, so this never runs the flow
 # or the sign-off again, and it runs on four threads to leave room for other work.
 PARASITICS_DIR := build/signoff/$(DESIGN)/parasitics
-CLOCK_STAGES := $(ROUTE_DIR)/clock_stages.txt
+CLOCK_STAGES := $(FIX_DIR)/clock_stages.txt
 .PHONY: clock-stages
 clock-stages: $(CLOCK_STAGES)
 
 $(CLOCK_STAGES): THREADS := 4
-$(CLOCK_STAGES): $(ROUTE_DIR)/4_3_fill.odb $(PARASITICS_DIR)/ss_100C_1v60.spef $(PARASITICS_DIR)/tt_025C_1v80.spef \
+$(CLOCK_STAGES): $(FINAL_DB) $(PARASITICS_DIR)/ss_100C_1v60.spef $(PARASITICS_DIR)/tt_025C_1v80.spef \
 		scripts/clock_stages.py scripts/clock_stages.tcl
-	$(PYTHON) scripts/clock_stages.py --tool "$(PNR) $(PNR_LOG)" --database $(ROUTE_DIR)/4_3_fill.odb --sdc $(FUNC_SDC) \
-		--work $(ROUTE_DIR)/clock_stages --corner slow=$(SLOW_LIB)=$(PARASITICS_DIR)/ss_100C_1v60.spef \
+	$(PYTHON) scripts/clock_stages.py --tool "$(PNR) $(PNR_LOG)" --database $(FINAL_DB) --sdc $(FUNC_SDC) \
+		--work $(FIX_DIR)/clock_stages --corner slow=$(SLOW_LIB)=$(PARASITICS_DIR)/ss_100C_1v60.spef \
 		--corner typical=$(TYPICAL_LIB)=$(PARASITICS_DIR)/tt_025C_1v80.spef --out $@
 
 # Decap budget by floorplan area: the switching charge of a clock edge at tt, on the hand-off SPEF and at
@@ -297,7 +323,7 @@ check-decap-budget-fails:
 
 routed-picture: $(ROUTE_DIR)/routed.png
 
-$(ROUTE_DIR)/routed.png: $(ROUTED_DEF) flow/picture.tcl
+$(ROUTE_DIR)/routed.png: $(FINAL_DEF) flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(ROUTE_DIR)/routed_large.png) PICTURE_WIDTH=$(PICTURE_RENDER_WIDTH) \
 		$(PICTURE) flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 || { tail -10 $(ROUTE_DIR)/picture.log; exit 1; }
 	convert $(ROUTE_DIR)/routed_large.png -resize $(PICTURE_WIDTH)x -colors 64 -strip $@
@@ -376,11 +402,13 @@ check-pins-fails: $(PLACE_DIR)/2_place.def
 	grep "east edge: pin 7 is" $(BUILD)/check_pins_fails.txt
 
 # The routed design against the flow's bars, with the misses that signoff/pending lists excused
-CHECK_ROUTE = $(PYTHON) scripts/check_route.py --checks $(ROUTE_DIR)/route_checks.json --timing $(ROUTE_DIR)/route.json \
-	--global-route $(ROUTE_DIR)/global.json --drc $(ROUTE_DIR)/route_drc.rpt --pending signoff/pending
-check-route: $(ROUTED_DEF) flow/route_checks.tcl scripts/check_route.py
-	DATABASE=$(ROUTE_DIR)/4_3_fill.odb OUT=$(ROUTE_DIR)/route_checks.json $(PNR) $(PNR_LOG) $(ROUTE_DIR)/checks.log \
-		flow/route_checks.tcl > /dev/null || { tail -20 $(ROUTE_DIR)/checks.log; exit 1; }
+# The final layout's checks, timing and router report; the global route is the base layers', which the fix leaves as
+# it was but for its own nets
+CHECK_ROUTE = $(PYTHON) scripts/check_route.py --checks $(FIX_DIR)/route_checks.json --timing $(FIX_DIR)/fix.json \
+	--global-route $(ROUTE_DIR)/global.json --drc $(FIX_DIR)/fix_drc.rpt --pending signoff/pending
+check-route: $(FINAL_DEF) flow/route_checks.tcl scripts/check_route.py
+	DATABASE=$(FINAL_DB) OUT=$(FIX_DIR)/route_checks.json $(PNR) $(PNR_LOG) $(FIX_DIR)/checks.log \
+		flow/route_checks.tcl > /dev/null || { tail -20 $(FIX_DIR)/checks.log; exit 1; }
 	$(CHECK_ROUTE)
 
 # The same check on planted misses: it must fail on them, whatever the open status, and report a pending row whose

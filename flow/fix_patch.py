@@ -7,8 +7,8 @@
 # The equivalence checks prove the result against the new RTL.
 
 import collections
-import math
 import os
+import random
 import re
 import sys
 
@@ -129,10 +129,11 @@ def cluster_of(inst):
 
 # Clusters that each change's trees may take, claimed once the gates on the longest paths are taken
 regions = {}
+in_tree = False
 
 
 def take(kinds, near, critical=False, label=None):
-    if not critical and regions.get(label):
+    if not critical and in_tree and regions.get(label):
         inside = [kind for kind in kinds if any(inst.getName() not in used and cluster_of(inst) in regions[label]
                                                 for inst in spares[kind])]
         if inside:
@@ -250,7 +251,7 @@ def reachable(kinds, signals, near, label):
     for kind in kinds:
         for inst in spares[kind]:
             if inst.getName() not in used and within(inst, signals):
-                inside = not regions.get(label) or cluster_of(inst) in regions[label]
+                inside = not in_tree or not regions.get(label) or cluster_of(inst) in regions[label]
                 found.append((not inside, distance(place(inst), near), inst.getName(), inst))
     if not found:
         return None
@@ -331,9 +332,12 @@ def conjoin_level(signals, label):
 def conjoin_all(signals, label):
     """An AND tree built a level at a time; each level yields, so that the trees of all changes grow together
     and none takes every spare near the counters for its first level."""
+    global in_tree
     signals = list(signals)
     while len(signals) > 1:
+        in_tree = True
         signals = conjoin_level(signals, label)
+        in_tree = False
         yield
     return signals[0]
 
@@ -642,11 +646,73 @@ def masked(entry, full, level, label, inst=None):
     return conjoin(entry, full.flipped(), label, inst) if level == 0 else disjoin(entry, full, label, inst)
 
 
+# Gates on the longest paths: AND, OR or AND NOT of two positive nets, from one spare gate (and2, or2, mux2) or,
+# where none is near, from a nand2 or nor2 and an inverter of one cluster. They are taken before the trees.
+SINGLE = {"and": ["and2", "mux2"], "or": ["or2", "mux2"], "and_not": ["mux2"], "not_and": ["mux2"]}
+PAIR = {"and": ("nand2", "after"), "or": ("nor2", "after"), "and_not": ("nor2", "before"),
+        "not_and": ("nor2", "second")}
+INVERTERS = ["inv", "xor2"]
+
+
+def reserve(function, near):
+    """A reservation for a fast function near a place: the single gate unless a pair in one cluster is nearer
+    by more than the second stage costs."""
+    free = lambda kinds: [inst for kind in kinds for inst in spares[kind] if inst.getName() not in used]
+    singles = sorted(free(SINGLE[function]), key=lambda inst: distance(place(inst), near))
+    pairs = []
+    for first in free([PAIR[function][0]]):
+        mates = [inst for inst in free(INVERTERS) if cluster_of(inst) == cluster_of(first)]
+        if mates:
+            pairs.append((distance(place(first), near) + 60, first, mates[0]))
+    best = (distance(place(singles[0]), near), singles[0], None) if singles else None
+    if pairs and (best is None or min(pairs, key=lambda pair: pair[0])[0] < best[0]):
+        best = min(pairs, key=lambda pair: pair[0])
+    if best is None:
+        fail(f"no spare for {function} near {near}")
+    used.add(best[1].getName())
+    if best[2] is not None:
+        used.add(best[2].getName())
+    return function, best[1], best[2]
+
+
+def inverter_pins(kind, inst, net):
+    return {"A": net} if kind == "inv" else {"A": net, "B": tie(inst, "HI").getName()}
+
+
+def apply(reservation, first, second, label):
+    """The reserved function of two positive signals, as a positive signal."""
+    function, spare, mate = reservation
+    kind = master_kind(spare)
+    if mate is None:
+        def connect(kind, inst):
+            if kind != "mux2":
+                return {"A": first.net, "B": second.net}
+            if function == "and":
+                return {"S": first.net, "A1": second.net}
+            if function == "or":
+                return {"S": second.net, "A0": first.net, "A1": tie(inst, "HI").getName()}
+            if function == "not_and":
+                return {"S": first.net, "A0": second.net}
+            return {"S": second.net, "A0": first.net}
+        net, _, where = gate([kind], place(spare), connect, label, spare)
+        return Signal(net, False, where)
+    if PAIR[function][1] in ("before", "second"):
+        flipped, kept = (first, second) if PAIR[function][1] == "before" else (second, first)
+        inverted, _, _ = gate([master_kind(mate)], place(mate),
+                              lambda kind, inst: inverter_pins(kind, inst, flipped.net), label, mate)
+        net, _, where = gate([kind], place(spare), lambda kind, inst: {"A": inverted, "B": kept.net}, label, spare)
+        return Signal(net, False, where)
+    inner, _, _ = gate([kind], place(spare), lambda kind, inst: {"A": first.net, "B": second.net}, label, spare)
+    net, _, where = gate([master_kind(mate)], place(mate), lambda kind, inst: inverter_pins(kind, inst, inner),
+                         label, mate)
+    return Signal(net, False, where)
+
+
 def next_flag(full, trigger, terms, label, near, spares=(None, None)):
     """flag OR (trigger AND all terms), the trigger joined last since it comes latest."""
-    compare = yield from conjoin_all(terms, label)
-    both = positive(conjoin(trigger, compare, label, spares[0]), label)
-    return positive(disjoin(both, full, label, spares[1]), label)
+    compare = positive((yield from conjoin_all(terms, label)), label)
+    both = apply(spares[0], trigger, compare, label)
+    return apply(spares[1], both, full, label)
 
 
 def clocking(flops, near):
@@ -676,19 +742,16 @@ def gate_enable(label, flops, where, register):
         fail(f"{label}: the count reads {[plain(name) for name in sorted(outside)[:3]]} besides its enable")
     loads = [term for term in enable.getITerms() if term.isInputSignal() and term.getInst().getName() in cells]
     at = centre(place(term.getInst()) for term in loads)
+
     source = driver_of(enable).getInst()
-    spare = take(["mux2", "and2"], at, critical=True)
+    stop = reserve("and_not", at)
     clock, reset = clocking(flops, at)
     full_spare = flag(label, register, at, clock, reset)
-    flag_gates = (take(["and2", "mux2"], place(full_spare), critical=True),
-                  take(["or2", "mux2"], place(full_spare), critical=True))
+    flag_gates = (reserve("and", place(full_spare)), reserve("or", place(full_spare)))
     yield
     full = Signal(flag_output(label, full_spare), False, place(full_spare))
     enabled = Signal(enable.getName(), False, place(source))
-    if master_kind(spare) == "mux2":
-        gated = masked(enabled, full, 0, label, spare)
-    else:
-        gated = conjoin(enabled, invert(full, label).flipped(), label, spare)
+    gated = apply(stop, enabled, full, label)
     for term in loads:
         move(term, gated.net)
     terms = products(flops, range(1, len(flops)), where) + [nearest_copy(flops[0].findITerm("Q").getNet(), where).flipped()]
@@ -722,7 +785,8 @@ def hold_upper(label, flops, where, register):
         for copy, inverted in copies(flop.findITerm("Q").getNet()):
             bit_of[copy.getName()] = (bit, inverted)
     width = len(flops) - split
-    states = [(1 << width) - 1, 0] + [int.from_bytes(os.urandom(2), "big") & ((1 << width) - 1) for _ in range(30)]
+    draw = random.Random(width)
+    states = [(1 << width) - 1, 0] + [draw.getrandbits(width) for _ in range(30)]
 
     def keeps(hold, free):
         for state in states:
@@ -756,38 +820,26 @@ def hold_upper(label, flops, where, register):
     for name, level in sorted(best[1].items()):
         net = block.findNet(name)
         loads = [term.getInst() for term in net.getITerms() if term.isInputSignal() and term.getInst().getName() in cells]
-        if True:
-            holds[name] = take(["mux2"] + (["or2"] if level else ["and2"]), centre(place(inst) for inst in loads),
-                               critical=True)
+        holds[name] = reserve("or" if level else "and_not", centre(place(inst) for inst in loads))
     low = centre(place(flop) for flop in flops[:split])
-    overflow_gate = take(["and2", "mux2"], low, critical=True)
-    or_gates = [take(["or2", "mux2"], place(flop), critical=True) for flop in flops[:split]]
+    overflow_gate = reserve("and", place(adder))
+    or_gates = [reserve("or", place(flop)) for flop in flops[:split]]
     clock, reset = clocking(flops, place(adder))
     full_spare = flag(label, register, place(adder), clock, reset)
-    flag_gates = (take(["and2", "mux2"], place(adder), critical=True), take(["or2", "mux2"], place(adder), critical=True))
+    flag_gates = (reserve("and", place(adder)), reserve("or", place(adder)))
     yield
 
     full = Both(Signal(flag_output(label, full_spare), False, place(full_spare)), label)
     for name, level in sorted(best[1].items()):
         net = block.findNet(name)
         entry = Signal(name, False, place(driver_of(net).getInst()))
-        spare = holds.get(name)
-        if spare is not None and master_kind(spare) == "and2":
-            value = conjoin(entry, full.form(True).flipped(), label, spare)
-        else:
-            value = masked(entry, full.form(False), level, label, spare)
-        retarget(name, cells, positive(value, label).net)
+        retarget(name, cells, apply(holds[name], entry, full.form(False), label).net)
 
-    def overflow_pins(kind, spare):
-        if kind == "mux2":
-            return {"S": full.form(False).net, "A1": carry.net}
-        return {"A": carry.net, "B": full.form(False).net}
-    overflow = Signal(gate(["and2", "mux2"], low, overflow_pins, label, overflow_gate)[0], False, low)
+    overflow = apply(overflow_gate, carry, full.form(False), label)
     for flop, spare in zip(flops[:split], or_gates):
         term = flop.findITerm("D")
         source = driver_of(term.getNet()).getInst()
-        value = masked(Signal(term.getNet().getName(), False, place(source)), overflow, 1, label, spare)
-        move(term, value.net)
+        move(term, apply(spare, Signal(term.getNet().getName(), False, place(source)), overflow, label).net)
     terms = products(flops, range(split + 1, len(flops)), where) + \
         [nearest_copy(flops[split].findITerm("Q").getNet(), where).flipped()]
     value = yield from next_flag(full.form(False), carry, terms, label, place(full_spare), flag_gates)

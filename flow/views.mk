@@ -2,7 +2,7 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
-ROUTED_DB := $(ROUTE_DIR)/4_3_fill.odb
+ROUTED_DB := $(FINAL_DB)
 STA := sta
 TIMER = $(STA) -no_splash -threads $(THREADS) -exit
 
@@ -42,7 +42,7 @@ VIEW_FAULTS := ^(\[(ERROR|WARNING) |Error|Warning)
 VIEW_FAULTS_ALLOWED := ORD-2011\] LEF master sky130_fd_sc_hd__(fill_[0-9]+|tapvpwrvgnd_1|diode_2) has no liberty cell
 CHECK_LOG = ! grep -E '$(VIEW_FAULTS)' $(1) | grep -v -E '$(VIEW_FAULTS_ALLOWED)'
 
-VIEW_ENV = DESIGN=$(DESIGN) DATABASE=$(ROUTED_DB) ROUTED_DEF=$(ROUTED_DEF)
+VIEW_ENV = DESIGN=$(DESIGN) DATABASE=$(ROUTED_DB) ROUTED_DEF=$(FINAL_DEF)
 
 .PHONY: views check-views-fails
 .SECONDARY: $(foreach mode,$(VIEW_MODES),$(HANDOFF_WORK)/arrival_$(mode).tsv $(HANDOFF_WORK)/model_$(mode).sdc)
@@ -50,30 +50,31 @@ views: $(HANDOFF_LIB) $(VIEW_CHECKS) $(SPARE_LIST)
 	@grep -h "^view check:" $(HANDOFF_WORK)/*.log
 
 # Spare cells of the routed layout, with their kinds and places
-$(SPARE_LIST): $(ROUTED_DEF) scripts/spare_list.py
+$(SPARE_LIST): $(ROUTED_DEF) $(FINAL_DEF) scripts/spare_list.py
 	mkdir -p $(HANDOFF_DIR)
 	$(PYTHON) scripts/spare_list.py --def $(ROUTED_DEF) --cells "$(SPARE_CELLS)" --halo $(MACRO_HALO) --sram $(SRAM) \
-		--sram-lef $(KIT_SRAM_LEF) --source "the routed DEF" --out $@
+		--sram-lef $(KIT_SRAM_LEF) --used $(FIX_EDITS) --source "the base layers' routed DEF and the fix's pin changes" \
+		--out $@
 
 # GDS
 # The merged GDS is taken as the gds target left it and is never a prerequisite, because its rule goes by dates
 # and would merge it again after every checkout. It must be newer than the routed DEF.
-$(HANDOFF_GDS): $(ROUTED_DEF) flow/view_gds.py
-	test $(GDS) -nt $(ROUTED_DEF) || { echo "views: $(GDS) is older than $(ROUTED_DEF); run make gds"; exit 1; }
+$(HANDOFF_GDS): $(FINAL_DEF) flow/view_gds.py
+	test $(GDS) -nt $(FINAL_DEF) || { echo "views: $(GDS) is older than $(FINAL_DEF); run make gds"; exit 1; }
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(KLAYOUT) -zz -rd gds=$(GDS) -rd out=$@ -rd top=$(DESIGN) -r flow/view_gds.py > $(HANDOFF_WORK)/gds_write.log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/gds_write.log; exit 1; }
 
 $(HANDOFF_WORK)/gds.ok: $(HANDOFF_GDS) flow/view_check_gds.py
-	$(KLAYOUT) -zz -rd gds=$< -rd def=$(ROUTED_DEF) -rd top=$(DESIGN) -rd sram=$(SRAM) -r flow/view_check_gds.py \
+	$(KLAYOUT) -zz -rd gds=$< -rd def=$(FINAL_DEF) -rd top=$(DESIGN) -rd sram=$(SRAM) -r flow/view_check_gds.py \
 		> $(HANDOFF_WORK)/gds.log 2>&1 || { tail -20 $(HANDOFF_WORK)/gds.log; exit 1; }
 	touch $@
 
 # Routed database and DEF
-$(HANDOFF_DB) $(HANDOFF_DEF) &: $(ROUTED_DEF)
+$(HANDOFF_DB) $(HANDOFF_DEF) &: $(FINAL_DEF)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	cp $(ROUTED_DB) $(HANDOFF_DB)
-	cp $(ROUTED_DEF) $(HANDOFF_DEF)
+	cp $(FINAL_DEF) $(HANDOFF_DEF)
 
 $(HANDOFF_WORK)/database.ok: $(HANDOFF_DB) $(HANDOFF_DEF) flow/view_check_database.tcl
 	$(VIEW_ENV) VIEW_DATABASE=$(HANDOFF_DB) $(PNR) $(PNR_LOG) $(HANDOFF_WORK)/database_odb.log \
@@ -84,7 +85,7 @@ $(HANDOFF_WORK)/database.ok: $(HANDOFF_DB) $(HANDOFF_DEF) flow/view_check_databa
 	touch $@
 
 # Abstract LEF
-$(HANDOFF_LEF): $(ROUTED_DEF) flow/view_abstract.tcl
+$(HANDOFF_LEF): $(FINAL_DEF) flow/view_abstract.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(VIEW_ENV) ABSTRACT_LEF=$@ $(PNR) $(PNR_LOG) $(HANDOFF_WORK)/lef_write.log flow/view_abstract.tcl > /dev/null \
 		|| { tail -20 $(HANDOFF_WORK)/lef_write.log; exit 1; }
@@ -96,7 +97,7 @@ $(HANDOFF_WORK)/lef.ok: $(HANDOFF_LEF) flow/view_check_lef.tcl flow/pin_order.ts
 	touch $@
 
 # Netlists for LVS and for timing
-$(LVS_NETLIST) $(TIMING_NETLIST) &: $(ROUTED_DEF) flow/view_netlists.tcl
+$(LVS_NETLIST) $(TIMING_NETLIST) &: $(FINAL_DEF) flow/view_netlists.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(VIEW_ENV) LVS_NETLIST=$(LVS_NETLIST) TIMING_NETLIST=$(TIMING_NETLIST) PHYSICAL_CELLS="$(PHYSICAL_CELLS)" \
 		$(PNR) $(PNR_LOG) $(HANDOFF_WORK)/netlist_write.log flow/view_netlists.tcl > /dev/null \
@@ -110,14 +111,14 @@ $(HANDOFF_WORK)/netlist_%.ok: $(LVS_NETLIST) $(TIMING_NETLIST) flow/view_check_n
 	touch $@
 
 # Parasitics at each corner
-$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(ROUTED_DEF) flow/view_spef.tcl
+$(HANDOFF_DIR)/$(DESIGN)_%.spef: $(FINAL_DEF) flow/view_spef.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(VIEW_ENV) VIA_OHMS="$(VIA_OHMS)" RCX_CORNER=$(RC_$(basename $*)) RCX_CORNER_RULES=$(KIT_RCX_RULES).$(RC_$(basename $*)).calibre \
 		SPEF_OUT=$@ $(OPENROAD) -no_splash -threads $(THREADS) -exit flow/view_spef.tcl > $(HANDOFF_WORK)/spef_$(basename $*).log 2>&1 \
 		|| { tail -20 $(HANDOFF_WORK)/spef_$(basename $*).log; exit 1; }
 
 # SDC of each mode, with the port budgets tied to registers of the layout
-$(HANDOFF_WORK)/arrival_%.tsv: $(ROUTED_DEF) $(HANDOFF_SPEF) constraints/$(DESIGN)_%.sdc flow/view_clock_arrival.tcl
+$(HANDOFF_WORK)/arrival_%.tsv: $(FINAL_DEF) $(HANDOFF_SPEF) constraints/$(DESIGN)_%.sdc flow/view_clock_arrival.tcl
 	$(VIEW_ENV) SDC=constraints/$(DESIGN)_$*.sdc SPEF_FILES="$(HANDOFF_SPEF)" OUT=$@ \
 		$(PNR) $(PNR_LOG) $(HANDOFF_WORK)/arrival_$*.log flow/view_clock_arrival.tcl > /dev/null \
 		|| { tail -20 $(HANDOFF_WORK)/arrival_$*.log; exit 1; }
@@ -132,7 +133,7 @@ $(HANDOFF_WORK)/model_%.sdc: $(HANDOFF_DIR)/$(DESIGN)_%.sdc
 # Liberty models, one session for each mode and corner
 VIEW_MODE = $(firstword $(subst _, ,$*))
 VIEW_CORNER = $(patsubst $(VIEW_MODE)_%,%,$*)
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(ROUTED_DEF) $(HANDOFF_SPEF) $(foreach mode,$(VIEW_MODES),$(HANDOFF_WORK)/model_$(mode).sdc) \
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FINAL_DEF) $(HANDOFF_SPEF) $(foreach mode,$(VIEW_MODES),$(HANDOFF_WORK)/model_$(mode).sdc) \
 		flow/view_timing.tcl
 	$(VIEW_ENV) LIBERTY=$(LIB_$(VIEW_CORNER)) SPEF=$(call SPEF_OF,$(VIEW_CORNER)) SDC=$(HANDOFF_WORK)/model_$(VIEW_MODE).sdc \
 		MODEL_NAME=$(DESIGN)_$* MODEL_OUT=$@ $(PNR) $(PNR_LOG) $(HANDOFF_WORK)/lib_$*.log flow/view_timing.tcl \
@@ -171,7 +172,7 @@ check-views-fails: $(HANDOFF_LEF) $(HANDOFF_GDS) $(TIMING_NETLIST) $(HANDOFF_SPE
 		$(BUILD)/views_fails/pin.log flow/view_check_lef.tcl > /dev/null; test $$? -ne 0
 	grep "no pin scan_clk" $(BUILD)/views_fails/pin.log
 	head -c 50000000 $(HANDOFF_GDS) > $(BUILD)/views_fails/truncated.gds
-	$(KLAYOUT) -zz -rd gds=$(BUILD)/views_fails/truncated.gds -rd def=$(ROUTED_DEF) -rd top=$(DESIGN) -rd sram=$(SRAM) \
+	$(KLAYOUT) -zz -rd gds=$(BUILD)/views_fails/truncated.gds -rd def=$(FINAL_DEF) -rd top=$(DESIGN) -rd sram=$(SRAM) \
 		-r flow/view_check_gds.py > $(BUILD)/views_fails/gds.log 2>&1; test $$? -ne 0
 	grep "Unexpected end-of-file" $(BUILD)/views_fails/gds.log
 	head -c 100000000 $(call SPEF_OF,$(SLOW_CORNER)) > $(BUILD)/views_fails/truncated.spef
