@@ -322,7 +322,7 @@ address name                access reset      meaning
 0x020   ``CFG_STATUS``      RO     0          bit 0, a configuration update is on its way to the core
 0x040   ``LATE_COUNT``      RO     0          bits 15:0, late records dropped (saturates)
 0x044   ``FIRE_DROP_COUNT`` RO     0          bits 15:0, firings dropped (saturates)
-0x048   ``INVALID_COUNT``   RO     0          bits 15:0, invalid points sent (saturates)
+0x048   ``INVALID_COUNT``   RO     0          bits 15:0, invalid points, counted as they enter the lanes (saturates)
 0x04C   ``TIMEOUT_COUNT``   RO     0          bits 15:0, retires by timeout (saturates)
 0x050   ``FORCED_COUNT``    RO     0          bits 15:0, forced retires (saturates)
 0x054   ``BLOCK_COUNT``     RO     0          bits 15:0, blocks started (wraps)
@@ -341,8 +341,9 @@ counters, ``LATE_COUNT``, ``FIRE_DROP_COUNT``, ``INVALID_COUNT``, ``TIMEOUT_COUN
 ``FORCED_COUNT``, count up to 0xFFFF and then hold 0xFFFF until the core reset, so that a
 monitor that reads them seldom sees a total since the core reset, or 0xFFFF if there
 were more. A counter that can count more than one event in a cycle (``LATE_COUNT``
-takes up to 12 late records a cycle, one a port, and ``INVALID_COUNT`` up to one invalid
-point a lane) goes to 0xFFFF when its sum would pass 0xFFFF: ``LATE_COUNT`` at 0xFFF5
+takes up to 12 late records a cycle, one a port, and ``INVALID_COUNT`` counts the invalid
+entries of a row as the row enters the lanes, up to 12 at once) goes to 0xFFFF when its sum
+would pass 0xFFFF: ``LATE_COUNT`` at 0xFFF5
 with 12 late records in one cycle becomes 0xFFFF. ``BLOCK_COUNT`` and ``PAYLOAD_COUNT``
 number blocks and payloads and wrap at 2^16, as the 32-bit block and payload counts of
 the headers wrap at 2^32. Their register values are
@@ -463,7 +464,7 @@ an AHB read of a counter that changes                                           
 an error counter at 0xFFFF that counts again                                          holds 0xFFFF; the payload header carries 0xFFFF too
 an error counter whose sum in one cycle would pass 0xFFFF                             0xFFFF
 a copy to the hclk side in transit while an error counter saturates                   the read gives the old value or 0xFFFF, never a wrapped one
-a core reset while an error counter holds 0xFFFF                                      the counter is 0, and so are its register and header word after the next copy
+a core reset while an error counter holds 0xFFFF                                      the counter is 0, and so is its header word in the next payload; the register reads 0
 ``hresetn`` alone while an error counter holds 0xFFFF                                 the register reads 0 until the first copy has arrived, then 0xFFFF
 ``st_tready`` low when the flush time is reached                                      no flush while a beat waits
 a core reset while a record is offered                                                the record is either accepted before ``rcv_ready`` falls, and lost with the FIFO, or not accepted
