@@ -652,6 +652,7 @@ SINGLE = {"and": ["and2", "mux2"], "or": ["or2", "mux2"], "and_not": ["mux2"], "
 PAIR = {"and": ("nand2", "after"), "or": ("nor2", "after"), "and_not": ("nor2", "before"),
         "not_and": ("nor2", "second")}
 INVERTERS = ["inv", "xor2"]
+reservations = []
 
 
 def reserve(function, near):
@@ -660,7 +661,8 @@ def reserve(function, near):
     free = lambda kinds: [inst for kind in kinds for inst in spares[kind] if inst.getName() not in used]
     singles = sorted(free(SINGLE[function]), key=lambda inst: distance(place(inst), near))
     pairs = []
-    for first in free([PAIR[function][0]]):
+    kinds = [PAIR[function][0]] + (["and2"] if function == "and_not" else [])
+    for first in free(kinds):
         mates = [inst for inst in free(INVERTERS) if cluster_of(inst) == cluster_of(first)]
         if mates:
             pairs.append((distance(place(first), near) + 60, first, mates[0]))
@@ -672,6 +674,7 @@ def reserve(function, near):
     used.add(best[1].getName())
     if best[2] is not None:
         used.add(best[2].getName())
+    reservations.append((function, near, best[1].getName() + ("+" + best[2].getName() if best[2] is not None else ""), distance(place(best[1]), near)))
     return function, best[1], best[2]
 
 
@@ -697,7 +700,7 @@ def apply(reservation, first, second, label):
         net, _, where = gate([kind], place(spare), connect, label, spare)
         return Signal(net, False, where)
     if PAIR[function][1] in ("before", "second"):
-        flipped, kept = (first, second) if PAIR[function][1] == "before" else (second, first)
+        flipped, kept = (first, second) if PAIR[function][1] == "before" and kind == "nor2" else (second, first)
         inverted, _, _ = gate([master_kind(mate)], place(mate),
                               lambda kind, inst: inverter_pins(kind, inst, flipped.net), label, mate)
         net, _, where = gate([kind], place(spare), lambda kind, inst: {"A": inverted, "B": kept.net}, label, spare)
@@ -722,7 +725,7 @@ def clocking(flops, near):
 
 # Counters that add one: the enable is gated by the flag. The cut is taken only where the enable alone enters
 # the count.
-def gate_enable(label, flops, where, register):
+def gate_enable(label, flops, where, register, tight):
     own = counter_nets(flops)
     first = driver_of(flops[0].findITerm("D").getNet()).getInst()
     free = [term.getNet() for term in inputs_of(first) if term.getNet().getName() not in own]
@@ -745,6 +748,9 @@ def gate_enable(label, flops, where, register):
 
     source = driver_of(enable).getInst()
     stop = reserve("and_not", at)
+    yield
+
+    # The flag's own gates have the rest of the cycle after the enable comes
     clock, reset = clocking(flops, at)
     full_spare = flag(label, register, at, clock, reset)
     flag_gates = (reserve("and", place(full_spare)), reserve("or", place(full_spare)))
@@ -764,7 +770,7 @@ def gate_enable(label, flops, where, register):
 # Counters that add up to 15 a cycle. While the flag is set, the inputs of bits 15 to 4 that do not depend on those
 # bits are held at values under which the bits keep their state, whatever the rest do, and bits 3 to 0 are set
 # when the carry out of bit 3 comes. The values are found by evaluating the cells on random states of the bits.
-def hold_upper(label, flops, where, register):
+def hold_upper(label, flops, where, register, tight):
     split = 4
     own, on_own = depends(flops[split:])
     cells, _ = cone([flop.findITerm("D").getNet() for flop in flops[split:]], set(own))
@@ -816,17 +822,30 @@ def hold_upper(label, flops, where, register):
     carry = Signal(adder.findITerm("COUT").getNet().getName(), False, place(adder))
 
     # Fast gates for the held inputs that are not registers, the overflow and the low bits, and the flag
+    # Held inputs that come from registers are early and wait for the second round; so do the overflow gates of a
+    # count whose carry out of bit 3 is not its latest signal
     holds = {}
-    for name, level in sorted(best[1].items()):
-        net = block.findNet(name)
-        loads = [term.getInst() for term in net.getITerms() if term.isInputSignal() and term.getInst().getName() in cells]
-        holds[name] = reserve("or" if level else "and_not", centre(place(inst) for inst in loads))
-    low = centre(place(flop) for flop in flops[:split])
-    overflow_gate = reserve("and", place(adder))
-    or_gates = [reserve("or", place(flop)) for flop in flops[:split]]
-    clock, reset = clocking(flops, place(adder))
-    full_spare = flag(label, register, place(adder), clock, reset)
-    flag_gates = (reserve("and", place(adder)), reserve("or", place(adder)))
+
+    def hold_gates(early):
+        for name, level in sorted(best[1].items()):
+            if (entries[name] == 1) == early:
+                net = block.findNet(name)
+                loads = [term.getInst() for term in net.getITerms()
+                         if term.isInputSignal() and term.getInst().getName() in cells]
+                holds[name] = reserve("or" if level else "and_not", centre(place(inst) for inst in loads))
+
+    def overflow_gates():
+        clock, reset = clocking(flops, place(adder))
+        spare = flag(label, register, place(adder), clock, reset)
+        return (reserve("and", place(adder)), [reserve("or", place(flop)) for flop in flops[:split]], spare,
+                (reserve("and", place(adder)), reserve("or", place(adder))))
+    hold_gates(False)
+    if tight:
+        overflow_gate, or_gates, full_spare, flag_gates = overflow_gates()
+    yield
+    hold_gates(True)
+    if not tight:
+        overflow_gate, or_gates, full_spare, flag_gates = overflow_gates()
     yield
 
     full = Both(Signal(flag_output(label, full_spare), False, place(full_spare)), label)
@@ -849,24 +868,26 @@ def hold_upper(label, flops, where, register):
                   f"overflow; the flag's compare from {len(terms)} terms")
 
 
-def saturate(label, pattern, by_one, register):
+def saturate(label, pattern, by_one, register, tight):
     flops = registers(pattern)
     where = centre(place(flop) for flop in flops)
     if by_one:
-        yield from gate_enable(label, flops, where, register)
+        yield from gate_enable(label, flops, where, register, tight)
     else:
-        yield from hold_upper(label, flops, where, register)
+        yield from hold_upper(label, flops, where, register, tight)
 
 
 # In the order of their slack in the base layers, least first, since the nearest spares go to the first
+# The late count's carry out of bit 3 comes last of all (0.61 ns of slack in release 1.2's sign-off), so its
+# overflow gates are tight and come in the first round
 COUNTERS = [
-    ("late", r"u_commit/late_count_q\[(\d+)\]", False, r"u_commit/late_high_full_q"),
-    ("forced", r"u_commit/forced_count_q\[(\d+)\]", True, r"u_commit/forced_full_q"),
-    ("drop", r"u_commit/fire_drop_count_q\[(\d+)\]", True, r"u_commit/fire_drop_full_q"),
-    ("timeout", r"u_commit/timeout_count_q\[(\d+)\]", True, r"u_commit/timeout_full_q"),
-    ("invalid", r"invalid_count\[(\d+)\]", False, r"invalid_high_full_q"),
+    ("late", r"u_commit/late_count_q\[(\d+)\]", False, r"u_commit/late_high_full_q", True),
+    ("forced", r"u_commit/forced_count_q\[(\d+)\]", True, r"u_commit/forced_full_q", False),
+    ("drop", r"u_commit/fire_drop_count_q\[(\d+)\]", True, r"u_commit/fire_drop_full_q", False),
+    ("timeout", r"u_commit/timeout_count_q\[(\d+)\]", True, r"u_commit/timeout_full_q", False),
+    ("invalid", r"invalid_count\[(\d+)\]", False, r"invalid_high_full_q", False),
 ]
-for _, pattern, _, _ in COUNTERS:
+for _, pattern, _, _, _ in COUNTERS:
     critical_places.append(centre(place(flop) for flop in registers(pattern)))
 READ_PORTS = [block.findBTerm(f"ahb_hrdata[{bit}]") for bit in (0, 1)]
 if None in READ_PORTS:
@@ -897,6 +918,8 @@ def revision():
 # must come before their enable, then the rest
 plans = [saturate(*counter) for counter in COUNTERS] + [revision()]
 for plan in plans:
+    next(plan)
+for plan in plans[:len(COUNTERS)]:
     next(plan)
 
 # The trees grow a level a round, first for the counters whose bits are driven weakest, since their first gates
@@ -945,6 +968,8 @@ with open(os.environ["FIX_EDITS"], "w") as out:
         out.write(f"{kind}\t{inst}\t{pin}\t{net}\n")
 for line in report:
     print(f"fix patch: {line}")
+for function, near, name, span in reservations:
+    print(f"fix patch: {function} for ({near[0]:.0f}, {near[1]:.0f}) from {name}, {span:.0f} um off")
 clusters = {re.match(r"spare_(\d+)_", name).group(1) for name in used}
 far = max(distance(place(block.findInst(name)), near) for _, name, _, near in gates)
 print(f"fix patch: {len(used)} spare gates from {len(clusters)} clusters, farthest {far:.0f} um from its inputs, "
