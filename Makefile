@@ -437,6 +437,19 @@ check-route-fails:
 		--pending tests/cases/route_clean/pending --open-status 2 > $(BUILD)/check_route_clean.txt
 	test "$$(grep -c "^ok    " $(BUILD)/check_route_clean.txt)" -eq 9
 
+# The rebuilt base layers against release 1.2's as signed off: every cell of the routed base DEF with its master,
+# place and orientation
+BASE_DIGEST := flow/release-1.2-base.sha256
+.PHONY: check-base check-base-fails
+check-base: $(ROUTED_DEF) scripts/base_digest.py
+	$(PYTHON) scripts/base_digest.py $(ROUTED_DEF) --expect $(BASE_DIGEST)
+
+# The same check on a small layout: it must fail and say so
+check-base-fails:
+	$(PYTHON) scripts/base_digest.py tests/cases/floorplan_misses.def --expect $(BASE_DIGEST) \
+		> $(BUILD)/check_base_fails.txt 2>&1; test $$? -eq 1
+	grep "is not the expected layout" $(BUILD)/check_base_fails.txt
+
 # Early sign-off of the placed layout: constraints in every mode and corner, and the tap rule
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 early: $(PLACE_DIR)/2_place.def
@@ -449,9 +462,9 @@ early: $(PLACE_DIR)/2_place.def
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) check-floorplan-fails check-pins-fails check-route-fails check-clock-report-fails check-decap-budget-fails \
-		proofs check-proofs-fail check-bench-fails
+		proofs check-proofs-fail check-bench-fails check-base-fails
 	$(MAKE) gds
-	$(MAKE) check-floorplan check-pins check-route early equiv check-equiv-fails views check-views-fails
+	$(MAKE) check-base check-floorplan check-pins check-route early equiv check-equiv-fails views check-views-fails
 
 FORCE:
 
@@ -476,7 +489,7 @@ signoff: gds
 	status=0; open=; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -eq 0 ]; then open=$$($(SIGNOFF_OPEN)) || status=1; fi; \
-	$(MAKE) -k clock-report clock-stages check-floorplan check-pins check-route equiv views || status=1; \
+	$(MAKE) -k check-base clock-report clock-stages check-floorplan check-pins check-route equiv views || status=1; \
 	routed=$$($(CHECK_ROUTE) --open-status 2); \
 	case $$? in \
 	0) ;; \
