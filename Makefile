@@ -231,6 +231,15 @@ $(FINAL_DEF): $(FIX_DIR)/inputs.sha
 	grep -h "^fix:" $(FIX_DIR)/global.log $(FIX_DIR)/timing.txt
 	cat $(FIX_DIR)/fix.json
 
+# Map of the fix: spare clusters in grey, the spare cells that each change takes in its colour (late red, fire drop
+# blue, timeout green, forced orange, invalid purple, ID cyan) and the changed registers in black
+.PHONY: fix-map
+fix-map: $(FIX_DIR)/fix_map.png
+
+$(FIX_DIR)/fix_map.png: $(FINAL_DEF) scripts/fix_map.py
+	$(PYTHON) scripts/fix_map.py --def $(ROUTED_DEF) --edits $(FIX_EDITS) --scale 2.5 --out $(FIX_DIR)/fix_map.ppm
+	convert $(FIX_DIR)/fix_map.ppm -strip $@
+
 # GDS: the final DEF streamed with the layouts of the kit's cells and the SRAM
 GDS_DIR := $(BUILD)/gds
 GDS := $(GDS_DIR)/$(DESIGN).gds
