@@ -88,3 +88,16 @@ with open(args.out, "wb") as out:
     out.write(f"P6 {width} {height} 255\n".encode())
     out.write(bytes(value for row in picture for pixel in row for value in pixel))
 print("fix map: " + ", ".join(f"{label} {count}" for label, count in sorted(counts.items())))
+
+# Spare logic cells (no tie, buffer or flip-flop) against those the fix takes, by distance from the five counters
+counters = [(x, y) for name, (master, x, y) in places.items()
+            if any(re.search(PATTERNS[label], name) for label in PATTERNS if label != "id")]
+middle = (sum(x for x, _ in counters) / len(counters), sum(y for _, y in counters) / len(counters))
+logic = {name: (x, y) for name, (master, x, y) in places.items()
+         if re.match(r"spare_\d+_", name) and re.search(r"__(inv|nand2|nor2|and2|or2|xor2|mux2)_", master)}
+for radius in (150, 300, 500, 800):
+    near = [name for name, (x, y) in logic.items() if abs(x - middle[0]) + abs(y - middle[1]) <= radius]
+    used = [name for name in taken if name in logic and taken[name] != "id"]
+    inside = [name for name in used if name in near]
+    print(f"fix map: within {radius} um of the counters ({middle[0]:.0f}, {middle[1]:.0f}): {len(near)} spare logic cells,"
+          f" {len(inside)} of the counters' {len(used)} taken there")
