@@ -204,9 +204,11 @@ the block has a cluster within 170 um (149 um at most on run 15's layout). Each 
 ``and2_2``, an ``or2_2``, an ``xor2_2``, a ``mux2_2`` and the flip-flops ``sdfxtp_1``,
 ``sdfrtp_1`` and ``sdfstp_1``. The plan gives the reasons for the contents and the pitch.
 
-``make views`` writes the list of the routed layout as ``pastel_ppf_spares.tsv``, one line
-a cell with its cluster, area, instance, kind and lower left corner, and fails if a
-cluster has lost or changed a cell. A spare cell is named ``spare_N_K`` and its cluster's
+``make views`` writes the list of the base layers as ``pastel_ppf_spares.tsv``, one line
+a cell with its cluster, area, instance, kind, lower left corner and state, and fails if a
+cluster has lost or changed a cell. The state is ``used`` for the cells that the metal-only
+fix of release 1.3 wires in (its flag flip-flops then carry the names of their registers,
+such as ``u_commit/fire_drop_full_q$_DFF_PN0_``) and ``free`` for the rest. A spare cell is named ``spare_N_K`` and its cluster's
 tie cell ``spare_N_tie``. Every input sits on the nets ``spare_N_low`` (data, scan enable
 and scan input) or ``spare_N_high`` (reset and set), and every output is open. The
 flip-flops' clocks come from leaf buffers of the ungated ``core_clk`` branch, so a fix
@@ -222,3 +224,12 @@ derives what they cover of the switching charge of a clock edge in each area. Th
 decap cells are in the GDS, the DEF and the netlist for LVS, and the timing netlist leaves
 them out with the taps and the other fillers.
 
+
+Revision
+--------
+
+``ID`` reads 0x50504602: bits 7 to 0 are the revision, 0x01 for release 1.2 and 0x02 for
+release 1.3, and bits 31 to 8 stay 0x505046. Release 1.3 is the metal-only fix on release
+1.2's base layers. Its function is proved, but its layout misses setup at ss and the slew
+limit (sign-off run 16), so release 1.2 (sign-off run 15) remains the signed-off layout, and
+the hand-off views that ``make views`` writes are those of release 1.3's layout as it stands.

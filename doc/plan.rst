@@ -360,6 +360,51 @@ region takes its enable into the mux ahead of ``D``. ``SCE`` and ``SCD`` are tie
 the spares are in no scan chain, so a spare flip-flop that a fix puts to use is not
 scan-tested unless the fix also stitches it in.
 
+The metal-only fix of release 1.3
+---------------------------------
+
+Release 1.3 makes the five error counters saturate and raises the revision in ``ID``, and it
+is meant to change metal only, on the spare cells of release 1.2's base layers. The flow
+rebuilds the base layers from release 1.2's RTL (``rtl/`` with the change taken back, checked
+against release 1.2's checksums) and checks that the rebuilt layout has release 1.2's cells
+where run 15 had them. ``flow/fix_patch.py`` then reads the routed base layers and writes the
+pin changes, and ``flow/fix.tcl`` makes them and routes the touched nets again. No cell is
+added, moved, resized or removed.
+
+The RTL of release 1.3 is written the way the fix builds it. Each counter has a flag register
+that a spare flip-flop provides, so that the wide compare with all ones runs a cycle ahead and
+off the counter's own adder:
+
+=================================== ==========================================================================
+counter                             logic of the fix
+=================================== ==========================================================================
+the three counters that add one     the flag is set as the count steps from 0xFFFE to 0xFFFF (a compare of 16
+                                    bits with the enable), and the enable is stopped while the flag is set;
+                                    the cut is where the enable alone enters the count, checked on the cells
+``LATE_COUNT``, ``INVALID_COUNT``   the flag is set as bits 15 to 4 step from 0xFFE to 0xFFF; while it is
+                                    set, the inputs of bits 15 to 4 that do not depend on those bits are held
+                                    at values under which the bits keep their state (found by evaluating the
+                                    cells), and bits 3 to 0 are set when the carry out of bit 3 comes
+``ID``                              bits 1 and 0 of the read data are inverted while the data phase's word
+                                    address is 0, just ahead of their port buffers
+=================================== ==========================================================================
+
+The flags take the names of their registers in the synthesis of the new RTL, so that the
+equivalence checks pair them. The script takes the gates on the counters' longest paths first,
+nearest to their loads, in two rounds (the late count's overflow gates and every held input that
+is not a register, then the flags' gates), and builds the compares afterwards a level at a time
+for all counters together, each in the clusters nearest to it that are still free.
+
+The fix needs about 120 spare cells, 100 of them logic gates, for the counters, and the five
+counters sit together at the east edge of the centre band, between bank rows 1 and 2, with the
+die edge 60 um away. Within 150, 300 and 500 um of them the base layers hold 10, 40 and 70 spare
+logic cells, because the clusters stand 240 um apart all over the die. The compares therefore
+run up to 800 um from the counters, and the gates on the counters' longest paths stand 85 to
+350 um from their loads. The fix's function is proved equal to the new RTL, and its routes are
+clean, but it misses setup at ss and the slew limit (the run record of sign-off run 16 gives the
+figures). A metal-only fix of this size at the east edge would need about three times the spare
+cells within 300 um of the counters, or the change would have to go into the base layers.
+
 Budgets
 -------
 
