@@ -37,6 +37,46 @@ module saturation_props (
 
 endmodule
 
+// Between two steps without a reset, a rising edge of the counter's clock takes the count to
+// min(0xFFFF, count + increment) of the step before, and between edges the count stays put
+module next_count_props (
+  input logic        rst_n,
+  input logic        clock,
+  input logic [15:0] count,
+  input logic [15:0] increment
+);
+
+  logic        started = 1'b0;
+  logic        rst_before;
+  logic        clock_before;
+  logic [15:0] count_before;
+  logic [15:0] increment_before;
+  logic [16:0] sum;
+  logic [15:0] expected;
+
+  always @($global_clock) begin
+    started <= 1'b1;
+    rst_before <= rst_n;
+    clock_before <= clock;
+    count_before <= count;
+    increment_before <= increment;
+  end
+
+  assign sum = {1'b0, count_before} + {1'b0, increment_before};
+
+  always @* begin
+    if (!clock_before && clock) begin
+      expected = sum[16] ? 16'hffff : sum[15:0];
+    end else begin
+      expected = count_before;
+    end
+    if (started && rst_before && rst_n) begin
+      counts: assert (count == expected);
+    end
+  end
+
+endmodule
+
 // From a reset in the first step on, the value never passes its limit
 module bound_props (
   input logic        rst_n,

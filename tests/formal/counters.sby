@@ -1,8 +1,8 @@
 # Saturation of the five error counters, one task a counter, run from the project root.
-# The counter proofs also assert that each flag agrees with its count, and start from the core
-# reset. The tasks ending in _base run the counter checks alone on release 1.2's RTL from
-# make base-rtl. That RTL has no flags, and its wrap lies 65,536 counts past a reset, so these
-# tasks start from a free state.
+# The counter proofs also assert the next count and that each flag agrees with its count, and
+# start from the core reset. The tasks ending in _base run the counter checks alone on release
+# 1.2's RTL from make base-rtl. That RTL has no flags, and its wrap lies 65,536 counts past a
+# reset, so these tasks start from a free state.
 
 [tasks]
 late_count late commit

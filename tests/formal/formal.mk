@@ -12,7 +12,8 @@ PROOF_MISSES := invalid_lanes
 proofs:
 	$(FORMAL_RUN) proved $(FORMAL_DIR)/rtl $(PROOFS)
 
-# Release 1.2's counters wrap, so every counter proof must end in a counterexample there
+# Release 1.2's counters wrap, so every counter proof must end in a counterexample there, on the
+# bounds and on the next count alike
 check-proofs-fail: $(BASE_RTL_DIR)/rtl.done
 	mkdir -p $(FORMAL_DIR)
 	$(FORMAL_RUN) fails $(FORMAL_DIR)/base $(BASE_PROOFS) > $(FORMAL_DIR)/check_proofs_fail.txt; \
@@ -22,6 +23,11 @@ check-proofs-fail: $(BASE_RTL_DIR)/rtl.done
 	grep -E "failed assertion commit_sched.timeout_count_props.(held|rises)" $(FORMAL_DIR)/check_proofs_fail.txt
 	grep -E "failed assertion commit_sched.forced_count_props.(held|rises)" $(FORMAL_DIR)/check_proofs_fail.txt
 	grep -E "failed assertion pastel_ppf.invalid_count_props.(held|rises)" $(FORMAL_DIR)/check_proofs_fail.txt
+	grep -E "failed assertion commit_sched.late_next_props.counts" $(FORMAL_DIR)/check_proofs_fail.txt
+	grep -E "failed assertion commit_sched.fire_drop_next_props.counts" $(FORMAL_DIR)/check_proofs_fail.txt
+	grep -E "failed assertion commit_sched.timeout_next_props.counts" $(FORMAL_DIR)/check_proofs_fail.txt
+	grep -E "failed assertion commit_sched.forced_next_props.counts" $(FORMAL_DIR)/check_proofs_fail.txt
+	grep -E "failed assertion pastel_ppf.invalid_next_props.counts" $(FORMAL_DIR)/check_proofs_fail.txt
 
 # Known misses against the interface, each expected to be proved once it is mended
 proof-misses:
