@@ -247,8 +247,213 @@ both runs fail with these lines, among others::
 Proofs
 ~~~~~~
 
-*This paragraph is left for the proofs of TIMEOUT_COUNT, FORCED_COUNT and INVALID_COUNT, and is
-written with them.*
+The five error counters count up to 0xFFFF and hold it until the core reset, and a counter that
+adds more than one in a cycle goes to 0xFFFF when its sum would pass it (pastel-ppf interface,
+Registers). The bench cannot show this for three of them. ``TIMEOUT_COUNT`` and
+``FORCED_COUNT`` would need 65,535 retires by timeout or by force, and ``INVALID_COUNT`` does not
+move at all from the ports. We therefore prove the saturation of all five counters formally on the
+RTL. The two that the bench could reach cost only a few seconds more.
+
+Since release 1.3, every counter keeps a flag register beside it. The flag of a +1 counter is set
+as the count steps from 0xFFFE to 0xFFFF, and from then on the count stops. The late and invalid
+counts add up to 12 in a cycle, so their flag follows bits 15 to 4 instead. It is set as those
+bits step from 0xFFE to 0xFFF, and from then on bits 15 to 4 are held and bits 3 to 0 go to 0xF
+whenever their sum carries. The counter logic therefore never compares the count itself with
+0xFFFF, and it is correct only as long as the flag and the count agree.
+
+A small checker is bound into the RTL module that holds each counter, and ``rtl/`` itself contains
+no formal code. The checker compares the counter at every solver step with its value one step
+before. Whenever the core reset is deasserted at both steps, it asserts:
+
+========== =======================================================================================
+check      statement
+========== =======================================================================================
+``held``   a counter at 0xFFFF stays at 0xFFFF
+``rises``  a counter below 0xFFFF never takes a smaller value
+``step``   a counter grows by at most its step limit in the cycle before, unless it goes to 0xFFFF
+``counts`` at a rising edge of its clock a counter takes min(0xFFFF, count + increment) of the
+           step before, and between edges it keeps its value
+========== =======================================================================================
+
+The first three only bound the counter, so a counter that never counts, or one that adds 1 for 12
+late records, would pass them. ``counts`` fixes every next value. Its sum is taken in 17 bits, and
+a carry out of bit 15 means 0xFFFF.
+
+A second checker asserts at every step, in reset or not, that the flag agrees with the count:
+
+=================== ======================= ========================= ===================================
+counter             register                flag                      ``flag`` asserts
+=================== ======================= ========================= ===================================
+``LATE_COUNT``      ``late_count_q``        ``late_high_full_q``      flag == (count[15:4] == 0xFFF)
+``FIRE_DROP_COUNT`` ``fire_drop_count_q``   ``fire_drop_full_q``      flag == (count == 0xFFFF)
+``TIMEOUT_COUNT``   ``timeout_count_q``     ``timeout_full_q``        flag == (count == 0xFFFF)
+``FORCED_COUNT``    ``forced_count_q``      ``forced_full_q``         flag == (count == 0xFFFF)
+``INVALID_COUNT``   ``invalid_count``       ``invalid_high_full_q``   flag == (count[15:4] == 0xFFF)
+=================== ======================= ========================= ===================================
+
+=================== ============= ============== ============================ ============================================= ===========================
+counter             module (top)  clock          step limit                   increment                                     proofs
+=================== ============= ============== ============================ ============================================= ===========================
+``LATE_COUNT``      commit_sched  ``clk``        ``late_sum_q``, at most 12   ``late_sum_q``                                late_count, late_step
+``FIRE_DROP_COUNT`` commit_sched  ``clk``        1                            ``fire_drop_q``                               fire_drop_count
+``TIMEOUT_COUNT``   commit_sched  ``clk``        1                            ``start_pulse_q && retire_status_q[1]``       timeout_count
+``FORCED_COUNT``    commit_sched  ``clk``        1                            ``start_pulse_q && retire_status_q[2]``       forced_count
+``INVALID_COUNT``   pastel_ppf    ``commit_clk`` ``invalid_inc``, at most 12  ``invalid_inc``                               invalid_count, invalid_step
+=================== ============= ============== ============================ ============================================= ===========================
+
+Each counter proof asserts the five checks ``held``, ``rises``, ``step``, ``counts`` and ``flag``
+together.
+
+The four counters of the scheduler are proved with ``commit_sched`` as the top. The only
+assumption is that ``rst_n`` is asserted in the first step, so the base case starts from the reset
+state. After that every input is free at every step, including ``rst_n`` and the two clocks
+``clk`` and ``gclk``, which need not keep any relation to each other. ``INVALID_COUNT`` is proved
+in ``pastel_ppf`` itself, with all 53 unit instances (clock muxes and gates, reset control, ports,
+banks, maps, scheduler, squeeze, lanes, packer, registers) read as black boxes whose outputs are
+cut to free values at every step. There the first step asserts ``core_rst_int_n``, the cut output
+of the boxed reset control. The proof therefore holds for any ``invalid_inc`` from 0 to 15, any
+``commit_clk`` and any later ``core_rst_int_n``, and it covers only the top's own counter logic.
+
+The flag check is what makes the counter checks inductive. The induction step starts from any
+state in which every check held for the steps before, including states that no run can reach.
+Without ``flag``, such a state can hold ``fire_drop_count_q`` at 0xFFFF with the flag clear, and
+the next dropped firing wraps it to 0x0000. The flag check is proved by the same induction, and the
+reset in the first step makes it hold in the base case. Each of the two was seen to matter:
+
+============================================================ ========================================
+change to the proof or the RTL                               result
+============================================================ ========================================
+no reset in the first step                                   ``flag`` fails in the base case at step
+                                                             0 (fire_drop_count, late_count,
+                                                             invalid_count)
+``flag`` not asserted                                        induction fails on ``held`` or
+                                                             ``rises``, undecided (same three)
+flag set one count early in a copy of the RTL (0xFFFD, or    induction fails on ``flag``, undecided
+0xFFD for bits 15 to 4)                                      (same three)
+============================================================ ========================================
+
+The same reasoning explains why the step limit of ``LATE_COUNT`` and ``INVALID_COUNT`` is taken
+from the register that feeds the counter rather than being fixed at 12. With a fixed 12, the
+induction step fails from a state in which ``late_sum_q`` holds 14 (0x0000 to 0x000E in one
+cycle). Two further proofs start from a reset and show that these registers never exceed 12
+(``PORTS``): ``late_step`` in ``commit_sched`` and ``invalid_step`` in ``squeeze``, with all
+inputs free. With a bound of 11, ``late_step`` fails on twelve late records in one cycle. The two
+proofs together bound the step by 12.
+
+The proofs run in SymbiYosys in prove mode, by k-induction with the smtbmc engine and Yices 2.7.0
+at depth 4. Multiclock is on, so every clock edge and every change of an asynchronous reset falls
+on a solver step of its own. The RTL is read by Yosys's slang frontend. The checkers are read by
+Yosys's own frontend, which accepts ``$global_clock`` without a global clocking block. Each proof
+closes with induction over two steps. The harness, the checkers and the SymbiYosys tasks are in
+``tests/formal``.
+
+============================ ========== ========
+proof                        result     time
+============================ ========== ========
+late_count                   proved     2.0 s
+fire_drop_count              proved     2.1 s
+timeout_count                proved     2.0 s
+forced_count                 proved     1.8 s
+invalid_count                proved     1.2 s
+late_step                    proved     2.0 s
+invalid_step                 proved     1.2 s
+============================ ========== ========
+
+Failures
+^^^^^^^^
+
+The five counter proofs were also run on release 1.2's RTL, whose counters wrap. That RTL has no
+flags, so these runs assert ``held``, ``rises``, ``step`` and ``counts`` alone. They also start
+from a free state instead of a reset, because a wrap lies at least 65,536 counts past a reset, far
+beyond the solver's depth. In release 1.2 every count from 0 to 0xFFFF is reached by counting from a reset,
+so the start states below are real. Each run failed in the base case with a two-step
+counterexample, in which ``counts`` fails together with one of the bounds:
+
+=================== ======================== ===================================================
+counter             checks                   counterexample
+=================== ======================== ===================================================
+``LATE_COUNT``      ``rises``, ``counts``    0xFFFB with 8 late records in the cycle becomes
+                                             0x0003
+``FIRE_DROP_COUNT`` ``held``, ``counts``     0xFFFF with a dropped firing becomes 0x0000
+``TIMEOUT_COUNT``   ``held``, ``counts``     0xFFFF with a retire by timeout becomes 0x0000
+``FORCED_COUNT``    ``held``, ``counts``     0xFFFF with a forced retire becomes 0x0000
+``INVALID_COUNT``   ``rises``, ``counts``    0xFFFB with 8 invalid points in the cycle becomes
+                                             0x0003
+=================== ======================== ===================================================
+
+``make check-proofs-fail`` repeats this and passes only when every proof ends in such a
+counterexample::
+
+    late_count_base        fails      1982 ms
+    failed assertion commit_sched.late_count_props.rises at counter_props.sv:32.9-32.46 step 1
+    failed assertion commit_sched.late_next_props.counts at counter_props.sv:74.7-74.41 step 1
+    fire_drop_count_base   fails      1887 ms
+    failed assertion commit_sched.fire_drop_count_props.held at counter_props.sv:30.9-30.41 step 1
+    failed assertion commit_sched.fire_drop_next_props.counts at counter_props.sv:74.7-74.41 step 1
+    timeout_count_base     fails      2004 ms
+    failed assertion commit_sched.timeout_count_props.held at counter_props.sv:30.9-30.41 step 1
+    failed assertion commit_sched.timeout_next_props.counts at counter_props.sv:74.7-74.41 step 1
+    forced_count_base      fails      2154 ms
+    failed assertion commit_sched.forced_count_props.held at counter_props.sv:30.9-30.41 step 1
+    failed assertion commit_sched.forced_next_props.counts at counter_props.sv:74.7-74.41 step 1
+    invalid_count_base     fails      1424 ms
+    failed assertion pastel_ppf.invalid_count_props.rises at counter_props.sv:32.9-32.46 step 1
+    failed assertion pastel_ppf.invalid_next_props.counts at counter_props.sv:74.7-74.41 step 1
+
+``step`` holds there, because it takes the difference modulo 2^16, which keeps a wrap within the
+limit. The wrap itself is caught by ``held`` or ``rises``, and by ``counts``.
+
+On release 1.2 ``counts`` fails only where a bound fails too, so it was also run by hand on a copy
+of release 1.3's RTL whose late count adds one less than ``late_sum_q`` whenever that is not 0.
+There ``held``, ``rises``, ``step`` and ``flag`` still prove. With ``counts`` the proof is left
+undecided at depth 4, which fails ``make proofs``, and at depth 8 the base case shows eight late
+records after the reset taking the count from 0 to 7::
+
+    late_count             fails      2890 ms
+    failed assertion commit_sched.late_next_props.counts at counter_props.sv:74.7-74.41 step 4
+
+Running
+^^^^^^^
+
+========================== ==================================================================================
+target                     what it does
+========================== ==================================================================================
+``make proofs``            The seven proofs on ``rtl/``. It fails unless SymbiYosys reports every one as
+                           passed by induction, so a failed, undecided or broken proof fails the target.
+``make check-proofs-fail`` The checks of the five counter proofs on release 1.2's RTL from ``make base-rtl``.
+                           It passes only if each one fails with a base-case counterexample.
+``make proof-misses``      The open miss below, which fails until it is fixed.
+========================== ==================================================================================
+
+``make ci`` runs the first two. Results and traces go to ``build/formal``. ``make proofs`` takes about 13 s
+and ``make check-proofs-fail`` about 10 s.
+
+Open miss and limits
+^^^^^^^^^^^^^^^^^^^^
+
+The interface lets ``INVALID_COUNT`` take at most one invalid point a lane in a cycle, which is 2
+at ``LANES`` = 2. The RTL counts invalid entries where the squeeze takes in a row, not where
+they leave to the lanes, so one cycle can add up to 12. ``make proof-misses`` runs
+``invalid_lanes``, the bound of ``invalid_inc`` by ``LANES``. It fails at step 8 after a reset,
+on a row whose ports 9 to 11 hold stale entries (``invalid_inc`` = 3). Saturation is not affected,
+because any ``invalid_inc`` up to 15 carries at most once out of bits 3 to 0, and the
+``invalid_count`` proof already allows 15. However, the count can run ahead of the invalid points
+already sent, and payload header word 3 can include invalid points that have not yet been sent.
+Either the interface or the squeeze has to change. Release 1.2 counts in the same place.
+
+``counts`` takes the increment from the register that the counter adds, so it shows that the
+counter counts its increment, not that ``late_sum_q``, ``fire_drop_q`` or the retire status count
+the right events. The bench checks every counter after known events at low values, except
+``INVALID_COUNT``, which only stays at 0 there. For ``LATE_COUNT`` and ``INVALID_COUNT``, the step
+limit of 12 rests on two proofs joined by hand: the counter proof, which takes the increment
+register as its limit, and the bound of that register. The runs on release 1.2 start from a free
+state, unlike the proofs, so they show that the checks catch a wrap but not the path from a reset
+to it. No make target repeats the failures of ``flag`` in the table above or that of ``counts`` on
+the copy of release 1.3's RTL. They were run once by hand. The reset
+of ``INVALID_COUNT`` is assumed on the boxed reset control's output, so the proof does not show
+that the reset control asserts it. The copies that ``cfg_sync`` sends to the hclk side, the
+register reads and the payload header words are not part of the proofs. The proofs are on the RTL
+only, and the netlists follow it through the equivalence proof.
 
 Figures
 -------
