@@ -379,11 +379,13 @@ check-bench-fails: $(BASE_RTL_DIR)/rtl.done
 		BENCH_RUNS="saturate_late saturate_drop"
 	grep "BENCH FAIL .*: read of 0x040 gives 0x00000001, expected 0x0000ffff to 0x0000ffff" \
 		$(BASE_BENCH_BUILD)/saturate_late.log
-	grep "BENCH FAIL .*: payload 1 has LATE_COUNT 13 and FIRE_DROP_COUNT 0, expected 65535 to 65535" \
+	grep "BENCH FAIL .*: payload 1 has LATE_COUNT 1 and FIRE_DROP_COUNT 0, expected 65535 to 65535" \
 		$(BASE_BENCH_BUILD)/saturate_late.log
-	grep "BENCH FAIL .*: read of 0x044 gives 0x00000000, expected 0x0000ffff to 0x0000ffff" \
+	grep "BENCH FAIL .*: payload 2 has LATE_COUNT 13 and FIRE_DROP_COUNT 0, expected 65535 to 65535" \
+		$(BASE_BENCH_BUILD)/saturate_late.log
+	grep "BENCH FAIL .*: read of 0x044 gives 0x00000007, expected 0x0000ffff to 0x0000ffff" \
 		$(BASE_BENCH_BUILD)/saturate_drop.log
-	grep "BENCH FAIL .*: payload 1 has LATE_COUNT 0 and FIRE_DROP_COUNT 0, expected 0 to 0 and 65535 to 65535" \
+	grep "BENCH FAIL .*: payload 2 has LATE_COUNT 0 and FIRE_DROP_COUNT 7, expected 0 to 0 and 65535 to 65535" \
 		$(BASE_BENCH_BUILD)/saturate_drop.log
 
 # Pins of the placed design against the pin order handed to the neighbours

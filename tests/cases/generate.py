@@ -1486,9 +1486,8 @@ def read_copies(s, name):
     s.wait(60)
 
 
-def cleared_by_core_reset(s, seq):
-    """A core reset clears the counters, in the registers and in the next payload's header."""
-    s.add('reset_core', length=32)
+def show_counters(s, seq):
+    """Both counters in the registers and in the payload that closing seq begins."""
     s.wait(100)
     s.read('LATE_COUNT', pipelined=True)
     s.read('FIRE_DROP_COUNT')
@@ -1497,9 +1496,14 @@ def cleared_by_core_reset(s, seq):
     close_all(s, seq)
     s.sync()
     s.sync_flush()
-    s.wait(100)
-    s.read('LATE_COUNT', pipelined=True)
-    s.read('FIRE_DROP_COUNT')
+
+
+def cleared_by_core_reset(s, seq, count_again):
+    """A core reset clears the counters and their flags, so they show 0 and then count again."""
+    s.add('reset_core', length=32)
+    show_counters(s, seq)
+    count_again(seq)
+    show_counters(s, seq + 1)
     s.expect_seen('flush')
 
 
@@ -1510,8 +1514,8 @@ def run_saturate_late(s):
     s.wait(60)
     seq = 3100
     late = seq - 1
-    s.fire(seq)
-    s.fire(seq + 1)
+    for number in range(3):
+        s.fire(seq + number)
 
     # every port at its full rate up to 0xFFF5
     below = 0xFFF5
@@ -1528,18 +1532,25 @@ def run_saturate_late(s):
     s.sync_flush()
 
     # one late record on each port in the same rx_clk cycle takes it past 0xFFFF, and twelve more hold it there
-    for _ in range(2):
+    for number in range(1, 3):
         s.records([[s.record(late, 5, 1)] for port in range(PORTS)])
         s.sync_queues()
         s.wait(100)
         s.read('LATE_COUNT')
-    s.expect_status()
-    close_all(s, seq + 1)
-    s.sync()
-    s.sync_flush()
+        s.expect_status()
+        close_all(s, seq + number)
+        s.sync()
+        s.sync_flush()
 
     read_copies(s, 'LATE_COUNT')
-    cleared_by_core_reset(s, 2000)
+
+    # Past 15 records the count must carry into bits 15 to 4, which a flag left set would hold at 0.
+    def count_again(seq):
+        for port in range(4):
+            s.rec_repeat(port, s.record(seq - 1, port, 0), 5)
+        s.sync_queues()
+
+    cleared_by_core_reset(s, 2000, count_again)
 
 
 def run_saturate_drop(s):
@@ -1548,12 +1559,12 @@ def run_saturate_drop(s):
     s.write('FLUSH_CYCLES', 16)
     s.wait(60)
     seq = 1700
-    s.fire(seq)
-    s.fire(seq + 1)
+    for number in range(3):
+        s.fire(seq + number)
 
     # duplicates and stale firings, one a cycle, up to 0xFFF0
     below = 0xFFF0
-    s.fire_repeat(seq + 1, below // 2)
+    s.fire_repeat(seq + 2, below // 2)
     s.fire_repeat(seq - 1, below - below // 2)
     s.wait(100)
     s.read('LATE_COUNT', pipelined=True)
@@ -1563,9 +1574,9 @@ def run_saturate_drop(s):
     s.sync()
     s.sync_flush()
 
-    # sixteen more reach 0xFFFF and count once past it
-    s.fire_repeat(seq + 1, 8)
+    # fifteen more reach exactly 0xFFFF
     s.fire_repeat(seq, 8)
+    s.fire_repeat(seq + 2, 7)
     s.wait(100)
     s.read('FIRE_DROP_COUNT')
     s.expect_status()
@@ -1573,8 +1584,22 @@ def run_saturate_drop(s):
     s.sync()
     s.sync_flush()
 
+    # eight past it
+    s.fire_repeat(seq + 1, 4)
+    s.fire_repeat(seq + 2, 4)
+    s.wait(100)
+    s.read('FIRE_DROP_COUNT')
+    s.expect_status()
+    close_all(s, seq + 2)
+    s.sync()
+    s.sync_flush()
+
     read_copies(s, 'FIRE_DROP_COUNT')
-    cleared_by_core_reset(s, 600)
+
+    def count_again(seq):
+        s.fire_repeat(seq, 5)
+
+    cleared_by_core_reset(s, 600, count_again)
 
 
 RUNS = [
