@@ -105,7 +105,7 @@ Tens of thousands of events would make a case file of megabytes, so the bench re
 random, so the model stops with an error unless every one of them is dropped. ``rec_repeat`` gives
 one record a given number of times on one port, fed into the port's queue as fast as the port takes
 it. A record queued on that port behind an unfinished burst is a bench failure. With them the case of
-``saturate_late`` has 113 commands and that of ``saturate_drop`` 77.
+``saturate_late`` has 150 commands and that of ``saturate_drop`` 113.
 
 A block with a timeout status must arrive no sooner than ``TIMEOUT`` cycles after its firing. The
 workload run fails when a measured block commits slower than the interface states (48 cycles, or
@@ -199,13 +199,15 @@ reset_all      All three resets together after random traffic and register write
 saturate_late  Late records (``d`` >= 2048) on all twelve ports at the full port rate take ``LATE_COUNT``
                to 0xFFF5, which the register and word 2 of the next payload must show. One late record on
                each port in the same rx_clk cycle then takes it past 0xFFFF, and twelve more come at
-               0xFFFF. Register and payload header must show 0xFFFF. After ``hresetn`` alone the register
-               reads 0 or 0xFFFF in the first 8 hclk cycles and 0xFFFF after them, and after a core reset
-               register and header show 0.
+               0xFFFF. After each of the two bursts the register and word 2 of the next payload must
+               show 0xFFFF. After ``hresetn`` alone the register reads 0 or 0xFFFF in the first 8 hclk
+               cycles and 0xFFFF after them. After a core reset register and header show 0, and then 20
+               late records on four ports must show 20 in both (see below).
 saturate_drop  Duplicates of a stored firing and stale firings, one a cycle, take ``FIRE_DROP_COUNT`` to
-               0xFFF0 (65,520 drops), checked in the register and the next payload. Sixteen more reach
-               0xFFFF and count once past it. Then ``hresetn`` alone and a core reset, as in
-               ``saturate_late``.
+               0xFFF0 (65,520 drops). Fifteen more take it to exactly 0xFFFF, and eight more come at
+               0xFFFF. At each of the three steps the register and the high half of word 2 of the next
+               payload must show the count. Then ``hresetn`` alone and a core reset as in
+               ``saturate_late``, after which five stale firings must show 5 in register and header.
 ============== ============================================================================================
 
 Saturation of the error counters
@@ -225,10 +227,16 @@ counter             evidence
 
 The two runs are as short as the interface allows. Twelve ports take a record every rx_clk cycle, so
 65,536 late records need 68.3 us, and a firing is dropped at most once a core_clk cycle, so 65,536
-drops need 606.8 us. ``saturate_late`` lasts 81 us and ``saturate_drop`` 619 us. The twelve records
+drops need 606.8 us. ``saturate_late`` lasts 84 us and ``saturate_drop`` 623 us. The twelve records
 that take ``LATE_COUNT`` from 0xFFF5 past 0xFFFF are offered in the same rx_clk cycle to ports that
 are built alike, but the ports do not show whether the crossing hands them to the core in one
 core_clk cycle. Either way the counter must end at 0xFFFF.
+
+A counter that keeps its flag through the core reset reads 0 after it and would pass a run that only
+checks for 0, so both runs count again after the reset. A stuck flag stops ``FIRE_DROP_COUNT`` at 0,
+and a few drops show it. The flag of ``LATE_COUNT`` holds only bits 15 to 4, and bits 3 to 0 keep
+counting up to 0xF, so ``saturate_late`` needs more than 15 late records to show it. It sends 20, which
+must read 0x14 where a stuck flag gives 0xF.
 
 For the other three counters a run would not do. Every retire by timeout or by force gives a block
 of at least 24 header words, three beats of the stream, so 65,536 of them take at least 1.8 ms of
@@ -240,9 +248,14 @@ check-bench-fails`` builds the bench on that RTL in ``build/flow/bench_base`` an
 both runs fail with these lines, among others::
 
     saturate_late  BENCH FAIL cycle 7893: read of 0x040 gives 0x00000001, expected 0x0000ffff to 0x0000ffff
-                   BENCH FAIL cycle 8024: payload 1 has LATE_COUNT 13 and FIRE_DROP_COUNT 0, expected 65535 to 65535 and 0 to 0
-    saturate_drop  BENCH FAIL cycle 66053: read of 0x044 gives 0x00000000, expected 0x0000ffff to 0x0000ffff
-                   BENCH FAIL cycle 66074: payload 1 has LATE_COUNT 0 and FIRE_DROP_COUNT 0, expected 0 to 0 and 65535 to 65535
+                   BENCH FAIL cycle 7916: payload 1 has LATE_COUNT 1 and FIRE_DROP_COUNT 0, expected 65535 to 65535 and 0 to 0
+                   BENCH FAIL cycle 8192: payload 2 has LATE_COUNT 13 and FIRE_DROP_COUNT 0, expected 65535 to 65535 and 0 to 0
+    saturate_drop  BENCH FAIL cycle 66338: read of 0x044 gives 0x00000007, expected 0x0000ffff to 0x0000ffff
+                   BENCH FAIL cycle 66360: payload 2 has LATE_COUNT 0 and FIRE_DROP_COUNT 7, expected 0 to 0 and 65535 to 65535
+
+Release 1.2 counts correctly up to 0xFFFF and after a core reset, so it passes the checks at exactly
+0xFFFF and those after the reset. Those checks were seen to fail on copies of the release 1.3 RTL
+instead (see Results).
 
 Proofs
 ~~~~~~
@@ -284,7 +297,7 @@ they differ from the committed ones. Logs go to ``build/bench``, or to ``BENCH_B
 given. All twelve runs take about 4 s together in Verilator and about 7 s in the four-state
 simulator, well inside the 40 s that the design allows the bench. The Verilator build takes about
 40 s on 4 threads. Each run's watchdog is three times the cycles of the model's slowest timing plus
-20,000, so 220,472 core_clk cycles for ``saturate_drop``.
+20,000, so 221,855 core_clk cycles for ``saturate_drop``.
 
 In the four-state simulator the bench also checks at every edge, once the resets have acted,
 that no control output is unknown (``st_tvalid``, ``st_tlast``, ``wave_out_valid``,
@@ -315,9 +328,9 @@ reset_core              25150    233 us     67       99          479            
 reset_rx                 8437     78 us     39       21          128            269
 reset_ahb               29156    270 us     45       42          426            761
 reset_all               17537    162 us     20       37          327            450
-saturate_late            8746     81 us      3        3          133            447
-saturate_drop           66794    619 us      3        3          795            777
-total                  243762   2257 us    679      320         3893           6727
+saturate_late            9088     84 us      5        5          128            548
+saturate_drop           67259    623 us      5        5          750            681
+total                  244569   2264 us    683      324         3843           6732
 ============= =============== ========= ====== ======== ============ ==============
 
 The sign-off mutant and coverage checks gave, before and after the scan phase and the register
@@ -375,7 +388,17 @@ counter copies kept during a core reset              ``read of 0x040 gives 0x000
                                                      0x00000000``
 address phase taken while ``ahb_hready`` is low      ``hreadyout 0 hresp 0 while another slave has the
                                                      data phase``
+late and drop flags kept through a core reset        ``read of 0x040 gives 0x0000000f, expected
+                                                     0x00000014 to 0x00000014`` in ``saturate_late``,
+                                                     ``read of 0x044 gives 0x00000000, expected
+                                                     0x00000005 to 0x00000005`` in ``saturate_drop``
+flag of ``FIRE_DROP_COUNT`` set at 0xFFFD            ``read of 0x044 gives 0x0000fffe, expected
+                                                     0x0000ffff to 0x0000ffff``, the read at exactly
+                                                     0xFFFF in ``saturate_drop``
 ==================================================== ====================================================
+
+Before the counts after the core reset were added, both saturation runs passed the copy whose flags
+survive the reset.
 
 The two checks that the saturation runs brought in were seen to fail on copies of the
 ``saturate_late`` case. With the reads after ``hresetn`` set to expect 0 or 0x10000, the bench gave
