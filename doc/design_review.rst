@@ -6,7 +6,7 @@ and the plan in hand. They worked concrete cases through it and reported the fau
 they could show. A second review of the plan added the cases S1 to S6, and a third
 review of the changed floorplan the cases F1 to F8, a fourth review of the rebuilt clock
 structure the cases C1 to C19, and a fifth review of the routed clock balance the cases D1
-to D19. The plan and
+to D19, and a sixth review of release 1.3's change the cases V1 to V21. The plan and
 the specification were then fixed as below. The last column names the bench run
 (``+test=NAME``), the protocol model or the layout run that covers each case; "open"
 marks a run that has not been made yet or a target that a run still misses.
@@ -127,3 +127,40 @@ D18 The plan, this review and the integration notes do not describe the routed b
 D19 The step does not fail when its result misses a target.                                                                     minor    No change. The clock report judges the final layout at every corner and mode and fails on a miss.                                                                                                                                   clock report of run 13
 === =========================================================================================================================== ======== =================================================================================================================================================================================================================================== ==========================================================
 
+Sixth review: release 1.3
+-------------------------
+
+Release 1.3 makes the five error counters saturate at 0xFFFF until the core reset, keeps
+``BLOCK_COUNT`` and ``PAYLOAD_COUNT`` wrapping, and raises the revision in ``ID`` to 0x02, by a
+change in metal only. The specification with its change and the RTL change were reviewed
+with nothing else of the design in hand, and the cases below were worked through them
+cycle by cycle and value by value. No fault was found in the RTL change. The faults are
+a false statement of the specification on the invalid count (V8), a loose row of it
+(V14), and weaknesses in the checks that cover the change (V7, V18, V19 and the open
+entries below). The fixes made since are in the fourth column.
+
+=== ======================================================================================================================================================================================================================================================================================================================================================================================================================================================= ======== ===================================================================================================================================================================================================================================================================================================================== ==================================================================================================================================================================================================================
+#   failing case, or case                                                                                                                                                                                                                                                                                                                                                                                                                                   severity fix, or reason for none                                                                                                                                                                                                                                                                                               covered by
+=== ======================================================================================================================================================================================================================================================================================================================================================================================================================================================= ======== ===================================================================================================================================================================================================================================================================================================================== ==================================================================================================================================================================================================================
+V1  LATE_COUNT at 0xFFF5 with 12 late records in one core_clk cycle (late_sum_q = 12). Bits 15:4 are already 0xFFF with late_high_full_q set. The low sum is 5 + 12 = 17, its carry forces the nibble to 0xF and the high part is held, so the count is 0xFFFF after one cycle.                                                                                                                                                                             none     This is the example of the specification. The 5-bit low sum reaches at most 15 + 12 = 27, so one cycle never carries more than one into bits 15:4.                                                                                                                                                                    saturate_late, though the run does not check that its 12 records, sent in one rx_clk cycle, are counted in one core_clk cycle. late_count and late_step bound the result to 0xFFF5..0xFFFF without fixing it (V18)
+V2  LATE_COUNT from 0xFFF0 to 0xFFFE with sums that stay at or below 0xFFFF. 0xFFF0 + 12 gives 0xFFFC, and 0xFFF3 + 12 lands exactly on 0xFFFF from the sum itself (low sum 15, no carry). 0xFFF4 + 12 and 0xFFFE + 2 carry and are forced to 0xFFFF.                                                                                                                                                                                                       none     Every count from 0xFFF0 to 0xFFFF with every sum from 0 to 12 gives min(0xFFFF, count + sum), so a total below 0xFFFF is exact as the specification requires.                                                                                                                                                         open. No run makes these sums, and the proofs allow any value from the old count to 0xFFFF (V18)
+V3  LATE_COUNT at 0xFFEF with one late record. The low sum is 16, so bits 15:4 go from 0xFFE to 0xFFF, late_high_full_q is set at the same edge and the nibble is 0. The count is 0xFFF0, not saturated. 0xFFEF + 12 gives 0xFFFB the same way.                                                                                                                                                                                                             none     From 0xFFE0..0xFFEF a sum of at most 12 ends at or below 0xFFFB, so no forcing is needed in that cycle. Bits 15:4 can reach 0xFFF only by this carry, which is exactly what sets the flag.                                                                                                                            saturate_late (the carry into 0xFFF on its way to 0xFFF5, with whatever sum makes it, is checked by the read at 0xFFF5), flag clause of late_count
+V4  LATE_COUNT at 0xFFFF with more late records. Any sum from 1 to 12 carries out of 0xF, the flag holds the high part and the nibble is forced to 0xF. With no record the nibble takes 0xF + 0.                                                                                                                                                                                                                                                            none     The count holds 0xFFFF until the core reset.                                                                                                                                                                                                                                                                          saturate_late (more records at 0xFFFF), late_count (a)
+V5  FIRE_DROP_COUNT, TIMEOUT_COUNT and FORCED_COUNT at 0xFFFE with an event. The counter steps to 0xFFFF, and its flag is set at the same edge from the compare with 0xFFFE made in the cycle before.                                                                                                                                                                                                                                                       none     The flag is in place for an event in the very next cycle, which fire_drop_q can give with one dropped firing a cycle.                                                                                                                                                                                                 saturate_drop for FIRE_DROP_COUNT, proofs fire_drop_count, timeout_count and forced_count. No bench run takes TIMEOUT_COUNT or FORCED_COUNT near 0xFFFF
+V6  The same three counters at 0xFFFF with an event, including events at 0xFFFE and 0xFFFF in consecutive cycles. The set flag blocks the increment and the count holds 0xFFFF.                                                                                                                                                                                                                                                                             none     The count can reach 0xFFFF only from 0xFFFE with an event, and that event sets the flag, so no path wraps to 0.                                                                                                                                                                                                       saturate_drop (FIRE_DROP_COUNT only), fire_drop_count, timeout_count and forced_count (a)
+V7  saturate_drop is described as 16 more drops after 0xFFF0 reaching 0xFFFF and one more counting past it. 0xFFF0 + 15 is already 0xFFFF, so the 16th drop is the first past and the next is the second. No read is made at exactly 0xFFFF before an excess drop.                                                                                                                                                                                          minor    The run now reads the register and checks a payload header at 0xFFF0, at exactly 0xFFFF after 15 more drops and after 8 drops past it, and the verification notes say so.                                                                                                                                             ``saturate_drop``
+V8  The specification says that INVALID_COUNT takes up to one invalid point a lane in a cycle, 2 at LANES = 2. invalid_inc is 4 bits and the squeeze counts the invalid entries of a whole row, up to 12 at once, and up to 3 are seen in one cycle at LANES = 2. The statement is false for the RTL. Because the count is taken at the squeeze, it may also run ahead of the points on the stream, while the register is described as invalid points sent. moderate The specification now says that INVALID_COUNT counts the invalid entries of a row as the row enters the lanes, up to 12 at once, as release 1.2 did. No metal change is needed, since the saturation holds for any 4-bit increment. That the count may run ahead of the points on the stream stays as in release 1.2. invalid_lanes (known miss, shows the fault), invalid_step and invalid_count with the limit of 12
+V9  INVALID_COUNT at 0xFFF5 with 12 invalid entries, at 0xFFEF with one, and at 0xFFFF with more. The logic is that of LATE_COUNT with invalid_inc in place of late_sum_q, and gives 0xFFFF, 0xFFF0 and 0xFFFF.                                                                                                                                                                                                                                             none     Same working as V1, V3 and V4.                                                                                                                                                                                                                                                                                        invalid_count (a) to (c) and its flag clause. No bench run makes invalid points, so the count at the register and in header word 3 is open
+V10 A core reset while an error counter holds 0xFFFF. rst_n (core_rst_int_n for INVALID_COUNT) clears each counter and its flag at once, and counting starts again from 0. A flag left set would freeze the count at 0, or at 0x000F for LATE_COUNT and INVALID_COUNT, whose nibble is forced to 0xF at its first carry.                                                                                                                                    none     Every flag is reset with its counter. Both runs now count again after the core reset and check the register and the next header (20 late records, so that a stuck flag, which leaves bits 3 to 0 counting, reads 0xF and not 0x14).                                                                                   ``saturate_late``, ``saturate_drop``, the proofs from the core reset (flag clause)
+V11 hresetn alone while a counter holds 0xFFFF. The counters and flags are on the core reset only, and hresetn clears the hclk copies. The register reads 0 until the first copy arrives, within 8 cycles of hclk, and 0xFFFF from then on.                                                                                                                                                                                                                 none     As the specification states. The change adds nothing on the hclk side.                                                                                                                                                                                                                                                saturate_late and saturate_drop (0 or 0xFFFF in the first 8 hclk cycles, 0xFFFF after), reset_ahb
+V12 A copy to the hclk side in transit while a counter saturates, for example LATE_COUNT going from 0xFFF5 to 0xFFFF. The nibble, bits 15:4 and the flag change at the same core_clk edge, so a copy taken in any cycle holds a value the counter had, and never a smaller one later.                                                                                                                                                                       none     The read gives the old value or 0xFFFF, provided the copy takes the whole word in one core_clk cycle as in release 1.2, which the change leaves alone.                                                                                                                                                                open for a read during the copy. late_count and fire_drop_count (b) cover the values a copy can carry
+V13 Payload header words 2 and 3 at and after saturation. The header takes the counters as they stand, so word 2 carries 0xFFFF in either half, word 3 carries 0xFFFF in bits 15:0, and bits 31:16 of word 3 stay 0.                                                                                                                                                                                                                                        none     Both runs now check header word 2 at 0xFFFF in its half after saturation and after the excess events. Word 3 at saturation stays open, since no invalid point can be made from the ports.                                                                                                                             ``saturate_late``, ``saturate_drop``; word 3 open
+V14 The specification's row for a core reset at 0xFFFF says that the register and header word are 0 after the next copy. The register reads 0 from the core reset on, and the header word does not wait for a copy. It is the counter as it stands when its beat is formed, so it is not 0 if an event is counted before the first header after the reset.                                                                                                  minor    The row now says that the counter is 0 and so is its header word in the next payload, and that the register reads 0.                                                                                                                                                                                                  saturate_late and saturate_drop (next header 0, with no event before it)
+V15 BLOCK_COUNT and PAYLOAD_COUNT still wrap at 2^16, and the header counts at 2^32. The change does not touch them.                                                                                                                                                                                                                                                                                                                                        none     Only the five error counters changed.                                                                                                                                                                                                                                                                                 equivalence checks (the logic is as in release 1.2). The wrap itself is open
+V16 ID reads 0x50504602. Bits 31:8 are 0x505046 and bits 7:0 the revision 0x02, from ID_VALUE in the package.                                                                                                                                                                                                                                                                                                                                               none     Matches the register table and the revision rule.                                                                                                                                                                                                                                                                     registers, make check-bench-fails (0x50504601 on release 1.2), equivalence checks (the constant in metal)
+V17 The five flags after reset and against their counters. Each is 0 after the core reset with its counter at 0, and is set only at the edge at which the counter reaches 0xFFFF (bits 15:4 reach 0xFFF for LATE_COUNT and INVALID_COUNT). These two flags are therefore set from 0xFFF0 on, by design. hresetn and rx_rst_n leave the flags alone. A disagreeing state can only be loaded by scan, and the core reset that must follow scan clears it.     none     The flags equal their conditions in every reachable state.                                                                                                                                                                                                                                                            flag clauses of late_count, fire_drop_count, timeout_count, forced_count and invalid_count
+V18 The proofs bound the counters but do not fix their values. (a) to (c) hold for a counter that never counts, one that counts 1 for a sum of 12, or one that jumps to 0xFFFF from any value, since (c) exempts 0xFFFF. V2 and the exact totals below 0xFFFF rest on a few bench points.                                                                                                                                                                   moderate Each counter proof now also asserts the exact next value, min(0xFFFF, count + increment) in 17 bits, at every edge of the counter's clock (check ``counts``). It fails on release 1.2 and on a copy that counts one short.                                                                                            proofs ``late_count``, ``fire_drop_count``, ``timeout_count``, ``forced_count``, ``invalid_count`` (``counts``)
+V19 On release 1.2 the flag signals do not exist, so a proof that names them fails to elaborate. make check-proofs-fail then reports a failure that shows nothing about whether (a) to (c) catch a wrapping counter.                                                                                                                                                                                                                                        moderate The release 1.2 tasks bind the counter checks alone, without the flags, and ``make check-proofs-fail`` passes only if each ends in a counterexample to ``held`` or ``rises`` and to ``counts``.                                                                                                                       ``make check-proofs-fail``
+V20 The RTL compares with 12'hFFE and 16'hFFFE next to STATUS_W-wide counters. At another STATUS_W the compares no longer mark all ones less one.                                                                                                                                                                                                                                                                                                           minor    Write the constants from STATUS_W. No effect at 16, the width of the registers.                                                                                                                                                                                                                                       proofs at STATUS_W = 16
+V21 The flags and the new adder and mux logic are built from spare cells in metal only. Their function is checked, but their timing and whether they sit on a scan chain are not shown by the change.                                                                                                                                                                                                                                                       minor    Timed by sign-off run 16: the fix misses setup at ss and the slew limit, for want of spare cells near the counters (plan, the metal-only fix). The five flag flip-flops are in no scan chain, as the plan states for the spares.                                                                                      sign-off run 16 ``slack`` and ``electrical`` (open, in ``signoff/pending``)
+=== ======================================================================================================================================================================================================================================================================================================================================================================================================================================================= ======== ===================================================================================================================================================================================================================================================================================================================== ==================================================================================================================================================================================================================
