@@ -149,8 +149,10 @@ if {$::env(FIX_STEP) eq "global"} {
 }
 
 # Detailed route
+# Antennas are cured by metal bridges alone: the router's own cure puts diodes in place of filler cells, which a
+# change in metal only cannot have (run 16 had three)
 detailed_route -output_drc $out/fix_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -bridge_antennas
 check_antennas -report_file $out/antenna.txt
 write_db $out/5_2_fix.odb
 write_def $out/5_2_fix.def
