@@ -22,6 +22,8 @@ date       stage reached WNS (ns) TNS (ns) hold (ns) overflow DRC    cell area (
 2026-12-26 route, run 13 +0.130   0        +0.087    3,042    0      1,411,208       routed-balance
 2026-12-26 route, run 14 +0.163   0        +0.057    3,303    0      1,430,095       spares-decap
 2026-12-26 route, run 15 +0.160   0        +0.033    3,437    0      1,431,428       spares-decap
+2026-12-26 fix, run 16   -2.726   -16.83   +0.031    3,437    0      1,431,435       metal-fix
+2026-12-26 fix, run 17   -2.726   -16.83   +0.032    3,437    0      1,431,428       metal-fix
 ========== ============= ======== ======== ========= ======== ====== =============== ===============
 
 The global-route experiments that led to run 4 are tabled in the floorplan-closure record, and the clock-tree
@@ -30,6 +32,9 @@ and global-route experiments between runs 7 and 10 in the clock-closure record. 
 Runs 12 and 13 are clean-checkout ``make signoff`` runs, and run 13, of release 1.1, gave SIGNOFF PASS.
 Run 14, with the spare cells and decap, was a whole sign-off of a working tree's layout (SIGNOFF FAIL on
 antenna, slew and the record), and run 15, a clean-checkout ``make signoff`` of release 1.2, gave SIGNOFF PASS.
+Runs 16 and 17 are clean-checkout ``make signoff`` runs of release 1.3, the metal-only fix on release 1.2's
+rebuilt base layers: run 16 gave SIGNOFF FAIL (three antenna diodes in place of fill, and a frozen check
+that held the metal), and run 17 SIGNOFF OPEN, missing setup at ss and the slew limit.
 Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks. Clock tree
 slack is the flow's own on estimated wires (setup at ss, hold at ff). Routed runs give sign-off's worst
 setup and hold over every mode and corner, the global route's overflow and the markers of the kit's DRC deck.

@@ -11,11 +11,11 @@ pastel_ppf,die_aspect,1.0229
 pastel_ppf,excepted_endpoints,3984
 pastel_ppf,exceptions,16
 pastel_ppf,full_slot_bound,568
-pastel_ppf,hold_slack_ns,0.032746
+pastel_ppf,hold_slack_ns,0.031658
 pastel_ppf,max_delays_ns,9.259
 pastel_ppf,period_ns,9.259
-pastel_ppf,power_mw,225.291
-pastel_ppf,setup_slack_ns,0.16025
-pastel_ppf,synth_cells,87672
-pastel_ppf,timed_endpoints,100951
-pastel_ppf,wire_length_um,1.00942e+07
+pastel_ppf,power_mw,225.398
+pastel_ppf,setup_slack_ns,-2.7264
+pastel_ppf,synth_cells,87917
+pastel_ppf,timed_endpoints,100966
+pastel_ppf,wire_length_um,1.01436e+07

@@ -7,17 +7,57 @@ range-dependent reflectivity gain) and sends them to the packet DMA as 4,096-byt
 payloads on a 256-bit AXI4-Stream. It is one hardened level, `pastel_ppf`, on sky130hd
 at 108 MHz, with a core clock trunk feeding three regionally gated regions. Its base
 layers carry 90 clusters of spare cells for a fix in metal only and decap cells in every
-row gap that takes one. It is signed off: sign-off run 15, a `make signoff` from a clean
-checkout of commit e66f71d (release 1.2), gave SIGNOFF PASS in both modes at ss, tt and
-ff. The table below says what is met and what is open.
+row gap that takes one. Release 1.2 is signed off: sign-off run 15, a `make signoff` from
+a clean checkout of commit e66f71d, gave SIGNOFF PASS in both modes at ss, tt and ff.
+Release 1.3, in `rtl/`, makes the five error counters saturate and reads revision 0x02 in
+`ID`, as a fix in metal only on release 1.2's base layers. Its function is proved and
+simulated, but its layout misses setup at ss and the slew limit, so it is not signed off
+(sign-off run 17, below). The tables below say what is met and what is open.
 
-![routed layout of sign-off run 15](runs/2026-12-26-release-1.2-routed.png)
+![routed layout of release 1.3, sign-off run 17](runs/2026-12-26-release-1.3-routed.png)
 
-## Targets and results
+## Release 1.3: the metal-only fix
+
+Release 1.3 makes `LATE_COUNT`, `FIRE_DROP_COUNT`, `INVALID_COUNT`, `TIMEOUT_COUNT` and
+`FORCED_COUNT` stop at 0xFFFF until the core reset, keeps `BLOCK_COUNT` and
+`PAYLOAD_COUNT` wrapping, and sets the revision byte of `ID` to 0x02 (pastel-ppf interface,
+Registers). It is a change in metal only: the flow rebuilds release 1.2's base layers from
+its RTL, and `make fix` wires spare cells of release 1.2 into them and routes the touched
+nets again (the plan's section on the metal-only fix). Figures are from sign-off run 17, a
+`make signoff` from a clean checkout of commit 2528682
+(`runs/2026-12-26-metal-fix.rst`), unless the row names another source.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| saturation and revision | as the specification | `saturate_late` and `saturate_drop` pass, and fail on release 1.2's RTL; `registers` reads 0x50504602 | bench, `make check-bench-fails` |
+| counter proofs | proved | 7 of 7 by k-induction from the core reset: bounds, flags and exact next value of all five counters; each counter's proof fails on release 1.2's RTL | `make proofs`, `make check-proofs-fail` |
+| bench runs | all pass | 12 of 12, and all 12 on both netlists from four start states | sign-off `bench`, `gatesim` |
+| line and branch coverage | at least 90% | 99.4%, 98.7% | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
+| base layers | release 1.2's | every cell where run 15 had it | `make check-base` |
+| change in metal only | no cell added, moved, resized or removed | ports, base layers, pins, pin order and outline unchanged; 121 spare cells used, the 5 flag flip-flops named after their registers | sign-off `frozen` |
+| equivalence | proved | the final netlist against release 1.3's synthesis, and that against the RTL | sign-off `equiv`, `rtl`; `make equiv` |
+| router violations, DRC markers, antenna, LVS | clean | 0, 0, pass, pass | sign-off `routing`, `drc`, `antenna`, `lvs` |
+| setup, func, ss / tt / ff | at least 0 | **-2.726 ns** (25 endpoints, -16.83 ns in all) / +2.254 ns / +3.016 ns | sign-off `slack` (open) |
+| hold, func and shift | at least 0 | func +0.414 / +0.229 / +0.126 ns, shift +0.321 / +0.068 / +0.032 ns | sign-off `slack` |
+| slew and load | within the limits | **264 pins over the slew limit at ss** (worst 4.507 ns against 0.75), 12 over their load limit | sign-off `electrical` (open) |
+| `ahb_hrdata[1:0]` with the revision | setup at least 0 | +0.368 ns and +0.598 ns at ss | sign-off's setup report |
+| power, static IR drop | reported; at most 2% a rail | 225.4 mW, 1.46% (estimates) | sign-off `power`, `ir` |
+| global route overflow | 0 before detailed routing | 3,437, as release 1.2 (open) | global route |
+
+The five counters sit at the east edge of the centre band, where the base layers hold 10,
+40 and 70 spare logic cells within 150, 300 and 500 um of them, and the fix takes 100.
+Its compares therefore run up to 800 um from the counters, and its gates on their longest
+paths stand 85 to 350 um off their loads (`make fix-map`):
+
+![spare cells taken by the fix, by change](runs/2026-12-26-metal-fix-map.png)
+
+## Targets and results of release 1.2
 
 Figures are from sign-off run 15, a `make signoff` from a clean checkout of commit
 e66f71d (`runs/2026-12-26-spares-decap.rst`), unless the row names another source.
-Those marked "estimate" rest on the SRAMs' typical-only model.
+Those marked "estimate" rest on the SRAMs' typical-only model. The bench rows count the
+ten runs of release 1.2.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -52,7 +92,13 @@ Those marked "estimate" rest on the SRAMs' typical-only model.
 
 ## Status
 
-The block is signed off. Sign-off run 15, a `make signoff` from a clean checkout of
+Release 1.3 is open: its layout misses setup at ss by 2.726 ns and the slew limit on 264
+pins (sign-off run 17, rows `pastel_ppf:slack`, `pastel_ppf:electrical` and
+`route_setup_slow` of `signoff/pending`), for the reason the plan's section on the
+metal-only fix gives. Every other check of sign-off passed on it, and
+`runs/2026-12-26-metal-fix.rst` has the record.
+
+Release 1.2 is signed off. Sign-off run 15, a `make signoff` from a clean checkout of
 commit e66f71d, ended in SIGNOFF PASS with 29 checks passed, and the clock report, the
 stage table, the floorplan, pin and route checks, the equivalence proof and the hand-off
 views passed after it. Since release 1.1 (run 13) the base layers hold 90 clusters of
@@ -76,8 +122,10 @@ Flat timing across a hierarchy does not apply: pastel-ppf is one level.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2b1d6c8, the last change under `rtl/`; after freeze an RTL
-change needs a reason from a report, a review or a failing test. Synthesis gives 87,672
+The RTL of release 1.2 was frozen at commit 2b1d6c8. Release 1.3 changes it for the
+saturating counters and the revision (commit 77f1a98 and the flags of commit 541e811), and
+the base layers are built from release 1.2's RTL, which `make base-rtl` rebuilds from
+`rtl/` and checks against its checksums. The figures below are release 1.2's. Synthesis gives 87,672
 cells (87,684 instances with the twelve SRAMs) with 963,519 um2 of standard cells (the SRAMs add 3,414,462 um2), and 1,105,575 um2
 once every flip-flop is its scan twin. At 55% utilization of the area outside the banks
 and their halos this gives a core of 2,620.16 x 2,559.52 um and a die of 2,640.40 x
@@ -103,27 +151,31 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 | `make proofs` | the formal proofs that the five error counters saturate (pastel-ppf verification, Proofs) |
 | `make check-proofs-fail` | the counter checks of those proofs on release 1.2's RTL, each of which must end in a counterexample |
 | `make model` | the Murphi models of the reorder window (outside CI; needs the Debian package rumur) |
-| `make synth counts` | synthesis at full size and cells by unit |
+| `make check-bench-fails` | the two saturation runs on release 1.2's RTL, which must fail |
+| `make base-rtl` | release 1.2's RTL, from `rtl/` and the generated difference back to it (`scripts/base_rtl_patch.sh`), checked against its checksums |
+| `make synth counts` | synthesis of the base layers' RTL at full size, and cells by unit |
+| `make fix-synth` | synthesis of release 1.3's RTL, against which the fixed layout is proved |
 | `make place` | floorplan, power grid, scan, placement |
 | `make cts` | clock trunk, sub-taps and leaves, reset and scan-mode trees, repair |
 | `make global-route` | the global route, to judge a placement |
 | `make route` | detailed route, the clock balanced on the extracted routes, ECO rounds in both modes, fillers |
-| `make gds` | the GDS with the SRAMs merged |
+| `make check-base` | the rebuilt base layers' cells against release 1.2's as signed off |
+| `make fix` | the metal-only fix of release 1.3 on the routed base layers, the final layout |
+| `make fix-map` | where the fix's spare cells are, by change |
+| `make gds` | the GDS of the final layout with the SRAMs merged |
 | `make clock-report` | clock arrivals and skew by region at every corner and mode (`runs/clock_report.txt`) |
 | `make clock-stages` | the clock paths stage by stage, with sign-off's parasitics |
 | `make decap-budget` | switching charge per clock edge against the decap that the row gaps take, by floorplan area (`runs/decap_budget.txt`; see the plan's decoupling budget) |
-| `make equiv` | the routed netlist proved equal to the synthesized one, and that to the RTL unit by unit |
+| `make equiv` | the final netlist proved equal to release 1.3's synthesis, and that to the RTL unit by unit |
 | `make views` | the hand-off views in `build/flow/handoff/`, each loaded back (see the integration notes) |
 | `make ci` | the landing checks |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the clock report and stage table, the project's own checks, the equivalence proof and the views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
-A clean checkout of commit e66f71d ran `make signoff SIGNOFF_ARGS=--record` to the end
-(run 15) in 68 minutes, with nothing reused from an earlier build: sign-off gave SIGNOFF
-PASS, and the clock report, stage table, floorplan, pin and route checks, the equivalence
-proof and the hand-off views passed after it. `.ci/run` with an empty HOME passed on a
-fresh clone of 64f8885 in 35 minutes, beside run 15's sign-off on the same machine, and
-on a fresh clone of 1d7a0a1, which adds only documents, run records and the text of the
-open row in `signoff/pending`, in 30.4 minutes on its own.
+A clean checkout of commit 2528682 ran `make signoff SIGNOFF_ARGS=--record` to the end
+(run 17) in 65 minutes, with nothing reused from an earlier build: sign-off gave SIGNOFF
+OPEN with slack and electrical open, and the base check, clock report, stage table,
+floorplan, pin and route checks, the equivalence proof and the hand-off views passed after
+it. CICI
 
 The recipe of `make signoff` ends with a line that says how the run ended, and with a
 status to match:
@@ -138,8 +190,9 @@ Make turns every failed recipe into an exit of its own of 2, so `make signoff` e
 for a clean run and with 2 for the other two, and make's message after that line gives the
 recipe's status (`Error 2` for open items, `Error 1` for a failure). The sign-off
 command's own verdict line, further up, tells SIGNOFF PASS from SIGNOFF OPEN, so open items
-after SIGNOFF PASS are the project's own. While the global route overflow is listed, a `make signoff` of the current tree ends with
-`make signoff: open items: route_global_overflow`, as run 15 did, after SIGNOFF PASS.
+after SIGNOFF PASS are the project's own. While release 1.3's timing and the global route overflow are listed, a `make signoff` of
+the current tree ends with `make signoff: open items: pastel_ppf:slack pastel_ppf:electrical
+route_global_overflow route_setup_slow`, as run 17 did, after SIGNOFF OPEN.
 
 ## Documents
 
