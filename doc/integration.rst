@@ -13,8 +13,9 @@ Hand-off views
 
 ``make views`` builds every view from the routed layout into ``build/flow/handoff/`` and
 reads each one back with the tool that takes it; it fails if one does not load. The
-figures of these notes come from sign-off run 15, a ``make signoff`` from a clean
-checkout of commit e66f71d (release 1.2).
+views are those of the final layout, release 1.3's metal-only fix, which is not signed off
+(see Revision below). The figures of these notes come from sign-off run 15, a ``make
+signoff`` from a clean checkout of commit e66f71d (release 1.2), the signed-off layout.
 
 =============================================== ===================================================== ===========================
 view                                            file                                                  read back by

@@ -632,10 +632,11 @@ routed           written by sign-off from ``files.def``, the routed        10 of
 ``gatesim`` passed 20 of 20 items in sign-off run 15, a ``make signoff`` from a clean checkout
 of e66f71d, with the spare cells in the routed netlist, as it had in run 13.
 
-The two saturation runs came after run 15 and have not yet run on a netlist. The netlists simulate
-about 7.5 us of simulated time a second (``timeout``, 296 us, takes 40 s), so ``saturate_drop`` will
-take about 83 s and ``saturate_late`` about 11 s for each netlist and start state. That brings the
-twelve runs to about 300 s a simulation, against 208 s for the first ten.
+In sign-off run 17 (release 1.3, a ``make signoff`` from a clean checkout of 2528682)
+``gatesim`` passed 24 of 24 items: all twelve runs, the two saturation runs among them, passed
+on the synthesis of release 1.3's RTL and on the netlist of the metal-only fix, from three
+random starts and from all ones. The saturation runs of that commit are the first versions,
+without the reads at exactly 0xFFFF and the counting after a core reset that came later.
 
 Before the scan outputs were gated, the placed and stitched netlist failed every run at cycle
 13, because the chain ends drove ``scan_out`` directly and it read 0x0000a4 in functional mode
