@@ -212,11 +212,6 @@ def options_for(inverted):
     return {"nor2": False, "or2": True, "mux2": True} if inverted else {"and2": False, "mux2": False, "nand2": True}
 
 
-def fast(inverted, want):
-    """Gates that give the AND of two literals of this form, as a net of the wanted form, in one stage."""
-    return [kind for kind, result in options_for(inverted).items() if result == want]
-
-
 # A spare gate's output is weak on a long wire (a nor2_2 rose in 3 ns over 0.2 pF at ss), so an input that comes
 # from farther than this takes a spare buffer beside its source
 LONG_UM = 200
@@ -344,10 +339,6 @@ def conjoin_all(signals, label):
 
 def disjoin(first, second, label, inst=None):
     return conjoin(first.flipped(), second.flipped(), label, inst).flipped()
-
-
-def matched(signal, inverted, label):
-    return signal if signal.inverted == inverted else invert(signal, label)
 
 
 class Both:
@@ -628,22 +619,6 @@ def flag_output(label, spare):
     net = f"fix_{label}_{nets_made}"
     edits.append(("output", spare.getName(), "Q", net))
     return net
-
-
-def masked(entry, full, level, label, inst=None):
-    """The entry held at level while the flag is set: entry AND NOT flag, or entry OR flag."""
-    def connect(kind, spare):
-        pins = {"S": full.net, "A0": entry.net}
-        if kind == "mux2" and level == 1:
-            pins["A1"] = tie(spare, "HI").getName()
-        return pins if kind == "mux2" else {"A": entry.net, "B": full.net}
-    if level == 1 and (inst is None or master_kind(inst) in ("mux2", "or2")):
-        net, _, where = gate(["or2", "mux2"], entry.where, connect, label, inst)
-        return Signal(net, False, where)
-    if level == 0 and (inst is None or master_kind(inst) == "mux2"):
-        net, _, where = gate(["mux2"], entry.where, connect, label, inst)
-        return Signal(net, False, where)
-    return conjoin(entry, full.flipped(), label, inst) if level == 0 else disjoin(entry, full, label, inst)
 
 
 # Gates on the longest paths: AND, OR or AND NOT of two positive nets, from one spare gate (and2, or2, mux2) or,
