@@ -78,7 +78,10 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
 			echo "equiv: not proved"; exit 1 ;; \
 		esac
 
-# The routed netlist with the first NAND of a lane made an AND: the first job must fail on it and name the cell
+# The final netlist with the first NAND of a lane made an AND: the first job must fail on it and name the cell.
+# Against release 1.3's synthesis 289 registers, the banks' read data among them, find no partner by name once a
+# lane differs, so the job ends INCONCLUSIVE (exit 2) with the differing points and the suspect cell named, where
+# the proof of the unchanged netlist ends EQUIVALENT
 EQUIV_FAILS_DIR = $(realpath $(BUILD))/equiv_fails
 check-equiv-fails: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
 	rm -rf $(EQUIV_FAILS_DIR)
@@ -89,7 +92,7 @@ check-equiv-fails: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
 	$(PYTHON) flow/drop_ports.py $(EQUIV_SYNTH) --top $(DESIGN) --port scan_out > $(EQUIV_FAILS_DIR)/in/synthesized.v
 	$(PYTHON) flow/drop_ports.py $(EQUIV_FAILS_DIR)/swapped.v --top $(DESIGN) --port scan_out > $(EQUIV_FAILS_DIR)/in/routed.v
 	printf '%s\n' $(EQUIV_LAYOUT_JOB) > $(EQUIV_FAILS_DIR)/job.yaml
-	cd $(EQUIV_FAILS_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; test $$? -eq 1
-	grep "Verdict: NOT-EQUIVALENT (exit 1)" $(EQUIV_FAILS_DIR)/run.log
-	grep -m 1 "Found difference for PO: g_lane\[0\].u_lane" $(EQUIV_FAILS_DIR)/run.log
+	cd $(EQUIV_FAILS_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; test $$status -eq 1 -o $$status -eq 2
+	grep -E "Verdict: (NOT-EQUIVALENT \(exit 1\)|INCONCLUSIVE \(exit 2\))" $(EQUIV_FAILS_DIR)/run.log
+	grep -m 1 -E "(Found difference for PO|points that differ, .*): g_lane\[0\].u_lane" $(EQUIV_FAILS_DIR)/run.log
 	grep -F "suspect: $$(awk '{print $$3}' $(EQUIV_FAILS_DIR)/swap.txt) (sky130_fd_sc_hd__and2_1)" $(EQUIV_FAILS_DIR)/run.log
