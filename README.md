@@ -175,7 +175,9 @@ A clean checkout of commit 2528682 ran `make signoff SIGNOFF_ARGS=--record` to t
 (run 17) in 65 minutes, with nothing reused from an earlier build: sign-off gave SIGNOFF
 OPEN with slack and electrical open, and the base check, clock report, stage table,
 floorplan, pin and route checks, the equivalence proof and the hand-off views passed after
-it. CICI
+it. `.ci/run` with an empty HOME passed on a fresh clone of 75bc82e in 34 minutes; the
+commits between 2528682 and 75bc82e change the bench's saturation runs, the proofs, the
+equivalence failure check, the fix map and documents, and were not run through `make signoff`.
 
 The recipe of `make signoff` ends with a line that says how the run ended, and with a
 status to match:
