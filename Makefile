@@ -240,6 +240,16 @@ $(FIX_DIR)/fix_map.png: $(FINAL_DEF) scripts/fix_map.py
 	$(PYTHON) scripts/fix_map.py --def $(ROUTED_DEF) --edits $(FIX_EDITS) --scale 2.5 --out $(FIX_DIR)/fix_map.ppm
 	convert $(FIX_DIR)/fix_map.ppm -strip $@
 
+# Reach of the error counters' bits over the spare cells at the slew limit, and which clusters the fix's other
+# gates take from the bits that rely on them
+.PHONY: fix-reach
+fix-reach: $(FIX_DIR)/reach.txt
+
+$(FIX_DIR)/reach.txt: $(FINAL_DEF) scripts/fix_reach.py
+	BASE_DEF=$(ROUTED_DEF) $(ODB_PYTHON) scripts/fix_reach.py --edits $(FIX_EDITS) --out $@ \
+		> $(FIX_DIR)/reach.log 2>&1 || { tail -20 $(FIX_DIR)/reach.log; exit 1; }
+	grep -v "^#" $@
+
 # GDS: the final DEF streamed with the layouts of the kit's cells and the SRAM
 GDS_DIR := $(BUILD)/gds
 GDS := $(GDS_DIR)/$(DESIGN).gds
