@@ -401,9 +401,23 @@ die edge 60 um away. Within 150, 300 and 500 um of them the base layers hold 10,
 logic cells, because the clusters stand 240 um apart all over the die. The compares therefore
 run up to 800 um from the counters, and the gates on the counters' longest paths stand 85 to
 350 um from their loads. The fix's function is proved equal to the new RTL, and its routes are
-clean, but it misses setup at ss and the slew limit (the run record of sign-off run 16 gives the
-figures). A metal-only fix of this size at the east edge would need about three times the spare
-cells within 300 um of the counters, or the change would have to go into the base layers.
+clean, but it misses setup at ss and the slew limit (the run record of sign-off runs 16 and 17
+gives the figures). Four later versions of the patch script, tabled in that record, gain on the
+counters' own paths and on the compares but leave the late and invalid counts' longest paths or
+the slew limit open in every one. The binding limit is the spares within reach: most counter
+bits can load a new wire for 150 to 250 um within the slew limit, and within 110 um of the late
+and invalid counts the base layers hold two clusters of ten logic gates, which the gates on those
+counts' longest paths and eleven bits of the timeout count all need.
+
+What a fix of this kind needs is spare gates beside each group of status counters rather than
+on a uniform grid: within about 80 um of the late, fire drop and invalid counts at least 20
+logic gates, four of them or2 or mux2 and six inverters, and within that distance of the
+timeout and forced counts about 14 inputs of AND-capable gates each. A further change of these
+counters should also use the register structure that the record's attempt B times: a register
+that holds, a cycle late, whether the count's upper bits (15 to 1, or 15 to 5 for the late and
+invalid counts) were all ones, with the full term taken from it and the lowest of those bits.
+That term is exact, since a count cannot grow past its low part's range in a cycle or wrap, and
+it takes the wide compare off every critical path.
 
 Budgets
 -------

@@ -35,6 +35,8 @@ antenna, slew and the record), and run 15, a clean-checkout ``make signoff`` of 
 Runs 16 and 17 are clean-checkout ``make signoff`` runs of release 1.3, the metal-only fix on release 1.2's
 rebuilt base layers: run 16 gave SIGNOFF FAIL (three antenna diodes in place of fill, and a frozen check
 that held the metal), and run 17 SIGNOFF OPEN, missing setup at ss and the slew limit.
+Four later versions of the fix's patch script, timed by the fix step alone on the same base layers and not
+run through sign-off, are tabled in the metal-fix record (section Later attempts on the patch).
 Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks. Clock tree
 slack is the flow's own on estimated wires (setup at ss, hold at ff). Routed runs give sign-off's worst
 setup and hold over every mode and corner, the global route's overflow and the markers of the kit's DRC deck.

@@ -92,11 +92,19 @@ ten runs of release 1.2.
 
 ## Status
 
-Release 1.3 is open: its layout misses setup at ss by 2.726 ns and the slew limit on 264
-pins (sign-off run 17, rows `pastel_ppf:slack`, `pastel_ppf:electrical` and
-`route_setup_slow` of `signoff/pending`), for the reason the plan's section on the
-metal-only fix gives. Every other check of sign-off passed on it, and
-`runs/2026-12-26-metal-fix.rst` has the record.
+Release 1.3 is not signed off, and no attempt has closed it on these base layers: its
+layout misses setup at ss by 2.726 ns and the slew limit on 264 pins (sign-off run 17,
+rows `pastel_ppf:slack`, `pastel_ppf:electrical` and `route_setup_slow` of
+`signoff/pending`). Every other check of sign-off passed on it. Four later versions of the
+patch script (section "Later attempts on the patch" of `runs/2026-12-26-metal-fix.rst`,
+patches in `runs/2026-12-26-fix-attempts/`, timed by the fix step only) gained up to 1.1 ns
+on the counters' own paths and met the wide compares on the global routes (attempt B), but
+each left the late and invalid counts' longest paths or the slew limit open. The reason is
+the spares within reach (`make fix-reach`): within 110 um of those counts the base layers
+hold two clusters of ten logic gates, which their longest paths and eleven bits of the
+timeout count all need. Closing release 1.3 needs the change in the base layers, or a base
+with spare gates beside the counters; the plan's section on the metal-only fix says what
+such a base should hold.
 
 Release 1.2 is signed off. Sign-off run 15, a `make signoff` from a clean checkout of
 commit e66f71d, ended in SIGNOFF PASS with 29 checks passed, and the clock report, the
@@ -162,6 +170,7 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 | `make check-base` | the rebuilt base layers' cells against release 1.2's as signed off |
 | `make fix` | the metal-only fix of release 1.3 on the routed base layers, the final layout |
 | `make fix-map` | where the fix's spare cells are, by change |
+| `make fix-reach` | which spare clusters each counter bit of the compares can reach within the slew limit, and which the fix takes for other gates |
 | `make gds` | the GDS of the final layout with the SRAMs merged |
 | `make clock-report` | clock arrivals and skew by region at every corner and mode (`runs/clock_report.txt`) |
 | `make clock-stages` | the clock paths stage by stage, with sign-off's parasitics |
