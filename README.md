@@ -12,7 +12,9 @@ a clean checkout of commit e66f71d, gave SIGNOFF PASS in both modes at ss, tt an
 Release 1.3, in `rtl/`, makes the five error counters saturate and reads revision 0x02 in
 `ID`, as a fix in metal only on release 1.2's base layers. Its function is proved and
 simulated, but its layout misses setup at ss and the slew limit, so it is not signed off
-(sign-off run 17, below). The tables below say what is met and what is open.
+(sign-off run 17, below), and later versions of the patch found no way to close it: the
+base layers hold too few spare gates within reach of the counters. The tables below say
+what is met and what is open.
 
 ![routed layout of release 1.3, sign-off run 17](runs/2026-12-26-release-1.3-routed.png)
 
