@@ -186,9 +186,10 @@ A clean checkout of commit 2528682 ran `make signoff SIGNOFF_ARGS=--record` to t
 (run 17) in 65 minutes, with nothing reused from an earlier build: sign-off gave SIGNOFF
 OPEN with slack and electrical open, and the base check, clock report, stage table,
 floorplan, pin and route checks, the equivalence proof and the hand-off views passed after
-it. `.ci/run` with an empty HOME passed on a fresh clone of 75bc82e in 34 minutes; the
-commits between 2528682 and 75bc82e change the bench's saturation runs, the proofs, the
-equivalence failure check, the fix map and documents, and were not run through `make signoff`.
+it. `.ci/run` with an empty HOME passed on a fresh clone of 86b11c5 in 41 minutes; the
+commits between 2528682 and 86b11c5 change the bench's saturation runs, the proofs, the
+equivalence failure check, the fix map, the fix reach report and documents, and were not
+run through `make signoff`, since none changes the layout.
 
 The recipe of `make signoff` ends with a line that says how the run ended, and with a
 status to match:
