@@ -1,7 +1,7 @@
 # Equivalence of the routed netlist with the RTL, by eqcheck, in two steps
 #
-# The final netlist, the base layers with the metal-only fix, is proved against the synthesis of release 1.3's RTL,
-# register by register, since both keep the names of the RTL's registers (the fix gives its flag flip-flops theirs). The scan outputs come off both netlists and scan_en is held at 0, so the scan
+# The routed netlist is proved against the synthesized one, register by register, since both keep the names
+# of the RTL's registers. The scan outputs come off both netlists and scan_en is held at 0, so the scan
 # flip-flops compare as the plain ones. The synthesized netlist is then proved against the RTL on its kept
 # hierarchy by tools/equiv_units.py: the top with its units as boxes, then each module that synthesis built
 # for a unit against that unit's RTL. One flat job against the whole RTL ended undecided within its 15-minute
@@ -13,8 +13,7 @@
 
 EQCHECK := eqcheck
 EQUIV_DIR = $(realpath $(BUILD))/equiv
-EQUIV_NETLIST ?= $(FINAL_NETLIST)
-EQUIV_SYNTH ?= $(FIX_SYNTH_NETLIST)
+EQUIV_NETLIST ?= $(ROUTE_DIR)/$(DESIGN).v
 EQUIV_BUDGET_S := 300
 EQUIV_CLOCKS := core_clk, rx_clk, hclk, scan_clk
 EQUIV_LIBS = '$(SLOW_LIB)', '$(abspath $(SRAM_LIB))'
@@ -40,12 +39,12 @@ EQUIV_UNITS := port_front ingress_writer written_map bank_ram firing_table commi
 	packer ahb_regs cfg_sync reset_ctrl wave_pipe
 
 .PHONY: equiv check-equiv-fails
-equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/layout/in $(EQUIV_DIR)/synthesis/in
 
 # Routed against synthesized
-	$(PYTHON) flow/drop_ports.py $(EQUIV_SYNTH) --top $(DESIGN) --port scan_out > $(EQUIV_DIR)/layout/in/synthesized.v
+	$(PYTHON) flow/drop_ports.py $(SYNTH_NETLIST) --top $(DESIGN) --port scan_out > $(EQUIV_DIR)/layout/in/synthesized.v
 	$(PYTHON) flow/drop_ports.py $(EQUIV_NETLIST) --top $(DESIGN) --port scan_out > $(EQUIV_DIR)/layout/in/routed.v
 	printf '%s\n' $(EQUIV_LAYOUT_JOB) > $(EQUIV_DIR)/layout/job.yaml
 	cd $(EQUIV_DIR)/layout && $(EQCHECK) --config job.yaml > run.log 2>&1; echo $$? > $(EQUIV_DIR)/layout/status
@@ -78,21 +77,18 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
 			echo "equiv: not proved"; exit 1 ;; \
 		esac
 
-# The final netlist with the first NAND of a lane made an AND: the first job must fail on it and name the cell.
-# Against release 1.3's synthesis 289 registers, the banks' read data among them, find no partner by name once a
-# lane differs, so the job ends INCONCLUSIVE (exit 2) with the differing points and the suspect cell named, where
-# the proof of the unchanged netlist ends EQUIVALENT
+# The routed netlist with the first NAND of a lane made an AND: the first job must fail on it and name the cell
 EQUIV_FAILS_DIR = $(realpath $(BUILD))/equiv_fails
-check-equiv-fails: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
+check-equiv-fails: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_FAILS_DIR)
 	mkdir -p $(EQUIV_FAILS_DIR)/in
 	$(PYTHON) flow/swap_cell.py $(EQUIV_NETLIST) --cell sky130_fd_sc_hd__nand2_1 --within 'g_lane[0].u_lane/' \
 		--to sky130_fd_sc_hd__and2_1 --pin Y=X > $(EQUIV_FAILS_DIR)/swapped.v 2> $(EQUIV_FAILS_DIR)/swap.txt \
 		|| { cat $(EQUIV_FAILS_DIR)/swap.txt; exit 1; }
-	$(PYTHON) flow/drop_ports.py $(EQUIV_SYNTH) --top $(DESIGN) --port scan_out > $(EQUIV_FAILS_DIR)/in/synthesized.v
+	$(PYTHON) flow/drop_ports.py $(SYNTH_NETLIST) --top $(DESIGN) --port scan_out > $(EQUIV_FAILS_DIR)/in/synthesized.v
 	$(PYTHON) flow/drop_ports.py $(EQUIV_FAILS_DIR)/swapped.v --top $(DESIGN) --port scan_out > $(EQUIV_FAILS_DIR)/in/routed.v
 	printf '%s\n' $(EQUIV_LAYOUT_JOB) > $(EQUIV_FAILS_DIR)/job.yaml
-	cd $(EQUIV_FAILS_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; test $$status -eq 1 -o $$status -eq 2
-	grep -E "Verdict: (NOT-EQUIVALENT \(exit 1\)|INCONCLUSIVE \(exit 2\))" $(EQUIV_FAILS_DIR)/run.log
-	grep -m 1 -E "(Found difference for PO|points that differ, .*): g_lane\[0\].u_lane" $(EQUIV_FAILS_DIR)/run.log
+	cd $(EQUIV_FAILS_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; test $$? -eq 1
+	grep "Verdict: NOT-EQUIVALENT (exit 1)" $(EQUIV_FAILS_DIR)/run.log
+	grep -m 1 "Found difference for PO: g_lane\[0\].u_lane" $(EQUIV_FAILS_DIR)/run.log
 	grep -F "suspect: $$(awk '{print $$3}' $(EQUIV_FAILS_DIR)/swap.txt) (sky130_fd_sc_hd__and2_1)" $(EQUIV_FAILS_DIR)/run.log

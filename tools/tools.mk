@@ -14,6 +14,8 @@ ODB_PYTHON = $(OPENROAD) -no_splash -threads $(THREADS) -exit -python
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
 KLAYOUT := klayout
 
-# Repair rounds on the routed layout, in laypnr's own commands, sourced by flow/route.tcl
+# Repair rounds on the routed layout, in laypnr's own commands, sourced by flow/route.tcl, and its setting for
+# the repairs of placement and the clock tree, sourced by flow/place.tcl and flow/clock_repair.tcl
 ECO_SCRIPT := tools/eco.tcl
-export ECO_SCRIPT
+REPAIR_HOOKS := tools/repair_hooks.tcl
+export ECO_SCRIPT REPAIR_HOOKS
