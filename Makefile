@@ -15,16 +15,17 @@ RTL_FILES := $(shell $(PYTHON) flow/rtl_files.py)
 
 export THREADS DESIGN PLATFORM_DIR TECH_LEF CELL_LEF RC_SETTINGS SLOW_LIB FAST_LIB SRAM SRAM_LIB SRAM_LEF
 export FUNC_SDC SHIFT_SDC DONT_USE KEEP_MODULES RESETS FLOW_DIR
-export PLACE_UTILIZATION MAX_ASPECT WEST_BAND EAST_BAND NORTH_STRIP SOUTH_STRIP CHANNEL CENTRE_BAND COLUMN_GAP
+export PLACE_UTILIZATION MAX_ASPECT FROZEN_CORE_WIDTH FROZEN_CORE_HEIGHT WEST_BAND EAST_BAND NORTH_STRIP SOUTH_STRIP CHANNEL CENTRE_BAND COLUMN_GAP
 export MACRO_HALO CORE_MARGIN TAP_CELL TAP_DISTANCE PIN_LAYER_WEST_EAST PIN_LAYER_NORTH_SOUTH
 export MET5_WIDTH MET5_PITCH MET5_OFFSET MET4_WIDTH MET4_PITCH MET4_OFFSET MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-export PLACE_DENSITY PLACE_PADDING PLACE_SEED SLEW_MARGIN CAP_MARGIN PLACE_SETUP_MARGIN DONT_USE_PLACE SPARE_PITCH SPARE_CELLS
+export PLACE_DENSITY PLACE_PADDING PLACE_SEED SLEW_MARGIN CAP_MARGIN PLACE_SETUP_MARGIN DONT_USE_PLACE SPARE_PITCH SPARE_CELLS \
+	SPARE_GROUPS SPARE_GROUP_MARGIN GROUP_SPARE_CELLS
 export TYPICAL_LIB SRAM_POWER_W SUPPLY_VOLTS
-export CLOCK_LAYERS CLOCK_LAYERS_NDR TRUNK_BUFFER TRUNK_INVERTER TRUNK_STEP TAP_SINKS TAP_REACH LEAF_SINKS LEAF_REACH LEAF_BUFFER BRANCH_LOADS FAN_LOADS TRUNK_LOADS RESET_LOADS RESET_REACH RESET_STEP TREE_BUFFERS TREE_MAX_SLEW TREE_MAX_SKEW
+export CLOCK_LAYERS CLOCK_LAYERS_NDR CORE_CLOCK_MUX TRUNK_BUFFER TRUNK_INVERTER TRUNK_STEP TAP_SINKS TAP_REACH LEAF_SINKS LEAF_REACH LEAF_BUFFER BRANCH_LOADS FAN_LOADS TRUNK_LOADS RESET_LOADS RESET_REACH RESET_STEP TREE_BUFFERS TREE_MAX_SLEW TREE_MAX_SKEW
 export BALANCE_CELLS BALANCE_COARSE BALANCE_FINE BALANCE_ROUNDS BALANCE_ROUTED_ROUNDS CLOCK_SETUP_MARGIN HOLD_MARGIN
 export ROUTE_ADJUSTMENTS ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN SHIFT_HOLD_MARGIN DIODE_CELL ANTENNA_MARGIN ROUTE_ITERATIONS SRAM_NET_LAYERS DRIVE_BUFFER DECAP_CELLS FILL_CELLS RCX_RULES_SLOW RCX_RULES_TYPICAL RCX_RULES_FAST VIA_OHMS
 
-FLOOR_SETTINGS := $(PLACE_UTILIZATION) $(MAX_ASPECT) $(WEST_BAND) $(EAST_BAND) $(NORTH_STRIP) $(SOUTH_STRIP) \
+FLOOR_SETTINGS := $(PLACE_UTILIZATION) $(MAX_ASPECT) $(FROZEN_CORE_WIDTH) $(FROZEN_CORE_HEIGHT) $(WEST_BAND) $(EAST_BAND) $(NORTH_STRIP) $(SOUTH_STRIP) \
 	$(CHANNEL) $(CENTRE_BAND) $(COLUMN_GAP) $(MACRO_HALO) $(CORE_MARGIN) $(TAP_CELL) $(TAP_DISTANCE) \
 	$(PIN_LAYER_WEST_EAST) $(PIN_LAYER_NORTH_SOUTH) $(MET5_WIDTH) $(MET5_PITCH) $(MET5_OFFSET) \
 	$(MET4_WIDTH) $(MET4_PITCH) $(MET4_OFFSET)
@@ -46,9 +47,9 @@ $(SRAM_LIB) $(SRAM_LEF) $(CELL_LEF) &: $(VIEWS_DIR)/inputs.sha
 	$(PYTHON) flow/macro_views.py --lib $(KIT_SRAM_LIB) --lef $(KIT_SRAM_LEF) --out $(VIEWS_DIR)
 	$(PYTHON) flow/cell_views.py --lef $(KIT_CELL_LEF) --gds $(KIT_CELL_GDS) --out $(VIEWS_DIR)
 
-# Base RTL
-# The base layers are release 1.2's layout, built from its RTL: rtl/ with the change of release 1.3 taken back.
-# The checksums make sure that the files are release 1.2's to the byte, so that the base layers come out the same.
+# Release 1.2's RTL
+# rtl/ with the change of release 1.3 taken back, checked against release 1.2's checksums, on which the counter
+# proofs and the saturation runs must fail
 BASE_RTL_DIR := $(BUILD)/base_rtl
 BASE_PATCH := flow/release-1.2-rtl.patch
 BASE_SUMS := flow/release-1.2-rtl.sha256
@@ -64,38 +65,22 @@ $(BASE_RTL_DIR)/rtl.done: $(RTL_FILES) $(BASE_PATCH) $(BASE_SUMS)
 	grep -v '^#' $(BASE_SUMS) | (cd $(BASE_RTL_DIR) && sha256sum --quiet --strict -c -)
 	touch $@
 
-# Synthesis, of the base layers' RTL and of release 1.3's, against which the fixed layout is proved
+# Synthesis
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
-FIX_SYNTH_DIR := $(BUILD)/fix_synth
-FIX_SYNTH_NETLIST := $(FIX_SYNTH_DIR)/$(DESIGN).v
-.PHONY: fix-synth
 synth: $(SYNTH_NETLIST)
-fix-synth: $(FIX_SYNTH_NETLIST)
 counts: $(SYNTH_DIR)/unit_cells.rst
 
-SYNTH_VALUES = --value "$(THREADS) $(DONT_USE) $(KEEP_MODULES) $(RESETS) $(SLOW_LIB) $(TECH_LEF) $(KIT_CELL_LEF)"
-
-$(SYNTH_DIR)/inputs.sha: $(SRAM_LIB) $(BASE_RTL_DIR)/rtl.done FORCE
-	@$(PYTHON) flow/stamp.py $@ $(BASE_RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF) $(SYNTH_VALUES)
-
-$(FIX_SYNTH_DIR)/inputs.sha: $(SRAM_LIB) FORCE
-	@$(PYTHON) flow/stamp.py $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF) $(SYNTH_VALUES)
-
-# Arguments: the stage's folder and its RTL
-define synthesize
-	mkdir -p $(1)
-	printf '%s\n' $(abspath $(2)) > $(1)/rtl.list
-	SYNTH_OUT=$(1) RTL_LIST=$(1)/rtl.list TOP=$(DESIGN) SDC=$(FUNC_SDC) CELL_LEF=$(KIT_CELL_LEF) \
-		$(SYNTHESIZE) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
-	grep -E "FLOW-04[0-2]" $(1)/synth.log || true
-endef
+$(SYNTH_DIR)/inputs.sha: $(SRAM_LIB) FORCE
+	@$(PYTHON) flow/stamp.py $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF) \
+		--value "$(THREADS) $(DONT_USE) $(KEEP_MODULES) $(RESETS) $(SLOW_LIB) $(TECH_LEF) $(KIT_CELL_LEF)"
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
-	$(call synthesize,$(SYNTH_DIR),$(BASE_RTL_FILES))
-
-$(FIX_SYNTH_NETLIST): $(FIX_SYNTH_DIR)/inputs.sha
-	$(call synthesize,$(FIX_SYNTH_DIR),$(RTL_FILES))
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/rtl.list
+	SYNTH_OUT=$(SYNTH_DIR) RTL_LIST=$(SYNTH_DIR)/rtl.list TOP=$(DESIGN) SDC=$(FUNC_SDC) CELL_LEF=$(KIT_CELL_LEF) \
+		$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
 
 $(SYNTH_DIR)/unit_cells.rst: $(SYNTH_NETLIST) flow/unit_cells.py
 	$(PYTHON) flow/unit_cells.py $(SYNTH_NETLIST) --top $(DESIGN) --out $@
@@ -118,13 +103,13 @@ $(FLOOR_DIR)/1_scan.def: $(FLOOR_DIR)/inputs.sha
 
 # Placement: global, scan stitch by location, then repair and detailed placement
 PLACE_DIR := $(BUILD)/place
-PLACE_SETTINGS := $(PLACE_DENSITY) $(PLACE_PADDING) $(PLACE_SEED) $(SPARE_PITCH) $(SPARE_CELLS) $(SLEW_MARGIN) $(CAP_MARGIN) $(PLACE_SETUP_MARGIN) $(DONT_USE_PLACE) \
+PLACE_SETTINGS := $(PLACE_DENSITY) $(PLACE_PADDING) $(PLACE_SEED) $(SPARE_PITCH) $(SPARE_CELLS) $(SPARE_GROUP_MARGIN) $(GROUP_SPARE_CELLS) $(SLEW_MARGIN) $(CAP_MARGIN) $(PLACE_SETUP_MARGIN) $(DONT_USE_PLACE) \
 	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 place: $(PLACE_DIR)/2_place.def
 
 $(PLACE_DIR)/inputs.sha: $(FLOOR_DIR)/1_scan.def FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOOR_DIR)/1_scan.def $(SYNTH_NETLIST) $(FUNC_SDC) $(CELL_LEF) flow/place.tcl flow/anchors.tcl \
-		flow/scan_stitch.py flow/spares.tcl flow/netlist.py flow/place_timing.tcl flow/paths_by_unit.py --value "$(PLACE_SETTINGS)"
+		flow/scan_stitch.py flow/spares.tcl $(SPARE_GROUPS) $(REPAIR_HOOKS) flow/netlist.py flow/place_timing.tcl flow/paths_by_unit.py --value "$(PLACE_SETTINGS)"
 
 $(PLACE_DIR)/2_place.def: $(PLACE_DIR)/inputs.sha
 	mkdir -p $(PLACE_DIR)
@@ -144,7 +129,7 @@ $(PLACE_DIR)/2_place.def: $(PLACE_DIR)/inputs.sha
 
 # Clock structure: muxes, trunk, taps and trees, the scan clock lined up in shift, then repair at both corners
 CTS_DIR := $(BUILD)/cts
-CTS_SETTINGS := $(CLOCK_LAYERS) $(CLOCK_LAYERS_NDR) $(TRUNK_BUFFER) $(TRUNK_INVERTER) $(TRUNK_STEP) $(TAP_SINKS) $(TAP_REACH) $(LEAF_SINKS) $(LEAF_REACH) $(LEAF_BUFFER) \
+CTS_SETTINGS := $(CLOCK_LAYERS) $(CLOCK_LAYERS_NDR) $(CORE_CLOCK_MUX) $(TRUNK_BUFFER) $(TRUNK_INVERTER) $(TRUNK_STEP) $(TAP_SINKS) $(TAP_REACH) $(LEAF_SINKS) $(LEAF_REACH) $(LEAF_BUFFER) \
 	$(BRANCH_LOADS) $(FAN_LOADS) $(TRUNK_LOADS) $(RESET_LOADS) $(RESET_REACH) $(RESET_STEP) $(TREE_BUFFERS) \
 	$(TREE_MAX_SLEW) $(TREE_MAX_SKEW) $(BALANCE_CELLS) $(BALANCE_COARSE) $(BALANCE_FINE) $(BALANCE_ROUNDS) \
 	$(CLOCK_SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(DONT_USE_PLACE)
@@ -152,7 +137,7 @@ cts: $(CTS_DIR)/3_cts.def
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/2_place.def FORCE
 	@$(PYTHON) flow/stamp.py $@ $(PLACE_DIR)/2_place.def $(FUNC_SDC) $(SHIFT_SDC) $(CELL_LEF) flow/clock_trunk.tcl \
-		flow/clock_repair.tcl flow/shift_repair.tcl flow/supplies.tcl --value "$(CTS_SETTINGS)"
+		flow/clock_repair.tcl flow/shift_repair.tcl flow/supplies.tcl $(REPAIR_HOOKS) --value "$(CTS_SETTINGS)"
 
 $(CTS_DIR)/3_cts.def: $(CTS_DIR)/inputs.sha
 	mkdir -p $(CTS_DIR)
@@ -206,49 +191,9 @@ $(ROUTED_DEF): $(GLOBAL_ROUTE)
 		|| { tail -30 $(ROUTE_DIR)/fill.log; exit 1; }
 	cat $(ROUTE_DIR)/global.json $(foreach corner,$(SHIFT_CORNERS),$(ROUTE_DIR)/shift_$(corner).json) $(ROUTE_DIR)/route.json
 
-# Metal-only fix of release 1.3 on the routed base layers: spare gates and flip-flops rewired by flow/fix_patch.py,
-# the touched nets routed again by flow/fix.tcl. Its layout is the final one.
-FIX_DIR := $(BUILD)/fix
-FINAL_DB := $(FIX_DIR)/5_2_fix.odb
-FINAL_DEF := $(FIX_DIR)/5_2_fix.def
-FIX_EDITS := $(FIX_DIR)/edits.tsv
-.PHONY: fix
-fix: $(FINAL_DEF)
-
-$(FIX_DIR)/inputs.sha: $(ROUTED_DEF) $(FIX_SYNTH_NETLIST) FORCE
-	@$(PYTHON) flow/stamp.py $@ $(ROUTED_DEF) $(ROUTE_DIR)/4_3_fill.odb $(FIX_SYNTH_NETLIST) $(FUNC_SDC) flow/fix_patch.py \
-		flow/fix.tcl $(CELL_LEF) $(SRAM_LEF) $(RCX_RULES_SLOW) --value "$(ROUTE_SETTINGS)"
-
-$(FINAL_DEF): $(FIX_DIR)/inputs.sha
-	mkdir -p $(FIX_DIR)
-	BASE_DEF=$(ROUTED_DEF) FIX_SYNTH=$(FIX_SYNTH_NETLIST) FIX_EDITS=$(FIX_EDITS) $(ODB_PYTHON) flow/fix_patch.py \
-		> $(FIX_DIR)/patch.log 2>&1 || { tail -20 $(FIX_DIR)/patch.log; exit 1; }
-	grep "^fix patch:" $(FIX_DIR)/patch.log
-	STAGE_DIR=$(FIX_DIR) BASE_DB=$(ROUTE_DIR)/4_3_fill.odb FIX_EDITS=$(FIX_EDITS) FIX_STEP=global $(PNR) $(PNR_LOG) \
-		$(FIX_DIR)/global.log flow/fix.tcl > /dev/null || { tail -30 $(FIX_DIR)/global.log; exit 1; }
-	STAGE_DIR=$(FIX_DIR) FIX_STEP=detail $(PNR) $(PNR_LOG) $(FIX_DIR)/detail.log flow/fix.tcl > /dev/null \
-		|| { tail -30 $(FIX_DIR)/detail.log; exit 1; }
-	grep -h "^fix:" $(FIX_DIR)/global.log $(FIX_DIR)/timing.txt
-	cat $(FIX_DIR)/fix.json
-
-# Map of the fix: spare clusters in grey, the spare cells that each change takes in its colour (late red, fire drop
-# blue, timeout green, forced orange, invalid purple, ID cyan) and the changed registers in black
-.PHONY: fix-map
-fix-map: $(FIX_DIR)/fix_map.png
-
-$(FIX_DIR)/fix_map.png: $(FINAL_DEF) scripts/fix_map.py
-	$(PYTHON) scripts/fix_map.py --def $(ROUTED_DEF) --edits $(FIX_EDITS) --scale 2.5 --out $(FIX_DIR)/fix_map.ppm
-	convert $(FIX_DIR)/fix_map.ppm -strip $@
-
-# Reach of the error counters' bits over the spare cells at the slew limit, and which clusters the fix's other
-# gates take from the bits that rely on them
-.PHONY: fix-reach
-fix-reach: $(FIX_DIR)/reach.txt
-
-$(FIX_DIR)/reach.txt: $(FINAL_DEF) scripts/fix_reach.py
-	BASE_DEF=$(ROUTED_DEF) $(ODB_PYTHON) scripts/fix_reach.py --edits $(FIX_EDITS) --out $@ \
-		> $(FIX_DIR)/reach.log 2>&1 || { tail -20 $(FIX_DIR)/reach.log; exit 1; }
-	grep -v "^#" $@
+# The final layout
+FINAL_DB := $(ROUTE_DIR)/4_3_fill.odb
+FINAL_DEF := $(ROUTED_DEF)
 
 # GDS: the final DEF streamed with the layouts of the kit's cells and the SRAM
 GDS_DIR := $(BUILD)/gds
@@ -272,17 +217,25 @@ $(ROUTE_DIR)/congestion.png: $(ROUTED_DEF) flow/congestion_map.py
 	convert $(ROUTE_DIR)/congestion.ppm -scale 400% -strip $@
 
 # Netlist of the final layout
-FINAL_NETLIST := $(FIX_DIR)/$(DESIGN).v
+FINAL_NETLIST := $(ROUTE_DIR)/$(DESIGN).v
 $(FINAL_NETLIST): $(FINAL_DEF) flow/write_netlist.tcl
-	DATABASE=$(FINAL_DB) NETLIST_OUT=$@ $(PNR) $(PNR_LOG) $(FIX_DIR)/netlist.log flow/write_netlist.tcl \
-		> /dev/null || { tail -20 $(FIX_DIR)/netlist.log; exit 1; }
+	DATABASE=$(FINAL_DB) NETLIST_OUT=$@ $(PNR) $(PNR_LOG) $(ROUTE_DIR)/netlist.log flow/write_netlist.tcl \
+		> /dev/null || { tail -20 $(ROUTE_DIR)/netlist.log; exit 1; }
 
 # Clock report of the routed design at every corner and mode, for hand-off
 CLOCK_REPORT_ARGS = --func-sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --corner slow=$(SLOW_LIB) \
 	--corner typical=$(TYPICAL_LIB) --corner fast=$(FAST_LIB)
 clock-report: $(FINAL_DEF) scripts/clock_report.py scripts/clock_report.tcl
 	$(PYTHON) scripts/clock_report.py --tool "$(PNR) $(PNR_LOG)" --database $(FINAL_DB) \
-		--work $(FIX_DIR)/clock_report $(CLOCK_REPORT_ARGS) --out runs/clock_report.txt
+		--work $(ROUTE_DIR)/clock_report $(CLOCK_REPORT_ARGS) --out runs/clock_report.txt
+
+# Spare gates within reach of each group of registers in SPARE_GROUPS on the final layout, against the groups'
+# minimums; it fails and names the groups that miss theirs. SPARE_REACH_RUN names the run in the report.
+SPARE_REACH_RUN := the current build
+.PHONY: spare-reach
+spare-reach: $(FINAL_DEF) $(SPARE_GROUPS) scripts/spare_reach.py scripts/spare_groups.py
+	$(PYTHON) scripts/spare_reach.py --def $(FINAL_DEF) --settings flow/settings.mk --lef $(KIT_CELL_LEF) \
+		--lef $(KIT_SRAM_LEF) --run "$(SPARE_REACH_RUN)" --out runs/spare_reach.txt
 
 # The same report on figures that miss their targets: it must fail and name the misses
 check-clock-report-fails:
@@ -299,7 +252,7 @@ check-clock-report-fails:
 # corners with the sign-off parasitics. The database and the SPEFs have no rule here, so this never runs the flow
 # or the sign-off again, and it runs on four threads to leave room for other work.
 PARASITICS_DIR := build/signoff/$(DESIGN)/parasitics
-CLOCK_STAGES := $(FIX_DIR)/clock_stages.txt
+CLOCK_STAGES := $(ROUTE_DIR)/clock_stages.txt
 .PHONY: clock-stages
 clock-stages: $(CLOCK_STAGES)
 
@@ -307,7 +260,7 @@ $(CLOCK_STAGES): THREADS := 4
 $(CLOCK_STAGES): $(FINAL_DB) $(PARASITICS_DIR)/ss_100C_1v60.spef $(PARASITICS_DIR)/tt_025C_1v80.spef \
 		scripts/clock_stages.py scripts/clock_stages.tcl
 	$(PYTHON) scripts/clock_stages.py --tool "$(PNR) $(PNR_LOG)" --database $(FINAL_DB) --sdc $(FUNC_SDC) \
-		--work $(FIX_DIR)/clock_stages --corner slow=$(SLOW_LIB)=$(PARASITICS_DIR)/ss_100C_1v60.spef \
+		--work $(ROUTE_DIR)/clock_stages --corner slow=$(SLOW_LIB)=$(PARASITICS_DIR)/ss_100C_1v60.spef \
 		--corner typical=$(TYPICAL_LIB)=$(PARASITICS_DIR)/tt_025C_1v80.spef --out $@
 
 # Decap budget by floorplan area: the switching charge of a clock edge at tt, on the hand-off SPEF and at
@@ -385,10 +338,32 @@ check-floorplan-fails:
 	grep "spares: cluster 1 lacks" $(BUILD)/check_floorplan_fails.txt
 	grep "spares: 1 inputs not tied to their cluster's tie cell, such as spare_1_1/A" $(BUILD)/check_floorplan_fails.txt
 	grep "spares: 1 spare flip-flops on no clock, such as spare_1_2" $(BUILD)/check_floorplan_fails.txt
-	grep "spares: 1 cells farther than 170 um from a cluster, such as u_fire/seq_reg" $(BUILD)/check_floorplan_fails.txt
+	grep "spares: 1 cells farther than 230 um from a cluster, such as u_fire/seq_reg at 1860 um" $(BUILD)/check_floorplan_fails.txt
+	grep -F "spare groups: late: u_commit/late_count_q* matches no register" $(BUILD)/check_floorplan_fails.txt
+	$(PYTHON) scripts/check_floorplan.py --def tests/cases/spare_groups_short.def --settings flow/settings.mk \
+		--groups tests/cases/spare_groups_short.tsv --chains 24 > $(BUILD)/check_spare_groups_fails.txt; test $$? -eq 1
+	grep -F "spares: cluster 2 (late) lacks ['sky130_fd_sc_hd__mux2_2'] and has nothing besides" \
+		$(BUILD)/check_spare_groups_fails.txt
+	grep -F "spares: 1 spare flip-flops on no clock, such as spare_late_2_15" $(BUILD)/check_spare_groups_fails.txt
+	grep -F "spares: 1 inputs not tied to their cluster's tie cell, such as spare_commit_3_1/A" \
+		$(BUILD)/check_spare_groups_fails.txt
+	grep -F 'spare groups: late: 1 of 2 registers have fewer than logic=20 within 80 um, such as u_commit/late_count_q[1]$$_DFFE_PN0P_ with 11' \
+		$(BUILD)/check_spare_groups_fails.txt
+	grep -F "ok    spare groups: commit: 2 registers" $(BUILD)/check_spare_groups_fails.txt
+	$(PYTHON) scripts/spare_reach.py --def tests/cases/spare_groups_short.def --settings flow/settings.mk \
+		--groups tests/cases/spare_groups_short.tsv --run "planted shortfall" --out $(BUILD)/spare_reach_fails.txt \
+		> $(BUILD)/spare_reach_fails.log 2>&1; test $$? -eq 1
+	grep -F "spare reach: late misses its minimum: logic=20 at 1 of 2 registers" $(BUILD)/spare_reach_fails.log
+	$(PYTHON) scripts/spare_reach.py --def tests/cases/floorplan_misses.def --settings flow/settings.mk \
+		--run "planted misses" --out $(BUILD)/spare_reach_none.txt > $(BUILD)/spare_reach_none.log 2>&1; test $$? -eq 1
+	grep -F "spare reach: group late has no registers" $(BUILD)/spare_reach_none.log
 	$(PYTHON) scripts/spare_list.py --def tests/cases/floorplan_misses.def --cells "$(SPARE_CELLS)" --halo $(MACRO_HALO) \
 		--sram $(SRAM) --sram-lef $(KIT_SRAM_LEF) --out $(BUILD)/spares_fails.tsv > $(BUILD)/spare_list_fails.txt; test $$? -eq 1
 	grep "spare list: cluster 1 holds" $(BUILD)/spare_list_fails.txt
+	$(PYTHON) scripts/spare_list.py --def tests/cases/spare_groups_short.def --cells "$(SPARE_CELLS)" \
+		--group-cells "$(GROUP_SPARE_CELLS)" --halo $(MACRO_HALO) --sram $(SRAM) --sram-lef $(KIT_SRAM_LEF) \
+		--out $(BUILD)/spares_groups_fails.tsv > $(BUILD)/spare_list_groups_fails.txt; test $$? -eq 1
+	grep -F "spare list: cluster 2 (late) holds" $(BUILD)/spare_list_groups_fails.txt
 
 # The saturation runs on release 1.2's RTL, whose error counters wrap at 2^16: both must fail, and on the counters
 BASE_BENCH_BUILD := $(BUILD)/bench_base
@@ -423,13 +398,11 @@ check-pins-fails: $(PLACE_DIR)/2_place.def
 	grep "east edge: pin 7 is" $(BUILD)/check_pins_fails.txt
 
 # The routed design against the flow's bars, with the misses that signoff/pending lists excused
-# The final layout's checks, timing and router report; the global route is the base layers', which the fix leaves as
-# it was but for its own nets
-CHECK_ROUTE = $(PYTHON) scripts/check_route.py --checks $(FIX_DIR)/route_checks.json --timing $(FIX_DIR)/fix.json \
-	--global-route $(ROUTE_DIR)/global.json --drc $(FIX_DIR)/fix_drc.rpt --pending signoff/pending
+CHECK_ROUTE = $(PYTHON) scripts/check_route.py --checks $(ROUTE_DIR)/route_checks.json --timing $(ROUTE_DIR)/route.json \
+	--global-route $(ROUTE_DIR)/global.json --drc $(ROUTE_DIR)/route_drc.rpt --pending signoff/pending
 check-route: $(FINAL_DEF) flow/route_checks.tcl scripts/check_route.py
-	DATABASE=$(FINAL_DB) OUT=$(FIX_DIR)/route_checks.json $(PNR) $(PNR_LOG) $(FIX_DIR)/checks.log \
-		flow/route_checks.tcl > /dev/null || { tail -20 $(FIX_DIR)/checks.log; exit 1; }
+	DATABASE=$(FINAL_DB) OUT=$(ROUTE_DIR)/route_checks.json $(PNR) $(PNR_LOG) $(ROUTE_DIR)/checks.log \
+		flow/route_checks.tcl > /dev/null || { tail -20 $(ROUTE_DIR)/checks.log; exit 1; }
 	$(CHECK_ROUTE)
 
 # The same check on planted misses: it must fail on them, whatever the open status, and report a pending row whose
@@ -458,19 +431,6 @@ check-route-fails:
 		--pending tests/cases/route_clean/pending --open-status 2 > $(BUILD)/check_route_clean.txt
 	test "$$(grep -c "^ok    " $(BUILD)/check_route_clean.txt)" -eq 9
 
-# The rebuilt base layers against release 1.2's as signed off: every cell of the routed base DEF with its master,
-# place and orientation
-BASE_DIGEST := flow/release-1.2-base.sha256
-.PHONY: check-base check-base-fails
-check-base: $(ROUTED_DEF) scripts/base_digest.py
-	$(PYTHON) scripts/base_digest.py $(ROUTED_DEF) --expect $(BASE_DIGEST)
-
-# The same check on a small layout: it must fail and say so
-check-base-fails:
-	$(PYTHON) scripts/base_digest.py tests/cases/floorplan_misses.def --expect $(BASE_DIGEST) \
-		> $(BUILD)/check_base_fails.txt 2>&1; test $$? -eq 1
-	grep "is not the expected layout" $(BUILD)/check_base_fails.txt
-
 # Early sign-off of the placed layout: constraints in every mode and corner, and the tap rule
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 early: $(PLACE_DIR)/2_place.def
@@ -483,9 +443,9 @@ early: $(PLACE_DIR)/2_place.def
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) check-floorplan-fails check-pins-fails check-route-fails check-clock-report-fails check-decap-budget-fails \
-		proofs check-proofs-fail check-bench-fails check-base-fails
+		proofs check-proofs-fail check-bench-fails
 	$(MAKE) gds
-	$(MAKE) check-base check-floorplan check-pins check-route early equiv check-equiv-fails views check-views-fails
+	$(MAKE) check-floorplan check-pins check-route early equiv check-equiv-fails views check-views-fails
 
 FORCE:
 
@@ -510,7 +470,7 @@ signoff: gds
 	status=0; open=; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -eq 0 ]; then open=$$($(SIGNOFF_OPEN)) || status=1; fi; \
-	$(MAKE) -k check-base clock-report clock-stages check-floorplan check-pins check-route equiv views || status=1; \
+	$(MAKE) -k clock-report clock-stages check-floorplan spare-reach check-pins check-route equiv views || status=1; \
 	routed=$$($(CHECK_ROUTE) --open-status 2); \
 	case $$? in \
 	0) ;; \

@@ -510,7 +510,9 @@ if {$::env(CLOCK_STEP) eq "tree"} {
 
     # Muxes at their pins
     # Each mux sits a few rows inside the core from its clock pin, so that the functional clock enters the tree
-    # at once and only the scan clock travels.
+    # at once and only the scan clock travels. The core mux drives the three regional gates and the ungated fans,
+    # and the RTL's mux2_4 gave them a 0.29 ns slew at ss, so it takes the kit's strongest mux.
+    replace_cell [dict get $muxes core] $::env(CORE_CLOCK_MUX)
     dict for {clock mux} $muxes {
         set port [dict get {core core_clk rx rx_clk hclk hclk} $clock]
         lassign [port_place $port] x y

@@ -70,16 +70,27 @@ for {set step 0} {$step < 60} {incr step} {
     set free [expr {($fixed_width + $scale * $band_width) * ($fixed_height + $scale * $band_height) - $keep_out}]
     if {$free > $target} { set high $scale } else { set low $scale }
 }
-set scale $high
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
-set west [snap [expr {$scale * $::env(WEST_BAND)}] $site_width]
-set east [snap [expr {$scale * $::env(EAST_BAND)}] $site_width]
-set south [snap [expr {$scale * $::env(SOUTH_STRIP)}] $row_height]
-set channel [snap [expr {$scale * $::env(CHANNEL)}] $row_height]
-set centre [snap [expr {$scale * $::env(CENTRE_BAND)}] $row_height]
-set north [snap [expr {$scale * $::env(NORTH_STRIP)}] $row_height]
-set core_width [snap [expr {$west + $fixed_width + $east}] $site_width]
-set core_height [snap [expr {$south + $fixed_height + 2 * $channel + $centre + $north}] $row_height]
+
+# The outline was frozen with the RTL, so a later netlist is held to it, and what the bands leave of it goes to
+# the east band and the north strip
+proc outline {scale} {
+    foreach name {west east} setting {WEST_BAND EAST_BAND} {
+        set ::$name [snap [expr {$scale * $::env($setting)}] $::site_width]
+    }
+    foreach name {south channel centre north} setting {SOUTH_STRIP CHANNEL CENTRE_BAND NORTH_STRIP} {
+        set ::$name [snap [expr {$scale * $::env($setting)}] $::row_height]
+    }
+    set ::core_width [snap [expr {$::west + $::fixed_width + $::east}] $::site_width]
+    set ::core_height [snap [expr {$::south + $::fixed_height + 2 * $::channel + $::centre + $::north}] $::row_height]
+    expr {$::core_width <= $::env(FROZEN_CORE_WIDTH) && $::core_height <= $::env(FROZEN_CORE_HEIGHT)}
+}
+set scale $high
+while {![outline $scale]} { set scale [expr {$scale - 0.0002}] }
+set east [expr {$east + $::env(FROZEN_CORE_WIDTH) - $core_width}]
+set north [expr {$north + $::env(FROZEN_CORE_HEIGHT) - $core_height}]
+set core_width $::env(FROZEN_CORE_WIDTH)
+set core_height $::env(FROZEN_CORE_HEIGHT)
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -47,6 +47,7 @@ source $::env(FLOW_DIR)/spares.tcl
 source $::env(FLOW_DIR)/supplies.tcl
 
 # Port buffers, then electrical repair
+source $::env(REPAIR_HOOKS)
 # scan_mode is under case analysis in the functional mode, so repair leaves its net alone unless told
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

@@ -43,6 +43,9 @@ RESETS := core_rst_n rx_rst_n hresetn
 # takes the largest share, since the capture, commit, maps, squeeze, lanes and packer all sit there.
 PLACE_UTILIZATION := 0.55
 MAX_ASPECT := 1.3
+# The core of the freeze outline, whose die is the limit's 6,815,612 um2
+FROZEN_CORE_WIDTH := 2620.16
+FROZEN_CORE_HEIGHT := 2559.52
 WEST_BAND := 200
 EAST_BAND := 150
 NORTH_STRIP := 100
@@ -74,7 +77,10 @@ MIN_ROUTING_LAYER := met1
 MAX_ROUTING_LAYER := met4
 
 # Placement
-PLACE_DENSITY := 0.62
+# The global placer's target density sits just above the 55% utilization. At 0.62, release 1.3's netlist had the
+# commit scheduler's timestamp logic packed into the west band beside the receiver ports, and the global route
+# overflowed there by 36,000 tracks; at 0.58 the cells spread over the bands.
+PLACE_DENSITY := 0.58
 PLACE_PADDING := 0
 PLACE_SEED := 1
 SLEW_MARGIN := 10
@@ -84,14 +90,22 @@ DONT_USE_PLACE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_
 	sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlx* \
 	sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dlrbn* sky130_fd_sc_hd__dlrbp*
 # Spare cells
-# A cluster for each area of at most SPARE_PITCH um square, so that every cell has one within SPARE_REACH um
-# (half the square's diagonal); the plan derives the pitch and the contents
-SPARE_PITCH := 240
-SPARE_REACH := 170
+# A coarse grid of clusters, one for each area of at most SPARE_PITCH um square, so that every cell has one within
+# SPARE_REACH um (half the square's diagonal), and clusters of GROUP_SPARE_CELLS beside the groups of registers in
+# SPARE_GROUPS, placed until each register of a group has its minimum within the group's radius less
+# SPARE_GROUP_MARGIN um; the plan derives the pitch, the groups and the contents
+SPARE_PITCH := 320
+SPARE_REACH := 230
 SPARE_CELLS := sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_2 \
 	sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2 \
 	sky130_fd_sc_hd__and2_2 sky130_fd_sc_hd__or2_2 sky130_fd_sc_hd__xor2_2 sky130_fd_sc_hd__mux2_2 \
 	sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdfrtp_1 sky130_fd_sc_hd__sdfstp_1
+SPARE_GROUPS := flow/spare_groups.tsv
+SPARE_GROUP_MARGIN := 20
+GROUP_SPARE_CELLS := sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_2 \
+	sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 \
+	sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__and2_2 sky130_fd_sc_hd__and2_2 \
+	sky130_fd_sc_hd__or2_2 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__sdfrtp_1
 PICTURE_WIDTH := 900
 PICTURE_RENDER_WIDTH := 2400
 
@@ -103,6 +117,7 @@ PICTURE_RENDER_WIDTH := 2400
 # TRUNK_LOADS ways on.
 CLOCK_LAYERS := met3-met4
 CLOCK_LAYERS_NDR := met3:met4
+CORE_CLOCK_MUX := sky130_fd_sc_hd__mux2_8
 TRUNK_BUFFER := sky130_fd_sc_hd__clkbuf_16
 TRUNK_INVERTER := sky130_fd_sc_hd__clkinv_16
 TRUNK_STEP := 1000

@@ -85,30 +85,39 @@ if {$clock_net eq "NULL"} { error "spares: core_clk reaches no clock mux" }
 
 # Clusters
 set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
-set masters [lmap name $::env(SPARE_CELLS) {
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} { error "spares: no cell $name" }
-    set master
-}]
+proc spare_masters {names} {
+    lmap name $names {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} { error "spares: no cell $name" }
+        set master
+    }
+}
+
+# Kind of a spare gate: the cell name without the kit's prefix and drive
+proc spare_kind {master} {
+    regsub {_[0-9]+$} [string map {sky130_fd_sc_hd__ ""} [$master getName]] "" kind
+    return $kind
+}
+
+# One cluster at x, y: a tie cell and the cells of masters, every input tied, in rows of about 30 um
+set gates {}
 set index 0
-foreach place $places {
-    lassign $place name x y
-    set prefix spare_[incr index]
-    set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
-    set high [odb::dbNet_create $block ${prefix}_high]
-    set low [odb::dbNet_create $block ${prefix}_low]
+proc spare_cluster {prefix masters x y} {
+    set tie [odb::dbInst_create $::block $::tie_master ${prefix}_tie]
+    set high [odb::dbNet_create $::block ${prefix}_high]
+    set low [odb::dbNet_create $::block ${prefix}_low]
     [$tie findITerm HI] connect $high
     [$tie findITerm LO] connect $low
     set cells [list $tie]
     set k 0
     foreach master $masters {
-        set inst [odb::dbInst_create $block $master ${prefix}_[incr k]]
+        set inst [odb::dbInst_create $::block $master ${prefix}_[incr k]]
         foreach mterm [$master getMTerms] {
             if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
             set pin [$mterm getName]
             set term [$inst findITerm $pin]
             if {$pin eq "CLK"} {
-                $term connect $clock_net
+                $term connect $::clock_net
             } elseif {$pin in {RESET_B SET_B}} {
                 $term connect $high
             } else {
@@ -116,14 +125,15 @@ foreach place $places {
             }
         }
         lappend cells $inst
+        set kind [spare_kind $master]
+        if {![string match sdf* $kind]} { lappend ::gates [list $kind $x $y] }
     }
 
-    # Two rows of cells around the place, which detailed placement legalises
     set offset 0.0
     set row 0
     foreach inst $cells {
         set width [spare_microns [[$inst getMaster] getWidth]]
-        $inst setLocation [expr {round(($x - 15.0 + $offset) * $dbu)}] [expr {round(($y + $row * 2.72) * $dbu)}]
+        $inst setLocation [expr {round(($x - 15.0 + $offset) * $::dbu)}] [expr {round(($y + $row * 2.72) * $::dbu)}]
         $inst setPlacementStatus PLACED
         set offset [expr {$offset + $width}]
         if {$offset > 30.0} { set offset 0.0; incr row }
@@ -132,6 +142,130 @@ foreach place $places {
     $high setDoNotTouch 1
     $low setDoNotTouch 1
 }
+
+# The uniform grid
+set masters [spare_masters $::env(SPARE_CELLS)]
+foreach place $places {
+    lassign $place name x y
+    spare_cluster spare_[incr index] $masters $x $y
+}
+set uniform $index
 set area_names [lsort -unique [lmap place $places { lindex $place 0 }]]
 puts [format "spares: %d clusters of %d cells at a pitch of %g um in %d areas (%s)" [llength $places] \
     [expr {[llength $masters] + 1}] $pitch [llength $area_names] [join $area_names {, }]]
+
+# Groups
+# Each register of a group that has fewer spare gates of a kind within the group's radius, less a margin for
+# legalisation, than its minimum asks gets a cluster at the middle of the registers that lack them near it.
+# Global placement leaves some cells over the banks' blockages, so registers are taken at the nearest point of
+# a standard-cell area, where legalisation will put them.
+proc spare_count {x y radius gates} {
+    set found [dict create]
+    foreach gate $gates {
+        lassign $gate kind gate_x gate_y
+        if {hypot($gate_x - $x, $gate_y - $y) <= $radius} { dict incr found $kind }
+    }
+    return $found
+}
+
+proc spare_short {found minimum} {
+    foreach term $minimum {
+        lassign [split $term =] kinds wanted
+        set have 0
+        foreach kind [split $kinds +] {
+            if {$kind eq "logic"} {
+                dict for {name count} $found { if {$name ne "buf"} { incr have $count } }
+            } elseif {[dict exists $found $kind]} {
+                incr have [dict get $found $kind]
+            }
+        }
+        if {$have < $wanted} { return 1 }
+    }
+    return 0
+}
+
+# The nearest point of a standard-cell area, inset um inside its edges
+proc spare_into_area {x y inset} {
+    set best {}
+    foreach area $::areas {
+        lassign $area name x1 y1 x2 y2
+        set inside_x [expr {min(max($x, $x1 + $inset), $x2 - $inset)}]
+        set inside_y [expr {min(max($y, $y1 + $inset), $y2 - $inset)}]
+        set distance [expr {hypot($inside_x - $x, $inside_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inside_x $inside_y] }
+    }
+    return [lrange $best 1 2]
+}
+
+set group_masters [spare_masters $::env(GROUP_SPARE_CELLS)]
+set stacked [dict create]
+set margin $::env(SPARE_GROUP_MARGIN)
+set registers [lmap inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sky130_fd_sc_hd__*df* $master] || [string match spare_* [$inst getName]]} continue
+    set inst
+}]
+set groups_file [open $::env(SPARE_GROUPS)]
+set group_lines [split [read $groups_file] "\n"]
+close $groups_file
+foreach line $group_lines {
+    if {[string trim $line] eq "" || [string match #* $line]} continue
+    lassign [split $line "\t"] group radius minimum patterns
+    set places_of_group {}
+    foreach pattern $patterns {
+        set matched 0
+        foreach inst $registers {
+            if {![string match $pattern [string map {\\ ""} [$inst getName]]]} continue
+            set box [$inst getBBox]
+            lappend places_of_group [spare_into_area [spare_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [spare_microns [expr {([$box yMin] + [$box yMax]) / 2}]] 0.0]
+            incr matched
+        }
+        if {$matched == 0} { error "spares: group $group: $pattern matches no register" }
+    }
+    set places_of_group [lsort -unique [lmap place $places_of_group {
+        lmap value $place { expr {2.0 * round($value / 2.0)} }
+    }]]
+    set places_of_group [lsort -real -index 1 [lsort -real -index 0 $places_of_group]]
+    set reach [expr {$radius - $margin}]
+    set xs [lmap place $places_of_group { lindex $place 0 }]
+    set ys [lmap place $places_of_group { lindex $place 1 }]
+    set low_x [expr {[tcl::mathfunc::min {*}$xs] - $reach}]
+    set high_x [expr {[tcl::mathfunc::max {*}$xs] + $reach}]
+    set low_y [expr {[tcl::mathfunc::min {*}$ys] - $reach}]
+    set high_y [expr {[tcl::mathfunc::max {*}$ys] + $reach}]
+    set added 0
+    while {1} {
+        set local [lmap gate $gates {
+            lassign $gate kind x y
+            if {$x < $low_x || $x > $high_x || $y < $low_y || $y > $high_y} continue
+            set gate
+        }]
+        set lacking [lmap place $places_of_group {
+            if {![spare_short [spare_count {*}$place $reach $local] $minimum]} continue
+            set place
+        }]
+        if {$lacking eq {}} break
+        if {[incr added] > 40} {
+            error "spares: group $group still lacks spares at [llength $lacking] registers, such as one at [lindex $lacking 0]"
+        }
+        lassign [lindex $lacking 0] first_x first_y
+        set sum_x 0.0
+        set sum_y 0.0
+        set near 0
+        foreach place $lacking {
+            lassign $place x y
+            if {hypot($x - $first_x, $y - $first_y) > $reach} continue
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr near
+        }
+        lassign [spare_into_area [expr {$sum_x / $near}] [expr {$sum_y / $near}] 20.0] x y
+        # A second cluster at one place goes in the rows above the first
+        dict incr stacked "$x $y"
+        set y [expr {$y + 8.16 * ([dict get $stacked "$x $y"] - 1)}]
+        spare_cluster spare_${group}_[incr index] $group_masters $x $y
+    }
+    puts [format "spares: group %s, %d registers, %d clusters of %d cells within %g um" $group \
+        [llength $places_of_group] $added [expr {[llength $group_masters] + 1}] $radius]
+}

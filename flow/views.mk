@@ -50,11 +50,10 @@ views: $(HANDOFF_LIB) $(VIEW_CHECKS) $(SPARE_LIST)
 	@grep -h "^view check:" $(HANDOFF_WORK)/*.log
 
 # Spare cells of the routed layout, with their kinds and places
-$(SPARE_LIST): $(ROUTED_DEF) $(FINAL_DEF) scripts/spare_list.py
+$(SPARE_LIST): $(FINAL_DEF) scripts/spare_list.py scripts/spare_groups.py
 	mkdir -p $(HANDOFF_DIR)
-	$(PYTHON) scripts/spare_list.py --def $(ROUTED_DEF) --cells "$(SPARE_CELLS)" --halo $(MACRO_HALO) --sram $(SRAM) \
-		--sram-lef $(KIT_SRAM_LEF) --used $(FIX_EDITS) --source "the base layers' routed DEF and the fix's pin changes" \
-		--out $@
+	$(PYTHON) scripts/spare_list.py --def $(FINAL_DEF) --cells "$(SPARE_CELLS)" --group-cells "$(GROUP_SPARE_CELLS)" \
+		--halo $(MACRO_HALO) --sram $(SRAM) --sram-lef $(KIT_SRAM_LEF) --source "the routed DEF" --out $@
 
 # GDS
 # The merged GDS is taken as the gds target left it and is never a prerequisite, because its rule goes by dates

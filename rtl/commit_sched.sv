@@ -460,7 +460,7 @@ module commit_sched
   // Status counters
   // The error counts saturate at all ones until the core reset. Each keeps a flag of its own that is set as it
   // reaches all ones (for the late count, as bits 15 to 4 do), so that the wide compare is a cycle ahead of its
-  // use and off the adder's path; the metal-only fix of release 1.3 builds the same logic from spare cells.
+  // use and off the adder's path.
   assign late_low_sum = {1'b0, late_count_q[3:0]} + {1'b0, late_sum_q};
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -11,11 +11,15 @@ import os
 import re
 import sys
 
+import spare_groups
+from spare_groups import InputError, spare_cell, statements
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--settings", required=True, help="flow/settings.mk")
 parser.add_argument("--netlist", help="synthesized netlist, to find the synchronizers by module")
 parser.add_argument("--chains", type=int, default=24)
+parser.add_argument("--groups", help="groups of registers that want spare gates near them, over SPARE_GROUPS")
 args = parser.parse_args()
 
 misses = []
@@ -30,60 +34,40 @@ def good(text):
     print(f"ok    {text}")
 
 
+def unreadable(text):
+    miss(f"input: {text}")
+    print(f"{len(misses)} missed")
+    sys.exit(1)
+
+
 # Settings
-def read_settings(path):
-    values = dict(os.environ)
-    text = open(path).read().replace("\\\n", " ")
-    for line in text.splitlines():
-        match = re.match(r"^([A-Z_0-9]+)\s*:?=\s*(.*)$", line)
-        if match:
-            values[match.group(1)] = match.group(2).strip()
-
-    def expand(value, depth=0):
-        if depth > 10:
-            return value
-        return re.sub(r"\$\((\w+)\)", lambda found: expand(values.get(found.group(1), ""), depth + 1), value)
-
-    return {name: expand(value) for name, value in values.items()}
-
-
-settings = read_settings(args.settings)
+try:
+    settings = spare_groups.read_settings(args.settings)
+except InputError as error:
+    unreadable(error)
 
 
 def number(name):
     return float(settings[name])
 
 
-# LEF sizes
-def lef_sizes(path):
+# LEF sizes and DEF
+try:
     sizes = {}
-    current = None
-    for line in open(path):
-        match = re.match(r"\s*MACRO\s+(\S+)", line)
-        if match:
-            current = match.group(1)
-        match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
-        if match and current:
-            sizes[current] = (float(match.group(1)), float(match.group(2)))
-    return sizes
-
-
-sizes = lef_sizes(settings["KIT_CELL_LEF"])
-sizes.update(lef_sizes(settings["KIT_SRAM_LEF"]))
+    for name in ("KIT_CELL_LEF", "KIT_SRAM_LEF"):
+        if name not in settings:
+            raise InputError(f"{args.settings} sets no {name}")
+        sizes.update(spare_groups.lef_sizes(settings[name]))
+    text = spare_groups.read_text(args.def_file)
+    units = spare_groups.def_units(text, args.def_file)
+    components = spare_groups.read_components(text, units, args.def_file)
+except InputError as error:
+    unreadable(error)
 sram = settings["SRAM"]
-
-# DEF
-text = open(args.def_file).read()
-units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 
 
 def section(name):
-    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
-    return match.group(1) if match else ""
-
-
-def statements(body):
-    return [part.strip() for part in body.split(";") if part.strip().startswith("-")]
+    return spare_groups.section(text, name)
 
 
 die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
@@ -92,14 +76,6 @@ rows = [(int(x), int(y), int(count) * int(step), site)
 row_height = sizes.get("sky130_fd_sc_hd__tapvpwrvgnd_1", (0.46, 2.72))[1]
 core = [min(x for x, _, _, _ in rows) / units, min(y for _, y, _, _ in rows) / units,
         max(x + width for x, _, width, _ in rows) / units, max(y for _, y, _, _ in rows) / units + row_height] if rows else die
-
-components = {}
-for statement in statements(section("COMPONENTS")):
-    match = re.match(r"- (\S+) (\S+)(.*)", statement, re.S)
-    name, master, rest = match.groups()
-    place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", rest)
-    status, x, y, orient = (place.group(1), int(place.group(2)) / units, int(place.group(3)) / units, place.group(4)) if place else ("UNPLACED", 0, 0, "N")
-    components[name.replace("\\", "")] = {"master": master, "status": status, "x": x, "y": y, "orient": orient}
 
 pins = {}
 for statement in statements(section("PINS")):
@@ -127,15 +103,11 @@ for statement in statements(section("BLOCKAGES")):
 
 
 def size_of(component):
-    width, height = sizes.get(component["master"], (0.0, 0.0))
-    if component["orient"] in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    return width, height
+    return spare_groups.size_of(component, sizes)
 
 
 def box_of(component):
-    width, height = size_of(component)
-    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+    return spare_groups.box_of(component, sizes)
 
 
 def overlap(a, b):
@@ -225,7 +197,7 @@ utilization = cell_area / free_area if free_area > 0 else 1.0
 # Spares are counted apart. Taps and placement's repair added 11.6 points in run 13 and 11.9 once the spares were
 # in, so a placement more than 13 points over its start has repair that ran away.
 spare_area = sum(size_of(component)[0] * size_of(component)[1] for name, component in components.items()
-                 if re.match(r"spare_\d+_(tie|\d+)$", name))
+                 if spare_cell(name))
 spare_share = spare_area / free_area if free_area > 0 else 0.0
 start = number("PLACE_UTILIZATION")
 low, high = start - 0.05, start + 0.13
@@ -318,9 +290,8 @@ for name, net in nets.items():
         else:
             loads[name].append((inst, pin))
 port_net = {name: pin["net"] for name, pin in pins.items()}
-SPARE = re.compile(r"spare_(\d+)_(tie|\d+)$")
 flops = {name for name, component in components.items()
-         if re.match(r"sky130_fd_sc_hd__sdf", component["master"]) and not SPARE.match(name)}
+         if re.match(r"sky130_fd_sc_hd__sdf", component["master"]) and not spare_cell(name)}
 
 
 def domain_of(flop):
@@ -451,56 +422,73 @@ if not [text for text in misses if text.startswith("scan")]:
     good(f"scan: {len(chains)} chains ({summary}), scan_en on a tree of {enable_loads} first loads")
 
 # Spare cells
-# Every cluster holds the tie cell and the cells of SPARE_CELLS, its inputs are tied to its own tie cell (clock
-# pins to a clock), its outputs are open, and every other cell has a cluster within SPARE_REACH um
-clusters = collections.defaultdict(list)
-for name, component in components.items():
-    found = SPARE.match(name)
-    if found:
-        clusters[int(found.group(1))].append(name)
-wanted = collections.Counter(settings["SPARE_CELLS"].split() + ["sky130_fd_sc_hd__conb_1"])
+# Every cluster holds its tie cell and the cells of SPARE_CELLS on the grid or of GROUP_SPARE_CELLS beside a group,
+# its inputs are tied to its own tie cell (clock pins to a clock), its outputs are open, and every other cell has
+# a cluster of either kind within SPARE_REACH um
+clusters = spare_groups.clusters_of(components, sizes)
+
+
+def cluster_kind(cluster):
+    return "group" if cluster.group else "grid"
+
+
+def label_of(cluster):
+    return spare_groups.cluster_label(cluster.group, cluster.number)
+
+
+contents = {}
+for kind, setting in (("grid", "SPARE_CELLS"), ("group", "GROUP_SPARE_CELLS")):
+    if setting in settings:
+        contents[kind] = collections.Counter(settings[setting].split() + [spare_groups.TIE])
+    elif any(cluster_kind(cluster) == kind for cluster in clusters.values()):
+        miss(f"spares: {args.settings} sets no {setting} for the {kind} clusters")
 reach = number("SPARE_REACH")
 if not clusters:
     miss("spares: no spare cell clusters")
-centres = {}
-for cluster, members in sorted(clusters.items()):
-    found = collections.Counter(components[name]["master"] for name in members)
-    if found != wanted:
+numbers = collections.defaultdict(list)
+for cluster in clusters.values():
+    numbers[cluster.number].append(cluster.prefix)
+for value, prefixes in sorted(numbers.items()):
+    if len(prefixes) > 1:
+        miss(f"spares: clusters {' and '.join(sorted(prefixes))} share the number {value}")
+ordered = sorted(clusters.values(), key=lambda cluster: (cluster.number, cluster.prefix))
+for cluster in ordered:
+    wanted = contents.get(cluster_kind(cluster))
+    found = collections.Counter(components[name]["master"] for name in cluster.members)
+    if wanted is not None and found != wanted:
         lacking = sorted((wanted - found).elements())
         extra = sorted((found - wanted).elements())
-        miss(f"spares: cluster {cluster} lacks {lacking or 'nothing'} and has {extra or 'nothing'} besides")
-    boxes = [box_of(components[name]) for name in members]
-    centres[cluster] = (sum(box[0] + box[2] for box in boxes) / (2 * len(boxes)),
-                        sum(box[1] + box[3] for box in boxes) / (2 * len(boxes)))
-    spread = max(max(abs((box[0] + box[2]) / 2 - centres[cluster][0]), abs((box[1] + box[3]) / 2 - centres[cluster][1]))
+        miss(f"spares: cluster {label_of(cluster)} lacks {lacking or 'nothing'} and has {extra or 'nothing'} besides")
+    boxes = [box_of(components[name]) for name in cluster.members]
+    spread = max(max(abs((box[0] + box[2]) / 2 - cluster.middle[0]), abs((box[1] + box[3]) / 2 - cluster.middle[1]))
                  for box in boxes)
     if spread > 40.0:
-        miss(f"spares: cluster {cluster} spreads {spread:.1f} um from its middle")
+        miss(f"spares: cluster {label_of(cluster)} spreads {spread:.1f} um from its middle")
 untied = []
 driven = []
 clocked = set()
 for name, net in nets.items():
     for inst, pin in net["terms"]:
-        found = SPARE.match(inst)
-        if not found or found.group(2) == "tie":
+        cell = spare_cell(inst)
+        if not cell or cell.member == "tie":
             continue
         if pin in OUTPUTS:
             if len(net["terms"]) > 1:
                 driven.append(f"{inst}/{pin}")
         elif pin == "CLK":
-            if name in driver and not name.startswith("spare_"):
+            if name in driver and not spare_groups.spare_net(name):
                 clocked.add(inst)
-        elif name not in (f"spare_{found.group(1)}_low", f"spare_{found.group(1)}_high"):
+        elif name not in (f"{cell.prefix}_low", f"{cell.prefix}_high"):
             untied.append(f"{inst}/{pin}")
 inputs_tied = collections.Counter()
 for name, net in nets.items():
-    found = re.fullmatch(r"spare_(\d+)_(low|high)", name)
-    if found:
-        inputs_tied[int(found.group(1))] += sum(1 for inst, pin in net["terms"] if SPARE.match(inst) and pin not in OUTPUTS)
-for cluster in sorted(clusters):
-    if inputs_tied[cluster] == 0:
-        untied.append(f"every input of cluster {cluster}")
-unclocked = sorted(name for members in clusters.values() for name in members
+    if spare_groups.spare_net(name):
+        prefix = name.rsplit("_", 1)[0]
+        inputs_tied[prefix] += sum(1 for inst, pin in net["terms"] if spare_cell(inst) and pin not in OUTPUTS)
+for cluster in ordered:
+    if inputs_tied[cluster.prefix] == 0:
+        untied.append(f"every input of cluster {label_of(cluster)}")
+unclocked = sorted(name for cluster in ordered for name in cluster.members
                    if re.match(r"sky130_fd_sc_hd__sdf", components[name]["master"]) and name not in clocked)
 if unclocked:
     miss(f"spares: {len(unclocked)} spare flip-flops on no clock, such as {unclocked[0]}")
@@ -511,11 +499,12 @@ if driven:
 far = []
 worst = 0.0
 physical = ("sky130_fd_sc_hd__fill", "sky130_fd_sc_hd__decap", "sky130_fd_sc_hd__tap")
+middles = [cluster.middle for cluster in ordered]
 for name, component in components.items():
-    if component["master"] == sram or component["master"].startswith(physical) or SPARE.match(name) or not centres:
+    if component["master"] == sram or component["master"].startswith(physical) or spare_cell(name) or not middles:
         continue
     x, y = (lambda box: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))(box_of(component))
-    nearest = min(math.hypot(x - a, y - b) for a, b in centres.values())
+    nearest = min(math.hypot(x - a, y - b) for a, b in middles)
     worst = max(worst, nearest)
     if nearest > reach:
         far.append((nearest, name))
@@ -523,11 +512,47 @@ if far:
     distance, name = max(far)
     miss(f"spares: {len(far)} cells farther than {reach:g} um from a cluster, such as {name} at {distance:.0f} um")
 if not [text for text in misses if text.startswith("spares")]:
-    pairs = [min(math.hypot(a - c, b - d) for other, (c, d) in centres.items() if other != cluster)
-             for cluster, (a, b) in centres.items()] if len(centres) > 1 else [0.0]
-    good(f"spares: {len(clusters)} clusters of {sum(wanted.values())} cells ({sum(len(m) for m in clusters.values())} in all), "
-         f"nearest neighbours {min(pairs):.0f} to {max(pairs):.0f} um apart, every cell within {worst:.0f} um of one "
-         f"(at most {reach:g})")
+    grid = [cluster.middle for cluster in ordered if not cluster.group]
+    beside = [cluster for cluster in ordered if cluster.group]
+    pairs = [min(math.hypot(a - c, b - d) for k, (c, d) in enumerate(grid) if k != j)
+             for j, (a, b) in enumerate(grid)] if len(grid) > 1 else [0.0]
+    size = {kind: sum(wanted.values()) for kind, wanted in contents.items()}
+    group_part = (f"{len(beside)} of {size['group']} beside {len({cluster.group for cluster in beside})} groups"
+                  if beside else "none beside groups")
+    good(f"spares: {len(grid)} clusters of {size.get('grid', 0)} cells on the grid and {group_part} "
+         f"({sum(len(cluster.members) for cluster in ordered)} in all), nearest neighbours on the grid {min(pairs):.0f} "
+         f"to {max(pairs):.0f} um apart, every cell within {worst:.0f} um of one (at most {reach:g})")
+
+# Spare groups
+# Every register of a group has at least its minimum of spare gates, of clusters of either kind, within the
+# group's radius of its centre
+groups_path = args.groups or settings.get("SPARE_GROUPS")
+results = []
+try:
+    if not groups_path:
+        raise InputError(f"{args.settings} sets no SPARE_GROUPS and --groups is not given")
+    groups = spare_groups.read_groups(groups_path)
+    results = spare_groups.reach(groups, components, sizes)[0]
+except InputError as error:
+    miss(f"spare groups: {error}")
+else:
+    defined = {group.name for group in groups}
+    for cluster in ordered:
+        if cluster.group and cluster.group not in defined:
+            miss(f"spare groups: cluster {label_of(cluster)} stands beside {cluster.group}, a group that "
+                 f"{groups_path} does not define")
+for result in results:
+    group = result.group
+    for pattern in result.unmatched:
+        miss(f"spare groups: {group.name}: {pattern} matches no register")
+    for shortfall in result.shortfalls:
+        register, count = shortfall.lacking[0]
+        miss(f"spare groups: {group.name}: {len(shortfall.lacking)} of {len(result.registers)} registers have fewer "
+             f"than {shortfall.term.text} within {group.radius:g} um, such as {register} with {count}")
+    if not result.unmatched and not result.shortfalls:
+        least = ", ".join(f"{'+'.join(term.kinds)} {result.least(term.kinds)}" for term in group.minimum)
+        good(f"spare groups: {group.name}: {len(result.registers)} registers, the least within {group.radius:g} um "
+             f"{least} (minimum {' '.join(term.text for term in group.minimum)})")
 
 print(f"{len(misses)} missed" if misses else "floorplan and scan targets met")
 sys.exit(1 if misses else 0)
