@@ -162,5 +162,101 @@ V17 The five flags after reset and against their counters. Each is 0 after the c
 V18 The proofs bound the counters but do not fix their values. (a) to (c) hold for a counter that never counts, one that counts 1 for a sum of 12, or one that jumps to 0xFFFF from any value, since (c) exempts 0xFFFF. V2 and the exact totals below 0xFFFF rest on a few bench points.                                                                                                                                                                   moderate Each counter proof now also asserts the exact next value, min(0xFFFF, count + increment) in 17 bits, at every edge of the counter's clock (check ``counts``). It fails on release 1.2 and on a copy that counts one short.                                                                                            proofs ``late_count``, ``fire_drop_count``, ``timeout_count``, ``forced_count``, ``invalid_count`` (``counts``)
 V19 On release 1.2 the flag signals do not exist, so a proof that names them fails to elaborate. make check-proofs-fail then reports a failure that shows nothing about whether (a) to (c) catch a wrapping counter.                                                                                                                                                                                                                                        moderate The release 1.2 tasks bind the counter checks alone, without the flags, and ``make check-proofs-fail`` passes only if each ends in a counterexample to ``held`` or ``rises`` and to ``counts``.                                                                                                                       ``make check-proofs-fail``
 V20 The RTL compares with 12'hFFE and 16'hFFFE next to STATUS_W-wide counters. At another STATUS_W the compares no longer mark all ones less one.                                                                                                                                                                                                                                                                                                           minor    Write the constants from STATUS_W. No effect at 16, the width of the registers.                                                                                                                                                                                                                                       proofs at STATUS_W = 16
-V21 The flags and the new adder and mux logic are built from spare cells in metal only. Their function is checked, but their timing and whether they sit on a scan chain are not shown by the change.                                                                                                                                                                                                                                                       minor    Timed by sign-off run 16: the fix misses setup at ss and the slew limit, for want of spare cells near the counters (plan, the metal-only fix). The five flag flip-flops are in no scan chain, as the plan states for the spares.                                                                                      sign-off run 16 ``slack`` and ``electrical`` (open, in ``signoff/pending``)
+V21 The flags and the new adder and mux logic are built from spare cells in metal only. Their function is checked, but their timing and whether they sit on a scan chain are not shown by the change.                                                                                                                                                                                                                                                       minor    Release 1.3 is now built in all layers. The flags are ordinary registers of the synthesis, in the scan chains, and sign-off run 18 times the layout (the all-layers record).                                                                                                                                          sign-off run 18 ``slack``, ``electrical``; floorplan check (scan)
 === ======================================================================================================================================================================================================================================================================================================================================================================================================================================================= ======== ===================================================================================================================================================================================================================================================================================================================== ==================================================================================================================================================================================================================
+
+Seventh review: the spare plan of release 1.3
+---------------------------------------------
+
+Release 1.3 is built in all layers with a new spare plan: clusters of logic gates beside the
+groups of registers where fixes land, sized from the counters' metal-only fix, and a coarser
+grid of general clusters. The plan's sections on the spare cells, their budget and release 1.3
+were reviewed with only the requirements and the plan in hand. The table keeps the findings
+and what was done with each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 36 12
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - The requirements say that every cell serves the function, and the 1,904 spare cells serve
+       none. The requirements describe a later change as an ECO on the frozen database.
+     - serious
+     - None. The rule is the RTL's. The spare cells are asked for by the release itself, so that
+       the next small fix can be made in metal, and release 1.3 is a new freeze in all layers,
+       not an ECO on release 1.2.
+     - README, RTL freeze
+   * - S2
+     - The budget's areas do not follow from the cluster lists, the count of 70 general clusters
+       cannot be rebuilt, and the cell count disagrees with the plan's units.
+     - minor
+     - The review took cell areas other than the kit's. The areas are the LEF's (``buf_2`` 1.84
+       by 2.72 um, ``nand2_2`` 2.30 by 2.72 um and so on). The plan now says that the strips,
+       channels and centre band run the core's full width and the side bands only between bank
+       rows, which gives the 70 pieces, and the cell counts are release 1.3's.
+     - plan, floorplan check
+   * - S3
+     - The radius is a straight line, but a patch wire runs in x and y, up to 1.41 times as far:
+       170 um within 120 um and 212 um within 150 um, at or over the reach of a weak bit.
+     - moderate
+     - The plan says so. The radii stay; the counters' groups, whose fix is the worked one, keep
+       their wires within 113 um.
+     - plan
+   * - S4
+     - Outside the groups, the grid gives a general cluster within 230 um, which a weak bit cannot
+       reach within the slew limit, so no gate is guaranteed usable there.
+     - moderate
+     - The plan says that a fix outside the groups may need a spare buffer on its way, and that a
+       fix there beyond that is made in all layers.
+     - plan
+   * - S5
+     - A new configuration bit in the register file needs an hclk flip-flop, and every spare
+       flip-flop is on core_clk.
+     - serious
+     - Open. Such a fix cannot be made in metal on these base layers, and the plan says so.
+     - plan (open)
+   * - S6
+     - The groups' minimums count gates only, so no spare flip-flop is guaranteed beside a group,
+       and the tree may move one away. A spare flip-flop on the ungated branch stands for a
+       register behind a leaf gate only if its mux takes that register's whole enable.
+     - serious
+     - Partly. Each group cluster holds an ``sdfrtp_1``, and ``make spare-reach`` lists the group
+       clusters within reach of each group. The plan now says that the mux takes the register's
+       whole enable. A minimum for flip-flops is open.
+     - plan, ``make spare-reach`` (open)
+   * - S7
+     - A gate counts for every group within reach of it, so two counters side by side pass on the
+       same 24 gates, while a fix of both needs 40. The other groups' minimums come from no
+       worked fix.
+     - moderate
+     - The plan now gives the gates within reach of the five counters together against the 100
+       that their fix took. The minimums of the other groups are a first sizing, as the plan
+       says.
+     - plan, ``make spare-reach``
+   * - S8
+     - The groups are checked on the placed layout, and the clock tree and the routed balance move
+       registers later, so a group can miss its minimum on the final layout unseen.
+     - moderate
+     - ``make signoff`` now runs ``make spare-reach`` on the routed layout, which fails where a
+       group misses its minimum. The invalid count sits in the top module, so its registers carry
+       no unit's prefix.
+     - ``make signoff``
+   * - S9
+     - The spare flip-flops' clock power and the gated share are not given, and the spares are in
+       no scan chain.
+     - moderate
+     - The budget now gives both, from sign-off run 18 and its clock report. The spares stay out
+       of the chains, as in release 1.2, and the plan says so.
+     - plan, clock report
+   * - S10
+     - The section on release 1.3 names no proof, gives no slack for the counters, and leaves out
+       the bound on the late and invalid counts' increments that the flag needs.
+     - moderate
+     - The plan now names the proofs and the bound (at most 12 a cycle, below 16), and the record
+       gives the counters' worst slack.
+     - plan, all-layers record, ``make proofs``

@@ -13,9 +13,11 @@ Hand-off views
 
 ``make views`` builds every view from the routed layout into ``build/flow/handoff/`` and
 reads each one back with the tool that takes it; it fails if one does not load. The
-views are those of the final layout, release 1.3's metal-only fix, which is not signed off
-(see Revision below). The figures of these notes come from sign-off run 15, a ``make
-signoff`` from a clean checkout of commit e66f71d (release 1.2), the signed-off layout.
+views are those of release 1.3, built in all layers and signed off by sign-off run 18 (see
+Revision below). The figures of these notes (clock latencies, port budgets, supply feed
+points) come from sign-off run 15, a ``make signoff`` from a clean checkout of commit e66f71d
+(release 1.2), and were not taken again from release 1.3's layout, whose placement and clock
+tree differ; the views and the clock report of run 18 give release 1.3's own.
 
 =============================================== ===================================================== ===========================
 view                                            file                                                  read back by
@@ -198,23 +200,26 @@ at the registers, and ``scan_in`` is sampled with the same budget. ``scan_out`` 
 Spare cells
 -----------
 
-The base layers hold 90 clusters of spare cells for a fix in metal only, one in every
-piece of the standard-cell areas no larger than 240 um either way, so that every cell of
-the block has a cluster within 170 um (149 um at most on run 15's layout). Each cluster has a
-``conb_1`` tie cell, two ``inv_2``, two ``buf_2``, two ``nand2_2``, two ``nor2_2``, an
-``and2_2``, an ``or2_2``, an ``xor2_2``, a ``mux2_2`` and the flip-flops ``sdfxtp_1``,
-``sdfrtp_1`` and ``sdfstp_1``. The plan gives the reasons for the contents and the pitch.
+The base layers hold spare cells for a fix in metal only, in two kinds of cluster. 70
+general clusters stand one in every piece of the standard-cell areas no larger than 320 um
+either way, so that every cell of the block has one within 230 um. Each holds a ``conb_1``
+tie cell, two ``inv_2``, two ``buf_2``, two ``nand2_2``, two ``nor2_2``, an ``and2_2``, an
+``or2_2``, an ``xor2_2``, a ``mux2_2`` and the flip-flops ``sdfxtp_1``, ``sdfrtp_1`` and
+``sdfstp_1``. 49 group clusters stand beside the register file and its copies, the error and
+status counters and the control of the commit scheduler and the packer, each with a tie cell,
+three ``inv_2``, a ``buf_2``, a ``buf_4``, three ``nand2_2``, two ``nor2_2``, two ``and2_2``, an
+``or2_2``, a ``mux2_2`` and an ``sdfrtp_1``. The plan gives the groups, the spare gates that each
+register of a group has within reach, and the reasons for the contents and the pitch.
 
-``make views`` writes the list of the base layers as ``pastel_ppf_spares.tsv``, one line
-a cell with its cluster, area, instance, kind, lower left corner and state, and fails if a
-cluster has lost or changed a cell. The state is ``used`` for the cells that the metal-only
-fix of release 1.3 wires in (its flag flip-flops then carry the names of their registers,
-such as ``u_commit/fire_drop_full_q$_DFF_PN0_``) and ``free`` for the rest. A spare cell is named ``spare_N_K`` and its cluster's
-tie cell ``spare_N_tie``. Every input sits on the nets ``spare_N_low`` (data, scan enable
-and scan input) or ``spare_N_high`` (reset and set), and every output is open. The
-flip-flops' clocks come from leaf buffers of the ungated ``core_clk`` branch, so a fix
-takes a flip-flop with its clock already balanced. A fix cuts a spare's input from the tie
-net, wires it to its new driver and wires the output to its loads, all in metal and vias.
+``make views`` writes the list of the spare cells as ``pastel_ppf_spares.tsv``, one line a
+cell with its cluster, group (``grid`` for a general cluster), area, instance, kind, lower
+left corner and state, and fails if a cluster has lost or changed a cell. A spare cell of a
+general cluster is named ``spare_N_K`` and its tie cell ``spare_N_tie``; a cell of a group
+cluster is named ``spare_GROUP_N_K``. Every input sits on the cluster's nets ``..._low`` (data,
+scan enable and scan input) or ``..._high`` (reset and set), and every output is open. The
+flip-flops' clocks come from leaf buffers of the ungated ``core_clk`` branch, so a fix takes a
+flip-flop with its clock already balanced. A fix cuts a spare's input from the tie net, wires
+it to its new driver and wires the output to its loads, all in metal and vias.
 
 Decoupling
 ----------
@@ -230,7 +235,5 @@ Revision
 --------
 
 ``ID`` reads 0x50504602: bits 7 to 0 are the revision, 0x01 for release 1.2 and 0x02 for
-release 1.3, and bits 31 to 8 stay 0x505046. Release 1.3 is the metal-only fix on release
-1.2's base layers. Its function is proved, but its layout misses setup at ss and the slew
-limit (sign-off run 16), so release 1.2 (sign-off run 15) remains the signed-off layout, and
-the hand-off views that ``make views`` writes are those of release 1.3's layout as it stands.
+release 1.3, and bits 31 to 8 stay 0x505046. Release 1.3 makes the error counters saturate
+and is built in all layers, with the spare plan above in its base layers.

@@ -354,9 +354,9 @@ until the first copy has arrived. ``hresetn`` clears only these copies: a counte
 holds 0xFFFF reads 0 after ``hresetn`` until the first copy has arrived, and 0xFFFF
 from then on.
 
-Bits 7:0 of ``ID`` are the revision of the block: 0x01 for release 1.2, whose base layers
-hold the spare cells, and 0x02 for release 1.3, which makes the error counters saturate
-by a change in metal only. Bits 31:8 are 0x505046 in every revision.
+Bits 7:0 of ``ID`` are the revision of the block: 0x01 for release 1.2 and 0x02 for
+release 1.3, which makes the error counters saturate and is built in all layers. Bits 31:8
+are 0x505046 in every revision.
 
 Configuration updates
 ~~~~~~~~~~~~~~~~~~~~~

@@ -40,8 +40,9 @@ flip-flops, named ``stage_1`` and ``stage_2``) and ``reset_sync`` (two flip-flop
 asynchronous clear and a scan bypass).
 
 Sizes live in ``pastel_pkg``: ``LANES`` (2 to 10), ``CARRY_ENTRIES``,
-``SQUEEZE_ROUND_TRIP`` and ``LANE_STAGES``. ``LANES`` is 2. The frozen RTL synthesizes to
-87,672 cells at 2 lanes (87,684 instances with the twelve SRAMs), and the first synthesis
+``SQUEEZE_ROUND_TRIP`` and ``LANE_STAGES``. ``LANES`` is 2. The RTL of release 1.2
+synthesized to 87,672 cells at 2 lanes (87,684 instances with the twelve SRAMs) and release
+1.3's to 87,917 (87,929 with the SRAMs), and the first synthesis
 gave 116,729 at the planned 8, about 5,000 cells for each further pair of lanes, so 2
 lanes come nearest the planned 83,000 cells, which the requirements make the rule. The
 count is still about 4,700 cells over the plan, mostly in the written maps and the packer
@@ -319,9 +320,60 @@ the SoC's straps, and they reach each SRAM's ``vccd1`` and ``vssd1`` rings throu
 Spare cells
 -----------
 
-The next change to the block is expected to be a small functional fix in metal only, so
-the base layers carry clusters of spare cells that such a fix can wire up. Each cluster
-holds what a fix of a few gates and a register needs:
+The next change to the block is expected to be a small functional fix in metal only, and
+such a fix lands where the block's control and status live: the register file and its core
+copies, the error and status counters, and the control of the commit scheduler and the
+packer. The base layers therefore carry spare cells in two kinds of cluster. Clusters of
+logic gates stand beside each of those groups of registers, and a coarse grid of general
+clusters covers the rest of the die.
+
+The groups are sized from release 1.3's saturating counters, which were first made as a fix
+in metal only on release 1.2's spare grid and did not close there (the metal-fix record). A
+new load on a weak counter bit reaches only 150 to 250 um within the slew limit at ss, and
+that fix needed about 20 logic gates within 80 um of each of the late, fire drop and invalid
+counts and about 14 inputs of AND-capable gates beside each of the timeout and forced counts.
+Release 1.2's grid held two clusters of ten logic gates within 110 um of those counts.
+``flow/spare_groups.tsv`` names the groups by their registers and gives, for every register
+of a group, the spare gates that must stand within the group's radius:
+
+=============================== ================================================== ====== ==========================================
+group                           registers                                          radius minimum within the radius
+=============================== ================================================== ====== ==========================================
+``late`` to ``forced``          each error counter with its flag, a group each:    80 um  20 logic gates, 6 of them inverters, 4 or2
+                                ``late``, ``drop``, ``invalid``, ``timeout`` and          or mux2, and 7 and2 or nand2
+                                ``forced``
+``status``                      the status snapshot in ``u_cfg``, the block and    120 um 12 logic gates, 3 inverters, 4 and2 or
+                                payload counts                                            nand2, 2 or2 or nor2, 1 mux2
+``registers``                   ``u_regs`` and the configuration copies in         150 um as ``status``
+                                ``u_cfg``
+``commit``                      the commit scheduler's retire, row, hold, store    120 um as ``status``
+                                and header control
+``packer``                      the packer's beat, block, CRC, FIFO pointer and    120 um as ``status``
+                                output slice control
+=============================== ================================================== ====== ==========================================
+
+Logic gates are all spare gates but the buffers. The radius is a straight line from the
+register's centre, and a patch wire runs in x and y, so it can be up to 1.41 times as long:
+113 um within 80 um, which keeps the counters' fix within the weak bits' reach, and up to
+212 um within 150 um. The register file spreads over some 600 um, so its radius is larger.
+The minimums of the groups other than the counters are a first sizing, for a fix of a few
+gates, and no fix there has been worked through them. Every spare flip-flop is on
+``core_clk``, so a change in the register file that needs a new ``hclk`` register cannot be
+made in metal on these base layers. A cluster beside a group takes what the counters' fix
+used, with a stronger buffer for a longer wire and a reset flip-flop for a flag:
+
+=================== ===== =================== =====
+cell                count cell                count
+=================== ===== =================== =====
+``conb_1``          1     ``nor2_2``          2
+``inv_2``           3     ``and2_2``          2
+``buf_2``           1     ``or2_2``           1
+``buf_4``           1     ``mux2_2``          1
+``nand2_2``         3     ``sdfrtp_1``        1
+=================== ===== =================== =====
+
+A group cluster takes 16 cells and 122.6 um2. A general cluster holds what a fix of a few
+gates and a register needs:
 
 =================== ===== ============================================================
 cell                count use
@@ -340,84 +392,91 @@ cell                count use
 ``sdfstp_1``        1     flip-flop with scan and set
 =================== ===== ============================================================
 
-A cluster takes 16 cells and 178.9 um2. The clusters are placed after the first global
-placement, as the flow's notes on engineering changes advise. A script finds the
-standard-cell areas from the rows and the bank boxes (the west and east bands, the north
-and south strips, the two channels and the centre band) and cuts each into equal pieces
-no larger than 240 um either way, with a cluster at the middle of each piece. No point
-of an area is then more than half a piece's diagonal, 170 um, from a cluster, and
-detailed placement legalises the cells around that middle. This gives 90 clusters and
-1,440 cells of 16,103 um2, 1.6% of the 87,672 synthesized cells and 1.5% of their area
-with scan (0.8 points of utilization). On run 15's layout every cell has a cluster within
-149 um.
+A general cluster takes 16 cells and 178.9 um2. The clusters are placed after the global
+placement, as the flow's notes on engineering changes advise. ``flow/spares.tcl`` finds the
+standard-cell areas from the rows and the bank boxes (the north and south strips, the two
+channels and the centre band across the core's whole width, and the west and east bands
+between the bank rows) and cuts each into equal pieces no larger than 320 um either way, with a general cluster at the middle of each piece, so that no point
+of an area is more than 230 um from one. A fix outside the groups may need a spare buffer
+on its way, and one that needs more than that is made in all layers. The script then takes
+the groups in turn. While a register
+of a group has fewer spare gates of a kind within the group's radius, less 20 um for
+legalisation, than the minimum asks, a group cluster goes to the middle of the registers
+near it that lack them. Registers that the global placement left over a bank's blockage
+count at the nearest point of a standard-cell area, where legalisation puts them.
 
 Every input is tied to the cluster's own tie cell and every output is left open. The
 gates and tie cells are held from repair from the start. The flip-flops are left free
 until the tree is built, since the tree builder cannot move a held cell, and are held
 after it. Their clock pins hang on the ungated ``core_clk`` branch, so they are balanced
 like every other register and a fix can use them in any region; a fix inside a gated
-region takes its enable into the mux ahead of ``D``. ``SCE`` and ``SCD`` are tied low and
+region takes the register's whole enable (the region's and any leaf gate's) into the mux
+ahead of ``D``. ``SCE`` and ``SCD`` are tied low and
 the spares are in no scan chain, so a spare flip-flop that a fix puts to use is not
 scan-tested unless the fix also stitches it in.
 
-The metal-only fix of release 1.3
----------------------------------
+The floorplan check fails where a cluster lacks a cell, an input is not tied to its own
+cluster, an output drives a net, a cell has no cluster within 230 um or a register of a
+group has fewer spare gates within its radius than the table asks. ``make spare-reach``
+writes the spare gates within reach of each group by kind on the routed layout
+(``runs/spare_reach.txt``) and fails where a group misses its minimum, and ``make signoff``
+runs it. A gate counts for every group within reach of it, so the minimums of neighbouring
+groups are not added up. On sign-off run 18's layout, 219 logic gates (52 inverters, 51
+``nand2``, 34 ``and2``, 38 ``nor2``, 20 ``or2``, 20 ``mux2`` and 4 ``xor2``) and 36 buffers stand
+within 80 um of one or more of the five counters' 85 registers, against the 100 logic gates
+that their metal-only fix took from release 1.2's grid.
 
-Release 1.3 makes the five error counters saturate and raises the revision in ``ID``, and it
-is meant to change metal only, on the spare cells of release 1.2's base layers. The flow
-rebuilds the base layers from release 1.2's RTL (``rtl/`` with the change taken back, checked
-against release 1.2's checksums) and checks that the rebuilt layout has release 1.2's cells
-where run 15 had them. ``flow/fix_patch.py`` then reads the routed base layers and writes the
-pin changes, and ``flow/fix.tcl`` makes them and routes the touched nets again. No cell is
-added, moved, resized or removed.
+Spare budget
+~~~~~~~~~~~~
 
-The RTL of release 1.3 is written the way the fix builds it. Each counter has a flag register
-that a spare flip-flop provides, so that the wide compare with all ones runs a cycle ahead and
-off the counter's own adder:
+=================================== ===================================================
+item                                release 1.3
+=================================== ===================================================
+general clusters                    70, 1,120 cells, 12,525 um2
+group clusters                      49, 784 cells, 6,008 um2
+all spare cells                     1,904 cells (2.2% of the 87,929 synthesized), 18,533 um2
+                                    (1.7% of the cell area with scan)
+utilization                         0.9 points of the area outside the banks and halos
+spare flip-flops                    259 on the ungated ``core_clk`` branch (270 in release 1.2)
+=================================== ===================================================
+
+The spare flip-flops hang on the ungated branch, which has 2,149 sinks in run 18 (2,156 in
+run 15), and 87.2% of the core_clk flip-flops stay behind the regional gates, as in run 15
+(at least 85%). Their clock power was not measured apart in this release; release 1.2's 270
+spare flip-flops cost about 7 mW (the spare cell record), and there are 11 fewer now.
+
+Release 1.3
+-----------
+
+Release 1.3 makes the five error counters saturate and raises the revision in ``ID``.
+It was first made as a change in metal only on the spare cells of release 1.2's base
+layers, and five versions of that fix missed setup at ss or the slew limit, for want of
+spare gates within reach of the counters (the metal-fix record). Release 1.3 is therefore
+built in all layers from ``rtl/``, with the spare plan above.
+
+Each counter keeps a flag register that is set as it reaches all ones (for the late and
+invalid counts, as bits 15 to 4 do), so that the wide compare runs a cycle ahead of its use
+and off the adder's path. The late count adds at most 12 a cycle (one a port) and the invalid
+count at most 12 (the entries of a row), below 16, so bits 15 to 4 step by at most one:
 
 =================================== ==========================================================================
-counter                             logic of the fix
+counter                             saturation
 =================================== ==========================================================================
 the three counters that add one     the flag is set as the count steps from 0xFFFE to 0xFFFF (a compare of 16
-                                    bits with the enable), and the enable is stopped while the flag is set;
-                                    the cut is where the enable alone enters the count, checked on the cells
+                                    bits with the enable), and the enable is stopped while the flag is set
 ``LATE_COUNT``, ``INVALID_COUNT``   the flag is set as bits 15 to 4 step from 0xFFE to 0xFFF; while it is
-                                    set, the inputs of bits 15 to 4 that do not depend on those bits are held
-                                    at values under which the bits keep their state (found by evaluating the
-                                    cells), and bits 3 to 0 are set when the carry out of bit 3 comes
-``ID``                              bits 1 and 0 of the read data are inverted while the data phase's word
-                                    address is 0, just ahead of their port buffers
+                                    set, bits 15 to 4 hold, and bits 3 to 0 are set when the carry out of
+                                    bit 3 comes
+``ID``                              bits 7 to 0 read 0x02
 =================================== ==========================================================================
 
-The flags take the names of their registers in the synthesis of the new RTL, so that the
-equivalence checks pair them. The script takes the gates on the counters' longest paths first,
-nearest to their loads, in two rounds (the late count's overflow gates and every held input that
-is not a register, then the flags' gates), and builds the compares afterwards a level at a time
-for all counters together, each in the clusters nearest to it that are still free.
-
-The fix needs about 120 spare cells, 100 of them logic gates, for the counters, and the five
-counters sit together at the east edge of the centre band, between bank rows 1 and 2, with the
-die edge 60 um away. Within 150, 300 and 500 um of them the base layers hold 10, 40 and 70 spare
-logic cells, because the clusters stand 240 um apart all over the die. The compares therefore
-run up to 800 um from the counters, and the gates on the counters' longest paths stand 85 to
-350 um from their loads. The fix's function is proved equal to the new RTL, and its routes are
-clean, but it misses setup at ss and the slew limit (the run record of sign-off runs 16 and 17
-gives the figures). Four later versions of the patch script, tabled in that record, gain on the
-counters' own paths and on the compares but leave the late and invalid counts' longest paths or
-the slew limit open in every one. The binding limit is the spares within reach: most counter
-bits can load a new wire for 150 to 250 um within the slew limit, and within 110 um of the late
-and invalid counts the base layers hold two clusters of ten logic gates, which the gates on those
-counts' longest paths and eleven bits of the timeout count all need.
-
-What a fix of this kind needs is spare gates beside each group of status counters rather than
-on a uniform grid: within about 80 um of the late, fire drop and invalid counts at least 20
-logic gates, four of them or2 or mux2 and six inverters, and within that distance of the
-timeout and forced counts about 14 inputs of AND-capable gates each. A further change of these
-counters should also use the register structure that the record's attempt B times: a register
-that holds, a cycle late, whether the count's upper bits (15 to 1, or 15 to 5 for the late and
-invalid counts) were all ones, with the full term taken from it and the lowest of those bits.
-That term is exact, since a count cannot grow past its low part's range in a cycle or wrap, and
-it takes the wide compare off every critical path.
+The flags are ordinary registers of the synthesis, in the scan chains. The record's attempt
+B held, a cycle late, whether the upper bits were all ones, which takes the wide compare off
+every path that the metal fix had to build far from its loads. Synthesized in place, the
+flag structure already keeps the compare one register ahead of the adder, and the counters'
+paths are not among the worst at any stage (the all-layers record), so the flag structure
+was kept, with its proofs (``make proofs``: the bounds, the flags and the exact next value of
+each counter, by k-induction from the core reset).
 
 Budgets
 -------

@@ -638,6 +638,10 @@ on the synthesis of release 1.3's RTL and on the netlist of the metal-only fix, 
 random starts and from all ones. The saturation runs of that commit are the first versions,
 without the reads at exactly 0xFFFF and the counting after a core reset that came later.
 
+In sign-off run 18 (release 1.3 built in all layers, a ``make signoff`` from a clean checkout
+of 27e9342) ``gatesim`` passed 24 of 24 items: all twelve runs passed on the synthesized and on
+the routed netlist, from three random starts and from all ones.
+
 Before the scan outputs were gated, the placed and stitched netlist failed every run at cycle
 13, because the chain ends drove ``scan_out`` directly and it read 0x0000a4 in functional mode
 (pastel-ppf interface, Scan). The scan stitch now takes each chain out through an AND with

@@ -24,6 +24,7 @@ date       stage reached WNS (ns) TNS (ns) hold (ns) overflow DRC    cell area (
 2026-12-26 route, run 15 +0.160   0        +0.033    3,437    0      1,431,428       spares-decap
 2026-12-26 fix, run 16   -2.726   -16.83   +0.031    3,437    0      1,431,435       metal-fix
 2026-12-26 fix, run 17   -2.726   -16.83   +0.032    3,437    0      1,431,428       metal-fix
+2026-12-27 route, run 18 +0.075   0        +0.044    1,968    0      1,416,873       all-layers
 ========== ============= ======== ======== ========= ======== ====== =============== ===============
 
 The global-route experiments that led to run 4 are tabled in the floorplan-closure record, and the clock-tree
@@ -37,6 +38,9 @@ rebuilt base layers: run 16 gave SIGNOFF FAIL (three antenna diodes in place of 
 that held the metal), and run 17 SIGNOFF OPEN, missing setup at ss and the slew limit.
 Four later versions of the fix's patch script, timed by the fix step alone on the same base layers and not
 run through sign-off, are tabled in the metal-fix record (section Later attempts on the patch).
+Run 18, a clean-checkout ``make signoff`` of release 1.3 built in all layers with the new spare plan, gave
+SIGNOFF PASS; the placement density study before it (global routes of the new netlist at densities of 0.58 to
+0.62, with and without the group spare clusters) is tabled in the all-layers record.
 Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks. Clock tree
 slack is the flow's own on estimated wires (setup at ss, hold at ff). Routed runs give sign-off's worst
 setup and hold over every mode and corner, the global route's overflow and the markers of the kit's DRC deck.
