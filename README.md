@@ -186,9 +186,8 @@ after SIGNOFF PASS are the project's own. While the global route overflow is lis
 
 ## Release 1.2
 
-Release 1.2 is commit e66f71d, signed off by run 15; the commits after it change only
-documents and run records. Since release 1.1 it adds to the base layers, with the RTL and the locked limits
-unchanged:
+Release 1.2 is commit e66f71d, signed off by run 15. Since release 1.1 it added to the base
+layers, with the RTL and the locked limits unchanged:
 
 - 90 clusters of spare cells (a tie cell, inverters, buffers, NAND2, NOR2, AND2, OR2, XOR2,
   a mux and the three scan flip-flop kinds), one in every piece of the standard-cell areas
