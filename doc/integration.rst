@@ -13,11 +13,9 @@ Hand-off views
 
 ``make views`` builds every view from the routed layout into ``build/flow/handoff/`` and
 reads each one back with the tool that takes it; it fails if one does not load. The
-views are those of release 1.3, built in all layers and signed off by sign-off run 18 (see
-Revision below). The figures of these notes (clock latencies, port budgets, supply feed
-points) come from sign-off run 15, a ``make signoff`` from a clean checkout of commit e66f71d
-(release 1.2), and were not taken again from release 1.3's layout, whose placement and clock
-tree differ; the views and the clock report of run 18 give release 1.3's own.
+views are those of release 1.3, built in all layers and signed off by sign-off run 18, a
+``make signoff`` from a clean checkout of commit 27e9342 (see Revision below). The figures of
+these notes come from run 18 unless they name another run.
 
 =============================================== ===================================================== ===========================
 view                                            file                                                  read back by
@@ -42,8 +40,8 @@ as sign-off extracts, at ss, tt and ff (``pastel_ppf_ss_100C_1v60.max.spef`` and
 The standalone SDC states each port budget against one register of the layout
 (``-reference_pin``), the one nearest the mean clock arrival of that clock's registers at
 every corner, so it sources nothing from outside. Sign-off takes the register nearest the
-mean at each corner alone, and in run 15 the views read every mode's setup and hold
-within 4 ps of sign-off's. Each Liberty model is written in a session of its own corner, without
+mean at each corner alone, and in run 18 the views read every mode's setup and hold
+within 3 ps of sign-off's. Each Liberty model is written in a session of its own corner, without
 the SDC's driving cells, so that a fast model does not carry slow clock-to-output figures.
 
 Pins
@@ -93,8 +91,8 @@ drop counts. Sign-off takes exactly these points as the power sources (``[power]
 configuration, written by ``flow/power_sources.py``). Every SRAM's ``vccd1`` and
 ``vssd1`` joins the straps through via4, and the grid is sized for 10 mW an SRAM.
 Sign-off's power and drop figures count 4 mW for each SRAM, as the specification gives it,
-and the rest of the block at the testbench's workload: 225.3 mW in all and a static drop of
-1.46% (26.3 mV) in run 15, both estimates.
+and the rest of the block at the testbench's workload: 223.9 mW in all and a static drop of
+1.50% (27.1 mV) in run 18, both estimates.
 
 Estimates
 ---------
@@ -118,16 +116,16 @@ clock        period    notes
 
 The three functional clocks are asynchronous to each other, and every crossing goes
 through a synchronizer inside the block. For the SoC's balance point the block's clock
-latency is that of its registers, from the clock pin, in ns (run 15, late arrivals with
+latency is that of its registers, from the clock pin, in ns (run 18, late arrivals with
 the 5% derate, from ``runs/clock_report.txt``):
 
 ============================== ============== ============== ==============
 clock                          ss             tt             ff
 ============================== ============== ============== ==============
-``core_clk``                   4.08 to 4.36   2.19 to 2.39   1.43 to 1.59
-``rx_clk``                     3.20 to 3.46   1.74 to 1.89   1.15 to 1.27
-``hclk``                       3.07 to 3.17   1.70 to 1.75   1.10 to 1.13
-``scan_clk``, all three trees  6.54 to 7.17   3.52 to 3.93   2.29 to 2.57
+``core_clk``                   4.05 to 4.34   2.20 to 2.41   1.44 to 1.61
+``rx_clk``                     2.92 to 3.23   1.59 to 1.77   1.06 to 1.18
+``hclk``                       2.71 to 2.89   1.49 to 1.60   0.97 to 1.04
+``scan_clk``, all three trees  6.64 to 7.15   3.63 to 3.90   2.35 to 2.55
 ============================== ============== ============== ==============
 
 The port budgets count from the mean arrival of each clock's registers, so the block's
@@ -180,8 +178,8 @@ Scan
 ----
 
 The block has 24 scan chains, each from ``scan_in[k]`` to ``scan_out[k]``: 17 on
-``core_clk``'s registers, 6 on ``rx_clk``'s and one on ``hclk``'s, 22,685 flip-flops in
-all. No chain ends on the first stage of a synchronizer. The 270 spare flip-flops are in
+``core_clk``'s registers, 6 on ``rx_clk``'s and one on ``hclk``'s, 22,690 flip-flops in
+all. No chain ends on the first stage of a synchronizer. The 259 spare flip-flops are in
 no chain. In functional mode
 ``scan_mode`` and ``scan_en`` must be tied low at the SoC.
 

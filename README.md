@@ -78,8 +78,7 @@ Open or weak, as the plan and the design review list them: a register-file chang
 new `hclk` register cannot be made in metal, since every spare flip-flop is on core_clk; the
 groups' minimums count gates, not flip-flops; the minimums of the groups other than the
 counters come from no worked fix; and the counters' metal-only fix was not tried again on the
-new base layers. The integration notes' clock latencies, port budgets and supply feed points
-are still release 1.2's (run 15), and release 1.3's come from its views and clock report.
+new base layers.
 
 One item of the flow's own bars stays open and is listed in `signoff/pending` (row
 `route_global_overflow`, which the route check excuses): the global route is 1,968 over
