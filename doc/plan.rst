@@ -434,7 +434,7 @@ item                                release 1.3
 =================================== ===================================================
 general clusters                    70, 1,120 cells, 12,525 um2
 group clusters                      49, 784 cells, 6,008 um2
-all spare cells                     1,904 cells (2.2% of the 87,929 synthesized), 18,533 um2
+all spare cells                     1,904 cells (2.2% of the 87,917 synthesized), 18,533 um2
                                     (1.7% of the cell area with scan)
 utilization                         0.9 points of the area outside the banks and halos
 spare flip-flops                    259 on the ungated ``core_clk`` branch (270 in release 1.2)
