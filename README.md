@@ -150,7 +150,8 @@ table, floorplan, spare reach, pin and route checks, the equivalence proof and t
 views passed after it (`runs/2026-12-27-signoff-1.3.txt`). The clone had no locked copy of the
 limits beside it, so sign-off's `lock` check was not applicable there; `signoff run --only lock`
 in the working tree passed on the same limits. `.ci/run` with an empty HOME passed on a fresh
-clone of 41bb2e8 in 55 minutes, beside run 18. The commits after 27e9342 change the tools'
+clone of 41bb2e8 in 55 minutes, beside run 18, and on a fresh clone of c5361cd in 59 minutes
+alone. The commits after 27e9342 change the tools'
 step table, release 1.2's generated RTL difference and documents, none of which the layout
 reads.
 
