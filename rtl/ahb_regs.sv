@@ -2,6 +2,9 @@
 // A transfer is taken in its address phase and completed in the data phase that
 // follows: reads without wait states, writes to the configuration registers once no
 // update holds them, and anything unsupported with the two-cycle ERROR response.
+// hresetn does not clear the configuration registers, which the core may be copying:
+// they take their reset values when the handshake says that no update is open, and
+// read as their reset values until then.
 module ahb_regs
   import pastel_pkg::*;
 (
@@ -28,6 +31,8 @@ module ahb_regs
   output logic [3:0]                     reg_gain_shift,
   output logic [GAIN_ENTRIES*GAIN_W-1:0] reg_gain,
   input  logic                           cfg_hold,
+  input  logic                           cfg_defaults_due,
+  input  logic                           cfg_load_defaults,
   input  logic                           cfg_pending,
 
   // status copies
@@ -132,8 +137,8 @@ module ahb_regs
   assign cfg_written = data_valid && data_write && data_config && !cfg_hold;
 
   // configuration registers
-  always_ff @(posedge hclk or negedge hresetn_int) begin
-    if (!hresetn_int) begin
+  always_ff @(posedge hclk) begin
+    if (cfg_load_defaults) begin
       reg_timeout <= TIMEOUT_DEFAULT;
       reg_flush_cycles <= FLUSH_DEFAULT;
       reg_range_scale <= RANGE_SCALE_DEFAULT;
@@ -150,8 +155,8 @@ module ahb_regs
   end
 
   for (genvar i = 0; i < GAIN_ENTRIES; i++) begin : g_gain
-    always_ff @(posedge hclk or negedge hresetn_int) begin
-      if (!hresetn_int) begin
+    always_ff @(posedge hclk) begin
+      if (cfg_load_defaults) begin
         reg_gain[GAIN_W*i +: GAIN_W] <= GAIN_DEFAULT;
       end else if (cfg_written && data_word[5] && data_word[4:0] == 5'(i)) begin
         reg_gain[GAIN_W*i +: GAIN_W] <= ahb_hwdata[GAIN_W-1:0];
@@ -163,7 +168,15 @@ module ahb_regs
   always_comb begin
     ahb_hrdata = '0;
     if (data_word[5]) begin
-      ahb_hrdata[GAIN_W-1:0] = reg_gain[GAIN_W*data_word[4:0] +: GAIN_W];
+      ahb_hrdata[GAIN_W-1:0] = cfg_defaults_due ? GAIN_DEFAULT : reg_gain[GAIN_W*data_word[4:0] +: GAIN_W];
+    end else if (cfg_defaults_due && data_config) begin
+      case (data_word)
+        ADDR_TIMEOUT[5:0]: ahb_hrdata[TIMEOUT_W-1:0] = TIMEOUT_DEFAULT;
+        ADDR_FLUSH_CYCLES[5:0]: ahb_hrdata[FLUSH_W-1:0] = FLUSH_DEFAULT;
+        ADDR_RANGE_SCALE[5:0]: ahb_hrdata[15:0] = RANGE_SCALE_DEFAULT;
+        ADDR_GAIN_SHIFT[5:0]: ahb_hrdata[3:0] = GAIN_SHIFT_DEFAULT;
+        default: ;
+      endcase
     end else begin
       case (data_word)
         ADDR_ID[5:0]: ahb_hrdata = ID_VALUE;

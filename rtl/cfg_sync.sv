@@ -4,7 +4,9 @@
 // counters go the other way as a snapshot that the core captures and flags with a
 // toggle, and that the hclk side copies and acknowledges, over and over. After a core
 // reset, seen through a synchronizer, the hclk side sends the whole configuration
-// again, and after hresetn it sends the defaults.
+// again. hresetn leaves the request and its synchronizer as they are, so that it never
+// starts or cuts short a copy; the registers take their reset values once no update is
+// open, and the hclk side then sends them.
 module cfg_sync
   import pastel_pkg::*;
 (
@@ -21,6 +23,8 @@ module cfg_sync
   input  logic [3:0]                     reg_gain_shift,
   input  logic [GAIN_ENTRIES*GAIN_W-1:0] reg_gain,
   output logic                           cfg_hold,
+  output logic                           cfg_defaults_due,
+  output logic                           cfg_load_defaults,
   output logic                           cfg_pending,
   output logic [STATUS_W-1:0]            status_late_count,
   output logic [STATUS_W-1:0]            status_fire_drop_count,
@@ -55,6 +59,9 @@ module cfg_sync
   logic                  update_ack;
   logic                  update_ack_seen;
   logic                  update_idle;
+  logic                  update_busy;
+  logic                  defaults_due;
+  logic                  load_defaults;
   logic                  update_start;
   logic                  update_done;
   logic                  update_arrived;
@@ -68,34 +75,55 @@ module cfg_sync
   logic [SNAPSHOT_W-1:0] snapshot_held;
 
   // configuration request, hclk side
-  // Both synchronizers reset to 0, as if the core were in reset, which also lets the
-  // acknowledge settle for two edges after hresetn before the first update starts.
+  // hresetn resets neither the request nor this synchronizer: a request toggled by the
+  // reset would start a copy of registers that the reset is about to change. While the
+  // core is in reset the request follows the core's reset state, so the core sees no
+  // toggle when it comes out and the writes meanwhile need not wait.
   sync_2ff #(
     .WIDTH       (2),
     .RESET_VALUE (2'b00)
   ) u_hclk_inputs (
     .clk   (hclk),
-    .rst_n (hresetn_int),
+    .rst_n (1'b1),
     .d     ({core_rst_int_n, update_ack}),
     .q     ({core_running_seen, update_ack_seen})
   );
 
   assign update_idle = update_request == update_ack_seen;
-  assign update_start = (send_needed || cfg_written) && update_idle && core_running_seen;
+  assign update_start = (send_needed || cfg_written) && update_idle && core_running_seen && !defaults_due;
 
-  // While the core is in reset the request follows the core's reset state, so the core
-  // sees no toggle when it comes out and the writes meanwhile need not wait.
+  always_ff @(posedge hclk) begin
+    update_request <= core_running_seen && (update_request ^ update_start);
+  end
+
+  // After hresetn the registers take their reset values at the first edge with no update
+  // open, and the update that sends them starts from the next edge on
+  assign load_defaults = defaults_due && update_idle;
+
   always_ff @(posedge hclk or negedge hresetn_int) begin
     if (!hresetn_int) begin
-      update_request <= 1'b0;
       send_needed <= 1'b1;
+      defaults_due <= 1'b1;
     end else begin
-      update_request <= core_running_seen && (update_request ^ update_start);
       send_needed <= (send_needed || cfg_written || !core_running_seen) && !update_start;
+      defaults_due <= defaults_due && !load_defaults;
     end
   end
 
-  assign cfg_hold = !update_idle;
+  // A write waits while an update that it started is on its way. A core reset clears the
+  // acknowledge, which then differs from the request without an update; the busy flag
+  // keeps that from holding a write, whichever synchronizer bit sees the reset first.
+  always_ff @(posedge hclk or negedge hresetn_int) begin
+    if (!hresetn_int) begin
+      update_busy <= 1'b0;
+    end else begin
+      update_busy <= update_start || (update_busy && !update_idle && core_running_seen);
+    end
+  end
+
+  assign cfg_hold = defaults_due || (update_busy && !update_idle);
+  assign cfg_defaults_due = defaults_due;
+  assign cfg_load_defaults = load_defaults;
 
   // CFG_STATUS follows the writes alone, so the defaults that go out after hresetn
   // and the copy sent again after a core reset leave it at 0. A core reset also clears

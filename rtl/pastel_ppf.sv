@@ -173,6 +173,8 @@ module pastel_ppf
 
   logic                            cfg_written;
   logic                            cfg_hold;
+  logic                            cfg_defaults_due;
+  logic                            cfg_load_defaults;
   logic                            cfg_pending;
   logic [TIMEOUT_W-1:0]            reg_timeout;
   logic [FLUSH_W-1:0]              reg_flush_cycles;
@@ -207,6 +209,8 @@ module pastel_ppf
     .reg_gain_shift         (reg_gain_shift),
     .reg_gain               (reg_gain),
     .cfg_hold               (cfg_hold),
+    .cfg_defaults_due       (cfg_defaults_due),
+    .cfg_load_defaults      (cfg_load_defaults),
     .cfg_pending            (cfg_pending),
     .status_late_count      (status_late_count),
     .status_fire_drop_count (status_fire_drop_count),
@@ -229,6 +233,8 @@ module pastel_ppf
     .reg_gain_shift         (reg_gain_shift),
     .reg_gain               (reg_gain),
     .cfg_hold               (cfg_hold),
+    .cfg_defaults_due       (cfg_defaults_due),
+    .cfg_load_defaults      (cfg_load_defaults),
     .cfg_pending            (cfg_pending),
     .status_late_count      (status_late_count),
     .status_fire_drop_count (status_fire_drop_count),
@@ -426,6 +432,8 @@ module pastel_ppf
     .base_slot       (base_slot),
     .retire_active   (retire_active),
     .slot_epoch      (slot_epoch),
+    .set_valid       (set_valid),
+    .set_slot        (set_slot),
     .close_valid     (close_valid),
     .close_slot      (close_slot),
     .late_drop       (late_drop),
