@@ -65,6 +65,20 @@ $(BASE_RTL_DIR)/rtl.done: $(RTL_FILES) $(BASE_PATCH) $(BASE_SUMS)
 	grep -v '^#' $(BASE_SUMS) | (cd $(BASE_RTL_DIR) && sha256sum --quiet --strict -c -)
 	touch $@
 
+# Release 1.3's RTL, as signed off before the three mends, on which their runs and proof must fail
+RELEASE13_RTL_DIR := $(BUILD)/release_1.3_rtl
+RELEASE13_PATCH := flow/release-1.3-rtl.patch
+RELEASE13_SUMS := flow/release-1.3-rtl.sha256
+RELEASE13_RTL_FILES := $(addprefix $(RELEASE13_RTL_DIR)/,$(RTL_FILES))
+
+$(RELEASE13_RTL_DIR)/rtl.done: $(RTL_FILES) $(RELEASE13_PATCH) $(RELEASE13_SUMS)
+	rm -rf $(RELEASE13_RTL_DIR)
+	mkdir -p $(RELEASE13_RTL_DIR)
+	cp -r rtl $(RELEASE13_RTL_DIR)/
+	patch -s -p0 -d $(RELEASE13_RTL_DIR) < $(RELEASE13_PATCH)
+	grep -v '^#' $(RELEASE13_SUMS) | (cd $(RELEASE13_RTL_DIR) && sha256sum --quiet --strict -c -)
+	touch $@
+
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
