@@ -81,7 +81,9 @@ end-of-firing  0      the port has sent its last record of this firing
 
 A record with return 0 to 2 is a return. A record whose end-of-firing bit is set
 closes its firing for its port. A record with return 3 carries no return. It closes
-the firing when its end-of-firing bit is set and has no effect otherwise. Its range,
+the firing when its end-of-firing bit is set and closes nothing otherwise. Either way
+it goes through the window like any other record. It waits while it is ahead of the
+window, and it is dropped and counted in ``LATE_COUNT`` when it is late. Its range,
 intensity and flags are ignored.
 
 Records of each port are handled in the order the port delivered them. If a port
@@ -468,6 +470,5 @@ a core reset while an error counter holds 0xFFFF                                
 ``hresetn`` alone while an error counter holds 0xFFFF                                 the register reads 0 until the first copy has arrived, then 0xFFFF
 ``st_tready`` low when the flush time is reached                                      no flush while a beat waits
 a core reset while a record is offered                                                the record is either accepted before ``rcv_ready`` falls, and lost with the FIFO, or not accepted
-a late close-only record                                                              dropped and counted in ``LATE_COUNT`` like any late record
 a retire that could start in the cycle the previous one ends                          it starts in that cycle
 ===================================================================================== =================================================================================================
