@@ -131,7 +131,7 @@ first firing after core reset                  opens the window with ``base = f`
 a firing while one is held                     dropped, counted in ``FIRE_DROP_COUNT``
 ``d >= 2048``                                  stale firing: dropped, counted in ``FIRE_DROP_COUNT``
 ``d < 9``, or ``d = 9`` with no retire running stored, or dropped as a duplicate (counted in ``FIRE_DROP_COUNT``) when its slot already holds a firing
-``d >= 10``, or ``d = 9`` while a retire runs  held in a one-entry holding register, and the oldest firings are retired at once, one after another, until its slot is free. Each of these is counted in ``FORCED_COUNT``
+``d >= 10``, or ``d = 9`` while a retire runs  held in a one-entry holding register, and the oldest firings are retired at once, one after another, until its slot is free. A firing among them that every port has closed, or whose timeout has expired, retires as such, and the others are retired by force
 ============================================== ===============================================================
 
 While a retire runs, the slot at ``d = 9`` still holds the descriptor of the firing being
@@ -325,8 +325,8 @@ address name                access reset      meaning
 0x040   ``LATE_COUNT``      RO     0          bits 15:0, late records dropped (saturates)
 0x044   ``FIRE_DROP_COUNT`` RO     0          bits 15:0, firings dropped (saturates)
 0x048   ``INVALID_COUNT``   RO     0          bits 15:0, invalid points, counted as they enter the lanes (saturates)
-0x04C   ``TIMEOUT_COUNT``   RO     0          bits 15:0, retires by timeout (saturates)
-0x050   ``FORCED_COUNT``    RO     0          bits 15:0, forced retires (saturates)
+0x04C   ``TIMEOUT_COUNT``   RO     0          bits 15:0, blocks with status bit 25 (saturates)
+0x050   ``FORCED_COUNT``    RO     0          bits 15:0, blocks with status bit 26 (saturates)
 0x054   ``BLOCK_COUNT``     RO     0          bits 15:0, blocks started (wraps)
 0x058   ``PAYLOAD_COUNT``   RO     0          bits 15:0, payloads started (wraps)
 0x080   ``GAIN[0]``         RW     0x0100     bits 15:0, gain table entry 0
@@ -453,7 +453,7 @@ case                                                                            
 ===================================================================================== =================================================================================================
 a record for the firing whose retire starts in the same cycle                         accepted if its check came before the retire started, and then in the block; otherwise late
 a record with ``d = 9`` while a retire runs                                           waits, and is accepted in the first cycle after the retire ends
-a firing while the window is full                                                     held, and the oldest firings retire by force until its slot is free
+a firing while the window is full                                                     held, and the oldest firings retire until its slot is free
 a firing that arrives in the cycle in which its own missing sequence starts to retire stored, and its block carries its descriptor
 a firing whose missing sequence has already started its timeout                       the timeout keeps its earlier start
 two firings in consecutive cycles                                                     both handled in order
