@@ -298,10 +298,10 @@ blocks: at 2 lanes ten full blocks take about 2,900 cycles, so a firing that a p
 never closes is retired before the window fills at that rate.
 
 The commit time of one block is measured at the stream on a block that starts while
-the packer is empty: take the beats from the first that holds a point of the block to
-the last, count their cycles, and subtract the number of words in those beats that are
-not points of the block (header, CRC and payload header words), divided by 8 and
-rounded down.
+the packer is empty and whose point count is a multiple of 8: take the beats from the
+first that holds a point of the block to the last, count their cycles, and subtract
+the number of words in those beats that are not points of the block (header, CRC and
+payload header words), divided by 8 and rounded down.
 
 Registers
 ---------
