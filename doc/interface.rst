@@ -272,9 +272,10 @@ A payload that has begun is closed early when nothing is left to send: no retire
 running, the last block is complete in the payload, and no point is on its way. After
 ``FLUSH_CYCLES`` cycles of ``core_clk`` in that state, the rest of the payload up to
 word 1022 is filled with padding words 0x00000000, and the CRC and ``st_tlast``
-follow. The count restarts whenever the state ends, and it does not run while
-``st_tready`` holds the payload back, because a waiting beat counts as something left
-to send. A reader finds the blocks from the offset in word 1: the word there is either
+follow. With ``st_tready`` high, the first beat that holds padding appears
+``FLUSH_CYCLES`` + 5 cycles of core_clk after the beat before it was transferred. The
+count restarts whenever the state ends, and it does not run while ``st_tready`` holds
+the payload back, because a waiting beat counts as something left to send. A reader finds the blocks from the offset in word 1: the word there is either
 a block marker or padding, and each block's length follows from its point count.
 
 A payload has begun once its first beat has been formed. No payload begins while there
