@@ -352,10 +352,9 @@ number blocks and payloads and wrap at 2^16, as the 32-bit block and payload cou
 the headers wrap at 2^32. Their register values are
 copies that the core sends to the hclk side continually. A read returns a value that
 was current at most 32 cycles of ``hclk`` before the read. The counter registers read
-0 while the core is in reset, and for up to 8 cycles of ``hclk`` after ``hresetn`` rises,
-until the first copy has arrived. ``hresetn`` clears only these copies: a counter that
-holds 0xFFFF reads 0 after ``hresetn`` until the first copy has arrived, and 0xFFFF
-from then on.
+0 while the core is in reset, from at most 5 cycles of ``hclk`` after it has entered
+reset, and for up to 8 cycles of ``hclk`` after ``hresetn`` rises, until the first copy
+has arrived. ``hresetn`` clears these copies but not the counters.
 
 Bits 7:0 of ``ID`` are the revision of the block: 0x01 for release 1.2 and 0x02 for
 release 1.3, which makes the error counters saturate and is built in all layers. Bits 31:8
