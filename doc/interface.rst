@@ -383,8 +383,9 @@ Pass-through bus
 
 ``wave_out_data`` and ``wave_out_valid`` are ``wave_in_data`` and ``wave_in_valid``
 delayed by exactly two cycles of ``core_clk``. The data follows the input in every
-cycle. ``wave_out_valid`` is 0 while the core is in reset and in the first two cycles
-after it.
+cycle. ``wave_out_valid`` is 0 while the core is in reset. After ``core_rst_n`` rises,
+``wave_out_valid`` stays 0 until the fourth rising edge of ``core_clk``, at which it takes
+the ``wave_in_valid`` sampled at the third.
 
 Resets
 ------
