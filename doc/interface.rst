@@ -168,7 +168,9 @@ Stream
 The stream follows AXI4-Stream. A beat is transferred at a rising edge of ``core_clk``
 at which ``st_tvalid`` and ``st_tready`` are high. Once ``st_tvalid`` is high it stays
 high, with ``st_tdata`` and ``st_tlast`` unchanged, until the beat is transferred.
-``st_tready`` may stay low for any time, and the block then waits without losing data.
+``st_tready`` may stay low for any time, and the block then waits without losing a beat.
+Firings that come meanwhile are handled as the Firing port section says, so a long stall
+can drop descriptors and make returns late, and the counters count them.
 Words are 32 bits. Word ``i`` of a beat is ``st_tdata[32i+31:32i]``. Bytes go out in
 order of increasing bit index, so byte 0 of a beat is ``st_tdata[7:0]``.
 
