@@ -158,6 +158,11 @@ holds:
 A sequence whose firing never arrived is retired only by its timeout or by force.
 Its block says that the descriptor is missing.
 
+With the packer empty and ``st_tready`` high, the first beat of a block's header is
+transferred at the 12th rising edge of ``core_clk`` after the edge at which its retire
+starts. A retire by force starts at the third edge after the one that takes the forcing
+firing.
+
 The block of a firing holds every return accepted for it, once each. A retire by
 timeout or by force happens whether or not the ports have closed the firing, and
 records for it that arrive later are late.
