@@ -149,10 +149,11 @@ holds:
 
 - its firing has arrived and all twelve ports have closed it,
 - its timeout has expired, which happens ``TIMEOUT`` to ``TIMEOUT`` + 4 cycles of
-  ``core_clk`` after its start (``TIMEOUT`` values below 2 act as 2). The start is the firing's arrival. For a sequence whose
-  firing never arrived, the start is the cycle at which it is the oldest and a later
-  firing has arrived (stored or held). A pause in firing therefore never retires a
-  sequence that has not been fired yet,
+  ``core_clk`` after its start (``TIMEOUT`` values below 2 act as 2). The start is the
+  firing's arrival. For a sequence whose firing never arrived, the start is the cycle
+  at which it is the oldest and either a later firing has arrived (stored or held) or a
+  record of it has been accepted (a return written or a close). A pause in firing
+  therefore never retires a sequence of which nothing has arrived,
 - a held firing needs its slot (forced retire).
 
 A sequence whose firing never arrived is retired only by its timeout or by force.
@@ -463,7 +464,7 @@ a record for the firing whose retire starts in the same cycle                   
 a record with ``d = 9`` while a retire runs                                           waits, and is accepted in the first cycle after the retire ends
 a firing while the window is full                                                     held, and the oldest firings retire until its slot is free
 a firing that arrives in the cycle in which its own missing sequence starts to retire stored, and its block carries its descriptor
-a firing whose missing sequence has already started its timeout                       the timeout keeps its earlier start
+a firing whose missing sequence has already started its timeout                       stored, and the timeout keeps its earlier start
 two firings in consecutive cycles                                                     both handled in order
 a firing while another is held                                                        dropped and counted
 the last close and the timeout of a firing in the same cycle                          one retire, status bit 25 clear
