@@ -241,7 +241,15 @@ Window, retire and fence
 
 The window state lives on the ungated branch in ``u_commit``: ``window_open``,
 ``base``, ``base_slot``, ``retire_active``, the retiring slot, ten 2-bit epochs, the
-close bits (twelve ports by ten slots) and the descriptor valid bits.
+close bits (twelve ports by ten slots), a written flag for each slot and the descriptor
+valid bits. The written flag is set by a map set into its slot and clears with the
+slot's close bits.
+
+Each slot keeps the timeout stamp of its first start until its retire ends. A stored
+firing starts its slot with the cycle of its capture. The oldest slot without a
+descriptor starts in the first cycle in which a later firing is stored or held, or in
+which the slot has its written flag or a close bit set, because a record accepted for a
+sequence shows that it was fired. A firing stored after that start keeps it.
 
 A retire of the oldest slot starts at an edge ``T``: ``base`` and ``base_slot`` step,
 ``retire_active`` rises and the retiring slot is remembered with its status. The
