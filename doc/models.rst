@@ -202,8 +202,9 @@ held sequence that arrives once the held firing's slot has been freed, but befor
 holding register has drained, is stored there, and the held firing is then stored
 over it. The RTL tests the holding register first.
 
-A later firing. The timeout of a slot without a descriptor may start only when a
-later firing has arrived, stored or held. If any held firing counts, a held firing
+A later firing. The timeout of a slot without a descriptor may start only once the
+slot is the oldest and either a later firing has arrived, stored or held, or a record
+of its own sequence has been accepted. If any held firing counts, a held firing
 that has not yet taken its freed slot can start the timeout of its own slot once that
 slot is the oldest, and the slot retires past it. With the timing of the plan the held
 firing takes its slot in the cycle after the slot is freed, long before it can become
@@ -238,6 +239,11 @@ What the models leave out
 - Timeouts expire at any step after they start, which covers every ``TIMEOUT`` but
   not the age pipeline of the RTL. The header register and the credits are one free
   choice a cycle.
+- A slot without a descriptor starts its timeout on a later firing only. The start on
+  its own accepted records is not modelled. Since a port may send records of a
+  sequence before its firing arrives, and a timeout may expire at any step, a model
+  with that start could let ``base`` pass the newest firing, and that invariant would
+  have to be restated first.
 - The RTL decides a held firing from its distance registered one cycle earlier. The
   pipeline model decides it from the registers of the same cycle.
 - Descriptor contents, the counters, the squeeze, lanes and packer, resets and the
