@@ -373,16 +373,22 @@ Configuration updates
 
 A write changes the register at once, and a read returns the written value. The core
 uses copies of the writable registers, which the hclk side sends as one update. An
-update starts after a write and reaches the core within 16 cycles of ``hclk``, and
-``CFG_STATUS`` reads 1 until it has arrived. A write that comes while an update is on
-its way gets wait states (``ahb_hreadyout`` low) until that update has arrived, and is
-then carried by the next one. Only writes to the writable registers wait: reads, writes
-to read-only registers and ERROR responses never do. While the core is in reset no
-write waits, and the whole configuration goes to the core when it leaves reset.
+update starts after a write and reaches the core within 16 cycles of ``hclk``. A write
+to a writable register that comes while an update is on its way gets wait states
+(``ahb_hreadyout`` low) until that update has arrived, and is then carried by the next
+one. The reset values sent after ``hresetn`` and the registers sent again after a core
+reset are updates too, and a write waits while they are on their way. Writes wait at no
+other time, and a core reset never makes a write wait. Reads, writes to read-only
+registers and ERROR responses never wait. A write while the core is in reset goes to
+the core with the whole configuration when the core leaves reset, and a write to a
+read-only register starts no update.
+
 ``CFG_STATUS`` follows writes only. It reads 1 from the transfer after a write until the
-update has arrived, and stays 0 while the reset values are sent after ``hresetn`` or the
-registers are sent again after a core reset. A write to a read-only register starts no
-update. A record or firing that meets an update in the core may be handled with the old
+update that carries the write has arrived. The reset values sent after ``hresetn`` and
+the registers sent again after a core reset do not set it. After a write during a core
+reset it reads 1 until the registers sent when the core leaves reset have arrived.
+
+A record or firing that meets an update in the core may be handled with the old
 or the new value: the order is free. To change the lane configuration for exact results,
 write it while no block is in flight.
 
