@@ -35,9 +35,9 @@ accept exactly those alternatives:
 - ``CFG_STATUS`` after a write that a core reset has overtaken, until the registers sent again have
   arrived.
 
-The model keeps ``CFG_STATUS`` apart from the updates themselves. Only a write sets it, so it reads
-0 while the reset values go out after ``hresetn`` and while the registers go out again after a core
-reset. A write during a core reset starts nothing and waits for nothing. The core takes it with the
+The model keeps ``CFG_STATUS`` apart from the updates themselves. Only a write sets it, so the reset
+values that go out after ``hresetn`` and the registers that go out again after a core reset never
+set it. A write during a core reset starts nothing and waits for nothing. The core takes it with the
 rest of the registers when it leaves reset. Once a core reset has lasted 80 core_clk cycles, every
 counter must read 0.
 
