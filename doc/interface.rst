@@ -422,9 +422,16 @@ reset          minimum length   effect when asserted alone
                cycles (200 ns)  together with any record that the core has read from a FIFO but not
                                 yet written. Firings, the window and records already written are
                                 kept. Firings whose records were lost retire by timeout.
-``hresetn``    2 hclk cycles    the registers return to their reset values, and the core takes them
-                                through a normal update. Blocks in flight are not affected, except
-                                that they may use the new configuration.
+``hresetn``    2 hclk cycles    the registers take their reset values at the first edge of ``hclk`` at
+                                which no update is on its way, and read as their reset values from
+                                the first transfer after ``hresetn`` rises. ``hresetn`` never starts
+                                or cuts short an update, so one on its way when ``hresetn`` falls
+                                still arrives with the values it carried. The core keeps the
+                                configuration it has until the reset values reach it through a
+                                normal update, which starts after ``hresetn`` rises and reaches the
+                                core within 16 cycles of ``hclk`` after ``hresetn`` rises. Blocks in
+                                flight are not affected, except that they may use the new
+                                configuration.
 ============== ================ ================================================================
 
 The core enters its reset only once every ``rcv_ready`` is low, so no record is
