@@ -129,8 +129,15 @@ Resets
 - ``rx_rst_n`` resets the rx_clk logic at once (``rx_rst_int_n``, asserted
   asynchronously, released after two rx_clk edges). The receiver shares this reset,
   so ``rcv_ready`` may fall asynchronously with it.
-- ``hresetn`` goes straight to the hclk flip-flops, ORed with ``scan_mode``. Its
-  release is timed as an hclk input.
+- ``hresetn`` goes straight to the reset of the hclk flip-flops, ORed with
+  ``scan_mode``. Its release is timed as an hclk input. The configuration registers
+  and the update request with its synchronizer in ``u_cfg`` have no reset, so
+  ``hresetn`` never starts or cuts short a copy. It sets ``defaults_due`` instead, and
+  the registers load their reset values at every hclk edge at which that flag is set
+  and no update is open. The flag clears at the first such edge after ``hresetn``
+  rises, and the update that sends the reset values starts at the next edge if the
+  core is running. While the flag is set, reads of the configuration registers return
+  the reset values and writes to them wait.
 - ``flush_request = !(core_rst_n && rx_rst_n)`` is synchronized into both clocks. In
   rx_clk it gives ``rx_flush``, which clears every ``rcv_ready`` at the next edge. One
   edge later the rx side reports ``rx_stopped``. In core_clk it gives ``core_flush``,
