@@ -241,7 +241,11 @@ Packer side band
 Configuration and status (ungated, from ``u_cfg``)
   ``cfg_timeout[19:0]``, ``cfg_flush_cycles[15:0]``, ``cfg_range_scale[15:0]``,
   ``cfg_gain_shift[3:0]``, ``cfg_gain[511:0]`` (entry ``i`` at ``[16i +: 16]``), all
-  registered copies. The status counters go the other way as 16-bit buses.
+  registered copies. The status counters go the other way as 16-bit buses. On the hclk
+  side a write to a configuration register is held while an update that the hclk side
+  started is open (``update_busy``) and while ``defaults_due`` is set (see Resets), and
+  at no other time. A core reset clears the acknowledge and so parts it from the
+  request, but it starts no update and never holds a write.
 
 Window, retire and fence
 ------------------------
