@@ -81,7 +81,9 @@ end-of-firing  0      the port has sent its last record of this firing
 
 A record with return 0 to 2 is a return. A record whose end-of-firing bit is set
 closes its firing for its port. A record with return 3 carries no return. It closes
-the firing when its end-of-firing bit is set and has no effect otherwise. Its range,
+the firing when its end-of-firing bit is set and closes nothing otherwise. Either way
+it goes through the window like any other record. It waits while it is ahead of the
+window, and it is dropped and counted in ``LATE_COUNT`` when it is late. Its range,
 intensity and flags are ignored.
 
 Records of each port are handled in the order the port delivered them. If a port
@@ -129,7 +131,7 @@ first firing after core reset                  opens the window with ``base = f`
 a firing while one is held                     dropped, counted in ``FIRE_DROP_COUNT``
 ``d >= 2048``                                  stale firing: dropped, counted in ``FIRE_DROP_COUNT``
 ``d < 9``, or ``d = 9`` with no retire running stored, or dropped as a duplicate (counted in ``FIRE_DROP_COUNT``) when its slot already holds a firing
-``d >= 10``, or ``d = 9`` while a retire runs  held in a one-entry holding register, and the oldest firings are retired at once, one after another, until its slot is free. Each of these is counted in ``FORCED_COUNT``
+``d >= 10``, or ``d = 9`` while a retire runs  held in a one-entry holding register, and the oldest firings are retired at once, one after another, until its slot is free. A firing among them that every port has closed, or whose timeout has expired, retires as such, and the others are retired by force
 ============================================== ===============================================================
 
 While a retire runs, the slot at ``d = 9`` still holds the descriptor of the firing being
@@ -147,14 +149,20 @@ holds:
 
 - its firing has arrived and all twelve ports have closed it,
 - its timeout has expired, which happens ``TIMEOUT`` to ``TIMEOUT`` + 4 cycles of
-  ``core_clk`` after its start (``TIMEOUT`` values below 2 act as 2). The start is the firing's arrival. For a sequence whose
-  firing never arrived, the start is the cycle at which it is the oldest and a later
-  firing has arrived (stored or held). A pause in firing therefore never retires a
-  sequence that has not been fired yet,
+  ``core_clk`` after its start (``TIMEOUT`` values below 2 act as 2). The start is the
+  firing's arrival. For a sequence whose firing never arrived, the start is the cycle
+  at which it is the oldest and either a later firing has arrived (stored or held) or a
+  record of it has been accepted (a return written or a close). A pause in firing
+  therefore never retires a sequence of which nothing has arrived,
 - a held firing needs its slot (forced retire).
 
 A sequence whose firing never arrived is retired only by its timeout or by force.
 Its block says that the descriptor is missing.
+
+With the packer empty and ``st_tready`` high, the first beat of a block's header is
+transferred at the 12th rising edge of ``core_clk`` after the edge at which its retire
+starts. A retire by force starts at the third edge after the one that takes the forcing
+firing.
 
 The block of a firing holds every return accepted for it, once each. A retire by
 timeout or by force happens whether or not the ports have closed the firing, and
@@ -166,7 +174,9 @@ Stream
 The stream follows AXI4-Stream. A beat is transferred at a rising edge of ``core_clk``
 at which ``st_tvalid`` and ``st_tready`` are high. Once ``st_tvalid`` is high it stays
 high, with ``st_tdata`` and ``st_tlast`` unchanged, until the beat is transferred.
-``st_tready`` may stay low for any time, and the block then waits without losing data.
+``st_tready`` may stay low for any time, and the block then waits without losing a beat.
+Firings that come meanwhile are handled as the Firing port section says, so a long stall
+can drop descriptors and make returns late, and the counters count them.
 Words are 32 bits. Word ``i`` of a beat is ``st_tdata[32i+31:32i]``. Bytes go out in
 order of increasing bit index, so byte 0 of a beat is ``st_tdata[7:0]``.
 
@@ -270,9 +280,10 @@ A payload that has begun is closed early when nothing is left to send: no retire
 running, the last block is complete in the payload, and no point is on its way. After
 ``FLUSH_CYCLES`` cycles of ``core_clk`` in that state, the rest of the payload up to
 word 1022 is filled with padding words 0x00000000, and the CRC and ``st_tlast``
-follow. The count restarts whenever the state ends, and it does not run while
-``st_tready`` holds the payload back, because a waiting beat counts as something left
-to send. A reader finds the blocks from the offset in word 1: the word there is either
+follow. With ``st_tready`` high, the first beat that holds padding appears
+``FLUSH_CYCLES`` + 5 cycles of core_clk after the beat before it was transferred. The
+count restarts whenever the state ends, and it does not run while ``st_tready`` holds
+the payload back, because a waiting beat counts as something left to send. A reader finds the blocks from the offset in word 1: the word there is either
 a block marker or padding, and each block's length follows from its point count.
 
 A payload has begun once its first beat has been formed. No payload begins while there
@@ -296,10 +307,10 @@ blocks: at 2 lanes ten full blocks take about 2,900 cycles, so a firing that a p
 never closes is retired before the window fills at that rate.
 
 The commit time of one block is measured at the stream on a block that starts while
-the packer is empty: take the beats from the first that holds a point of the block to
-the last, count their cycles, and subtract the number of words in those beats that are
-not points of the block (header, CRC and payload header words), divided by 8 and
-rounded down.
+the packer is empty and whose point count is a multiple of 8: take the beats from the
+first that holds a point of the block to the last, count their cycles, and subtract
+the number of words in those beats that are not points of the block (header, CRC and
+payload header words), divided by 8 and rounded down.
 
 Registers
 ---------
@@ -323,8 +334,8 @@ address name                access reset      meaning
 0x040   ``LATE_COUNT``      RO     0          bits 15:0, late records dropped (saturates)
 0x044   ``FIRE_DROP_COUNT`` RO     0          bits 15:0, firings dropped (saturates)
 0x048   ``INVALID_COUNT``   RO     0          bits 15:0, invalid points, counted as they enter the lanes (saturates)
-0x04C   ``TIMEOUT_COUNT``   RO     0          bits 15:0, retires by timeout (saturates)
-0x050   ``FORCED_COUNT``    RO     0          bits 15:0, forced retires (saturates)
+0x04C   ``TIMEOUT_COUNT``   RO     0          bits 15:0, blocks with status bit 25 (saturates)
+0x050   ``FORCED_COUNT``    RO     0          bits 15:0, blocks with status bit 26 (saturates)
 0x054   ``BLOCK_COUNT``     RO     0          bits 15:0, blocks started (wraps)
 0x058   ``PAYLOAD_COUNT``   RO     0          bits 15:0, payloads started (wraps)
 0x080   ``GAIN[0]``         RW     0x0100     bits 15:0, gain table entry 0
@@ -349,10 +360,9 @@ number blocks and payloads and wrap at 2^16, as the 32-bit block and payload cou
 the headers wrap at 2^32. Their register values are
 copies that the core sends to the hclk side continually. A read returns a value that
 was current at most 32 cycles of ``hclk`` before the read. The counter registers read
-0 while the core is in reset, and for up to 8 cycles of ``hclk`` after ``hresetn`` rises,
-until the first copy has arrived. ``hresetn`` clears only these copies: a counter that
-holds 0xFFFF reads 0 after ``hresetn`` until the first copy has arrived, and 0xFFFF
-from then on.
+0 while the core is in reset, from at most 5 cycles of ``hclk`` after it has entered
+reset, and for up to 8 cycles of ``hclk`` after ``hresetn`` rises, until the first copy
+has arrived. ``hresetn`` clears these copies but not the counters.
 
 Bits 7:0 of ``ID`` are the revision of the block: 0x01 for release 1.2 and 0x02 for
 release 1.3, which makes the error counters saturate and is built in all layers. Bits 31:8
@@ -363,16 +373,22 @@ Configuration updates
 
 A write changes the register at once, and a read returns the written value. The core
 uses copies of the writable registers, which the hclk side sends as one update. An
-update starts after a write and reaches the core within 16 cycles of ``hclk``, and
-``CFG_STATUS`` reads 1 until it has arrived. A write that comes while an update is on
-its way gets wait states (``ahb_hreadyout`` low) until that update has arrived, and is
-then carried by the next one. Only writes to the writable registers wait: reads, writes
-to read-only registers and ERROR responses never do. While the core is in reset no
-write waits, and the whole configuration goes to the core when it leaves reset.
+update starts after a write and reaches the core within 16 cycles of ``hclk``. A write
+to a writable register that comes while an update is on its way gets wait states
+(``ahb_hreadyout`` low) until that update has arrived, and is then carried by the next
+one. The reset values sent after ``hresetn`` and the registers sent again after a core
+reset are updates too, and a write waits while they are on their way. Writes wait at no
+other time, and a core reset never makes a write wait. Reads, writes to read-only
+registers and ERROR responses never wait. A write while the core is in reset goes to
+the core with the whole configuration when the core leaves reset, and a write to a
+read-only register starts no update.
+
 ``CFG_STATUS`` follows writes only. It reads 1 from the transfer after a write until the
-update has arrived, and stays 0 while the reset values are sent after ``hresetn`` or the
-registers are sent again after a core reset. A write to a read-only register starts no
-update. A record or firing that meets an update in the core may be handled with the old
+update that carries the write has arrived. The reset values sent after ``hresetn`` and
+the registers sent again after a core reset do not set it. After a write during a core
+reset it reads 1 until the registers sent when the core leaves reset have arrived.
+
+A record or firing that meets an update in the core may be handled with the old
 or the new value: the order is free. To change the lane configuration for exact results,
 write it while no block is in flight.
 
@@ -381,8 +397,9 @@ Pass-through bus
 
 ``wave_out_data`` and ``wave_out_valid`` are ``wave_in_data`` and ``wave_in_valid``
 delayed by exactly two cycles of ``core_clk``. The data follows the input in every
-cycle. ``wave_out_valid`` is 0 while the core is in reset and in the first two cycles
-after it.
+cycle. ``wave_out_valid`` is 0 while the core is in reset. After ``core_rst_n`` rises,
+``wave_out_valid`` stays 0 until the fourth rising edge of ``core_clk``, at which it takes
+the ``wave_in_valid`` sampled at the third.
 
 Resets
 ------
@@ -405,9 +422,16 @@ reset          minimum length   effect when asserted alone
                cycles (200 ns)  together with any record that the core has read from a FIFO but not
                                 yet written. Firings, the window and records already written are
                                 kept. Firings whose records were lost retire by timeout.
-``hresetn``    2 hclk cycles    the registers return to their reset values, and the core takes them
-                                through a normal update. Blocks in flight are not affected, except
-                                that they may use the new configuration.
+``hresetn``    2 hclk cycles    the registers take their reset values at the first edge of ``hclk`` at
+                                which no update is on its way, and read as their reset values from
+                                the first transfer after ``hresetn`` rises. ``hresetn`` never starts
+                                or cuts short an update, so one on its way when ``hresetn`` falls
+                                still arrives with the values it carried. The core keeps the
+                                configuration it has until the reset values reach it through a
+                                normal update, which starts after ``hresetn`` rises and reaches the
+                                core within 16 cycles of ``hclk`` after ``hresetn`` rises. Blocks in
+                                flight are not affected, except that they may use the new
+                                configuration.
 ============== ================ ================================================================
 
 The core enters its reset only once every ``rcv_ready`` is low, so no record is
@@ -451,9 +475,9 @@ case                                                                            
 ===================================================================================== =================================================================================================
 a record for the firing whose retire starts in the same cycle                         accepted if its check came before the retire started, and then in the block; otherwise late
 a record with ``d = 9`` while a retire runs                                           waits, and is accepted in the first cycle after the retire ends
-a firing while the window is full                                                     held, and the oldest firings retire by force until its slot is free
+a firing while the window is full                                                     held, and the oldest firings retire until its slot is free
 a firing that arrives in the cycle in which its own missing sequence starts to retire stored, and its block carries its descriptor
-a firing whose missing sequence has already started its timeout                       the timeout keeps its earlier start
+a firing whose missing sequence has already started its timeout                       stored, and the timeout keeps its earlier start
 two firings in consecutive cycles                                                     both handled in order
 a firing while another is held                                                        dropped and counted
 the last close and the timeout of a firing in the same cycle                          one retire, status bit 25 clear
@@ -468,6 +492,5 @@ a core reset while an error counter holds 0xFFFF                                
 ``hresetn`` alone while an error counter holds 0xFFFF                                 the register reads 0 until the first copy has arrived, then 0xFFFF
 ``st_tready`` low when the flush time is reached                                      no flush while a beat waits
 a core reset while a record is offered                                                the record is either accepted before ``rcv_ready`` falls, and lost with the FIFO, or not accepted
-a late close-only record                                                              dropped and counted in ``LATE_COUNT`` like any late record
 a retire that could start in the cycle the previous one ends                          it starts in that cycle
 ===================================================================================== =================================================================================================

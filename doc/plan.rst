@@ -129,8 +129,15 @@ Resets
 - ``rx_rst_n`` resets the rx_clk logic at once (``rx_rst_int_n``, asserted
   asynchronously, released after two rx_clk edges). The receiver shares this reset,
   so ``rcv_ready`` may fall asynchronously with it.
-- ``hresetn`` goes straight to the hclk flip-flops, ORed with ``scan_mode``. Its
-  release is timed as an hclk input.
+- ``hresetn`` goes straight to the reset of the hclk flip-flops, ORed with
+  ``scan_mode``. Its release is timed as an hclk input. The configuration registers
+  and the update request with its synchronizer in ``u_cfg`` have no reset, so
+  ``hresetn`` never starts or cuts short a copy. It sets ``defaults_due`` instead, and
+  the registers load their reset values at every hclk edge at which that flag is set
+  and no update is open. The flag clears at the first such edge after ``hresetn``
+  rises, and the update that sends the reset values starts at the next edge if the
+  core is running. While the flag is set, reads of the configuration registers return
+  the reset values and writes to them wait.
 - ``flush_request = !(core_rst_n && rx_rst_n)`` is synchronized into both clocks. In
   rx_clk it gives ``rx_flush``, which clears every ``rcv_ready`` at the next edge. One
   edge later the rx side reports ``rx_stopped``. In core_clk it gives ``core_flush``,
@@ -234,14 +241,26 @@ Packer side band
 Configuration and status (ungated, from ``u_cfg``)
   ``cfg_timeout[19:0]``, ``cfg_flush_cycles[15:0]``, ``cfg_range_scale[15:0]``,
   ``cfg_gain_shift[3:0]``, ``cfg_gain[511:0]`` (entry ``i`` at ``[16i +: 16]``), all
-  registered copies. The status counters go the other way as 16-bit buses.
+  registered copies. The status counters go the other way as 16-bit buses. On the hclk
+  side a write to a configuration register is held while an update that the hclk side
+  started is open (``update_busy``) and while ``defaults_due`` is set (see Resets), and
+  at no other time. A core reset clears the acknowledge and so parts it from the
+  request, but it starts no update and never holds a write.
 
 Window, retire and fence
 ------------------------
 
 The window state lives on the ungated branch in ``u_commit``: ``window_open``,
 ``base``, ``base_slot``, ``retire_active``, the retiring slot, ten 2-bit epochs, the
-close bits (twelve ports by ten slots) and the descriptor valid bits.
+close bits (twelve ports by ten slots), a written flag for each slot and the descriptor
+valid bits. The written flag is set by a map set into its slot and clears with the
+slot's close bits.
+
+Each slot keeps the timeout stamp of its first start until its retire ends. A stored
+firing starts its slot with the cycle of its capture. The oldest slot without a
+descriptor starts in the first cycle in which a later firing is stored or held, or in
+which the slot has its written flag or a close bit set, because a record accepted for a
+sequence shows that it was fired. A firing stored after that start keeps it.
 
 A retire of the oldest slot starts at an edge ``T``: ``base`` and ``base_slot`` step,
 ``retire_active`` rises and the retiring slot is remembered with its status. The
