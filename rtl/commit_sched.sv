@@ -24,8 +24,7 @@ module commit_sched
   output logic [SLOT_W-1:0]         base_slot,
   output logic                      retire_active,
   output logic [SLOTS*EPOCH_W-1:0]  slot_epoch,
-  input  logic [PORTS-1:0]          set_valid,
-  input  logic [PORTS*SLOT_W-1:0]   set_slot,
+  input  logic [SLOTS-1:0]          slot_written,
   input  logic [PORTS-1:0]          close_valid,
   input  logic [PORTS*SLOT_W-1:0]   close_slot,
   input  logic [PORTS-1:0]          late_drop,
@@ -103,7 +102,6 @@ module commit_sched
   logic [EPOCH_W-1:0]       epoch_q [SLOTS];
   logic [PORTS-1:0]         closed_q [SLOTS];
   logic [SLOTS-1:0]         desc_valid_q;
-  logic [SLOTS-1:0]         written_q;
 
   logic                     retire_active_q;
   logic                     start_pulse_q;
@@ -306,28 +304,6 @@ module commit_sched
       end
     end
 
-    // A return written into the slot, which with a close shows that its firing has come
-    logic set_hit;
-
-    always_comb begin
-      set_hit = 1'b0;
-      for (int p = 0; p < PORTS; p++) begin
-        if (set_valid[p] && set_slot[SLOT_W*p +: SLOT_W] == SLOT_W'(s)) begin
-          set_hit = 1'b1;
-        end
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        written_q[s] <= 1'b0;
-      end else if (slot_clear) begin
-        written_q[s] <= 1'b0;
-      end else if (set_hit) begin
-        written_q[s] <= 1'b1;
-      end
-    end
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         desc_valid_q[s] <= 1'b0;
@@ -415,7 +391,7 @@ module commit_sched
     // without its descriptor starts once a later firing has come or a record of its own has been accepted
     assign stamp_store = !started_q[s] && store_valid_q && store_slot_q == SLOT_W'(s);
     assign stamp_missing = !started_q[s] && window_open_q && base_slot_q == SLOT_W'(s)
-                        && (later_firing || written_q[s] || |closed_q[s]);
+                        && (later_firing || slot_written[s] || |closed_q[s]);
 
     always_ff @(posedge clk) begin
       if (stamp_store) begin

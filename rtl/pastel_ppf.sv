@@ -352,17 +352,19 @@ module pastel_ppf
   logic [SLOT_W-1:0]      clear_slot;
   logic [SLOT_W-1:0]      map_rd_slot;
   logic [ROW_BITS-1:0]    map_rd_data;
+  logic [SLOTS-1:0]       slot_written;
 
   written_map u_maps (
-    .clk         (ingress_clk),
-    .rst_n       (core_rst_int_n),
-    .set_valid   (set_valid),
-    .set_slot    (set_slot),
-    .set_row     (set_row),
-    .clear_valid (clear_valid),
-    .clear_slot  (clear_slot),
-    .rd_slot     (map_rd_slot),
-    .rd_map      (map_rd_data)
+    .clk          (ingress_clk),
+    .rst_n        (core_rst_int_n),
+    .set_valid    (set_valid),
+    .set_slot     (set_slot),
+    .set_row      (set_row),
+    .clear_valid  (clear_valid),
+    .clear_slot   (clear_slot),
+    .rd_slot      (map_rd_slot),
+    .rd_map       (map_rd_data),
+    .slot_written (slot_written)
   );
 
   // firing table and commit scheduler
@@ -432,8 +434,7 @@ module pastel_ppf
     .base_slot       (base_slot),
     .retire_active   (retire_active),
     .slot_epoch      (slot_epoch),
-    .set_valid       (set_valid),
-    .set_slot        (set_slot),
+    .slot_written    (slot_written),
     .close_valid     (close_valid),
     .close_slot      (close_slot),
     .late_drop       (late_drop),

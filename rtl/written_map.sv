@@ -10,10 +10,12 @@ module written_map
   input  logic                      clear_valid,
   input  logic [SLOT_W-1:0]         clear_slot,
   input  logic [SLOT_W-1:0]         rd_slot,
-  output logic [ROW_BITS-1:0]       rd_map
+  output logic [ROW_BITS-1:0]       rd_map,
+  output logic [SLOTS-1:0]          slot_written
 );
 
   logic [ROWS-1:0] map_bits [PORTS][SLOTS];
+  logic [SLOTS-1:0] set_hits [PORTS];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic [ROWS-1:0] row_bit;
@@ -38,6 +40,30 @@ module written_map
       end
 
       assign map_bits[p][s] = bits_q;
+      assign set_hits[p][s] = set_hit;
+    end
+  end
+
+  // Slots with any bit set, which the commit scheduler reads as evidence of a firing
+  for (genvar s = 0; s < SLOTS; s++) begin : g_written
+    logic set_any;
+    logic clear_hit;
+
+    always_comb begin
+      set_any = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        set_any = set_any | set_hits[p][s];
+      end
+    end
+
+    assign clear_hit = clear_valid && clear_slot == SLOT_W'(s);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_written[s] <= 1'b0;
+      end else if (set_any || clear_hit) begin
+        slot_written[s] <= !clear_hit;
+      end
     end
   end
 
