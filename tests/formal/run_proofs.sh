@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Run tasks of counters.sby and judge each by sby's own status: run_proofs.sh proved|fails DIR TASK...
+# Run tasks of the jobs in tests/formal and judge each by sby's own status: run_proofs.sh proved|fails DIR TASK...
 set -u
 
 expect=$1
@@ -10,8 +10,17 @@ mkdir -p "$out"
 failed=0
 for task in "$@"; do
   work=$out/$task
+
+  # the one job whose task list names the task
+  job=$(grep -l -E "^$task( |\$)" tests/formal/*.sby)
+  if [ "$(printf '%s' "$job" | grep -c .)" -ne 1 ]; then
+    printf '%-22s no single job lists it: %s\n' "$task" "${job:-none}"
+    failed=1
+    continue
+  fi
+
   start=$(date +%s%N)
-  sby -f -d "$work" tests/formal/counters.sby "$task" > "$work.log" 2>&1
+  sby -f -d "$work" "$job" "$task" > "$work.log" 2>&1
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   status=$(cut -d ' ' -f 1 "$work/status" 2>/dev/null)
   status=${status:-ERROR}
