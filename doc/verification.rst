@@ -425,21 +425,113 @@ records after the reset taking the count from 0 to 7::
     late_count             fails      2890 ms
     failed assertion commit_sched.late_next_props.counts at counter_props.sv:74.7-74.41 step 4
 
+Configuration crossing
+^^^^^^^^^^^^^^^^^^^^^^
+
+The core copies the 568 bits of ``TIMEOUT``, ``FLUSH_CYCLES``, ``RANGE_SCALE``, ``GAIN_SHIFT`` and
+``GAIN`` from hclk through a toggle handshake. The sign-off takes that crossing as qualified on the
+ground that the registers are held in hclk while an update request is open and that the core copies
+them only after the synchronized request. A further proof checks that ground on ``ahb_regs`` and
+``cfg_sync`` as ``pastel_ppf`` joins them, with every other unit a black box, so that ``hclk``,
+``core_clk``, ``hresetn_int``, ``core_rst_int_n`` and every AHB input are free at every solver
+step. The two clocks keep no relation to each other. It asserts:
+
+=========== =========================================================================================
+check       statement
+=========== =========================================================================================
+``held``    while the core is out of reset and the request, either stage of the core's synchronizer
+            or its output differs from the acknowledge, no register that the core copies changes
+            (a step in which the core reset falls is not checked, since the reset clears the copy)
+``no_wait`` in the data phase of a word write to a writable register, ``ahb_hreadyout`` is high once
+            the core has been in reset, with ``hresetn`` high, for 16 hclk edges (quiet edges)
+=========== =========================================================================================
+
+The environment takes only the reset rules of pastel-ppf interface, Resets:
+
+=============================================================== ======
+assumption                                                      needed
+=============================================================== ======
+the run starts in the core reset                                yes
+``hresetn`` rises after a rising edge of ``hclk``, not at one   no
+``hresetn`` lasts at least 2 hclk edges                         no
+the core's reset rises after a ``core_clk`` edge, not at one    no
+the core's reset spans at least 3 hclk edges                    yes
+=============================================================== ======
+
+The last is the only one that ties the clocks together. The rules give more: ``core_rst_n`` lasts
+at least 32 cycles of the 108 MHz ``core_clk`` (296 ns), and the core enters its reset at most
+3 ``rx_clk`` and 4 ``core_clk`` cycles after the pin falls, so its reset spans at least 11 edges of
+the 50 MHz ``hclk`` (pastel-ppf interface, Ports). With 2 edges ``held`` fails: the core leaves its
+reset before the hclk side has lowered the request, sees a request that no update opened, and
+copies while a write goes through unheld.
+
+The interface says that no write waits while the core is in reset, but gives the hclk side no time
+to see the reset. ``no_wait`` allows the 16 hclk cycles in which an update reaches the core
+(pastel-ppf interface, Configuration updates), both for an update that the reset meets and for the
+reset values after ``hresetn``. It names no register of the RTL.
+
+Eight invariants of the handshake, proved with the two checks, make them inductive. In the core
+reset the hclk side's synchronizer stages clear one an edge and the request and busy flag clear at
+the third edge. Out of it the toggle differs between neighbours at one place at most along the
+request, the core's two stages, the acknowledge and the hclk side's two stages, all of them are 0
+until the hclk side has seen the core run, and a request that differs from the synchronized
+acknowledge has the busy flag or the pending reset values behind it. The edge counts come from a
+small counter of hclk edges that the checkers share. The proof closes by k-induction at depth 4:
+
+============================ ========== ========
+proof                        result     time
+============================ ========== ========
+config_window                proved     4.4 s
+============================ ========== ========
+
+Release 1.3 cleared the registers and the request with ``hresetn`` asynchronously. There the checks
+run without the invariants, which name registers that release 1.3 lacks, and ``held`` fails in the
+base case. The core reset spans three hclk edges. At the first edge after its release a write to
+``TIMEOUT`` is taken, at the second ``TIMEOUT`` takes 0x80A00, and at the third the request toggles.
+One step later, with the core still running and no acknowledge, ``hresetn`` falls and clears
+``TIMEOUT`` to 0x00A00::
+
+    config_window_release13 fails      6201 ms
+    failed assertion pastel_ppf.config_window_props.held at crossing_props.sv:95.7-95.51 step 12
+
+``make check-proofs-fail`` repeats this. The other checks were seen to fail on copies of the job or
+of the RTL. No make target repeats these:
+
+=========================================== ==============================================================
+change to the proof or the RTL              result
+=========================================== ==============================================================
+the core's reset spans 2 hclk edges         ``held`` fails at step 5 (without the invariants): the
+                                            request, which no reset clears, came up 1 at power-up, and a
+                                            write goes through after the core leaves its reset
+``no_wait`` from 3 quiet edges              fails at step 5 (depth 24): the reset values, due from
+                                            power-up, hold the write; from 4 quiet edges it proves
+the request kept through a core reset       ``held`` fails at step 7 (without the invariants); with
+                                            ``held`` left out, ``no_wait`` fails at step 31
+no start in the core reset                  ``settled`` fails at step 0
+=========================================== ==============================================================
+
+The kept request is ``cfg_sync`` without ``core_running_seen`` in the request's next value.
+
+Cover runs of the same job reach a write held in an open window (step 11), a written ``TIMEOUT``
+copied to the core (step 16), and a configuration write in the data phase after 16 quiet edges
+(step 31), so the assumptions leave the checked cases reachable.
+
 Running
 ^^^^^^^
 
 ========================== ==================================================================================
 target                     what it does
 ========================== ==================================================================================
-``make proofs``            The seven proofs on ``rtl/``. It fails unless SymbiYosys reports every one as
+``make proofs``            The eight proofs on ``rtl/``. It fails unless SymbiYosys reports every one as
                            passed by induction, so a failed, undecided or broken proof fails the target.
-``make check-proofs-fail`` The checks of the five counter proofs on release 1.2's RTL from ``make base-rtl``.
-                           It passes only if each one fails with a base-case counterexample.
+``make check-proofs-fail`` The checks of the five counter proofs on release 1.2's RTL from ``make base-rtl``,
+                           and those of the crossing on release 1.3's RTL. It passes only if each one fails
+                           with a base-case counterexample, and the crossing's on ``held``.
 ``make proof-misses``      The open miss below, which fails until it is fixed.
 ========================== ==================================================================================
 
-``make ci`` runs the first two. Results and traces go to ``build/formal``. ``make proofs`` takes about 13 s
-and ``make check-proofs-fail`` about 10 s.
+``make ci`` runs the first two. Results and traces go to ``build/formal``. ``make proofs`` takes about 38 s
+and ``make check-proofs-fail`` about 30 s.
 
 Open miss and limits
 ^^^^^^^^^^^^^^^^^^^^

@@ -28,6 +28,7 @@ Those marked "estimate" rest on the SRAMs' typical-only model.
 | commit time, 576 points, `(cycles - 1) * min(LANES, 8)` | at most 575 | (285 - 1) * 2 = 568 | bench `workload` |
 | saturation and revision | as the specification | `saturate_late` and `saturate_drop` pass, and fail on release 1.2's RTL; `registers` reads 0x50504602 | bench, `make check-bench-fails` |
 | counter proofs | proved | 7 of 7 by k-induction from the core reset: bounds, flags and exact next value of all five counters; each counter's proof fails on release 1.2's RTL | `make proofs`, `make check-proofs-fail` |
+| configuration crossing proof | proved | by k-induction from the core reset: the registers that the core copies hold still from the request's toggle to the acknowledge, and no configuration write waits in a core reset; fails on release 1.3's RTL | `make proofs`, `make check-proofs-fail` |
 | bench runs | all pass | 12 of 12, and all 12 on both netlists from four start states | sign-off `bench`, `gatesim` |
 | line and branch coverage | at least 90% | 99.4%, 98.7% | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
@@ -123,8 +124,8 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 |---|---|
 | `make bench` | the twelve testbench runs in Verilator |
 | `make bench-sim` | the same runs in the four-state simulator |
-| `make proofs` | the formal proofs that the five error counters saturate (pastel-ppf verification, Proofs) |
-| `make check-proofs-fail` | the counter checks of those proofs on release 1.2's RTL, each of which must end in a counterexample |
+| `make proofs` | the formal proofs that the five error counters saturate and that the configuration crossing holds the copied registers (pastel-ppf verification, Proofs) |
+| `make check-proofs-fail` | the counter checks of those proofs on release 1.2's RTL and the crossing's checks on release 1.3's, each of which must end in a counterexample |
 | `make model` | the Murphi models of the reorder window (outside CI; needs the Debian package rumur) |
 | `make check-bench-fails` | the two saturation runs on release 1.2's RTL, which must fail |
 | `make base-rtl` | release 1.2's RTL, from `rtl/` and the generated difference back to it (`scripts/base_rtl_patch.sh`), checked against its checksums, for the checks that must fail on it |
