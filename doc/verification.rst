@@ -560,6 +560,13 @@ that the reset control asserts it. The copies that ``cfg_sync`` sends to the hcl
 register reads and the payload header words are not part of the proofs. The proofs are on the RTL
 only, and the netlists follow it through the equivalence proof.
 
+The crossing proof takes its resets from the boxed reset control's outputs, so it does not show
+that the reset control gives the core reset the 3 hclk edges it assumes, and it takes the rules of
+``hresetn`` on ``hresetn_int``, which equals ``hresetn`` in functional mode. ``held`` shows that the
+registers stay put while a copy can be taken, not that the core takes the value that was written,
+nor that an update arrives within 16 hclk cycles. The status snapshot that crosses the other way is
+not part of it.
+
 Figures
 -------
 
