@@ -24,7 +24,7 @@ module commit_sched
   output logic [SLOT_W-1:0]         base_slot,
   output logic                      retire_active,
   output logic [SLOTS*EPOCH_W-1:0]  slot_epoch,
-  input  logic [SLOTS-1:0]          slot_written,
+  input  logic [SLOTS-1:0]          slot_recorded,
   input  logic [PORTS-1:0]          close_valid,
   input  logic [PORTS*SLOT_W-1:0]   close_slot,
   input  logic [PORTS-1:0]          late_drop,
@@ -391,7 +391,7 @@ module commit_sched
     // without its descriptor starts once a later firing has come or a record of its own has been accepted
     assign stamp_store = !started_q[s] && store_valid_q && store_slot_q == SLOT_W'(s);
     assign stamp_missing = !started_q[s] && window_open_q && base_slot_q == SLOT_W'(s)
-                        && (later_firing || slot_written[s] || |closed_q[s]);
+                        && (later_firing || slot_recorded[s]);
 
     always_ff @(posedge clk) begin
       if (stamp_store) begin

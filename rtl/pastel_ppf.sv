@@ -352,19 +352,21 @@ module pastel_ppf
   logic [SLOT_W-1:0]      clear_slot;
   logic [SLOT_W-1:0]      map_rd_slot;
   logic [ROW_BITS-1:0]    map_rd_data;
-  logic [SLOTS-1:0]       slot_written;
+  logic [SLOTS-1:0]       slot_recorded;
 
   written_map u_maps (
-    .clk          (ingress_clk),
-    .rst_n        (core_rst_int_n),
-    .set_valid    (set_valid),
-    .set_slot     (set_slot),
-    .set_row      (set_row),
-    .clear_valid  (clear_valid),
-    .clear_slot   (clear_slot),
-    .rd_slot      (map_rd_slot),
-    .rd_map       (map_rd_data),
-    .slot_written (slot_written)
+    .clk           (ingress_clk),
+    .rst_n         (core_rst_int_n),
+    .set_valid     (set_valid),
+    .set_slot      (set_slot),
+    .set_row       (set_row),
+    .close_valid   (close_valid),
+    .close_slot    (close_slot),
+    .clear_valid   (clear_valid),
+    .clear_slot    (clear_slot),
+    .rd_slot       (map_rd_slot),
+    .rd_map        (map_rd_data),
+    .slot_recorded (slot_recorded)
   );
 
   // firing table and commit scheduler
@@ -434,7 +436,7 @@ module pastel_ppf
     .base_slot       (base_slot),
     .retire_active   (retire_active),
     .slot_epoch      (slot_epoch),
-    .slot_written    (slot_written),
+    .slot_recorded   (slot_recorded),
     .close_valid     (close_valid),
     .close_slot      (close_slot),
     .late_drop       (late_drop),

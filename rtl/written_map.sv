@@ -7,15 +7,18 @@ module written_map
   input  logic [PORTS-1:0]          set_valid,
   input  logic [PORTS*SLOT_W-1:0]   set_slot,
   input  logic [PORTS*ROW_W-1:0]    set_row,
+  input  logic [PORTS-1:0]          close_valid,
+  input  logic [PORTS*SLOT_W-1:0]   close_slot,
   input  logic                      clear_valid,
   input  logic [SLOT_W-1:0]         clear_slot,
   input  logic [SLOT_W-1:0]         rd_slot,
   output logic [ROW_BITS-1:0]       rd_map,
-  output logic [SLOTS-1:0]          slot_written
+  output logic [SLOTS-1:0]          slot_recorded
 );
 
   logic [ROWS-1:0] map_bits [PORTS][SLOTS];
   logic [SLOTS-1:0] set_hits [PORTS];
+  logic [SLOTS-1:0] close_hits [PORTS];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic [ROWS-1:0] row_bit;
@@ -41,18 +44,19 @@ module written_map
 
       assign map_bits[p][s] = bits_q;
       assign set_hits[p][s] = set_hit;
+      assign close_hits[p][s] = close_valid[p] && close_slot[SLOT_W*p +: SLOT_W] == SLOT_W'(s);
     end
   end
 
-  // Slots with any bit set, which the commit scheduler reads as evidence of a firing
-  for (genvar s = 0; s < SLOTS; s++) begin : g_written
-    logic set_any;
+  // Slots with a return written or a close taken, which the commit scheduler reads as evidence of a firing
+  for (genvar s = 0; s < SLOTS; s++) begin : g_recorded
+    logic record_any;
     logic clear_hit;
 
     always_comb begin
-      set_any = 1'b0;
+      record_any = 1'b0;
       for (int p = 0; p < PORTS; p++) begin
-        set_any = set_any | set_hits[p][s];
+        record_any = record_any | set_hits[p][s] | close_hits[p][s];
       end
     end
 
@@ -60,9 +64,9 @@ module written_map
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        slot_written[s] <= 1'b0;
-      end else if (set_any || clear_hit) begin
-        slot_written[s] <= !clear_hit;
+        slot_recorded[s] <= 1'b0;
+      end else if (record_any || clear_hit) begin
+        slot_recorded[s] <= !clear_hit;
       end
     end
   end
