@@ -389,6 +389,7 @@ class Slot:
         self.entries = {}
         self.entry_cycle = {}
         self.closes = {}
+        self.written = []
         self.oldest_since = None
         self.fire_index = None
 
@@ -646,6 +647,8 @@ class TimedModel:
                 slot.entry_cycle[(port, record.row)] = cycle
             if record.eof:
                 slot.closes[port] = cycle + 2
+            if record.ret != 3 or record.eof:
+                slot.written.append(cycle + 2)
             self.events.append((cycle, 'accepted', port, record.seq, tag))
             self.heads[port] = None
             return
@@ -658,6 +661,19 @@ class TimedModel:
 
     # retire
 
+    def timeout_start(self, slot, oldest_since):
+        """The cycle from which the oldest slot's timeout runs, or None while nothing has started it."""
+        # a sequence not yet fired starts once a later firing or a record of its own has arrived
+        marks = list(slot.written) if slot is not None else []
+        later = self.later_fired()
+        if later is not None:
+            marks.append(later)
+        missing = max(oldest_since, min(marks)) if marks else None
+        if slot is not None and slot.fired:
+            # a firing that comes after that start keeps it
+            return slot.arrival if missing is None else min(slot.arrival, missing)
+        return missing
+
     def oldest_state(self):
         slot = self.slots.get(self.base)
         if slot is None:
@@ -666,11 +682,8 @@ class TimedModel:
             slot.oldest_since = self.cycle
         cycle = self.cycle
         closed = slot.fired and len([p for p, when in slot.closes.items() if when <= cycle]) == PORTS
-        if slot.fired:
-            start = slot.arrival
-        else:
-            later = self.later_fired()
-            start = None if later is None else max(slot.oldest_since, later)
+        start = self.timeout_start(slot, slot.oldest_since)
+        self.timeout_from = start
         self.expiry = None if start is None else start + self.core_cfg.timeout + self.timing.timeout_extra
         expired = start is not None and cycle >= self.expiry
         forced = False
@@ -723,6 +736,7 @@ class TimedModel:
             if status is not None:
                 self.start_retire(slot, status)
                 self.retire.delayed = status & TIMED_OUT and cycle > self.expiry
+                self.retire.early = bool(status & TIMED_OUT) and slot.fired and self.timeout_from < slot.arrival
 
     def start_retire(self, slot, status):
         job = Retire(slot, status, self.cycle + 1, self.lanes, self.timing)
@@ -874,6 +888,7 @@ class TimedModel:
             for port, when in list(slot.closes.items()):
                 if when - 2 >= cutoff:
                     del slot.closes[port]
+            slot.written = [when for when in slot.written if when - 2 < cutoff]
 
     # running a script
 
@@ -922,12 +937,8 @@ class TimedModel:
             wake = min(wake, self.cycle + max(0, self.core_cfg.flush_cycles - self.idle - 2))
         if self.window_open:
             slot = self.slots.get(self.base)
-            if slot is not None and slot.fired:
-                start = slot.arrival
-            else:
-                later = self.later_fired()
-                start = None if later is None else max(slot.oldest_since if slot and slot.oldest_since
-                                                       is not None else self.cycle, later)
+            since = slot.oldest_since if slot is not None and slot.oldest_since is not None else self.cycle
+            start = self.timeout_start(slot, since)
             if start is not None:
                 wake = min(wake, max(self.cycle, start + self.core_cfg.timeout - 2))
         return wake
@@ -1245,6 +1256,7 @@ class ExpectedBlock:
         self.fire_index = job.slot.fire_index if block.descriptor else None
         self.fire_cycles = {job.slot.arrival}
         self.delayed = bool(getattr(job, 'delayed', False))
+        self.early = bool(getattr(job, 'early', False))
         self.flags = 0
 
     def merge(self, job):
@@ -1257,6 +1269,7 @@ class ExpectedBlock:
             raise ModelError('timings disagree on block seq %d / %d' % (self.seq, block.seq))
         self.statuses.add(block.status)
         self.delayed |= bool(getattr(job, 'delayed', False))
+        self.early |= bool(getattr(job, 'early', False))
         bitmap = block.bitmap()
         self.required &= bitmap
         self.possible |= bitmap

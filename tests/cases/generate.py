@@ -373,7 +373,8 @@ def encode_blocks(expected, script):
             status_mask |= 1 << status
         low = high = 0
         timeout = block.timeout
-        if block.statuses == {ppf.TIMED_OUT} and block.fire_index is not None and timeout:
+        # a firing that came after its sequence had started its timeout does not restart it
+        if block.statuses == {ppf.TIMED_OUT} and block.fire_index is not None and timeout and not block.early:
             flags |= TIMED_LOW
             low = timeout
             if not block.delayed and block.idle_stream:
