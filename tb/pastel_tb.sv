@@ -660,6 +660,8 @@ module pastel_tb;
   logic [31:0] block_words [HEADER_WORDS];
   logic [575:0] block_bitmap = '0;
   int point_index [576];
+  int choice_offset [576];
+  int block_end = 0;
   int point_count = 0;
   longint measure_first_cycle = -1;
   longint measure_last_cycle = 0;
@@ -811,6 +813,7 @@ module pastel_tb;
       if (possible_index != int'(expect_word(block_base + 44)))
         fail($sformatf("expected-block file has %0d points for seq %0d, its bitmap %0d",
                        expect_word(block_base + 44), block_words[3][11:0], possible_index));
+      block_end = expected_end(block_base);
       // timeouts are measured from the firing to the block marker
       fire_index = int'(expect_word(block_base + 5));
       if (block_flags[FLAG_TIMED_LOW] && fire_index >= 0 && fire_index < MAX_FIRES && fire_index < fire_count) begin
@@ -839,7 +842,7 @@ module pastel_tb;
     block_number++;
     if (!block_strict) return;
     strict_done++;
-    expected_pointer = block_base + 45 + 2 * int'(expect_word(block_base + 44));
+    expected_pointer = block_end;
     for (int kind = 0; kind < 2; kind++)
       if (block_flags[FLAG_SUSTAIN_ROW + kind]) sustain_points[kind] += point_count;
     if (block_flags[FLAG_MEASURE_ROW] || block_flags[FLAG_MEASURE_FULL]) begin
@@ -857,9 +860,32 @@ module pastel_tb;
     end
   endfunction
 
+  // Each possible point has a count and then that many words it may take, so the offsets are found by
+  // walking the block's entry.
+  function automatic int expected_end(int base);
+    int offset = base + 45;
+    int count = int'(expect_word(base + 44));
+    for (int choice = 0; choice < count && choice < 576; choice++) begin
+      choice_offset[choice] = offset;
+      if (expect_word(offset) < 1 || expect_word(offset) > 8) begin
+        fail($sformatf("expected-block file is out of step at word %0d", offset));
+        return base + 45;
+      end
+      offset += 1 + int'(expect_word(offset));
+    end
+    return offset;
+  endfunction
+
+  function automatic bit point_allowed(int choice, logic [31:0] word);
+    for (int other = 0; other < int'(expect_word(choice_offset[choice])); other++)
+      if (word == expect_word(choice_offset[choice] + 1 + other)) return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void block_word(logic [31:0] word);
     int index;
     int choice;
+    string alternatives;
     last_block_word_cycle = core_cycle;
     if (block_position < HEADER_WORDS) begin
       block_words[block_position] = word;
@@ -876,12 +902,12 @@ module pastel_tb;
         measure_last_cycle = core_cycle;
         measure_last_beat = beat_number;
         choice = point_index[index];
-        if (choice >= 0) begin
-          if (word != expect_word(block_base + 45 + 2 * choice) && word != expect_word(block_base + 46 + 2 * choice))
-            fail($sformatf("block seq %0d point %0d is 0x%08h, expected 0x%08h%s", block_words[3][11:0], index,
-                           word, expect_word(block_base + 45 + 2 * choice),
-                           expect_word(block_base + 45 + 2 * choice) == expect_word(block_base + 46 + 2 * choice)
-                           ? "" : $sformatf(" or 0x%08h", expect_word(block_base + 46 + 2 * choice))));
+        if (choice >= 0 && !point_allowed(choice, word)) begin
+          alternatives = "";
+          for (int other = 1; other < int'(expect_word(choice_offset[choice])); other++)
+            alternatives = {alternatives, $sformatf(" or 0x%08h", expect_word(choice_offset[choice] + 1 + other))};
+          fail($sformatf("block seq %0d point %0d is 0x%08h, expected 0x%08h%s", block_words[3][11:0], index,
+                         word, expect_word(choice_offset[choice] + 1), alternatives));
         end
       end else if (word[1] || word[0]) begin
         fail($sformatf("point word 0x%08h has bits 1:0 set", word));
@@ -1173,7 +1199,7 @@ module pastel_tb;
     int pointer = expected_pointer;
     int count = 0;
     while (expect_word(pointer) != END_TAG && expect_word(pointer)[31:16] == BLOCK_TAG[31:16] && count < 100000) begin
-      pointer += 45 + 2 * int'(expect_word(pointer + 44));
+      pointer = expected_end(pointer);
       count++;
     end
     return count;

@@ -395,11 +395,11 @@ def encode_blocks(expected, script):
         words.append(len(keys))
         for key in keys:
             alternatives = sorted(block.words[key])
-            if len(alternatives) > 2:
+            if len(alternatives) > 8:
                 raise ppf.ModelError('block seq %d point %s has %d alternatives'
                                      % (block.seq, key, len(alternatives)))
-            words.append(alternatives[0])
-            words.append(alternatives[-1])
+            words.append(len(alternatives))
+            words += alternatives
     for seq, flags in flags_by_seq.items():
         if flags:
             raise ppf.ModelError('flags for seq %d found no block' % seq)
