@@ -177,6 +177,21 @@ def point_word(record, cfg):
     return (range_2mm << 16) | (reflectivity << 8) | (record.flags << 4) | (record.ret << 2)
 
 
+def mixed_words(record, first, second):
+    """Every word of a point computed while the core goes from one configuration to the other, each of
+    the range scale, the gain table and the gain shift taken from either."""
+    words = set()
+    for scale in (first, second):
+        for table in (first, second):
+            for shift in (first, second):
+                cfg = Config()
+                cfg.range_scale = scale.range_scale
+                cfg.gain = table.gain
+                cfg.gain_shift = shift.gain_shift
+                words.add(point_word(record, cfg))
+    return words
+
+
 def crc32(data):
     crc = 0xFFFFFFFF
     for byte in data:
@@ -204,6 +219,7 @@ class Block:
         self.status = status
         self.entries = {}
         self.words = {}
+        self.alternatives = {}
 
     def order(self):
         """(port, row) of each point, in stream order."""
@@ -442,6 +458,7 @@ class TimedModel:
         self.status_loose_until = -1
         self.status_in_reset = None
         self.counter_zero_until = -1
+        self.lanes_unsure = None
         self.core_reset_asserted = False
         self.core_entered = None
         self.lenient = False
@@ -538,6 +555,8 @@ class TimedModel:
         keep = []
         for when, cfg in self.cfg_events:
             if when <= self.cycle:
+                if self.lanes_unsure and cfg is self.lanes_unsure['reset']:
+                    self.lanes_unsure['before'] = self.core_cfg
                 self.core_cfg = (cfg or self.regs).copy()
             else:
                 keep.append((when, cfg))
@@ -792,8 +811,12 @@ class TimedModel:
             if not job.header_in_packer:
                 break
             self.points_in_flight.popleft()
+            unsure = self.lanes_unsure
             for key in keys:
                 job.block.words[key] = point_word(job.block.entries[key], self.core_cfg)
+                if unsure and unsure['from'] <= cycle <= unsure['until']:
+                    other = unsure['reset'] if unsure['before'] is None else unsure['before']
+                    job.block.alternatives[key] = mixed_words(job.block.entries[key], self.core_cfg, other)
             self.packer_queue.append([job, len(keys)])
             self.packer_words += len(keys)
         self.stream_step()
@@ -1029,12 +1052,18 @@ class TimedModel:
             self.status_loose_until = 10 ** 12
 
     def release_ahb(self):
-        self.update_busy_until = -1
+        # The reset values go out once an update on its way at hresetn has arrived. Until the latest
+        # they can reach the core, a point may be computed with them or with what the core had.
+        start = max(self.cycle, self.update_busy_until)
         self.status_busy_until = -1
         self.status_loose_until = -1
         self.status_in_reset = None
         self.counter_zero_until = self.cycle + COUNTER_FIRST_COPY
-        self.start_update()
+        self.update_busy_until = start + self.timing.update_latency
+        values = self.regs.copy()
+        self.cfg_events.append((self.update_busy_until, values))
+        self.lanes_unsure = {'from': start, 'until': start + Timing.FIELDS['update_latency'][1],
+                             'reset': values, 'before': None}
 
     def ahb_read(self, command):
         address = command.address
@@ -1258,6 +1287,8 @@ class ExpectedBlock:
         self.delayed = bool(getattr(job, 'delayed', False))
         self.early = bool(getattr(job, 'early', False))
         self.flags = 0
+        for key, words in block.alternatives.items():
+            self.words.setdefault(key, set()).update(words)
 
     def merge(self, job):
         block = job.block
@@ -1275,6 +1306,8 @@ class ExpectedBlock:
         self.possible |= bitmap
         for key, word in block.words.items():
             self.words.setdefault(key, set()).add(word)
+        for key, words in block.alternatives.items():
+            self.words.setdefault(key, set()).update(words)
 
     def keys(self):
         keys = [(port, row) for port in range(PORTS) for row in range(ROWS)
