@@ -68,6 +68,7 @@ module pastel_tb;
   localparam int SEEN_MISSING = 9;
   localparam int SEEN_WAVE_VALID = 10;
   localparam int SEEN_SCAN = 13;
+  localparam int SEEN_RESET_WRITES = 14;
 
   // expected block flags
   localparam int FLAG_MEASURE_ROW = 0;
@@ -421,6 +422,11 @@ module pastel_tb;
   int ahb_head = 0;
   int ahb_tail = 0;
   bit address_active = 1'b0;
+  // hclk edges since core_rst_n fell, and how many whole hclk cycles after the fall the address phase of
+  // the data phase now began
+  int core_fall_edges = 0;
+  int data_after_fall = -1;
+  logic [8:1] reset_write_offsets = '0;
   transfer_t address_phase;
   bit data_active = 1'b0;
   transfer_t data_phase;
@@ -449,6 +455,11 @@ module pastel_tb;
     end
     ahb_queue[ahb_tail] = transfer;
     ahb_tail = (ahb_tail + 1) % AHB_RING;
+  endfunction
+
+  function automatic string after_fall();
+    if (data_after_fall < 0) return "";
+    return $sformatf(", its address phase %0d hclk cycles after core_rst_n fell", data_after_fall);
   endfunction
 
   function automatic void finish_transfer(transfer_t transfer, int waits);
@@ -504,6 +515,8 @@ module pastel_tb;
     logic bus_ready;
     bus_ready = ahb_hready;
     hclk_cycle++;
+    if (!core_rst_n && !scan_active) core_fall_edges++;
+    else core_fall_edges = 0;
     if (judging && hresetn && !scan_active) begin
       if (data_active && !data_phase.unselected && !data_phase.busy) begin
         if (data_phase.error) begin
@@ -532,10 +545,11 @@ module pastel_tb;
             else if (!register_writable(data_phase.address))
               fail($sformatf("write to read-only register 0x%03h gets a wait state", data_phase.address));
             else if (!core_rst_n && core_low_cycles >= CORE_RESET_SEEN_CYCLES)
-              fail($sformatf("write of 0x%03h waits while the core is in reset", data_phase.address));
+              fail($sformatf("write of 0x%03h waits while the core is in reset%s", data_phase.address,
+                             after_fall()));
             else if (data_waits == 0 && hclk_cycle > update_window_until + 1)
-              fail($sformatf("write of 0x%03h gets a wait state with no update on its way",
-                             data_phase.address));
+              fail($sformatf("write of 0x%03h gets a wait state with no update on its way%s",
+                             data_phase.address, after_fall()));
             data_waits++;
             if (data_waits > 40) begin
               fail($sformatf("write of 0x%03h waits for more than 40 cycles", data_phase.address));
@@ -559,6 +573,14 @@ module pastel_tb;
         data_active = 1'b1;
         data_waits = 0;
         address_active = 1'b0;
+        data_after_fall = core_fall_edges - 1;
+        if (data_after_fall >= 0 && data_phase.write && !data_phase.unselected && !data_phase.busy
+            && data_phase.size == 3'd2 && register_writable(data_phase.address)) begin
+          $display("write of 0x%03h has its address phase %0d hclk cycles after core_rst_n fell",
+                   data_phase.address, data_after_fall);
+          if (data_after_fall >= 1 && data_after_fall <= 8) reset_write_offsets[data_after_fall] = 1'b1;
+          if (reset_write_offsets == '1) seen[SEEN_RESET_WRITES] = 1'b1;
+        end
       end
     end else begin
       address_active = 1'b0;

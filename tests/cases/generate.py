@@ -42,6 +42,7 @@ SEEN = {
     'dual': 1 << 11,
     'uncertain': 1 << 12,
     'scan': 1 << 13,
+    'reset_writes': 1 << 14,
 }
 
 # block flags in the expected file
