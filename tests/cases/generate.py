@@ -1604,6 +1604,142 @@ def run_saturate_drop(s):
     cleared_by_core_reset(s, 600, count_again)
 
 
+
+def returns_of(s, seq, close=True):
+    """One to three returns of seq, the last with end-of-firing when close is set."""
+    channels = sorted(s.rng.sample(range(CHANNELS), s.rng.randint(1, 3)))
+    records = [s.record(seq, channel, s.rng.randrange(3)) for channel in channels]
+    records[-1].eof = int(close)
+    return records
+
+
+def run_timeout_drop(s):
+    s.prologue()
+    timeout = 500
+    s.write('TIMEOUT', timeout)
+    s.write('FLUSH_CYCLES', 8)
+    s.wait(60)
+    seq = 1000
+
+    # Twelve firings on consecutive edges. The first ten fill the window, the eleventh is held
+    # and forces the first out, and the twelfth comes while it is held and is dropped.
+    for number in range(12):
+        s.fire(seq + number)
+    s.wait(100)
+    s.read('FIRE_DROP_COUNT')
+
+    # every port returns and closes the next ten, and port 7 leaves the last unclosed
+    unclosed = 7
+    per_port = [[] for _ in range(PORTS)]
+    for number in range(1, 12):
+        for port in range(PORTS):
+            per_port[port] += returns_of(s, seq + number, close=(number, port) != (11, unclosed))
+    s.records(per_port)
+
+    # the last, never stored, times out on its own returns once the one before has gone
+    s.sync_started(11)
+    s.wait(timeout + 100)
+    for name in ('TIMEOUT_COUNT', 'FORCED_COUNT', 'BLOCK_COUNT', 'FIRE_DROP_COUNT'):
+        s.read(name)
+    s.sync()
+    s.sync_flush()
+    s.wait(100)
+    s.counters()
+    s.expect_seen('timed_out', 'missing', 'forced', 'flush')
+
+
+def run_timeout_pause(s):
+    s.prologue()
+    timeout = 500
+    s.write('TIMEOUT', timeout)
+    s.write('FLUSH_CYCLES', 8)
+    s.wait(60)
+    seq = 2500
+    s.fire(seq)
+    close_all(s, seq)
+    s.sync()
+
+    # three returns and a close of the next sequence on every port, whose firing never comes
+    per_port = []
+    for port in range(PORTS):
+        channels = sorted(s.rng.sample(range(CHANNELS), 3))
+        per_port.append([s.record(seq + 1, channel, s.rng.randrange(3)) for channel in channels]
+                        + [s.closer(seq + 1, port)])
+    s.records(per_port)
+    s.sync_queues()
+    s.wait(timeout + 300)
+    s.read('TIMEOUT_COUNT')
+    s.read('BLOCK_COUNT')
+    s.sync()
+    seq += 2
+
+    # a firing that comes after its returns have started the timeout keeps that start
+    rows = s.firing_rows(0.2)
+    rows[0].add(7)
+    s.records(s.port_records(seq, rows, close=set(range(1, PORTS))))
+    s.sync_queues()
+    s.wait(timeout // 2)
+    s.fire(seq)
+    s.sync()
+    seq += 1
+
+    # close-only records without end-of-firing have no effect, so nothing starts the timeout
+    s.records([[s.record(seq, channel, 3) for channel in (2, 9)] for port in range(PORTS)])
+    s.sync_queues()
+    s.wait(3 * timeout)
+    s.read('TIMEOUT_COUNT')
+    s.fire(seq)
+    close_all(s, seq)
+    s.sync()
+    seq += 1
+
+    # closed on every port before its firing, which then retires it at once
+    s.records(s.port_records(seq, s.firing_rows(0.2)))
+    s.sync_queues()
+    s.wait(timeout // 2)
+    s.fire(seq)
+    s.sync()
+    s.sync_flush()
+    s.wait(100)
+    s.counters()
+    s.expect_seen('timed_out', 'missing', 'flush')
+
+
+def run_reset_write(s):
+    s.prologue()
+    s.write('TIMEOUT', 3000)
+    s.write('FLUSH_CYCLES', 64)
+
+    # the prologue's update and these two have arrived, and the bus has been idle for 60 hclk cycles
+    idle = int(76 * ppf.HCLK_NS / ppf.CORE_NS) + 10
+    s.wait(idle)
+    # Where the fall lands against hclk decides which offset a fault would show at, so each delay is
+    # taken twice, after a random wait.
+    gains = {}
+    for sweep in range(2):
+        for delay in range(19):
+            s.wait(s.rng.randrange(11))
+            s.add('reset_core', length=0, phase='assert')
+            s.wait(delay)
+            index = (delay + 13 * sweep) % 32
+            gains[index] = s.rng.randrange(0x40, 0x200)
+            s.write(gain_address(index), gains[index])
+            s.wait(40)
+            s.add('reset_core', length=0, phase='release')
+            s.wait(idle + int(45 * ppf.HCLK_NS / ppf.CORE_NS))
+    for index in sorted(gains):
+        s.read(gain_address(index), pipelined=index != max(gains))
+
+    # the core takes the writes as it leaves reset
+    seq = 300
+    s.fire(seq)
+    s.records(s.port_records(seq, s.firing_rows(0.6)))
+    s.sync()
+    s.sync_flush()
+    s.wait(100)
+    s.read('BLOCK_COUNT')
+    s.expect_seen('reset_writes', 'flush')
+
 RUNS = [
     ('workload', run_workload),
     ('window', run_window),
@@ -1617,6 +1753,9 @@ RUNS = [
     ('reset_all', run_reset_all),
     ('saturate_late', run_saturate_late),
     ('saturate_drop', run_saturate_drop),
+    ('timeout_drop', run_timeout_drop),
+    ('timeout_pause', run_timeout_pause),
+    ('reset_write', run_reset_write),
 ]
 
 
