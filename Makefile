@@ -379,9 +379,11 @@ check-floorplan-fails:
 		--out $(BUILD)/spares_groups_fails.tsv > $(BUILD)/spare_list_groups_fails.txt; test $$? -eq 1
 	grep -F "spare list: cluster 2 (late) holds" $(BUILD)/spare_list_groups_fails.txt
 
-# The saturation runs on release 1.2's RTL, whose error counters wrap at 2^16: both must fail, and on the counters
+# The saturation runs on release 1.2's RTL, whose error counters wrap at 2^16, and the runs of the timeout start and
+# of writes during a core reset on release 1.3's RTL: each must fail, and on what it is there for
 BASE_BENCH_BUILD := $(BUILD)/bench_base
-check-bench-fails: $(BASE_RTL_DIR)/rtl.done
+RELEASE13_BENCH_BUILD := $(BUILD)/bench_release_1.3
+check-bench-fails: $(BASE_RTL_DIR)/rtl.done $(RELEASE13_RTL_DIR)/rtl.done
 	rm -f $(BASE_BENCH_BUILD)/saturate_late.log $(BASE_BENCH_BUILD)/saturate_drop.log
 	! $(MAKE) --no-print-directory bench BENCH_RTL="$(BASE_RTL_FILES)" BENCH_BUILD=$(BASE_BENCH_BUILD) \
 		BENCH_RUNS="saturate_late saturate_drop"
@@ -395,6 +397,22 @@ check-bench-fails: $(BASE_RTL_DIR)/rtl.done
 		$(BASE_BENCH_BUILD)/saturate_drop.log
 	grep "BENCH FAIL .*: payload 2 has LATE_COUNT 0 and FIRE_DROP_COUNT 7, expected 0 to 0 and 65535 to 65535" \
 		$(BASE_BENCH_BUILD)/saturate_drop.log
+	rm -f $(addprefix $(RELEASE13_BENCH_BUILD)/,timeout_drop.log timeout_pause.log reset_write.log)
+	! $(MAKE) --no-print-directory bench BENCH_RTL="$(RELEASE13_RTL_FILES)" BENCH_BUILD=$(RELEASE13_BENCH_BUILD) \
+		BENCH_RUNS="timeout_drop timeout_pause reset_write"
+	grep "BENCH FAIL .*: read of 0x04c gives 0x00000000, expected 0x00000001 to 0x00000001" \
+		$(RELEASE13_BENCH_BUILD)/timeout_drop.log
+	grep "BENCH FAIL .*: read of 0x054 gives 0x0000000b, expected 0x0000000c to 0x0000000c" \
+		$(RELEASE13_BENCH_BUILD)/timeout_drop.log
+	grep "BENCH FAIL .*: 1 expected blocks never arrived, the next is seq 1011" $(RELEASE13_BENCH_BUILD)/timeout_drop.log
+	grep "BENCH FAIL .*: read of 0x04c gives 0x00000000, expected 0x00000001 to 0x00000001" \
+		$(RELEASE13_BENCH_BUILD)/timeout_pause.log
+	grep "BENCH FAIL .*: 4 expected blocks never arrived, the next is seq 2501" $(RELEASE13_BENCH_BUILD)/timeout_pause.log
+	grep "BENCH FAIL .*: write of 0x094 gets a wait state with no update on its way, its address phase 3 hclk cycles" \
+		$(RELEASE13_BENCH_BUILD)/reset_write.log
+	grep "BENCH FAIL .*: write of 0x09c gets a wait state with no update on its way, its address phase 4 hclk cycles" \
+		$(RELEASE13_BENCH_BUILD)/reset_write.log
+	! grep -E "BENCH FAIL .*its address phase ([0-25-9]|[0-9][0-9]+) hclk" $(RELEASE13_BENCH_BUILD)/reset_write.log
 
 # Pins of the placed design against the pin order handed to the neighbours
 check-pins: $(PLACE_DIR)/2_place.def
