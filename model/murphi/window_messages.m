@@ -26,6 +26,7 @@ const
   HOLDING_FIRST : true;
   LATER_HELD_ONLY : true;
   DUPLICATE_IN_WINDOW : true;
+  RECORD_STARTS_TIMEOUT : true;
 
 type
   port_t : scalarset(PORTS);
@@ -142,6 +143,18 @@ begin
   return forall p : port_t do
     (next_firing + step + SEQUENCES - position[p]) % SEQUENCES <= LAG
   endforall;
+end;
+
+-- A return or close of the oldest sequence, landed or still in flight, starts its
+-- timeout only while its firing has not arrived. A firing still held at d = 0 has.
+function oldest_has_record() : boolean;
+begin
+  return !(holding.valid & distance(holding.seq) = 0)
+    & exists p : port_t do
+        closed[p][base_slot]
+        | (sent[p] & request[p].seq = base)
+        | exists r : row_t do written[p][base_slot][r] endexists
+      endexists;
 end;
 
 -- writes checked before the base moved are the retiring firing's own
@@ -450,7 +463,8 @@ rule "retire on timeout"
   & (descriptor[base_slot].valid
      | !WAIT_FOR_LATER_FIRING
      | (holding.valid & (!LATER_HELD_ONLY | distance(holding.seq) > 0))
-     | exists k : slot_t do k != base_slot & descriptor[k].valid endexists)
+     | exists k : slot_t do k != base_slot & descriptor[k].valid endexists
+     | (RECORD_STARTS_TIMEOUT & oldest_has_record()))
 ==>
 begin
   start_retire();
@@ -526,8 +540,10 @@ invariant "descriptor sits in its firing's slot"
     descriptor[k].valid -> descriptor[k].seq = owner(k)
   endforall;
 
-invariant "base never passes the newest firing"
-  open -> (next_firing + SEQUENCES - base) % SEQUENCES < LATE;
+-- A sequence that was never fired but has records retires on its timeout, so base
+-- can stand one past the next firing, and no further.
+invariant "base runs at most one past the next firing"
+  open -> (next_firing + 1 + SEQUENCES - base) % SEQUENCES < LATE;
 
 invariant "held firing never falls behind the window"
   holding.valid -> distance(holding.seq) < LATE;
@@ -565,6 +581,14 @@ cover "R4 slot with records and no descriptor retires"
   & exists p : port_t do exists r : row_t do
       written[p][retiring_slot()][r]
     endexists endexists;
+
+cover "slot with records retires with no later firing"
+  retiring & !holding.valid
+  & (forall k : slot_t do !descriptor[k].valid endforall)
+  & exists p : port_t do
+      closed[p][retiring_slot()]
+      | exists r : row_t do written[p][retiring_slot()][r] endexists
+    endexists;
 
 cover "R11 close-only record in flight"
   exists p : port_t do
