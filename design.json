@@ -87,7 +87,10 @@
       "+test=reset_ahb",
       "+test=reset_all",
       "+test=saturate_late",
-      "+test=saturate_drop"
+      "+test=saturate_drop",
+      "+test=timeout_drop",
+      "+test=timeout_pause",
+      "+test=reset_write"
     ]
   },
   "spec": "doc/interface.rst",
