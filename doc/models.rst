@@ -62,10 +62,12 @@ step. The sequencer fires the next sequence number, skips one (a gap) or repeats
 last one. The firing table stores, holds or drops each firing as pastel-ppf interface
 (section Firing port) says, and a held firing takes its slot at some later step. The
 commit starts a retire when the oldest slot is closed, when its timeout may have
-expired, or by force. It then waits until no write request of the retiring firing is
-in flight (the write fence), reads the maps for the header, reads the rows, and ends
-the retire. Every one of these steps can happen in any order that its guard allows,
-and the timeout can expire at any step after it has started.
+expired, or by force. A slot without a descriptor has a timeout once a later firing has
+arrived or a return or close of its own has been accepted. The commit then waits until
+no write request of the retiring firing is in flight (the write fence), reads the maps
+for the header, reads the rows, and ends the retire. Every one of these steps can
+happen in any order that its guard allows, and the timeout can expire at any step after
+it has started.
 
 A step that the receiving state does not expect is an error: a write that lands in a
 slot whose rows are being read or that now belongs to another firing, a descriptor
@@ -122,7 +124,8 @@ no set map bit meets a stale tag                    yes      yes      assertion 
 no row is written twice for one firing              yes      yes      assertion at landing
 slots retire in firing order                        yes      yes      assertion at retire start
 a descriptor sits in its firing's slot              yes      yes      invariant
-``base`` never passes the newest firing             yes      yes      invariant
+``base`` never passes the next firing               no       yes      invariant
+``base`` runs at most one past the next firing      yes      no       invariant
 a held firing never falls behind the window         yes      yes      invariant
 a map bit only for an accepted record               yes      yes      invariant
 a new firing is never taken for a duplicate         yes      no       error at firing
@@ -146,6 +149,7 @@ R3: a write of the retiring firing in flight as base moves yes      yes
 R4: a held firing needs two forced retires                 yes      yes
 R4: a slot with records but no descriptor retires          yes      yes
 R11: a close-only record in flight                         yes      no
+a slot with records retires with no later firing           yes      no
 a retire starts on the edge the last one clears            no       yes
 a slot with no entries retires                             no       yes
 the second row is read after the first is skipped          no       yes
@@ -161,27 +165,31 @@ project machine.
 ================ ============ =========== ======== =========
 model            states       rules fired time     result
 ================ ============ =========== ======== =========
-message          7,601,602    43,563,967  190 s    no error
+message          8,034,036    45,980,785  236 s    no error
 pipeline         723,174      8,661,420   67 s     no error
 ================ ============ =========== ======== =========
 
 Each rule of the window was also turned off through a model constant, to see that the
-models find the fault it prevents. Every such run fails within seconds. The number of
-states before the first error changes a little from run to run, because the two
-threads share the search.
+models find the fault it prevents. The number of states before the first error changes
+a little from run to run, because the two threads share the search.
 
-========================== =================================== ====================================================== =========
-constant set false         rule                                first error                                            states
-========================== =================================== ====================================================== =========
-``HOLD_RETIRING``          ``d = 9`` waits during a retire     write lands in a slot of another firing                36,654
-``WRITE_FENCE``            write fence                         return bitmap differs from the accepted records        87
-``FORCE_UNTIL_FREE``       forced retires until the slot frees descriptor sits in another firing's slot               204,666
-``WAIT_FOR_LATER_FIRING``  missing-descriptor timeout start    ``base`` passes the newest firing                      899
-``CLOSE_ONLY_UNWRITTEN``   close-only records are not written  map bit without an accepted record                     223
-``HOLDING_FIRST``          busy holding register drops first   descriptor stored over a valid one                     35,328
-``LATER_HELD_ONLY``        only a later held firing counts     held firing falls behind the window                    578,078
-``DUPLICATE_IN_WINDOW``    duplicate only inside the window    new firing dropped as a duplicate                      2,488
-========================== =================================== ====================================================== =========
+=========================== =================================== ============================================================ =========
+constant set false          rule                                first error                                                  states
+=========================== =================================== ============================================================ =========
+``HOLD_RETIRING``           ``d = 9`` waits during a retire     write lands in a slot of another firing                      36,810
+``WRITE_FENCE``             write fence                         return bitmap differs from the accepted records              283
+``FORCE_UNTIL_FREE``        forced retires until the slot frees descriptor sits in another firing's slot                     199,298
+``WAIT_FOR_LATER_FIRING``   missing-descriptor timeout start    ``base`` runs more than one past the next firing             688
+``CLOSE_ONLY_UNWRITTEN``    close-only records are not written  map bit without an accepted record                           223
+``HOLDING_FIRST``           busy holding register drops first   descriptor stored over a valid one                           8,631
+``LATER_HELD_ONLY``         only a later held firing counts     held firing falls behind the window                          444,675
+``DUPLICATE_IN_WINDOW``     duplicate only inside the window    new firing dropped as a duplicate                            5,618
+``RECORD_STARTS_TIMEOUT``   a record of its own starts the      cover "slot with records retires with no later firing" not   7,601,602
+                            missing-descriptor timeout          hit
+=========================== =================================== ============================================================ =========
+
+Each of these runs but the last fails within seconds. A cover is only known to be missed once the
+whole state space has been explored, which takes 129 s for ``RECORD_STARTS_TIMEOUT``.
 
 The pipeline model with ``FENCE = 1`` fails after about a hundred states with "return
 bitmap differs from the accepted records". A fence of two cycles is therefore needed and, in
@@ -194,7 +202,7 @@ Findings and the rules they gave
 
 The fixes for R2, R3, R4, R11 and S1 of the design review hold, and each is needed,
 because without it the models reach the failure the review describes. The models also
-showed three places where the wording of a rule decides the outcome.
+showed four places where the wording of a rule decides the outcome.
 
 Precedence of the holding register. A firing that arrives while another is held must
 be dropped before any other test. If the free-slot test comes first, a repeat of the
@@ -211,6 +219,18 @@ firing takes its slot in the cycle after the slot is freed, long before it can b
 the oldest, so the pipeline model passes with the RTL's simpler test of the holding
 register alone. A message between agents has no such bound, which is why the rule must
 say "later".
+
+A record of its own. Release 1.3 started the timeout of a slot without a descriptor only
+on a later firing, so a sequence whose returns and closes had been accepted, but whose
+firing never came, waited for as long as firing paused, and for ever after its own firing
+was dropped. The timeout now also starts once a return or close of the sequence has been
+accepted. A firing still in the holding register when its slot is the oldest has arrived,
+though, so its records must not start the timeout of its empty slot. Where they did, the
+slot retired past its held firing, and the held firing fell behind the window within a
+million states. The RTL needs no such test, because its held firing takes its slot in the
+cycle after the slot is freed. A sequence that retires on its own records can be the next
+one to be fired, so ``base`` may stand one past the next firing, and the invariant allows
+that step and no more.
 
 Duplicates. A firing is a duplicate only when its slot is in the window (``d < 9``,
 or ``d = 9`` with no retire running) and already holds a descriptor. During a retire
@@ -249,6 +269,8 @@ What the models leave out
 - Descriptor contents, the counters, the squeeze, lanes and packer, resets and the
   FIFO flush are not modelled.
 - Firings skip at most one sequence number, and a repeat is always of the last one.
+- The pipeline model starts the timeout of a slot without a descriptor on a later firing
+  only. Records of the slot's own start it in the message model alone.
 - The models check the rules, not the RTL. The cases below carry the findings to the
   testbench.
 
@@ -303,6 +325,18 @@ so that firing 110 is held and forces the retire of 100. Then every port sends r
 and closes for 101 to 110. Expect firing 110 stored as soon as the retire of 100 ends,
 blocks 101 to 109 retired by timeout with status descriptor missing and with their
 records, and block 110 with its descriptor, retired because every port closed it.
+
+Returns of a dropped firing. Firings 100 to 111 on consecutive cycles. 100 to 109 are
+stored, 110 is held and forces the retire of 100, and 111 comes while 110 is held and is
+dropped. Every port then sends one to three returns for each of 101 to 111 and closes
+each, except that one port leaves 111 open. Expect 101 to 110 retired on their closes, and
+block 111 retired by its timeout with status descriptor missing and timed out and with
+every return.
+
+Returns of a firing that never comes. Firing 100, closed by every port and retired. Every
+port then sends three returns and a close of 101, and firing 101 never comes. Expect
+block 101 retired by its timeout with status descriptor missing and timed out and with
+every return.
 
 New firing at ``d = 9`` during a retire. Firings 100 to 109 stored. Let 100 retire
 by timeout, and send firing 110 in one cycle of that retire, one run for each cycle.
