@@ -23,12 +23,16 @@ rx_clk, when a timeout fires within its four cycles, how much the packer buffers
 configuration update lands. The model takes each of them from a ``Timing`` and runs every case under
 ten timings, among them the fastest and the slowest of each. The expected file keeps what all
 timings agree on. Where they differ and the interface allows either outcome, the bench is told to
-accept exactly those alternatives:
+accept exactly those alternatives (a point lists how many words it may take, up to eight, and then
+those words):
 
 - a point that may or may not be in its block (a record around an rx_clk reset, or a last close
   that meets the timeout),
 - a status that is either a normal close or a timeout,
-- a point word computed with the old or the new lane configuration,
+- a point word computed with the old or the new lane configuration, and after ``hresetn``, until the
+  reset values can have reached the core, one whose range scale, gain table and gain shift each
+  come from the old configuration or from the reset values, since a point passes several stages of
+  the lanes (pastel-ppf plan, section Lanes) while the core's copy changes,
 - a counter read that may be up to 32 hclk cycles old, or 0 in the first 8 hclk cycles after
   ``hresetn`` and early in a core reset (where the counter has not changed within the time a copy
   may lag, the bench takes 0 or its value and nothing between),
@@ -39,7 +43,13 @@ The model keeps ``CFG_STATUS`` apart from the updates themselves. Only a write s
 values that go out after ``hresetn`` and the registers that go out again after a core reset never
 set it. A write during a core reset starts nothing and waits for nothing. The core takes it with the
 rest of the registers when it leaves reset. Once a core reset has lasted 80 core_clk cycles, every
-counter must read 0.
+counter must read 0. After ``hresetn`` the core keeps the configuration it has. An update on its way
+when ``hresetn`` falls still arrives with the values it carried, and the reset values follow it as a
+normal update, for which a write after ``hresetn`` waits.
+
+The timeout of the oldest sequence whose firing has not arrived starts once a later firing has
+arrived or a return or close of its own has been written. A firing that comes after that start
+keeps it, so the bench does not hold such a block to ``TIMEOUT`` cycles after its firing.
 
 The model counts as release 1.3 does. ``LATE_COUNT``, ``FIRE_DROP_COUNT``, ``INVALID_COUNT``,
 ``TIMEOUT_COUNT`` and ``FORCED_COUNT`` stop at 0xFFFF and only a core reset clears them, while
@@ -89,6 +99,11 @@ The bench takes the rx side of the FIFOs out of reset at the second rx_clk edge 
 rises, and the core side at the third core_clk edge after the later of ``core_rst_n`` and
 ``rx_rst_n`` rises. It counts the rx_clk edges that come strictly after both, so that an rx_clk edge
 at the same instant as that core_clk edge does not count.
+
+The bench logs every write to a writable register whose address phase comes while ``core_rst_n`` is
+low, with the whole hclk cycles from the fall to the start of that address phase, and a wait-state
+failure names them. A run can require such writes at each of 1 to 8 cycles after the fall, and fails
+if the sweep misses one.
 
 The bus ``ahb_hready`` is this slave's ``ahb_hreadyout``, except during the data phase of a transfer
 to another slave (``ahb_hsel`` low), which the bench answers with its own wait states. The address
@@ -208,6 +223,18 @@ saturate_drop  Duplicates of a stored firing and stale firings, one a cycle, tak
                0xFFFF. At each of the three steps the register and the high half of word 2 of the next
                payload must show the count. Then ``hresetn`` alone and a core reset as in
                ``saturate_late``, after which five stale firings must show 5 in register and header.
+timeout_drop   Twelve firings on consecutive edges after the core reset, of which ten fill the window, the
+               eleventh is held and forces the first out and the twelfth is dropped. Every port then
+               returns and closes the next eleven, but one port leaves the last open. That sequence was
+               never stored and must retire on its timeout with status 3 and all its returns.
+timeout_pause  Three returns and a close of a sequence on every port, whose firing never comes, must retire
+               it on its timeout with status 3. Then a firing that comes after its returns have started
+               the timeout keeps that start, close-only records without end-of-firing start nothing, and a
+               sequence closed on every port before its firing retires when the firing comes.
+reset_write    Once the prologue's update and two writes have arrived and the bus has been idle for 60 hclk
+               cycles, ``core_rst_n`` falls and a ``GAIN`` write follows 0 to 18 core_clk cycles later,
+               each delay twice after a random wait. No write may wait, the writes must reach 1 to 8 hclk
+               cycles after the fall, and a block afterwards takes the written gains.
 ============== ============================================================================================
 
 Saturation of the error counters
@@ -567,6 +594,37 @@ registers stay put while a copy can be taken, not that the core takes the value 
 nor that an update arrives within 16 hclk cycles. The status snapshot that crosses the other way is
 not part of it.
 
+Timeout start and writes in a core reset
+----------------------------------------
+
+Release 1.3 started the timeout of a sequence whose firing never arrived only once a later firing
+had arrived, so a sequence whose returns had been accepted waited without bound while firing paused.
+It also gave a write in a core reset a wait state when the write's address phase came 3 or 4 hclk
+cycles after ``core_rst_n`` fell, three updates after ``hresetn``. The runs ``timeout_drop``,
+``timeout_pause`` and ``reset_write`` pass on the current RTL and were each seen to fail on release
+1.3's RTL. ``make check-bench-fails`` builds the bench on that RTL in ``build/flow/bench_release_1.3``
+and passes only when all three fail with these lines, among others::
+
+    timeout_drop   BENCH FAIL cycle 1329: read of 0x04c gives 0x00000000, expected 0x00000001 to 0x00000001
+                   BENCH FAIL cycle 1342: read of 0x054 gives 0x0000000b, expected 0x0000000c to 0x0000000c
+                   BENCH FAIL cycle 21351: 1 expected blocks never arrived, the next is seq 1011
+    timeout_pause  BENCH FAIL cycle 973: read of 0x04c gives 0x00000000, expected 0x00000001 to 0x00000001
+                   BENCH FAIL cycle 20982: 4 expected blocks never arrived, the next is seq 2501
+    reset_write    BENCH FAIL cycle 1880: write of 0x094 gets a wait state with no update on its way, its address phase 3 hclk cycles after core_rst_n fell
+                   BENCH FAIL cycle 2548: write of 0x09c gets a wait state with no update on its way, its address phase 4 hclk cycles after core_rst_n fell
+
+On that RTL the writes of ``reset_write`` at every other offset get no wait state, and the target
+fails if a failure names another offset. Which of the two offsets meets the wait state depends on
+where the fall lands against hclk. A single sweep of the delays met it at 4 cycles only, so the run
+takes each delay twice, after a random wait. The four-state simulator gives the same lines.
+
+On the current RTL ``timeout`` and ``reset_ahb`` failed against cases of the model before these
+rules. In ``timeout`` block seq 933, whose returns came long before its firing, now retires on its
+timeout with status 3, and its late firing counts as a drop. In ``reset_ahb`` block seq 621 is in
+flight when ``hresetn`` falls and keeps the old configuration, and its point 11 takes its range from
+the old ``RANGE_SCALE`` and its reflectivity from the reset gains. The interface lets a block in
+flight use either value, which the model now allows.
+
 Figures
 -------
 
@@ -595,10 +653,10 @@ and the last of nine blocks.
 Running
 -------
 
-``make bench`` builds the bench in Verilator and runs all twelve runs, ``make bench-sim`` runs them
+``make bench`` builds the bench in Verilator and runs all fifteen runs, ``make bench-sim`` runs them
 in the four-state simulator, and ``make cases`` writes the cases again from the model and fails when
 they differ from the committed ones. Logs go to ``build/bench``, or to ``BENCH_BUILD`` when it is
-given. All twelve runs take about 4 s together in Verilator and about 7 s in the four-state
+given. All fifteen runs take about 7 s together in Verilator and about 11 s in the four-state
 simulator, well inside the 40 s that the design allows the bench. The Verilator build takes about
 40 s on 4 threads. Each run's watchdog is three times the cycles of the model's slowest timing plus
 20,000, so 221,855 core_clk cycles for ``saturate_drop``.
@@ -614,7 +672,7 @@ unknown during and after the receiver reset, in run ``reset_rx``::
 Results
 -------
 
-All twelve runs pass on the release 1.3 RTL in Verilator and in the four-state simulator. In
+All fifteen runs pass on the current RTL in Verilator and in the four-state simulator. In
 sign-off run 13 the first ten also passed on the synthesized and on the routed netlist from three
 random start states and from all ones, the scan phase included (see Open failures). The times below
 are wall-clock times on a shared machine and vary by a third from one run to the next.
@@ -622,32 +680,45 @@ are wall-clock times on a shared machine and vary by a third from one run to the
 ============= =============== ========= ====== ======== ============ ==============
 run           core_clk cycles simulated blocks payloads Verilator ms four-state ms
 ============= =============== ========= ====== ======== ============ ==============
-workload                14850    138 us     60       21          337           1131
-window                  13550    125 us    224       20          199            418
-timeout                 32001    296 us    156       38          412            516
-stall                   11362    105 us     25       11          283            491
-registers                7256     67 us     13        4          135            189
-config                   8923     83 us     24       21          239            320
-reset_core              25150    233 us     67       99          479            958
-reset_rx                 8437     78 us     39       21          128            269
-reset_ahb               29156    270 us     45       42          426            761
-reset_all               17537    162 us     20       37          327            450
-saturate_late            9088     84 us      5        5          128            548
-saturate_drop           67259    623 us      5        5          750            681
-total                  244569   2264 us    683      324         3843           6732
+workload                14850    138 us     60       21          678           2070
+window                  13550    125 us    224       20          439            583
+timeout                 31554    292 us    156       38          697            815
+stall                   11362    105 us     25       11          356            325
+registers                7256     67 us     13        4          167            280
+config                   8923     83 us     24       21          309            326
+reset_core              25150    233 us     67       99          839           1206
+reset_rx                 8437     78 us     39       21          295            472
+reset_ahb               29156    270 us     45       42          754            612
+reset_all               17537    162 us     20       37          539            798
+saturate_late            9088     84 us      5        5          227            354
+saturate_drop           67259    623 us      5        5         1733           1443
+timeout_drop             1545     14 us     12        3           86            361
+timeout_pause            3377     31 us      5        5           90            534
+reset_write             13353    124 us      1        1          264            711
+total                  262397   2429 us    701      333         7473          10890
 ============= =============== ========= ====== ======== ============ ==============
 
-The sign-off mutant and coverage checks gave, before and after the scan phase and the register
-tests described above, and with the release 1.3 RTL and the two saturation runs:
+The times were taken while other jobs loaded the machine, and are about twice those of the runs
+before.
 
-==================================== ============ ============ ============
-figure                               before       after        release 1.3
-==================================== ============ ============ ============
-random mutants caught                29 of 30     30 of 30     30 of 30
-control mutants caught               19 of 20     19 of 20     19 of 20
-line coverage                        99.2 %       99.2 %       99.2 %
-branch coverage                      98.9 %       98.9 %       98.4 %
-==================================== ============ ============ ============
+The sign-off mutant and coverage checks gave, before and after the scan phase and the register
+tests described above, with the release 1.3 RTL and the two saturation runs, and with the current
+RTL and all fifteen runs:
+
+==================================== ============ ============ ============ ============
+figure                               before       after        release 1.3  current
+==================================== ============ ============ ============ ============
+random mutants caught                29 of 30     30 of 30     30 of 30     30 of 30
+control mutants caught               19 of 20     19 of 20     19 of 20     19 of 20
+line coverage                        99.2 %       99.2 %       99.2 %       98.8 %
+branch coverage                      98.9 %       98.9 %       98.4 %       97.4 %
+==================================== ============ ============ ============ ============
+
+The current column comes from the same command with ``-j 4``, whose bench check passed 21 of 21
+items. Its line coverage falls by the read of the reset values in ``ahb_regs`` while the update of
+a write from before ``hresetn`` is still open (lines 172 to 178). That update has always arrived by
+the first hclk edge after ``hresetn`` rises, because a transfer ends before ``hresetn`` falls and the
+reset lasts two hclk cycles, so no run of the bench reaches those lines.
 
 The last column comes from ``signoff run signoff/pastel_ppf.toml --only bench,coverage,mutants``
 (report in ``build/signoff-function/report.json``). Branch coverage falls because the sum of
