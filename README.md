@@ -122,12 +122,12 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 
 | target | what it does |
 |---|---|
-| `make bench` | the twelve testbench runs in Verilator |
+| `make bench` | the fifteen testbench runs in Verilator |
 | `make bench-sim` | the same runs in the four-state simulator |
 | `make proofs` | the formal proofs that the five error counters saturate and that the configuration crossing holds the copied registers (pastel-ppf verification, Proofs) |
 | `make check-proofs-fail` | the counter checks of those proofs on release 1.2's RTL and the crossing's checks on release 1.3's, each of which must end in a counterexample |
 | `make model` | the Murphi models of the reorder window (outside CI; needs the Debian package rumur) |
-| `make check-bench-fails` | the two saturation runs on release 1.2's RTL, which must fail |
+| `make check-bench-fails` | the two saturation runs on release 1.2's RTL and the runs of the timeout start and of writes in a core reset on release 1.3's RTL, each of which must fail |
 | `make base-rtl` | release 1.2's RTL, from `rtl/` and the generated difference back to it (`scripts/base_rtl_patch.sh`), checked against its checksums, for the checks that must fail on it |
 | `make synth counts` | synthesis of `rtl/` at full size, and cells by unit |
 | `make place` | floorplan, power grid, scan, placement |
