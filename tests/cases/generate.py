@@ -1628,7 +1628,7 @@ def run_timeout_drop(s):
     s.wait(100)
     s.read('FIRE_DROP_COUNT')
 
-    # every port returns and closes the next ten, and port 7 leaves the last unclosed
+    # every port returns and closes the next eleven, but port 7 leaves the last open
     unclosed = 7
     per_port = [[] for _ in range(PORTS)]
     for number in range(1, 12):
@@ -1713,6 +1713,7 @@ def run_reset_write(s):
     # the prologue's update and these two have arrived, and the bus has been idle for 60 hclk cycles
     idle = int(76 * ppf.HCLK_NS / ppf.CORE_NS) + 10
     s.wait(idle)
+
     # Where the fall lands against hclk decides which offset a fault would show at, so each delay is
     # taken twice, after a random wait.
     gains = {}
