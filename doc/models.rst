@@ -259,11 +259,6 @@ What the models leave out
 - Timeouts expire at any step after they start, which covers every ``TIMEOUT`` but
   not the age pipeline of the RTL. The header register and the credits are one free
   choice a cycle.
-- A slot without a descriptor starts its timeout on a later firing only. The start on
-  its own accepted records is not modelled. Since a port may send records of a
-  sequence before its firing arrives, and a timeout may expire at any step, a model
-  with that start could let ``base`` pass the newest firing, and that invariant would
-  have to be restated first.
 - The RTL decides a held firing from its distance registered one cycle earlier. The
   pipeline model decides it from the registers of the same cycle.
 - Descriptor contents, the counters, the squeeze, lanes and packer, resets and the
