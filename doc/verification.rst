@@ -739,9 +739,10 @@ path, and a copy of the RTL with this change made by hand still passed all ten r
 a survivor. Reading ``CFG_STATUS`` after writes to read-only registers does not reach it either.
 
 The lines and branches that no run reaches are the saturation of the lap counters in
-``commit_sched`` (lines 376, 403 and 406), ``sum >= ROWS`` in ``packer_fifo`` and the count of
-invalid points in ``pastel_ppf`` with its saturation (lines 511 and 512), for which no bank word can
-be corrupted from the ports.
+``commit_sched`` (lines 381, 410 and 413), ``sum >= ROWS`` in ``packer_fifo`` and the count of
+invalid points in ``pastel_ppf`` with its saturation (lines 527 and 530), for which no bank word can
+be corrupted from the ports, and the read of the reset values in ``ahb_regs`` while an update is
+open (lines 172 to 178).
 
 Each of the newer checks was seen to fail on a copy of the RTL with a matching fault:
 
