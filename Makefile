@@ -452,18 +452,20 @@ early: $(PLACE_DIR)/2_place.def
 
 # Landing checks: the sign-off groups that need no layout, the counter proofs and their failure on release 1.2's
 # RTL, then the flow at full size through detailed routing and GDS with its own checks, each seen to fail on a bad
-# input, the early sign-off of the placed layout, the equivalence of the routed netlist with the RTL and the
-# hand-off views
+# input, the early sign-off of the placed layout, the equivalence of the routed netlist with the RTL, the scan
+# shift through every chain of the routed netlist and the hand-off views
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) check-floorplan-fails check-pins-fails check-route-fails check-clock-report-fails check-decap-budget-fails \
 		proofs check-proofs-fail check-bench-fails
 	$(MAKE) gds
-	$(MAKE) check-floorplan check-pins check-route early equiv check-equiv-fails views check-views-fails
+	$(MAKE) check-floorplan check-pins check-route early equiv check-equiv-fails scan-shift check-scan-shift-fails views \
+		check-views-fails
 
 FORCE:
 
 include tools/equiv.mk
+include tools/scan_sim.mk
 include flow/views.mk
 include tests/formal/formal.mk
 
@@ -484,7 +486,8 @@ signoff: gds
 	status=0; open=; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -eq 0 ]; then open=$$($(SIGNOFF_OPEN)) || status=1; fi; \
-	$(MAKE) -k clock-report clock-stages check-floorplan spare-reach check-pins check-route equiv views || status=1; \
+	$(MAKE) -k clock-report clock-stages check-floorplan spare-reach check-pins check-route equiv scan-shift views \
+		|| status=1; \
 	routed=$$($(CHECK_ROUTE) --open-status 2); \
 	case $$? in \
 	0) ;; \
