@@ -648,9 +648,70 @@ Before the scan outputs were gated, the placed and stitched netlist failed every
 ``scan_mode`` and a buffer at its pin, and the routed netlist holds ``scan_out`` at 0 in
 functional mode in every run.
 
-The project's own runs (``make bench`` and ``make bench-sim``) are on the RTL only. No netlist
-runs in the four-state simulator, and the netlists run with the kit's functional cell models,
-without delays.
+The project's bench runs (``make bench`` and ``make bench-sim``) are on the RTL only. The one
+netlist run in the four-state simulator is the scan shift below, and every netlist runs with the
+kit's functional cell models, the scan shift's with a unit of delay in each flip-flop and none in
+the gates.
+
+Scan shift
+----------
+
+``make scan-shift`` shifts through all 24 scan chains of the routed netlist at once in the
+four-state simulator, with the kit's functional cell models and the SRAM's model
+(``tb/scan_shift_tb.sv``, ``tools/scan_sim.mk``). The netlist starts from X. ``scan_mode`` and
+``scan_en`` are 1 and ``scan_clk`` runs at 40 ns, as in the shift mode's constraints; the three
+functional clocks stay at 0. ``core_rst_n``, ``rx_rst_n`` and ``hresetn`` stay asserted
+throughout, since scan mode must hold their effect off (pastel-ppf interface, Scan): a flip-flop
+that it did not hold would read as a stuck bit.
+
+The length of each chain comes from the scan stitch's table (``scan_chains.tsv`` of the placement),
+not from the netlist, so that a chain which the layout made shorter or longer fails.
+``scripts/scan_chains.py`` writes the 24 lengths for the bench once it has found that the chains
+hold as many flip-flops as the netlist has scan flip-flops outside the spares, and that the first and
+last of each chain are among them.
+
+The bench first shifts zeros for the longest chain's length and 16 shifts more, which takes every
+flip-flop out of X. Each chain then takes a pattern of 256 bits, followed by zeros again: the prefix
+10110010, then a 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1) with a seed of its own for each chain.
+``scan_in`` changes and ``scan_out`` is read a quarter of a period before each rising edge. From
+the end of the flush until the pattern's last bit, every bit read at ``scan_out[k]`` must equal the
+bit that went into ``scan_in[k]`` exactly the chain's length of shifts before: the chain's length in
+zeros of the fill first, then the pattern. Where a chain fails, the bench names the first bit that
+differs and the shift after which the pattern's first 1 came out.
+
+On the netlist of cb95ea4's layout after its detailed route (``4_2_route.odb``; that build
+stopped before the ECO rounds and the fill) all 24 chains passed: 17 of 975 or 976 flip-flops on
+``core_clk``, 6 of 901 or 902 on ``rx_clk`` and one of 702 on ``hclk``, 22,690 flip-flops in all,
+as many as the netlist's scan flip-flops outside its 259 spares, in 2,224 shifts. The whole target took
+9 s.
+
+``make check-scan-shift-fails`` runs the same bench on two copies of the routed netlist that
+``scripts/scan_chains.py`` makes, and the count on a table with a chain one flip-flop short. In the
+first copy the flip-flop at position 450 of chain 7 is taken out, its successor's SCD moved to its
+own SCD net; in the second, the SCD after the first flip-flop of chain 19 is left open. Each must
+fail with the message below. On cb95ea4's detailed route it took 24 s and gave:
+
+======================================= ==============================================================
+bad input                               failure
+======================================= ==============================================================
+a flip-flop taken out of chain 7        ``chain 7, 901 flip-flops: FAIL, 128 of 1157 bits differ, the
+                                        first at bit 900 (read 1, expected 0); the pattern came out
+                                        after 900 shifts``
+chain 19 cut after its first flip-flop  ``chain 19, 702 flip-flops: FAIL, 958 of 958 bits differ, the
+                                        first at bit 0 (read x, expected 0); the pattern came out
+                                        after no shifts``
+chain 7 one short in the table          ``the chains of ... hold 22689 flip-flops, ... has 22690 scan
+                                        flip-flops outside the spares``
+======================================= ==============================================================
+
+Outside the target, the same netlist failed as it should on two more bad inputs. With the first
+flip-flops of chains 0 and 1 swapped at their SCD, both chains failed after the prefix (115 of 1,158
+and 115 of 1,232 bits), though the pattern came out after the right count of shifts. With chain 7
+one flip-flop long in the lengths file, the bench gave ``chain 7, 902 flip-flops: FAIL, 128 of 1158
+bits differ, the first at bit 901 (read 1, expected 0); the pattern came out after 901 shifts``.
+With the test enable of all 27 clock gates tied low, all 17 chains on ``core_clk`` read X from
+the first bit, because the gates' enables start unknown, so the shift rests on ``scan_en``
+opening the gates.
 
 Not checked
 -----------
@@ -660,5 +721,6 @@ which the interface leaves free. It cannot corrupt a bank word, so invalid point
 ``INVALID_COUNT`` are only seen to stay 0. ``LATE_COUNT`` and ``FIRE_DROP_COUNT`` are run past
 0xFFFF, the other three error counters rest on proofs, and ``BLOCK_COUNT``, ``PAYLOAD_COUNT`` and the
 32-bit counts of the headers are not run to their wrap. Scan
-mode is only seen in capture with an idle core. Shifting (``scan_en`` = 1), the chains and the clock
-gates' test enable are left to the layout's own checks.
+mode is seen in capture with an idle core on the RTL and in shift on the routed netlist (Scan
+shift, above). No capture after a shift is run, so the paths from the logic into the flip-flops are
+not seen in scan mode.

@@ -49,6 +49,7 @@ Those marked "estimate" rest on the SRAMs' typical-only model.
 | power at the workload | reported | 223.9 mW (estimate) | sign-off `power` |
 | static IR drop | at most 2% a rail | 1.50% (27.1 mV) (estimate) | sign-off `ir` |
 | equivalence of the routed netlist | proved | proved in two steps | `make equiv` |
+| scan shift through every chain | each chain at its stitched length | 24 of 24 chains, 22,690 flip-flops, on cb95ea4's layout after its detailed route; fails on a chain one short and on a cut chain | `make scan-shift`, `make check-scan-shift-fails` |
 | hand-off views | each loads | every view of `make views` loads | `make views` |
 | spare gates beside the groups | the plan's minimum at every register of each group | met at every register of the nine groups; 219 logic gates within 80 um of the five error counters | `make spare-reach` (`runs/spare_reach.txt`) |
 | spare cells on the grid | a general cluster within 230 um of every cell | 70 clusters of 16 cells, every cell within 169 um of one | floorplan check |
@@ -139,9 +140,11 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 | `make clock-stages` | the clock paths stage by stage, with sign-off's parasitics |
 | `make decap-budget` | switching charge per clock edge against the decap that the row gaps take, by floorplan area (`runs/decap_budget.txt`; see the plan's decoupling budget) |
 | `make equiv` | the routed netlist proved equal to the synthesized one, and that to the RTL unit by unit |
+| `make scan-shift` | a pattern shifted through all 24 scan chains of the routed netlist in the four-state simulator, each read at `scan_out` after its length in the scan stitch's table (pastel-ppf verification, Scan shift) |
+| `make check-scan-shift-fails` | the same shift on copies of the routed netlist with a chain one flip-flop short and a chain cut, each of which must fail |
 | `make views` | the hand-off views in `build/flow/handoff/`, each loaded back (see the integration notes) |
 | `make ci` | the landing checks |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the clock report and stage table, the project's own checks (floorplan, spare reach, pins, route), the equivalence proof and the views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the clock report and stage table, the project's own checks (floorplan, spare reach, pins, route), the equivalence proof, the scan shift and the views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
 A clean checkout of commit 27e9342 ran `make signoff SIGNOFF_ARGS=--record` to the end
 (run 18) in 89 minutes, with nothing reused from an earlier build and the landing check
