@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Chain lengths for the scan shift bench from the stitch's table, and a netlist with a chain made shorter."""
+"""Chain lengths for the scan shift bench from the stitch's table, and copies of a netlist with a chain made
+shorter or cut."""
 
 import argparse
 import os
@@ -11,7 +12,8 @@ from spare_groups import spare_cell  # noqa: E402
 
 COLUMNS = ["chain", "clock", "edge", "length", "first", "last"]
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__sdf\w+$")
-REPEATER = re.compile(r"sky130_fd_sc_hd__(buf|bufinv|clkbuf|inv|clkinv|clkinvlp|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+REPEATER = re.compile(r"sky130_fd_sc_hd__(buf|bufinv|clkbuf|inv|clkinv|clkinvlp|dlygate\w*|dlymetal\w*"
+                      r"|clkdlybuf\w*)_\d+$")
 STATEMENT = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 
