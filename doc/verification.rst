@@ -679,17 +679,18 @@ bit that went into ``scan_in[k]`` exactly the chain's length of shifts before: t
 zeros of the fill first, then the pattern. Where a chain fails, the bench names the first bit that
 differs and the shift after which the pattern's first 1 came out.
 
-On the netlist of cb95ea4's layout after its detailed route (``4_2_route.odb``; that build
-stopped before the ECO rounds and the fill) all 24 chains passed: 17 of 975 or 976 flip-flops on
-``core_clk``, 6 of 901 or 902 on ``rx_clk`` and one of 702 on ``hclk``, 22,690 flip-flops in all,
-as many as the netlist's scan flip-flops outside its 259 spares, in 2,224 shifts. The whole target took
-9 s.
+On the routed netlist of cb95ea4, whose layout was taken from its detailed route through the
+clock balance, the ECO rounds of both modes and the fill on four threads, all 24 chains passed: 17
+of 975 or 976 flip-flops on ``core_clk``, 6 of 901 or 902 on ``rx_clk`` and one of 702 on ``hclk``,
+22,690 flip-flops in all, as many as the netlist's scan flip-flops outside its 259 spares, in 2,224
+shifts. The chains pass through the delay cells that the shift mode's hold repair put into them. The
+whole target took 6 s. The netlist of the same layout after its detailed route alone passed as well.
 
 ``make check-scan-shift-fails`` runs the same bench on two copies of the routed netlist that
 ``scripts/scan_chains.py`` makes, and the count on a table with a chain one flip-flop short. In the
 first copy the flip-flop at position 450 of chain 7 is taken out, its successor's SCD moved to its
 own SCD net; in the second, the SCD after the first flip-flop of chain 19 is left open. Each must
-fail with the message below. On cb95ea4's detailed route it took 24 s and gave:
+fail with the message below. On cb95ea4's routed netlist it took 19 s and gave:
 
 ======================================= ==============================================================
 bad input                               failure

@@ -49,7 +49,7 @@ Those marked "estimate" rest on the SRAMs' typical-only model.
 | power at the workload | reported | 223.9 mW (estimate) | sign-off `power` |
 | static IR drop | at most 2% a rail | 1.50% (27.1 mV) (estimate) | sign-off `ir` |
 | equivalence of the routed netlist | proved | proved in two steps | `make equiv` |
-| scan shift through every chain | each chain at its stitched length | 24 of 24 chains, 22,690 flip-flops, on cb95ea4's layout after its detailed route; fails on a chain one short and on a cut chain | `make scan-shift`, `make check-scan-shift-fails` |
+| scan shift through every chain | each chain at its stitched length | 24 of 24 chains, 22,690 flip-flops, on cb95ea4's routed netlist; fails on a chain one short and on a cut chain | `make scan-shift`, `make check-scan-shift-fails` |
 | hand-off views | each loads | every view of `make views` loads | `make views` |
 | spare gates beside the groups | the plan's minimum at every register of each group | met at every register of the nine groups; 219 logic gates within 80 um of the five error counters | `make spare-reach` (`runs/spare_reach.txt`) |
 | spare cells on the grid | a general cluster within 230 um of every cell | 70 clusters of 16 cells, every cell within 169 um of one | floorplan check |
