@@ -4,7 +4,7 @@ MURPHI_DIR := model/murphi
 MURPHI_BUILD := build/murphi
 MURPHI_MODELS := window_messages ingress_pipeline
 MURPHI_THREADS ?= 2
-MURPHI_LIMIT ?= 300
+MURPHI_LIMIT ?= 600
 MURPHI_CC ?= gcc
 
 # FENCE sets the pipeline model's fence, and MURPHI_SET other constants,
