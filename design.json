@@ -82,15 +82,12 @@
       "+test=stall",
       "+test=registers",
       "+test=config",
-      "+test=reset_core",
+      "+test=reset_core_write",
       "+test=reset_rx",
       "+test=reset_ahb",
       "+test=reset_all",
-      "+test=saturate_late",
-      "+test=saturate_drop",
-      "+test=timeout_drop",
-      "+test=timeout_pause",
-      "+test=reset_write"
+      "+test=saturate",
+      "+test=timeout_records"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,7 +4,7 @@ BENCH_GOAL := $(.DEFAULT_GOAL)
 
 BENCH_BUILD ?= build/bench
 BENCH_RUNS := workload window timeout stall registers config reset_core reset_rx reset_ahb reset_all \
-	saturate_late saturate_drop timeout_drop timeout_pause reset_write
+	saturate_late saturate_drop timeout_drop timeout_pause reset_write saturate timeout_records reset_core_write
 BENCH_THREADS := 4
 BENCH_PERIOD_NS := 9.259
 BENCH_TB := tb/pastel_tb.sv

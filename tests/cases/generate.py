@@ -1741,6 +1741,22 @@ def run_reset_write(s):
     s.read('BLOCK_COUNT')
     s.expect_seen('reset_writes', 'flush')
 
+# Sign-off runs the bench at most twelve times, so it takes these pairs as one run each
+def run_saturate(s):
+    run_saturate_late(s)
+    run_saturate_drop(s)
+
+
+def run_timeout_records(s):
+    run_timeout_drop(s)
+    run_timeout_pause(s)
+
+
+def run_reset_core_write(s):
+    run_reset_core(s)
+    run_reset_write(s)
+
+
 RUNS = [
     ('workload', run_workload),
     ('window', run_window),
@@ -1757,6 +1773,9 @@ RUNS = [
     ('timeout_drop', run_timeout_drop),
     ('timeout_pause', run_timeout_pause),
     ('reset_write', run_reset_write),
+    ('saturate', run_saturate),
+    ('timeout_records', run_timeout_records),
+    ('reset_core_write', run_reset_core_write),
 ]
 
 
