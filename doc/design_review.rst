@@ -37,7 +37,7 @@ Second review
 == ===================================================================================================================================================================================== ======== ================================================================================================================================================================================== ========================================================================================
 #  failing case                                                                                                                                                                          severity fix, or reason for none                                                                                                                                                            covered by
 == ===================================================================================================================================================================================== ======== ================================================================================================================================================================================== ========================================================================================
-S1 Firing pauses for over three TIMEOUT periods after firing 100 retires. The empty slots 101 to 103 time out, the base reaches 104, and firing 101 and its records are dropped as late. serious  A missing sequence starts its timeout only as the oldest, once a later firing or an accepted record of its own shows that it was fired, so the base never runs ahead of the laser. Murphi message model; ``timeout``; open for the start on its own records
+S1 Firing pauses for over three TIMEOUT periods after firing 100 retires. The empty slots 101 to 103 time out, the base reaches 104, and firing 101 and its records are dropped as late. serious  A missing sequence starts its timeout only as the oldest, once a later firing or an accepted record of its own shows that it was fired, so the base never runs ahead of the laser. Murphi message model (``RECORD_STARTS_TIMEOUT``); ``timeout``, ``timeout_drop``, ``timeout_pause``
 S2 The DMA holds st_tready low for longer than FLUSH_CYCLES while points of the last block are still in the lanes, and the payload is padded in mid-block.                               serious  The flush count runs only when no retire runs, the last block is complete in the payload and nothing is on its way; a beat that waits counts as on its way.                        ``stall``
 S3 Each reset asynchronously changes signals that the other, running domain samples: a FIFO read pointer jumps under the core, and rcv_ready falls at any phase of rx_clk.               serious  Each side stops at its own clock edge before either side clears its pointers, and the core enters reset only once every rcv_ready is low.                                          ``reset_rx``, ``reset_core``, ``reset_all``
 S4 The release of hresetn is used as synchronous but only bounded by a maximum delay, so recovery and removal are never checked.                                                         serious  hresetn is constrained as an hclk input with the AHB budget, so recovery and removal are checked at both corners.                                                                  sign-off ``slack`` (recovery, removal) in mode ``func``

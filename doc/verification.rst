@@ -653,11 +653,16 @@ and the last of nine blocks.
 Running
 -------
 
-``make bench`` builds the bench in Verilator and runs all fifteen runs, ``make bench-sim`` runs them
+``make bench`` builds the bench in Verilator and runs all eighteen runs, ``make bench-sim`` runs them
 in the four-state simulator, and ``make cases`` writes the cases again from the model and fails when
 they differ from the committed ones. Logs go to ``build/bench``, or to ``BENCH_BUILD`` when it is
-given. All fifteen runs take about 7 s together in Verilator and about 11 s in the four-state
-simulator, well inside the 40 s that the design allows the bench. The Verilator build takes about
+given. The last three, ``saturate``, ``timeout_records`` and ``reset_core_write``, play the two
+saturation runs, the two timeout runs and ``reset_core`` with ``reset_write`` in turn, each pair
+as one case, since sign-off's bench takes twelve runs at most. Sign-off runs ``workload``,
+``window``, ``timeout``, ``stall``, ``registers``, ``config``, ``reset_core_write``, ``reset_rx``,
+``reset_ahb``, ``reset_all``, ``saturate`` and ``timeout_records``, and the checks on older RTL run
+the separate ones. The fifteen separate runs take about 7 s together in Verilator and about 11 s in
+the four-state simulator, well inside the 40 s that the design allows the bench. The Verilator build takes about
 40 s on 4 threads. Each run's watchdog is three times the cycles of the model's slowest timing plus
 20,000, so 221,855 core_clk cycles for ``saturate_drop``.
 
@@ -672,7 +677,8 @@ unknown during and after the receiver reset, in run ``reset_rx``::
 Results
 -------
 
-All fifteen runs pass on the current RTL in Verilator and in the four-state simulator. In
+All eighteen runs pass on the current RTL in Verilator and in the four-state simulator. The
+three paired runs took 1.3 s, 0.1 s and 0.7 s in Verilator. In
 sign-off run 13 the first ten also passed on the synthesized and on the routed netlist from three
 random start states and from all ones, the scan phase included (see Open failures). The times below
 are wall-clock times on a shared machine and vary by a third from one run to the next.
@@ -703,7 +709,7 @@ before.
 
 The sign-off mutant and coverage checks gave, before and after the scan phase and the register
 tests described above, with the release 1.3 RTL and the two saturation runs, and with the current
-RTL and all fifteen runs:
+RTL and sign-off's twelve runs:
 
 ==================================== ============ ============ ============ ============
 figure                               before       after        release 1.3  current
@@ -714,8 +720,10 @@ line coverage                        99.2 %       99.2 %       99.2 %       98.8
 branch coverage                      98.9 %       98.9 %       98.4 %       97.4 %
 ==================================== ============ ============ ============ ============
 
-The current column comes from the same command with ``-j 4``, whose bench check passed 21 of 21
-items. Its line coverage falls by the read of the reset values in ``ahb_regs`` while the update of
+The current column comes from the landing check's sign-off groups (``--only
+lock,design,bench,coverage,mutants -j 8``) on commit 8019c25, with sign-off's twelve runs, whose
+bench check passed 18 of 18 items. The fifteen separate runs as sign-off's list, with ``-j 4``, gave
+the same four figures. Its line coverage falls by the read of the reset values in ``ahb_regs`` while the update of
 a write from before ``hresetn`` is still open (lines 172 to 178). That update has always arrived by
 the first hclk edge after ``hresetn`` rises, because a transfer ends before ``hresetn`` falls and the
 reset lasts two hclk cycles, so no run of the bench reaches those lines.
@@ -850,18 +858,19 @@ bit that went into ``scan_in[k]`` exactly the chain's length of shifts before: t
 zeros of the fill first, then the pattern. Where a chain fails, the bench names the first bit that
 differs and the shift after which the pattern's first 1 came out.
 
-On the routed netlist of cb95ea4, whose layout was taken from its detailed route through the
-clock balance, the ECO rounds of both modes and the fill on four threads, all 24 chains passed: 17
-of 975 or 976 flip-flops on ``core_clk``, 6 of 901 or 902 on ``rx_clk`` and one of 702 on ``hclk``,
-22,690 flip-flops in all, as many as the netlist's scan flip-flops outside its 259 spares, in 2,224
-shifts. The chains pass through the delay cells that the shift mode's hold repair put into them. The
-whole target took 6 s. The netlist of the same layout after its detailed route alone passed as well.
+On the routed netlist of the mended RTL, the flow's own layout of commit 8019c25 (not signed
+off, the mends record), all 24 chains passed: 17 of 975 or 976 flip-flops on ``core_clk``, 6 of
+901 or 902 on ``rx_clk`` and one of 704 on ``hclk``, 22,702 flip-flops in all, as many as the
+netlist's scan flip-flops outside its 259 spares, in 2,224 shifts. The chains pass through the
+delay cells that the shift mode's hold repair put into them. The simulation took 4 s. The routed
+netlist of release 1.3 before the mends (commit cb95ea4, its layout finished on four threads)
+passed as well, with 22,690 flip-flops.
 
 ``make check-scan-shift-fails`` runs the same bench on two copies of the routed netlist that
 ``scripts/scan_chains.py`` makes, and the count on a table with a chain one flip-flop short. In the
 first copy the flip-flop at position 450 of chain 7 is taken out, its successor's SCD moved to its
 own SCD net; in the second, the SCD after the first flip-flop of chain 19 is left open. Each must
-fail with the message below. On cb95ea4's routed netlist it took 19 s and gave:
+fail with the message below. On the mended RTL's routed netlist it gave:
 
 ======================================= ==============================================================
 bad input                               failure
@@ -869,14 +878,14 @@ bad input                               failure
 a flip-flop taken out of chain 7        ``chain 7, 901 flip-flops: FAIL, 128 of 1157 bits differ, the
                                         first at bit 900 (read 1, expected 0); the pattern came out
                                         after 900 shifts``
-chain 19 cut after its first flip-flop  ``chain 19, 702 flip-flops: FAIL, 958 of 958 bits differ, the
-                                        first at bit 0 (read x, expected 0); the pattern came out
+chain 19 cut after its first flip-flop  ``chain 19, 976 flip-flops: FAIL, 1232 of 1232 bits differ,
+                                        the first at bit 0 (read x, expected 0); the pattern came out
                                         after no shifts``
-chain 7 one short in the table          ``the chains of ... hold 22689 flip-flops, ... has 22690 scan
+chain 7 one short in the table          ``the chains of ... hold 22701 flip-flops, ... has 22702 scan
                                         flip-flops outside the spares``
 ======================================= ==============================================================
 
-Outside the target, the same netlist failed as it should on two more bad inputs. With the first
+Outside the target, release 1.3's netlist failed as it should on two more bad inputs. With the first
 flip-flops of chains 0 and 1 swapped at their SCD, both chains failed after the prefix (115 of 1,158
 and 115 of 1,232 bits), though the pattern came out after the right count of shifts. With chain 7
 one flip-flop long in the lengths file, the bench gave ``chain 7, 902 flip-flops: FAIL, 128 of 1158
@@ -887,6 +896,10 @@ opening the gates.
 
 Not checked
 -----------
+
+No ``make signoff`` of the mended RTL was run, since its layout misses setup at ss (the mends
+record). Its bench, coverage, mutants, crossing, slack and electrical checks ran, but ``gatesim``,
+``rtl``, power, drop, DRC, LVS and antenna did not, and the bench has not run on its netlists.
 
 The bench does not check ``st_tdata`` while ``st_tvalid`` is low or ``ahb_hrdata`` outside a read,
 which the interface leaves free. It cannot corrupt a bank word, so invalid points and

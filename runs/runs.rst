@@ -25,6 +25,7 @@ date       stage reached WNS (ns) TNS (ns) hold (ns) overflow DRC    cell area (
 2026-12-26 fix, run 16   -2.726   -16.83   +0.031    3,437    0      1,431,435       metal-fix
 2026-12-26 fix, run 17   -2.726   -16.83   +0.032    3,437    0      1,431,428       metal-fix
 2026-12-27 route, run 18 +0.075   0        +0.044    1,968    0      1,416,873       all-layers
+2026-12-27 route, run 19 -3.902   -31.5    +0.055    11,169   n/a    n/a             mends
 ========== ============= ======== ======== ========= ======== ====== =============== ===============
 
 The global-route experiments that led to run 4 are tabled in the floorplan-closure record, and the clock-tree
@@ -41,6 +42,9 @@ run through sign-off, are tabled in the metal-fix record (section Later attempts
 Run 18, a clean-checkout ``make signoff`` of release 1.3 built in all layers with the new spare plan, gave
 SIGNOFF PASS; the placement density study before it (global routes of the new netlist at densities of 0.58 to
 0.62, with and without the group spare clusters) is tabled in the all-layers record.
+Run 19 is the flow's own layout of the mended RTL (commit 8019c25), judged by sign-off's slack, electrical
+and crossings checks alone, which gave SIGNOFF FAIL on slack and electrical; the eleven placements tried for the
+mended RTL, three of them routed, are tabled in the mends record.
 Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks. Clock tree
 slack is the flow's own on estimated wires (setup at ss, hold at ff). Routed runs give sign-off's worst
 setup and hold over every mode and corner, the global route's overflow and the markers of the kit's DRC deck.

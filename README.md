@@ -6,108 +6,108 @@ return records from twelve receiver ports, puts them back into firing order in t
 range-dependent reflectivity gain) and sends them to the packet DMA as 4,096-byte
 payloads on a 256-bit AXI4-Stream. It is one hardened level, `pastel_ppf`, on sky130hd
 at 108 MHz, with a core clock trunk feeding three regionally gated regions. Release 1.3
-makes the five error counters saturate and reads revision 0x02 in `ID`, built in all
-layers, with spare gates in its base layers beside the groups of registers where a later
-fix in metal only is expected to land. Release 1.3 is signed off: sign-off run 18, a `make
-signoff` from a clean checkout of commit 27e9342, gave SIGNOFF PASS in both modes at ss, tt
-and ff. The tables below say what is met and what is open.
+makes the five error counters saturate and reads revision 0x02 in `ID`. It was signed off
+as commit 27e9342 (sign-off run 18). The RTL here mends three faults of that release: a
+sequence whose records had come but whose firing never did waited without bound while
+firing paused, a core reset held a write for a cycle with no update on its way, and
+`hresetn` cleared the configuration registers while the core could be copying them. The
+mended RTL passes its bench, proofs and models, but its layout is not closed, so it is not
+signed off: the flow's layout misses setup at ss by 4.066 ns. The tables below say what is
+met and what is open.
 
-![routed layout of release 1.3, sign-off run 18](runs/2026-12-27-release-1.3-routed.png)
+![routed layout of the mended RTL, the flow's own, not signed off](runs/2026-12-27-mends-routed.png)
 
 ## Targets and results
 
-Figures are from sign-off run 18, a `make signoff` from a clean checkout of commit
-27e9342 (`runs/2026-12-27-all-layers.rst`), unless the row names another source.
-Those marked "estimate" rest on the SRAMs' typical-only model.
+The column "mended RTL" is of this tree: its bench, proofs and sign-off function groups, and
+the flow's own layout of commit 8019c25 with its checks and sign-off's slack, electrical and
+crossing checks (`runs/2026-12-27-mends.rst`). No `make signoff` of it was run. The column
+"run 18" is release 1.3 before the mends, from a `make signoff` of a clean checkout of commit
+27e9342 (`runs/2026-12-27-all-layers.rst`). Those marked "estimate" rest on the SRAMs'
+typical-only model.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| cells, synthesized | about 83,000 planned; at most 166,000 | 87,917 (87,929 instances with the SRAMs) | sign-off `size` |
-| lanes (`LANES`) | 2 to 10, nearest 83,000 cells | 2 | first synthesis |
-| commit time, rows of `min(LANES, 8)` points | at most 48 cycles | 45 | bench `workload` |
-| commit time, 576 points, `(cycles - 1) * min(LANES, 8)` | at most 575 | (285 - 1) * 2 = 568 | bench `workload` |
-| saturation and revision | as the specification | `saturate_late` and `saturate_drop` pass, and fail on release 1.2's RTL; `registers` reads 0x50504602 | bench, `make check-bench-fails` |
-| counter proofs | proved | 7 of 7 by k-induction from the core reset: bounds, flags and exact next value of all five counters; each counter's proof fails on release 1.2's RTL | `make proofs`, `make check-proofs-fail` |
-| configuration crossing proof | proved | by k-induction from the core reset: the registers that the core copies hold still from the request's toggle to the acknowledge, and no configuration write waits in a core reset; fails on release 1.3's RTL | `make proofs`, `make check-proofs-fail` |
-| bench runs | all pass | 12 of 12, and all 12 on both netlists from four start states | sign-off `bench`, `gatesim` |
-| line and branch coverage | at least 90% | 99.4%, 98.7% | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
-| die area, aspect | at most 6,815,612 um2 (the freeze outline) and under 7 mm2, at most 1.3 | 6,815,612 um2 (2,640.40 x 2,581.28 um), 1.02 | sign-off `placement`, `goals` |
-| starting utilization outside macros and halos | 55% | 55.1% | floorplan check |
-| global route overflow | 0 before detailed routing | 1,968 (usage 53.0%) (open; 3,437 in run 15) | global route |
-| router violations, DRC markers | 0 | 0, 0 | sign-off `routing`, `drc` |
-| antenna, LVS | clean | pass, pass | sign-off `antenna`, `lvs` |
-| setup, func, ss / tt / ff | at least 0 | +0.075 ns / +2.222 ns / +2.995 ns | sign-off `slack` |
-| hold, func, ss / tt / ff | at least 0 | +0.454 ns / +0.230 ns / +0.113 ns | sign-off `slack` |
-| hold, shift, ss / tt / ff | at least 0 | +0.372 ns / +0.154 ns / +0.044 ns | sign-off `slack` |
-| recovery and removal | at least 0 | met at every corner (removal +0.267 ns at ff at least) | sign-off `slack` |
-| slew, load and fanout | within the limits | no pin over (slew at most 0.488 ns at ss, on an SRAM address pin) | sign-off `electrical` |
-| clock-pin slew at tt, port registers near the mean | 150 ps; 0.5 ns | 113 ps; core_clk port registers at most 0.152 ns and rx_clk's 0.117 ns from their mean at ss | sign-off `clocks` |
-| core_clk insertion at ss / tt / ff | at most 4.5 ns | 4.047 to 4.344 ns / 2.202 to 2.407 ns / 1.439 to 1.607 ns (4.535 ns at ss with the RTL's `mux2_4` as the core clock mux) | clock report |
-| core_clk skew at ss, domain / worst region | 0.6 / 0.5 ns | 0.297 / 0.297 ns (0.205 / 0.168 at tt, 0.167 / 0.134 at ff) | clock report |
-| rx_clk insertion and skew at ss | 3.5 / 0.6 ns | 3.232 / 0.309 ns | clock report |
-| core_clk flip-flops behind regional gates | at least 85% | 87.2% | clock report |
-| power at the workload | reported | 223.9 mW (estimate) | sign-off `power` |
-| static IR drop | at most 2% a rail | 1.50% (27.1 mV) (estimate) | sign-off `ir` |
-| equivalence of the routed netlist | proved | proved in two steps | `make equiv` |
-| scan shift through every chain | each chain at its stitched length | 24 of 24 chains, 22,690 flip-flops, on cb95ea4's routed netlist; fails on a chain one short and on a cut chain | `make scan-shift`, `make check-scan-shift-fails` |
-| hand-off views | each loads | every view of `make views` loads | `make views` |
-| spare gates beside the groups | the plan's minimum at every register of each group | met at every register of the nine groups; 219 logic gates within 80 um of the five error counters | `make spare-reach` (`runs/spare_reach.txt`) |
-| spare cells on the grid | a general cluster within 230 um of every cell | 70 clusters of 16 cells, every cell within 169 um of one | floorplan check |
-| decap cells | in every gap that takes one | 52,888 cells | route's fill step |
+| target | limit | mended RTL | run 18 | source |
+|---|---|---|---|---|
+| cells, synthesized | about 83,000 planned; at most 166,000 | 88,131 (88,143 instances with the SRAMs) | 87,917 | synthesis; sign-off `size` in run 18 |
+| lanes (`LANES`) | 2 to 10, nearest 83,000 cells | 2 | 2 | first synthesis |
+| commit time, rows of `min(LANES, 8)` points | at most 48 cycles | 45 | 45 | bench `workload` |
+| commit time, 576 points, `(cycles - 1) * min(LANES, 8)` | at most 575 | (285 - 1) * 2 = 568 | 568 | bench `workload` |
+| saturation and revision | as the specification | `saturate_late` and `saturate_drop` pass, and fail on release 1.2's RTL; `registers` reads 0x50504602 | the same | bench, `make check-bench-fails` |
+| timeout start of a missing sequence, writes in a core reset | as the specification | `timeout_drop`, `timeout_pause` and `reset_write` pass, and fail on release 1.3's RTL | fail | bench, `make check-bench-fails` |
+| counter proofs | proved | 7 of 7 by k-induction from the core reset; each counter's proof fails on release 1.2's RTL | 7 of 7 | `make proofs`, `make check-proofs-fail` |
+| configuration crossing proof | proved | proved by k-induction: the copied registers hold still from the request's toggle to the acknowledge, and no write waits in a core reset; fails on release 1.3's RTL | fails | `make proofs`, `make check-proofs-fail` |
+| bench runs | all pass | 18 of 18 in Verilator and in the four-state simulator; sign-off's 12 runs pass | 12 of 12, also on both netlists from four start states | `make bench`, `make bench-sim`, sign-off `bench`; `gatesim` not run on the mended RTL |
+| line and branch coverage | at least 90% | 98.8%, 97.4% | 99.4%, 98.7% | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
+| die area, aspect | at most 6,815,612 um2 (the freeze outline) and under 7 mm2, at most 1.3 | 6,815,612 um2 (2,640.40 x 2,581.28 um), 1.02 | the same | floorplan check; sign-off `placement`, `goals` in run 18 |
+| starting utilization outside macros and halos | 55% | 55.1%, 67.2% placed | 55.1% | floorplan check |
+| global route overflow | 0 before detailed routing | 11,169 (usage 53.4%) (open) | 1,968 (open) | global route |
+| router violations | 0 | 0 | 0 | router; DRC deck not run on the mended RTL |
+| setup, func, ss / ff | at least 0 | -4.066 ns / +1.686 ns (open) | +0.075 ns / +2.995 ns | the flow's route figures; sign-off `slack` in run 18 |
+| hold, func, ss / ff | at least 0 | +0.443 ns / +0.133 ns | +0.454 ns / +0.113 ns | the same |
+| hold, shift, tt / ff | at least 0 | +0.202 ns / +0.151 ns | +0.154 ns / +0.044 ns | the same |
+| sign-off slack and electrical checks | pass | fail (open): setup at ss -3.902 ns, 33 of 46,057 endpoints, worst in `g_lane[1]`; output setup at ss -2.499 ns on `st_tdata[225]`; 7 pins over the slew limit at ss (worst 0.987 ns against 0.75) | pass | sign-off `slack`, `electrical` on the flow's layout |
+| crossings | every crossing listed and of its scheme | pass, 10 of 10 | pass | sign-off `crossings` |
+| core_clk insertion at ss | at most 4.5 ns | 3.996 to 4.307 ns (domain skew 0.310 ns); rx_clk 3.389 ns, skew 0.252 ns | 4.047 to 4.344 ns | clock report |
+| equivalence of the routed netlist | proved | proved in two steps | proved | `make equiv` |
+| scan shift through every chain | each chain at its stitched length | 24 of 24 chains, 22,702 flip-flops; fails on a chain one short and on a cut chain | not run | `make scan-shift`, `make check-scan-shift-fails` |
+| hand-off views | each load | every view of `make views` loads | the same | `make views` |
+| spare gates beside the groups | the plan's minimum at every register of each group | met at every register of the nine groups | met at every register of the nine groups | `make spare-reach` |
+| spare cells on the grid | a general cluster within 230 um of every cell | 70 clusters of 16 cells, every cell within 170 um of one, and 43 group clusters (1,808 cells) | 70, within 169 um, and 49 group clusters (1,904 cells) | floorplan check |
+| decap cells | in every gap that takes one | 54,769 cells | 52,888 cells | route's fill step |
+
+Power, IR drop, clock-pin slew, antenna, LVS and the DRC deck were run in run 18 only
+(223.9 mW and 1.50% there, both estimates, and every check clean).
 
 ## Status
 
-Release 1.3 is signed off. Sign-off run 18, a `make signoff` from a clean checkout of
-commit 27e9342, ended in SIGNOFF PASS with 28 checks passed, and the clock report, the stage
-table, the floorplan, spare reach, pin and route checks, the equivalence proof and the
-hand-off views passed after it. It is built in all layers: synthesis reads `rtl/`, the die
-stays at the freeze outline, and the base layers carry 70 general spare clusters at a pitch
-of 320 um and 49 group clusters beside the error counters, the status snapshot, the register
-file and the commit scheduler's and the packer's control (the plan's spare cell section,
-`flow/spare_groups.tsv`). The record is `runs/2026-12-27-all-layers.rst`.
+The RTL mends three faults of release 1.3 and is not signed off. The mends:
 
-Three changes to the flow were needed for the new netlist, each found on its own run and
-tabled in the record. The global placer's target density went from 0.62 to 0.58, since at
-0.62 the commit scheduler's timestamp logic settled in the west band beside the receiver ports
-and the global route overflowed by 35,946 tracks. Every port keeps its buffer through the
-repairs of placement and the clock tree, since placement's repair had merged the buffer of
-`rcv_valid[11]` into a gate on the port, which sign-off's port check failed. The core clock
-mux takes the kit's `mux2_8`, since with the RTL's `mux2_4` core_clk's insertion at ss was
-4.535 ns against 4.5.
+- The commit scheduler starts the timeout of the oldest sequence whose firing has not arrived
+  once a later firing has arrived or a record of it has been accepted (a return written or a
+  close). The written maps keep a flag for each slot for this. A pause in firing still retires
+  nothing of which nothing has arrived.
+- A write waits only while an update that the hclk side started is on its way, so a core reset,
+  which clears the acknowledge, no longer holds one.
+- `hresetn` no longer clears the configuration registers, the request toggle or its synchronizer.
+  The registers take their reset values at the first hclk edge with no update open, read as
+  their reset values until then, and a normal update sends them.
+
+Each fault has a test that fails on release 1.3's RTL and passes on the mended RTL: the bench
+runs `timeout_drop`, `timeout_pause` and `reset_write` (`make check-bench-fails`) and the
+configuration crossing proof (`make check-proofs-fail`). The reference model and the Murphi
+message model follow the new timeout rule, and the interface, the plan, the models document and
+the design review state the mended rules (`runs/2026-12-27-mends.rst`).
+
+The layout is open. The global placer puts the squeeze, the lanes and the packer at different
+ends of the die from one netlist to the next, and of the eleven placements tried for the mended
+RTL none came below 6,256 tracks over capacity at the global route, against 1,968 in run 18
+(the record tables them, with the patches in `runs/2026-12-27-placement-attempts/`). The flow
+is kept as run 18 ran it. Its layout routes with no violations but misses setup at ss by 4.066 ns
+on the lanes' and the packer's paths in the crowded east band, and both misses are listed in
+`signoff/pending`. A means that fixes the units' arrangement is the next step.
+
+The scan shift simulation through all 24 chains is now one of the project's checks and runs in
+`make signoff` and `make ci`. The reset crossing waiver of the core's flush and reset state
+names its two destinations and passes sign-off's crossing check.
 
 Open or weak, as the plan and the design review list them: a register-file change that needs a
 new `hclk` register cannot be made in metal, since every spare flip-flop is on core_clk; the
 groups' minimums count gates, not flip-flops; the minimums of the groups other than the
 counters come from no worked fix; and the counters' metal-only fix was not tried again on the
-new base layers.
-
-One item of the flow's own bars stays open and is listed in `signoff/pending` (row
-`route_global_overflow`, which the route check excuses): the global route is 1,968 over
-capacity before detailed routing, less than run 15's 3,437, most of it in the north strip and
-at the banks' edges. The detailed route ends with no violations, and no sign-off check depends
-on it. The group spare clusters change it by less than a changed placement moves it by itself
-(2,064 without them on the same flow).
-
-Release 1.3 was first made as a fix in metal only on release 1.2's base layers (sign-off runs
-16 and 17, and four later versions of the patch), and none closed there, for want of spare
-gates within reach of the counters (`runs/2026-12-26-metal-fix.rst`). Its spare plan now
-puts such gates beside the counters and the other groups; the fix itself was not tried again
-on the new base layers.
+new base layers. The metal-only fix's scripts are in `eco/release-1.3-metal-fix/`, outside the
+build and CI, and run at commit 88216dd.
 
 Flat timing across a hierarchy does not apply: pastel-ppf is one level.
 
 ## RTL freeze
 
 The RTL of release 1.2 was frozen at commit 2b1d6c8. The freeze was reopened for release
-1.3 alone, because its fix in metal only could not close (the metal-fix record): the saturating
-counters and the revision (commits 77f1a98 and 541e811), and a comment of the commit scheduler
-(commit 27e9342), which leaves the synthesized netlist as it was, byte for byte. Release 1.3's
-RTL is frozen at commit 27e9342. Synthesis gives 87,917 cells (87,929 instances with the
-twelve SRAMs) with 964,323 um2 of standard cells (the SRAMs add 3,414,462 um2), and about
-1,106,411 um2 once every flip-flop is its scan twin. The die stays at the freeze outline of
-2,640.40 x 2,581.28 um (6.82 mm2, under 7 mm2, aspect 1.02), which the floorplan now holds,
-at 55.1% of the area outside the banks and their halos.
+1.3, whose RTL was frozen at commit 27e9342, and is reopened again for the three mends alone
+(commits 6280886, 01ea251 and dd6be10).
+Synthesis of the mended RTL gives 88,131 cells (88,143 instances with the twelve SRAMs) and
+22,702 registers. The die stays at the freeze outline of 2,640.40 x 2,581.28 um (6.82 mm2,
+under 7 mm2, aspect 1.02) at 55.1% of the area outside the banks and their halos.
 
 ## Using the repository
 
@@ -123,7 +123,7 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 
 | target | what it does |
 |---|---|
-| `make bench` | the fifteen testbench runs in Verilator |
+| `make bench` | the eighteen testbench runs in Verilator (sign-off's bench takes twelve of them, three of which play two runs each in turn) |
 | `make bench-sim` | the same runs in the four-state simulator |
 | `make proofs` | the formal proofs that the five error counters saturate and that the configuration crossing holds the copied registers (pastel-ppf verification, Proofs) |
 | `make check-proofs-fail` | the counter checks of those proofs on release 1.2's RTL and the crossing's checks on release 1.3's, each of which must end in a counterexample |
@@ -147,17 +147,10 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 | `make ci` | the landing checks |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the clock report and stage table, the project's own checks (floorplan, spare reach, pins, route), the equivalence proof, the scan shift and the views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
-A clean checkout of commit 27e9342 ran `make signoff SIGNOFF_ARGS=--record` to the end
-(run 18) in 89 minutes, with nothing reused from an earlier build and the landing check
-running beside it on the same machine: sign-off gave SIGNOFF PASS, and the clock report, stage
-table, floorplan, spare reach, pin and route checks, the equivalence proof and the hand-off
-views passed after it (`runs/2026-12-27-signoff-1.3.txt`). The clone had no locked copy of the
-limits beside it, so sign-off's `lock` check was not applicable there; `signoff run --only lock`
-in the working tree passed on the same limits. `.ci/run` with an empty HOME passed on a fresh
-clone of 41bb2e8 in 55 minutes, beside run 18, and on a fresh clone of c5361cd in 59 minutes
-alone. The commits after 27e9342 change the tools'
-step table, release 1.2's generated RTL difference and documents, none of which the layout
-reads.
+A clean checkout of commit 27e9342, release 1.3 before the mends, ran `make signoff
+SIGNOFF_ARGS=--record` to the end (run 18) in 89 minutes and gave SIGNOFF PASS
+(`runs/2026-12-27-signoff-1.3.txt`). No `make signoff` of the mended RTL was run, since its
+layout misses setup. `.ci/run` with an empty HOME passed on a fresh clone of @CI@.
 
 The recipe of `make signoff` ends with a line that says how the run ended, and with a
 status to match:
@@ -172,8 +165,8 @@ Make turns every failed recipe into an exit of its own of 2, so `make signoff` e
 for a clean run and with 2 for the other two, and make's message after that line gives the
 recipe's status (`Error 2` for open items, `Error 1` for a failure). The sign-off
 command's own verdict line, further up, tells SIGNOFF PASS from SIGNOFF OPEN, so open items
-after SIGNOFF PASS are the project's own. While the global route overflow is listed, a `make signoff` of the current tree ends with
-`make signoff: open items: route_global_overflow`, as run 18 did, after SIGNOFF PASS.
+after SIGNOFF PASS are the project's own. `signoff/pending` lists the misses of the mended RTL's layout, so sign-off would give SIGNOFF OPEN
+for them if nothing else failed. A `make signoff` of the current tree was not run.
 
 ## Documents
 
