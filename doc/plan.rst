@@ -171,7 +171,7 @@ Port front to ingress writer (ingress region)
 Ingress writer to bank, written map and commit (all registered, in the ingress region)
   ``wr_en``, ``wr_addr[8:0]``, ``wr_data[31:0]`` straight to the SRAM's port 0, which
   samples them at the next edge. ``set_valid``, ``set_slot[3:0]``, ``set_row[5:0]`` to
-  ``u_maps``. ``close_valid``, ``close_slot[3:0]`` to ``u_commit``. ``late_drop`` (one
+  ``u_maps``. ``close_valid``, ``close_slot[3:0]`` to ``u_commit`` and ``u_maps``. ``late_drop`` (one
   late record in this cycle). ``busy``.
 
   A record in the head register is checked in cycle ``c`` against the registered window
@@ -252,15 +252,18 @@ Window, retire and fence
 
 The window state lives on the ungated branch in ``u_commit``: ``window_open``,
 ``base``, ``base_slot``, ``retire_active``, the retiring slot, ten 2-bit epochs, the
-close bits (twelve ports by ten slots), a written flag for each slot and the descriptor
-valid bits. The written flag is set by a map set into its slot and clears with the
-slot's close bits.
+close bits (twelve ports by ten slots) and the descriptor valid bits. The written maps
+keep a record flag for each slot (``slot_recorded``), set by a return written into the
+slot or a close of it, and cleared with the slot, and the commit scheduler reads the ten
+flags. They sit in the maps, which decode each port's set and close for each slot
+already, because the ports' lines into the scheduler drew its timestamp logic to the
+west band.
 
 Each slot keeps the timeout stamp of its first start until its retire ends. A stored
 firing starts its slot with the cycle of its capture. The oldest slot without a
 descriptor starts in the first cycle in which a later firing is stored or held, or in
-which the slot has its written flag or a close bit set, because a record accepted for a
-sequence shows that it was fired. A firing stored after that start keeps it.
+which its record flag is set, because a record accepted for a sequence shows that it
+was fired. A firing stored after that start keeps it.
 
 A retire of the oldest slot starts at an edge ``T``: ``base`` and ``base_slot`` step,
 ``retire_active`` rises and the retiring slot is remembered with its status. The
