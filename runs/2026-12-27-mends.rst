@@ -69,6 +69,7 @@ the same in two columns                                             35,329    55
 the same in four columns                                            37,686    55.0%  13.15    not kept
 four columns, and the lanes' output registers beside them           39,383    56.1%  13.41    +0.279
 sixteen stream registers fixed in the centre band's east end        6,256     56.1%  13.50    +0.606
+sixteen, and the squeeze's lane registers along the south-east edge  7,891     57.4%  13.81    +0.229
 =================================================================== ========= ====== ======== ===========
 
 In the first version the twelve ports' set lines into the commit scheduler drew its timestamp logic
@@ -88,12 +89,15 @@ registers in one column gave run 18's arrangement and fixing them in four column
 arrangement of the two-column attempt was not read).
 Where run 18's arrangement came out, the packer either went into the east band, which is too narrow
 for its 256-bit paths (the kept RTL with the flow unchanged, 6,860 of the 11,169 there), or a
-column of fixed stream registers made a wall of pins in the centre band. An inclusive region that
+column of fixed stream registers made a wall of pins in the centre band. With sixteen stream
+registers and the squeeze's lane registers fixed where run 18 had them, the placer gave run 18's
+arrangement itself (packer at x = 2,252 um, squeeze at 2,302, 472 um), and the overflow moved to the
+west band (3,197) and the north strip (2,787). An inclusive region that
 held the squeeze, the lanes and the packer to the east half of the core left placement 7.9 ns
 short of setup and the clock step's legalization without room for them, and a density cap of 45%
 over the east band stopped placement's legalization on the taps under it. Neither is kept. The
 attempts' changes are in ``runs/2026-12-27-placement-attempts/``, each a patch to the flow of the
-landing commit.
+landing commit, with ``held-nets.patch`` for the last rounds below.
 
 Routed layouts
 --------------
