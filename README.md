@@ -181,6 +181,16 @@ for them if nothing else failed. A `make signoff` of the current tree was not ru
   port budgets, resets and scan for the SoC.
 - `runs/`: the table of runs and a record of each run that decided something.
 
+## Release 1.3
+
+Release 1.3 is commit 27e9342, signed off by run 18. It makes the five error counters saturate
+and reads revision 0x02, built in all layers with spare clusters beside the groups of registers
+where a metal-only fix is expected to land (the plan's spare cell section). It was first made as
+a fix in metal only on release 1.2's base layers (sign-off runs 16 and 17, and four later versions
+of the patch), and none closed there, for want of spare gates within reach of the counters
+(`runs/2026-12-26-metal-fix.rst`). The current tree mends three of its faults and is not a
+release.
+
 ## Release 1.2
 
 Release 1.2 is commit e66f71d, signed off by run 15. Since release 1.1 it added to the base
