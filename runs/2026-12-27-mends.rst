@@ -92,7 +92,8 @@ for its 256-bit paths (the kept RTL with the flow unchanged, 6,860 of the 11,169
 column of fixed stream registers made a wall of pins in the centre band. With sixteen stream
 registers and the squeeze's lane registers fixed where run 18 had them, the placer gave run 18's
 arrangement itself (packer at x = 2,252 um, squeeze at 2,302, 472 um), and the overflow moved to the
-west band (3,197) and the north strip (2,787). An inclusive region that
+west band (3,197) and the north strip (2,787). Its detailed route missed setup at ss by 1.862 ns
+(139 ns in all), and it was stopped in the ECO rounds. An inclusive region that
 held the squeeze, the lanes and the packer to the east half of the core left placement 7.9 ns
 short of setup and the clock step's legalization without room for them, and a density cap of 45%
 over the east band stopped placement's legalization on the taps under it. Neither is kept. The
