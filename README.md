@@ -150,7 +150,9 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 A clean checkout of commit 27e9342, release 1.3 before the mends, ran `make signoff
 SIGNOFF_ARGS=--record` to the end (run 18) in 89 minutes and gave SIGNOFF PASS
 (`runs/2026-12-27-signoff-1.3.txt`). No `make signoff` of the mended RTL was run, since its
-layout misses setup. `.ci/run` with an empty HOME passed on a fresh clone of @CI@.
+layout misses setup. `.ci/run` with an empty HOME passed on a fresh clone of 8019c25 in 55 minutes,
+and its layout is the same to the byte as run 19's. The commits after 8019c25 change documents,
+the record's patches and the reasons of `signoff/pending`, none of which the layout reads.
 
 The recipe of `make signoff` ends with a line that says how the run ended, and with a
 status to match:
