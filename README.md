@@ -152,7 +152,8 @@ SIGNOFF_ARGS=--record` to the end (run 18) in 89 minutes and gave SIGNOFF PASS
 (`runs/2026-12-27-signoff-1.3.txt`). No `make signoff` of the mended RTL was run, since its
 layout misses setup. `.ci/run` with an empty HOME passed on a fresh clone of 8019c25 in 55 minutes,
 and its layout is the same to the byte as run 19's. The commits after 8019c25 change documents,
-the record's patches and the reasons of `signoff/pending`, none of which the layout reads.
+the record's patches and `signoff/pending`, whose two sign-off rows are new and whose `route_`
+keys, which the route check reads, are the same. None of them is read by the layout.
 
 The recipe of `make signoff` ends with a line that says how the run ended, and with a
 status to match:
