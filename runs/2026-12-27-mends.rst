@@ -62,6 +62,7 @@ flag in ``commit_sched``, fed by the twelve ports' set lines        13,627    59
 flag in ``written_map``, close bits read in ``commit_sched``        7,612     59.2%  14.34    -1.228
 flag in ``written_map`` for returns and closes (the RTL as kept)    11,169    53.4%  13.04    +0.662
 as kept, placement density 0.56                                     11,422    55.8%  13.32    +0.457
+as kept, west band 170 um and east band 180 um before scaling       8,076     53.7%  12.81    +0.578
 as kept, all 258 stream registers fixed at the east edge            9,828     52.0%  12.71    not kept
 the same, and the squeeze's lane registers fixed at the centre      17,900    54.5%  13.29    not kept
 stream registers fixed in the centre band's east end, one column    7,880     54.4%  12.97    +0.372
@@ -69,7 +70,7 @@ the same in two columns                                             35,329    55
 the same in four columns                                            37,686    55.0%  13.15    not kept
 four columns, and the lanes' output registers beside them           39,383    56.1%  13.41    +0.279
 sixteen stream registers fixed in the centre band's east end        6,256     56.1%  13.50    +0.606
-sixteen, and the squeeze's lane registers along the south-east edge  7,891     57.4%  13.81    +0.229
+sixteen, and the squeeze's lane registers along the south-east edge 7,891     57.4%  13.81    +0.229
 =================================================================== ========= ====== ======== ===========
 
 In the first version the twelve ports' set lines into the commit scheduler drew its timestamp logic

@@ -43,7 +43,7 @@ Run 18, a clean-checkout ``make signoff`` of release 1.3 built in all layers wit
 SIGNOFF PASS; the placement density study before it (global routes of the new netlist at densities of 0.58 to
 0.62, with and without the group spare clusters) is tabled in the all-layers record.
 Run 19 is the flow's own layout of the mended RTL (commit 8019c25), judged by sign-off's slack, electrical
-and crossings checks alone, which gave SIGNOFF FAIL on slack and electrical; the twelve placements tried for the
+and crossings checks alone, which gave SIGNOFF FAIL on slack and electrical; the thirteen placements tried for the
 mended RTL, three of them routed, are tabled in the mends record.
 Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks. Clock tree
 slack is the flow's own on estimated wires (setup at ss, hold at ff). Routed runs give sign-off's worst

@@ -80,7 +80,7 @@ message model follow the new timeout rule, and the interface, the plan, the mode
 the design review state the mended rules (`runs/2026-12-27-mends.rst`).
 
 The layout is open. The global placer puts the squeeze, the lanes and the packer at different
-ends of the die from one netlist to the next, and of the twelve placements tried for the mended
+ends of the die from one netlist to the next, and of the thirteen placements tried for the mended
 RTL none came below 6,256 tracks over capacity at the global route, against 1,968 in run 18
 (the record tables them, with the patches in `runs/2026-12-27-placement-attempts/`). The flow
 is kept as run 18 ran it. Its layout routes with no violations but misses setup at ss by 4.066 ns
