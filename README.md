@@ -150,7 +150,7 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 A clean checkout of commit 27e9342, release 1.3 before the mends, ran `make signoff
 SIGNOFF_ARGS=--record` to the end (run 18) in 89 minutes and gave SIGNOFF PASS
 (`runs/2026-12-27-signoff-1.3.txt`). No `make signoff` of the mended RTL was run, since its
-layout misses setup. `.ci/run` with an empty HOME passed on a fresh clone of 8019c25 in 55 minutes,
+layout misses setup. `.ci/run` with an empty HOME passed on fresh clones of 8019c25 in 55 minutes and of cfdcc59 in 57,
 and its layout is the same to the byte as run 19's. The commits after 8019c25 change documents,
 the record's patches and `signoff/pending`, whose two sign-off rows are new and whose `route_`
 keys, which the route check reads, are the same. None of them is read by the layout.
