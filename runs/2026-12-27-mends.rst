@@ -147,6 +147,98 @@ Not run or open
 
 - No ``make signoff`` of the mended RTL was run, since no layout of it met setup. The release is
   not signed off.
-- The placement needs a means that fixes the units' arrangement. Anchors of a few registers did
-  not, and regions and density caps broke later steps.
-- The paths that the shift mode's hold rounds lengthened were not read.
+- The placement needed a means that fixes the units' arrangement. Anchors of a few registers did
+  not, and regions and density caps broke later steps. The seeded placement below does.
+
+The shift mode's rounds on run 19
+---------------------------------
+
+Run 19's worst path after the last rounds, ``u_packer/crc_term[14]`` to the stream slice's
+``st_tdata[237]``, had -0.331 ns after the functional rounds and -4.539 ns after the shift mode's
+rounds (the flow's timing of both databases, read again with the same extraction). The functional
+rounds had been undone and left 20 pins over their slew limit; the shift mode's rounds, which
+repair slew and load in their own mode at tt and ff, rebuilt the buffering of that net,
+``load_slew36917`` from a ``clkbuf_8`` into a ``buf_2`` behind a chain of seven new buffers, and
+the last rounds, which take no buffer out, could not undo it. On the seeded layouts below the
+functional rounds end with no pin over its limit, and the shift mode's rounds cost 0.19 ns of
+setup at ss (run 20: -0.32 to -0.51 ns by the same reading).
+
+Seeded placement
+----------------
+
+Synthesis numbers its gates anew in every module with each change of the RTL: of the mended
+netlist's 31,464 gates, 30,478 have a name that release 1.3's netlist also has, and only 6,626 of
+those have the same cell, and every module but the banks, the clock cells, the synchronizers and
+the waveform bus came out with other gates (``packer`` 8,932 to 8,606 cells, ``point_lane`` 3,548
+to 3,545), so the netlist that the placer sees changes throughout. The registers keep the RTL's
+names. The flow now makes release 1.3's first global placement in a build of its own
+(``make place-seed``) and starts the mended design's registers at their places there, the other
+cells among their neighbours (the plan, Floorplan). The placements and routed layouts below are
+of the mended RTL at eight threads; "clock step" is the clock step's own setup at ss, "routed"
+the flow's figure at ss after the last rounds.
+
+========================================================== ========= ========= ========== ==========
+attempt                                                    overflow  placement clock step routed
+========================================================== ========= ========= ========== ==========
+run 19, no seed                                            11,169    +0.757    +0.662     -4.066
+no seed, ``global_placement -routability_driven``          11,169    +0.757    not read   not routed
+every cell seeded by name                                  17,126    +0.344    -1.028     not routed
+registers seeded                                           6,273     +0.354    +0.104     -0.437
+the same, rounds at ``-area_per_period 20`` (from balance) 6,273     +0.354    +0.104     -0.593
+the same, last rounds with ``-all_gains`` (six threads)    6,273     +0.354    +0.104     -0.431
+the waveform bus's second stage fixed at its east pins     14,633    +0.406    +0.276     stopped
+synthesis at high effort                                   13,315    +0.330    +0.273     stopped
+repairs aimed at 0.6 ns before routing (run 20)            4,030     +0.802    +0.520     -0.562
+the same, last rounds with ``-more_rounds`` (six threads)  4,030     +0.802    +0.520     -0.562
+run 20, registers held through the first placement         not read  -0.179    -0.677     stopped
+run 20, signal wire capacitance x1.5 in the estimates      not read  -0.599    stopped    stopped
+the same, repairs aimed at 0.3 ns                          not read  -1.435    stopped    stopped
+run 20, synthesis with 0.4 ns more setup uncertainty       10,754    +0.883    +0.279     stopped
+the same, repairs aimed at 0.1 and 0.05 ns                 17,702    +0.364    +0.071     stopped
+========================================================== ========= ========= ========== ==========
+
+With the seed the units keep release 1.3's arrangement (squeeze at x = 2,394 um against 2,389 in
+release 1.3's placement, lanes 2,432 against 2,442, packer 2,167 against 2,129), and the overflow
+sits in the north strip's east end and the east band beside the register file and the
+configuration copies, and in the centre band's west part, where the commit scheduler and the
+ingress writers meet the written maps.
+
+.. image:: 2026-12-27-congestion-seeded.png
+
+The held-register attempt kept every seeded register where release 1.3 had it until the first
+placement ended, and placement then missed setup. The second stage of the waveform bus, fixed in
+the core's last sites level with ``wave_out_*``, and the netlists of synthesis at high effort or
+with a setup margin of its own each gave the global route more than twice run 20's overflow, and
+the last of them lost 2.78 ns of setup to the detailed route; none is kept. The routed layouts
+completed once the fill step released a held delay cell on a long net's load side for its buffer
+(it had stopped with RSZ-3017). The repair rounds' area price and ``-all_gains`` are kept; they
+did not move the figure much either way.
+
+Run 20 is the flow of commit b9e3cda (the seed, repairs aimed at 0.6 ns before routing, the fill
+step's mend, the rounds' settings), judged by sign-off's slack check alone::
+
+    OPEN  slack        40 of 42 items passed, 918 s
+        fail setup/func/ss_100C_1v60: -0.26097 ns (at least 0), u_commit/retire_slot_q[2]$_DFFE_PN0P_/Q
+             to u_commit/row_count_q[2][2]$_DFFE_PP_/D; 146 of 46053 endpoints miss, by 9.495 ns in all
+        fail output_setup/func/ss_100C_1v60: -0.13015 ns (at least 0), u_wave/stage_2_data[73]$_DFF_P_/Q
+             to wave_out_data[73]; 2 of 425 endpoints miss, by 0.171 ns in all
+
+Why run 20 misses
+-----------------
+
+- The estimates before routing are short. On run 20's detailed route the extracted wire
+  capacitance of the 62 nets on the worst commit and wave paths is 1.52 times the clock step's
+  estimate, and those two paths arrive 1.39 and 1.44 ns later than the clock step timed them
+  (0.37 ns of it the launch clock, which the balance of the routed tree makes later). Raising the
+  estimate's wire capacitance by half made placement itself miss by 0.6 ns.
+- The commit scheduler's retire path runs from ``retire_slot_q`` (x = 786 um) to the written maps'
+  bits at the west edge (x = 65 to 93 um) and back to the row counts at x = 1,270 um, 2.86 mm in
+  all; synthesis itself names it its latest path (0.11 ns to spare by its estimate of the layout).
+- The worst path of each group of failing paths has its capture clock 0.29 to 0.51 ns before its
+  launch clock at ss by the flow's timing: the launch and capture trees part at the core clock's
+  mux, so the 5% derate on the 4 ns insertion counts in full (clock reconvergence pessimism
+  0.04 ns). ``retire_slot_q`` is on the ungated tree and its loads behind the commit gate.
+- The waveform bus's second stage sits with the first at the west edge, so ``wave_out_*`` cross
+  the die to the east edge within the 5 ns that the output budget leaves.
+- The flow's own timing is 0.30 ns short of sign-off's on run 20 (-0.562 against -0.261 ns), and
+  the last rounds stop when they gain too little by it.
