@@ -195,6 +195,7 @@ run 20, signal wire capacitance x1.5 in the estimates      not read  -0.599    s
 the same, repairs aimed at 0.3 ns                          not read  -1.435    stopped    stopped
 run 20, synthesis with 0.4 ns more setup uncertainty       10,754    +0.883    +0.279     stopped
 the same, repairs aimed at 0.1 and 0.05 ns                 17,702    +0.364    +0.071     stopped
+the margin for the design alone, not for the seed          17,871    +0.882    -3.316     stopped
 ========================================================== ========= ========= ========== ==========
 
 With the seed the units keep release 1.3's arrangement (squeeze at x = 2,394 um against 2,389 in
@@ -208,8 +209,10 @@ ingress writers meet the written maps.
 The held-register attempt kept every seeded register where release 1.3 had it until the first
 placement ended, and placement then missed setup. The second stage of the waveform bus, fixed in
 the core's last sites level with ``wave_out_*``, and the netlists of synthesis at high effort or
-with a setup margin of its own each gave the global route more than twice run 20's overflow, and
-the last of them lost 2.78 ns of setup to the detailed route; none is kept. The routed layouts
+with a setup margin of its own (0.4 ns more setup uncertainty on ``core_clk``, which gave the retire
+path 0.5 ns more by synthesis's estimate) each gave the global route more than twice run 20's
+overflow; with the margin the detailed route lost 2.78 ns of setup, and with the margin on the
+design alone the clock step missed by 3.3 ns. None is kept. The routed layouts
 completed once the fill step released a held delay cell on a long net's load side for its buffer
 (it had stopped with RSZ-3017). The repair rounds' area price and ``-all_gains`` are kept; they
 did not move the figure much either way.

@@ -26,6 +26,7 @@ date       stage reached WNS (ns) TNS (ns) hold (ns) overflow DRC    cell area (
 2026-12-26 fix, run 17   -2.726   -16.83   +0.032    3,437    0      1,431,428       metal-fix
 2026-12-27 route, run 18 +0.075   0        +0.044    1,968    0      1,416,873       all-layers
 2026-12-27 route, run 19 -3.902   -31.5    +0.055    11,169   n/a    n/a             mends
+2026-12-27 route, run 20 -0.261   -9.50    +0.038    4,030    n/a    n/a             mends
 ========== ============= ======== ======== ========= ======== ====== =============== ===============
 
 The global-route experiments that led to run 4 are tabled in the floorplan-closure record, and the clock-tree
@@ -45,6 +46,10 @@ SIGNOFF PASS; the placement density study before it (global routes of the new ne
 Run 19 is the flow's own layout of the mended RTL (commit 8019c25), judged by sign-off's slack, electrical
 and crossings checks alone, which gave SIGNOFF FAIL on slack and electrical; the thirteen placements tried for the
 mended RTL, three of them routed, are tabled in the mends record.
+Run 20 is the flow's layout of the mended RTL from the seeded placement (commit b9e3cda), judged by
+sign-off's slack check (SIGNOFF PARTIAL, open on slack), and by its electrical and crossings checks, which
+passed but for the electrical row of run 19 that was still in ``signoff/pending`` then; the placements and
+routed layouts tried around it are tabled in the mends record.
 Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks. Clock tree
 slack is the flow's own on estimated wires (setup at ss, hold at ff). Routed runs give sign-off's worst
 setup and hold over every mode and corner, the global route's overflow and the markers of the kit's DRC deck.
