@@ -226,6 +226,11 @@ step's mend, the rounds' settings), judged by sign-off's slack check alone::
         fail output_setup/func/ss_100C_1v60: -0.13015 ns (at least 0), u_wave/stage_2_data[73]$_DFF_P_/Q
              to wave_out_data[73]; 2 of 425 endpoints miss, by 0.171 ns in all
 
+Run 21, a ``make signoff`` of a clean checkout of commit b94c1c8, made the same layout to the byte
+and gave the same slack figures; its electrical, crossings, clocks, power, IR drop, antenna,
+routing, LVS, gate-level simulation, mutants and equivalence checks passed. The DRC deck and
+the flow's own checks after sign-off had not ended when these lines were written.
+
 Why run 20 misses
 -----------------
 

@@ -27,6 +27,7 @@ date       stage reached WNS (ns) TNS (ns) hold (ns) overflow DRC    cell area (
 2026-12-27 route, run 18 +0.075   0        +0.044    1,968    0      1,416,873       all-layers
 2026-12-27 route, run 19 -3.902   -31.5    +0.055    11,169   n/a    n/a             mends
 2026-12-27 route, run 20 -0.261   -9.50    +0.038    4,030    n/a    n/a             mends
+2026-12-27 route, run 21 -0.261   -9.50    +0.038    4,030    n/a    n/a             mends
 ========== ============= ======== ======== ========= ======== ====== =============== ===============
 
 The global-route experiments that led to run 4 are tabled in the floorplan-closure record, and the clock-tree
@@ -50,6 +51,9 @@ Run 20 is the flow's layout of the mended RTL from the seeded placement (commit 
 sign-off's slack check (SIGNOFF PARTIAL, open on slack), and by its electrical and crossings checks, which
 passed but for the electrical row of run 19 that was still in ``signoff/pending`` then; the placements and
 routed layouts tried around it are tabled in the mends record.
+Run 21 is a clean-checkout ``make signoff`` of commit b94c1c8, whose layout is run 20's to the byte; of
+sign-off's checks, slack is open with run 20's figures and every other check read before the closing commit
+passed (the DRC deck, levels, goals, faults and record had not ended, nor had the flow's own checks).
 Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks. Clock tree
 slack is the flow's own on estimated wires (setup at ss, hold at ff). Routed runs give sign-off's worst
 setup and hold over every mode and corner, the global route's overflow and the markers of the kit's DRC deck.
