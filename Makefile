@@ -115,28 +115,14 @@ $(FLOOR_DIR)/1_scan.def: $(FLOOR_DIR)/inputs.sha
 		|| { tail -30 $(FLOOR_DIR)/scan_swap.log; exit 1; }
 	grep -h -E "^(floorplan|scan swap):" $(FLOOR_DIR)/floorplan.log $(FLOOR_DIR)/scan_swap.log
 
-# Seed of the first global placement: that of release 1.3's RTL, as signed off before the three mends, made by
-# this flow in a build of its own (flow/place_seed.tcl). PLACE_SEED_DEF= (empty) places without a seed.
-SEED_BUILD := $(BUILD)/seed
-SEED_DEF := $(SEED_BUILD)/place/2_1_global.def
-PLACE_SEED_DEF ?= $(SEED_DEF)
-export PLACE_SEED_DEF
-.PHONY: place-seed
-place-seed: $(SEED_DEF)
-
-$(SEED_DEF): $(RELEASE13_RTL_DIR)/rtl.done FORCE
-	$(MAKE) --no-print-directory BUILD=$(SEED_BUILD) RTL_FILES="$(RELEASE13_RTL_FILES)" PLACE_SEED_DEF= \
-		$(SEED_BUILD)/place/2_place.def
-
 # Placement: global, scan stitch by location, then repair and detailed placement
 PLACE_DIR := $(BUILD)/place
 PLACE_SETTINGS := $(PLACE_DENSITY) $(PLACE_PADDING) $(PLACE_SEED) $(SPARE_PITCH) $(SPARE_CELLS) $(SPARE_GROUP_MARGIN) $(GROUP_SPARE_CELLS) $(SLEW_MARGIN) $(CAP_MARGIN) $(PLACE_SETUP_MARGIN) $(DONT_USE_PLACE) \
 	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 place: $(PLACE_DIR)/2_place.def
 
-$(PLACE_DIR)/inputs.sha: $(FLOOR_DIR)/1_scan.def $(PLACE_SEED_DEF) FORCE
+$(PLACE_DIR)/inputs.sha: $(FLOOR_DIR)/1_scan.def FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOOR_DIR)/1_scan.def $(SYNTH_NETLIST) $(FUNC_SDC) $(CELL_LEF) flow/place.tcl flow/anchors.tcl \
-		flow/place_seed.tcl $(PLACE_SEED_DEF) \
 		flow/scan_stitch.py flow/spares.tcl $(SPARE_GROUPS) $(REPAIR_HOOKS) flow/netlist.py flow/place_timing.tcl flow/paths_by_unit.py --value "$(PLACE_SETTINGS)"
 
 $(PLACE_DIR)/2_place.def: $(PLACE_DIR)/inputs.sha

@@ -297,18 +297,6 @@ in the first rows beyond the halo, level with their SRAM pins, before the first 
 placement. The capture then keeps its half-period path short, the ingress writer is
 drawn to its bank's write corner, and the squeeze to the read edges.
 
-The first global placement starts from a seed: the registers' places in the first global
-placement of release 1.3's RTL (the RTL of run 18, before the three mends), which the flow
-makes from that RTL in a build of its own (``make place-seed``). Every register of the design
-whose name is in the seed starts at its seed place, the other cells start among their placed
-neighbours, and the placement goes on incrementally from there. Synthesis numbers its gates anew
-in every module with each change of the RTL, unchanged modules included, and without the seed
-the global placer put the squeeze, the lanes, the configuration copies and the register file
-at the west or the east end of the die from one netlist to the next; with it the units keep
-release 1.3's arrangement: the squeeze in the east band beside the south block, the lanes in the
-east band, the configuration copies and the register file in the north strip's east end, and the
-packer in the centre band's east end.
-
 Not every SRAM pin lies on its port's edge. The read address bits 7 and 8 sit on the
 write edge, and the write port's ``clk0``, ``csb0``, ``web0`` and address bits 2 to 8, like
 the read port's address bits 2 to 6 and ``csb1``, sit on the side edges, which face the

@@ -33,12 +33,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left [expr {max(1, $::en
 
 if {$::env(PLACE_STEP) eq "global"} {
     source $::env(FLOW_DIR)/anchors.tcl
-    if {$::env(PLACE_SEED_DEF) eq ""} {
-        global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
-    } else {
-        source $::env(FLOW_DIR)/place_seed.tcl
-        global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
-    }
+    global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
     write_def $out/2_1_global.def
     exit
 }

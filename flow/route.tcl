@@ -208,23 +208,13 @@ if {[llength $drives]} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach inst $drives {
         set net [[$inst findITerm X] getNet]
-        # A load may be a held delay cell of the same chain; the buffer goes on the net ahead of it and leaves the
-        # cell itself as it is, so the cell is released for the insertion alone (in the first routed layout of the
-        # seeded placement, insert_buffer refused a load pin of a held delay cell, RSZ-3017)
-        set held_loads {}
         set loads [lmap term [$net getITerms] {
             if {![$term isInputSignal]} continue
-            set load [$term getInst]
-            if {[$load isDoNotTouch]} {
-                $load setDoNotTouch 0
-                lappend held_loads $load
-            }
-            get_pins [string map {\\ {}} "[$load getName]/[[$term getMTerm] getName]"]
+            get_pins [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
         }]
         lassign [$inst getLocation] x y
         insert_buffer -buffer_cell $::env(DRIVE_BUFFER) -load_pins $loads -location [list [expr {$x / double($dbu)}] \
             [expr {$y / double($dbu)}]] -buffer_name delay_drive_$index -net_name delay_drive_$index
-        foreach load $held_loads { $load setDoNotTouch 1 }
         incr index
     }
     detailed_placement

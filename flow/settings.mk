@@ -85,11 +85,7 @@ PLACE_PADDING := 0
 PLACE_SEED := 1
 SLEW_MARGIN := 10
 CAP_MARGIN := 10
-# Setup slack that placement's repair (with ideal clocks) and the clock step's repair aim for past zero. On the first
-# seeded placement of the mended RTL, aimed at 0.1 and 0.05 ns, the clock step took 0.25 ns of setup at ss and the
-# routed stages 0.54 ns more (placement +0.354, clock step +0.104, routed -0.437 ns), so each repair aims at 0.6 ns,
-# where it is cheap: cells still move freely and no wire is laid.
-PLACE_SETUP_MARGIN := 0.6
+PLACE_SETUP_MARGIN := 0.1
 DONT_USE_PLACE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
 	sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlx* \
 	sky130_fd_sc_hd__dlrt* sky130_fd_sc_hd__dlrbn* sky130_fd_sc_hd__dlrbp*
@@ -147,7 +143,7 @@ BALANCE_FINE := 0.19
 BALANCE_ROUNDS := 4
 # Rounds of the balance on the extracted routes, each placed, routed and extracted again
 BALANCE_ROUTED_ROUNDS := 3
-CLOCK_SETUP_MARGIN := 0.6
+CLOCK_SETUP_MARGIN := 0.05
 HOLD_MARGIN := 0.1
 
 # Routing
