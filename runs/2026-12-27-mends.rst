@@ -171,9 +171,9 @@ netlist's 31,464 gates, 30,478 have a name that release 1.3's netlist also has, 
 those have the same cell, and every module but the banks, the clock cells, the synchronizers and
 the waveform bus came out with other gates (``packer`` 8,932 to 8,606 cells, ``point_lane`` 3,548
 to 3,545), so the netlist that the placer sees changes throughout. The registers keep the RTL's
-names. The flow now makes release 1.3's first global placement in a build of its own
-(``make place-seed``) and starts the mended design's registers at their places there, the other
-cells among their neighbours (the plan, Floorplan). The placements and routed layouts below are
+names. The flow of commit b94c1c8 makes release 1.3's first global placement in a build of its
+own (``make place-seed``) and starts the mended design's registers at their places there, the
+other cells among their neighbours (``flow/place_seed.tcl`` at that commit). The placements and routed layouts below are
 of the mended RTL at eight threads; "clock step" is the clock step's own setup at ss, "routed"
 the flow's figure at ss after the last rounds.
 
@@ -228,8 +228,15 @@ step's mend, the rounds' settings), judged by sign-off's slack check alone::
 
 Run 21, a ``make signoff`` of a clean checkout of commit b94c1c8, made the same layout to the byte
 and gave the same slack figures; its electrical, crossings, clocks, power, IR drop, antenna,
-routing, LVS, gate-level simulation, mutants and equivalence checks passed. The DRC deck and
-the flow's own checks after sign-off had not ended when these lines were written.
+routing, LVS, gate-level simulation, mutants and equivalence checks passed. The DRC deck had not
+ended when these lines were written. Of the flow's own checks, run on its layout beside it, the
+pin and route checks passed and the floorplan check failed: spare cluster 9 spreads 122.1 um from
+its middle and cluster 94 43.9 um (at most 40), where the repairs aimed at 0.6 ns grew the cells
+around them (68.4% of the area outside the macros). The tree's flow is therefore run 19's again;
+the placement of the registers-only seed with the earlier aims passes the floorplan check, but
+that flow was not run end to end with the rounds' settings.
+
+.. image:: 2026-12-27-seeded-routed.png
 
 Why run 20 misses
 -----------------

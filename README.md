@@ -12,19 +12,19 @@ sequence whose records had come but whose firing never did waited without bound 
 firing paused, a core reset held a write for a cycle with no update on its way, and
 `hresetn` cleared the configuration registers while the core could be copying them. The
 mended RTL passes its bench, proofs and models, but its layout is not closed, so it is not
-signed off: in run 21, a `make signoff` of a clean checkout of commit b94c1c8, sign-off's slack
-check misses setup at ss by 0.261 ns on the commit scheduler's retire path and output setup at
-ss by 0.130 ns on two `wave_out` bits. The tables below say what is met and what is open.
+signed off: the flow's layout misses setup at ss by 4.066 ns. The tables below say what is
+met and what is open.
 
-![routed layout of the mended RTL, run 21, not signed off](runs/2026-12-27-seeded-routed.png)
+![routed layout of the mended RTL, the flow's own, not signed off](runs/2026-12-27-mends-routed.png)
 
 ## Targets and results
 
-The column "mended RTL" is of this tree: its bench, proofs and sign-off function groups, and run
-21, a `make signoff` of a clean checkout of commit b94c1c8, whose layout is that of run 20
-(`runs/2026-12-27-mends.rst`). The column "run 18" is release 1.3 before the mends, from a
-`make signoff` of a clean checkout of commit 27e9342 (`runs/2026-12-27-all-layers.rst`). Those
-marked "estimate" rest on the SRAMs' typical-only model.
+The column "mended RTL" is of this tree: its bench, proofs and sign-off function groups, and
+the flow's own layout of commit 8019c25 with its checks and sign-off's slack, electrical and
+crossing checks (run 19, `runs/2026-12-27-mends.rst`). No `make signoff` of this tree's flow was run. The column
+"run 18" is release 1.3 before the mends, from a `make signoff` of a clean checkout of commit
+27e9342 (`runs/2026-12-27-all-layers.rst`). Those marked "estimate" rest on the SRAMs'
+typical-only model.
 
 | target | limit | mended RTL | run 18 | source |
 |---|---|---|---|---|
@@ -36,30 +36,28 @@ marked "estimate" rest on the SRAMs' typical-only model.
 | timeout start of a missing sequence, writes in a core reset | as the specification | `timeout_drop`, `timeout_pause` and `reset_write` pass, and fail on release 1.3's RTL | fail | bench, `make check-bench-fails` |
 | counter proofs | proved | 7 of 7 by k-induction from the core reset; each counter's proof fails on release 1.2's RTL | 7 of 7 | `make proofs`, `make check-proofs-fail` |
 | configuration crossing proof | proved | proved by k-induction: the copied registers hold still from the request's toggle to the acknowledge, and no write waits in a core reset; fails on release 1.3's RTL | fails | `make proofs`, `make check-proofs-fail` |
-| bench runs | all pass | 18 of 18 in Verilator and in the four-state simulator; sign-off's 12 runs pass, also on both netlists | 12 of 12, also on both netlists from four start states | `make bench`, `make bench-sim`, sign-off `bench`; sign-off `gatesim` in run 21 (24 of 24) |
+| bench runs | all pass | 18 of 18 in Verilator and in the four-state simulator; sign-off's 12 runs pass | 12 of 12, also on both netlists from four start states | `make bench`, `make bench-sim`, sign-off `bench`; `gatesim` not run on the mended RTL |
 | line and branch coverage | at least 90% | 98.8%, 97.4% | 99.4%, 98.7% | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
 | die area, aspect | at most 6,815,612 um2 (the freeze outline) and under 7 mm2, at most 1.3 | 6,815,612 um2 (2,640.40 x 2,581.28 um), 1.02 | the same | floorplan check; sign-off `placement`, `goals` in run 18 |
 | starting utilization outside macros and halos | 55% | 55.1%, 67.2% placed | 55.1% | floorplan check |
-| global route overflow | 0 before detailed routing | 4,030 (usage 55.8%) (open) | 1,968 (open) | global route |
-| router violations | 0 | 0 | 0 | router; sign-off `drc` of run 21 not read |
-| setup, func, ss / ff | at least 0 | -0.261 ns / met (open; the flow: -0.562 / +2.623 ns) | +0.075 ns / +2.995 ns | sign-off `slack` in run 21 (the flow's own figures in parentheses) |
-| hold, func, ss / ff | at least 0 | met, worst hold +0.038 ns over all modes and corners (the flow: +0.406 / +0.129 ns) | +0.454 ns / +0.113 ns | the same |
-| hold, shift, tt / ff | at least 0 | met (the flow: +0.198 / +0.151 ns) | +0.154 ns / +0.044 ns | the same |
-| sign-off slack and electrical checks | pass | slack open: setup at ss -0.261 ns, 146 of 46,053 endpoints (9.50 ns in all), worst `u_commit/retire_slot_q[2]` to `row_count_q[2][2]`; output setup at ss -0.130 ns on `wave_out_data[73]` (2 endpoints); electrical passes, 19 of 19 | pass | sign-off `slack`, `electrical` in run 21 |
-| crossings | every crossing listed and of its scheme | pass, 10 of 10 | pass | sign-off `crossings` in run 21 |
-| core_clk insertion at ss | at most 4.5 ns | run 19: 3.996 to 4.307 ns (domain skew 0.310 ns); rx_clk 3.389 ns, skew 0.252 ns | 4.047 to 4.344 ns | clock report |
-| equivalence of the routed netlist | proved | run 19: proved in two steps; run 21: sign-off `equiv` passes | proved | `make equiv` |
-| scan shift through every chain | each chain at its stitched length | run 19: 24 of 24 chains, 22,702 flip-flops; fails on a chain one short and on a cut chain | not run | `make scan-shift`, `make check-scan-shift-fails` |
-| hand-off views | each load | run 19: every view of `make views` loads | the same | `make views` |
-| spare gates beside the groups | the plan's minimum at every register of each group | run 19: met at every register of the nine groups | met at every register of the nine groups | `make spare-reach` |
-| spare cells on the grid | a general cluster within 230 um of every cell | run 19: 70 clusters of 16 cells, every cell within 170 um of one, and 43 group clusters (1,808 cells) | 70, within 169 um, and 49 group clusters (1,904 cells) | floorplan check |
-| decap cells | in every gap that takes one | run 19: 54,769 cells | 52,888 cells | route's fill step |
+| global route overflow | 0 before detailed routing | 11,169 (usage 53.4%) (open) | 1,968 (open) | global route |
+| router violations | 0 | 0 | 0 | router; DRC deck not run on the mended RTL |
+| setup, func, ss / ff | at least 0 | -4.066 ns / +1.686 ns (open) | +0.075 ns / +2.995 ns | the flow's route figures; sign-off `slack` in run 18 |
+| hold, func, ss / ff | at least 0 | +0.443 ns / +0.133 ns | +0.454 ns / +0.113 ns | the same |
+| hold, shift, tt / ff | at least 0 | +0.202 ns / +0.151 ns | +0.154 ns / +0.044 ns | the same |
+| sign-off slack and electrical checks | pass | fail (open): setup at ss -3.902 ns, 33 of 46,057 endpoints, worst in `g_lane[1]`; output setup at ss -2.499 ns on `st_tdata[225]`; 7 pins over the slew limit at ss (worst 0.987 ns against 0.75) | pass | sign-off `slack`, `electrical` on the flow's layout |
+| crossings | every crossing listed and of its scheme | pass, 10 of 10 | pass | sign-off `crossings` |
+| core_clk insertion at ss | at most 4.5 ns | 3.996 to 4.307 ns (domain skew 0.310 ns); rx_clk 3.389 ns, skew 0.252 ns | 4.047 to 4.344 ns | clock report |
+| equivalence of the routed netlist | proved | proved in two steps | proved | `make equiv` |
+| scan shift through every chain | each chain at its stitched length | 24 of 24 chains, 22,702 flip-flops; fails on a chain one short and on a cut chain | not run | `make scan-shift`, `make check-scan-shift-fails` |
+| hand-off views | each load | every view of `make views` loads | the same | `make views` |
+| spare gates beside the groups | the plan's minimum at every register of each group | met at every register of the nine groups | met at every register of the nine groups | `make spare-reach` |
+| spare cells on the grid | a general cluster within 230 um of every cell | 70 clusters of 16 cells, every cell within 170 um of one, and 43 group clusters (1,808 cells) | 70, within 169 um, and 49 group clusters (1,904 cells) | floorplan check |
+| decap cells | in every gap that takes one | 54,769 cells | 52,888 cells | route's fill step |
 
-In run 21 sign-off's power, IR drop, clocks, antenna, routing, gate-level simulation, mutants
-and equivalence checks passed as well (power and IR drop are estimates on the SRAMs' model).
-Rows that name no sign-off check are of the flow's own checks, which in run 21 come after
-sign-off; the rows that still give run 19's or run 18's figures were not read again.
+Power, IR drop, clock-pin slew, antenna, LVS and the DRC deck were run in run 18 only
+(223.9 mW and 1.50% there, both estimates, and every check clean).
 
 ## Status
 
@@ -81,16 +79,25 @@ configuration crossing proof (`make check-proofs-fail`). The reference model and
 message model follow the new timeout rule, and the interface, the plan, the models document and
 the design review state the mended rules (`runs/2026-12-27-mends.rst`).
 
-The layout is open. The first global placement now starts from release 1.3's register places
-(the plan, Floorplan), so the units keep release 1.3's arrangement, which the global placer
-changed from one netlist to the next before. The global route of run 21 is 4,030 tracks over
-capacity (run 19, without the seed: 11,169; run 18: 1,968), the layout routes with no
-violations, and the misses are those named above, with the flow's own figure at ss -0.562 ns.
-The retire path runs from `retire_slot_q` through the written maps at the west edge back to the
-row counts, 2.86 mm, with its launch clock on the ungated tree and its capture clock behind the
-commit gate; the waveform bus's second stage sits at the west edge, 2.6 mm from `wave_out_*`.
-The record tables the fifteen placements and layouts tried around run 20 and why it misses; both
-misses are listed in `signoff/pending`.
+The layout is open. The global placer puts the squeeze, the lanes and the packer at different
+ends of the die from one netlist to the next, and of the thirteen placements tried for the mended
+RTL none came below 6,256 tracks over capacity at the global route, against 1,968 in run 18
+(the record tables them, with the patches in `runs/2026-12-27-placement-attempts/`). The flow
+is kept as run 18 ran it. Its layout routes with no violations but misses setup at ss by 4.066 ns
+on the lanes' and the packer's paths in the crowded east band, and both misses are listed in
+`signoff/pending`. A means that fixes the units' arrangement is the next step.
+
+One such means is kept at commit b94c1c8 and not in this tree. Its flow starts the first global
+placement from release 1.3's register places (`make place-seed` there), so the units keep
+release 1.3's arrangement, and aims the repairs before routing at 0.6 ns. Its layout (run 20,
+and run 21, a `make signoff` of a clean checkout of b94c1c8, the same to the byte) overflows by
+4,030 at the global route and misses setup at ss by 0.261 ns (146 endpoints, the commit
+scheduler's retire path) and output setup by 0.130 ns on two `wave_out` bits by sign-off's
+slack check; electrical, crossings, clocks, power, IR drop, antenna, routing, LVS, gate-level
+simulation, mutants and equivalence pass there. Its placement fails the project's floorplan
+check, since two spare clusters spread 122.1 and 43.9 um from their middles (at most 40), so the
+landing check, which runs it, would fail on it. The record gives its fifteen attempts and why it
+misses.
 
 The scan shift simulation through all 24 chains is now one of the project's checks and runs in
 `make signoff` and `make ci`. The reset crossing waiver of the core's flush and reset state
@@ -136,7 +143,6 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 | `make check-bench-fails` | the two saturation runs on release 1.2's RTL and the runs of the timeout start and of writes in a core reset on release 1.3's RTL, each of which must fail |
 | `make base-rtl` | release 1.2's RTL, from `rtl/` and the generated difference back to it (`scripts/base_rtl_patch.sh`), checked against its checksums, for the checks that must fail on it |
 | `make synth counts` | synthesis of `rtl/` at full size, and cells by unit |
-| `make place-seed` | release 1.3's RTL through synthesis and placement in `build/flow/seed`, whose register places seed the first global placement |
 | `make place` | floorplan, power grid, scan, placement |
 | `make cts` | clock trunk, sub-taps and leaves, reset and scan-mode trees, repair |
 | `make global-route` | the global route, to judge a placement |
@@ -155,11 +161,13 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 
 A clean checkout of commit 27e9342, release 1.3 before the mends, ran `make signoff
 SIGNOFF_ARGS=--record` to the end (run 18) in 89 minutes and gave SIGNOFF PASS
-(`runs/2026-12-27-signoff-1.3.txt`). A clean checkout of commit b94c1c8, the mended RTL with
-the seeded placement, ran `make signoff` (run 21, started with other runs on the machine); its
-layout is the same to the byte as run 20's, and sign-off's checks read so far give SIGNOFF OPEN
-on slack alone (the record). The commits after b94c1c8 change documents and the record only;
-`signoff/pending`'s keys are unchanged. `.ci/run` was not run on them.
+(`runs/2026-12-27-signoff-1.3.txt`). Run 21 is a `make signoff` of a clean checkout of b94c1c8 (see Status); no `make signoff` of this tree's flow was run, since its
+layout misses setup. `.ci/run` with an empty HOME passed on fresh clones of 8019c25 in 55 minutes and of cfdcc59 in 57,
+and its layout is the same to the byte as run 19's. The commits after 8019c25 change documents,
+the record's patches and `signoff/pending`, whose two sign-off rows are new and whose `route_`
+keys, which the route check reads, are the same. None of them is read by the layout. Commits
+b5ff8a9 to b9e3cda changed the flow and a887469 takes those changes back, so the flow's files,
+the RTL and the constraints are those of a010158, and `.ci/run` was not run on the commits after it.
 
 The recipe of `make signoff` ends with a line that says how the run ended, and with a
 status to match:
@@ -174,8 +182,8 @@ Make turns every failed recipe into an exit of its own of 2, so `make signoff` e
 for a clean run and with 2 for the other two, and make's message after that line gives the
 recipe's status (`Error 2` for open items, `Error 1` for a failure). The sign-off
 command's own verdict line, further up, tells SIGNOFF PASS from SIGNOFF OPEN, so open items
-after SIGNOFF PASS are the project's own. `signoff/pending` lists the misses of the mended RTL's layout, so sign-off gives SIGNOFF OPEN
-for them if nothing else fails.
+after SIGNOFF PASS are the project's own. `signoff/pending` lists the misses of the mended RTL's layout, so sign-off would give SIGNOFF OPEN
+for them if nothing else failed. A `make signoff` of the current tree was not run.
 
 ## Documents
 
