@@ -53,7 +53,8 @@ passed but for the electrical row of run 19 that was still in ``signoff/pending`
 routed layouts tried around it are tabled in the mends record.
 Run 21 is a clean-checkout ``make signoff`` of commit b94c1c8, whose layout is run 20's to the byte; of
 sign-off's checks, slack is open with run 20's figures and every other check read before the closing commit
-passed (the DRC deck, levels, goals, faults and record had not ended, nor had the flow's own checks).
+passed (the DRC deck, levels, goals, faults and record had not ended); of the flow's own checks, run beside it,
+the floorplan check failed on two spare clusters' spread, so the tree's flow went back to run 19's.
 Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks. Clock tree
 slack is the flow's own on estimated wires (setup at ss, hold at ff). Routed runs give sign-off's worst
 setup and hold over every mode and corner, the global route's overflow and the markers of the kit's DRC deck.
