@@ -470,27 +470,27 @@ open when ``scan_en`` is 1, and the reset synchronizers are bypassed so that
 Requests that meet
 ------------------
 
-===================================================================================== =================================================================================================
-case                                                                                  outcome
-===================================================================================== =================================================================================================
-a record for the firing whose retire starts in the same cycle                         accepted if its check came before the retire started, and then in the block; otherwise late
-a record with ``d = 9`` while a retire runs                                           waits, and is accepted in the first cycle after the retire ends
-a firing while the window is full                                                     held, and the oldest firings retire until its slot is free
-a firing that arrives in the cycle in which its own missing sequence starts to retire stored, and its block carries its descriptor
-a firing whose missing sequence has already started its timeout                       stored, and the timeout keeps its earlier start
-two firings in consecutive cycles                                                     both handled in order
-a firing while another is held                                                        dropped and counted
-the last close and the timeout of a firing in the same cycle                          one retire, status bit 25 clear
-two ports closing the same firing in one cycle                                        both closes count
-two ports setting map bits in one cycle                                               both set; every port has its own map
-an AHB write to a configuration value the core is using                               the core takes the new value at some cycle; blocks in flight may use either value
-an AHB read of a counter that changes                                                 old or new value
-an error counter at 0xFFFF that counts again                                          holds 0xFFFF; the payload header carries 0xFFFF too
-an error counter whose sum in one cycle would pass 0xFFFF                             0xFFFF
-a copy to the hclk side in transit while an error counter saturates                   the read gives the old value or 0xFFFF, never a wrapped one
-a core reset while an error counter holds 0xFFFF                                      the counter is 0, and so is its header word in the next payload; the register reads 0
-``hresetn`` alone while an error counter holds 0xFFFF                                 the register reads 0 until the first copy has arrived, then 0xFFFF
-``st_tready`` low when the flush time is reached                                      no flush while a beat waits
-a core reset while a record is offered                                                the record is either accepted before ``rcv_ready`` falls, and lost with the FIFO, or not accepted
-a retire that could start in the cycle the previous one ends                          it starts in that cycle
-===================================================================================== =================================================================================================
+======================================================================================================= =================================================================================================
+case                                                                                                    outcome
+======================================================================================================= =================================================================================================
+a record for the firing whose retire starts in the same cycle                                           accepted if its check came before the retire started, and then in the block; otherwise late
+a record with ``d = 9`` while a retire runs                                                             waits, and is accepted in the first cycle after the retire ends
+a firing while the window is full                                                                       held, and the oldest firings retire until its slot is free
+a firing of a missing sequence taken at the edge before the one at which that sequence starts to retire stored, and its block carries its descriptor. From that edge on it is stale
+a firing whose missing sequence has already started its timeout                                         stored, and the timeout keeps its earlier start
+two firings in consecutive cycles                                                                       both handled in order
+a firing while another is held                                                                          dropped and counted
+the last close and the timeout of a firing in the same cycle                                            one retire, status bit 25 clear
+two ports closing the same firing in one cycle                                                          both closes count
+two ports setting map bits in one cycle                                                                 both set; every port has its own map
+an AHB write to a configuration value the core is using                                                 the core takes the new value at some cycle; blocks in flight may use either value
+an AHB read of a counter that changes                                                                   old or new value
+an error counter at 0xFFFF that counts again                                                            holds 0xFFFF; the payload header carries 0xFFFF too
+an error counter whose sum in one cycle would pass 0xFFFF                                               0xFFFF
+a copy to the hclk side in transit while an error counter saturates                                     the read gives the old value or 0xFFFF, never a wrapped one
+a core reset while an error counter holds 0xFFFF                                                        the counter is 0, and so is its header word in the next payload; the register reads 0
+``hresetn`` alone while an error counter holds 0xFFFF                                                   the register reads 0 until the first copy has arrived, then 0xFFFF
+``st_tready`` low when the flush time is reached                                                        no flush while a beat waits
+a core reset while a record is offered                                                                  the record is either accepted before ``rcv_ready`` falls, and lost with the FIFO, or not accepted
+a retire that could start in the cycle the previous one ends                                            it starts in that cycle
+======================================================================================================= =================================================================================================
