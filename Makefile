@@ -23,6 +23,7 @@ export PLACE_DENSITY PLACE_PADDING PLACE_SEED SLEW_MARGIN CAP_MARGIN PLACE_SETUP
 export TYPICAL_LIB SRAM_POWER_W SUPPLY_VOLTS
 export CLOCK_LAYERS CLOCK_LAYERS_NDR CORE_CLOCK_MUX TRUNK_BUFFER TRUNK_INVERTER TRUNK_STEP TAP_SINKS TAP_REACH LEAF_SINKS LEAF_REACH LEAF_BUFFER BRANCH_LOADS FAN_LOADS TRUNK_LOADS RESET_LOADS RESET_REACH RESET_STEP TREE_BUFFERS TREE_MAX_SLEW TREE_MAX_SKEW
 export BALANCE_CELLS BALANCE_COARSE BALANCE_FINE BALANCE_ROUNDS BALANCE_ROUTED_ROUNDS CLOCK_SETUP_MARGIN HOLD_MARGIN
+export SKEW_CELL SKEW_STEP SKEW_HOLD_SHARE SKEW_TARGET SKEW_KEEP SKEW_MAX SKEW_SINKS
 export ROUTE_ADJUSTMENTS ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN SHIFT_HOLD_MARGIN DIODE_CELL ANTENNA_MARGIN ROUTE_ITERATIONS SRAM_NET_LAYERS DRIVE_BUFFER DECAP_CELLS FILL_CELLS RCX_RULES_SLOW RCX_RULES_TYPICAL RCX_RULES_FAST VIA_OHMS
 
 FLOOR_SETTINGS := $(PLACE_UTILIZATION) $(MAX_ASPECT) $(FROZEN_CORE_WIDTH) $(FROZEN_CORE_HEIGHT) $(WEST_BAND) $(EAST_BAND) $(NORTH_STRIP) $(SOUTH_STRIP) \
@@ -115,14 +116,28 @@ $(FLOOR_DIR)/1_scan.def: $(FLOOR_DIR)/inputs.sha
 		|| { tail -30 $(FLOOR_DIR)/scan_swap.log; exit 1; }
 	grep -h -E "^(floorplan|scan swap):" $(FLOOR_DIR)/floorplan.log $(FLOOR_DIR)/scan_swap.log
 
+# Seed of the first global placement: that of release 1.3's RTL, as signed off before the three mends, made by
+# this flow in a build of its own (flow/place_seed.tcl). PLACE_SEED_DEF= (empty) places without a seed.
+SEED_BUILD := $(BUILD)/seed
+SEED_DEF := $(SEED_BUILD)/place/2_1_global.def
+PLACE_SEED_DEF ?= $(SEED_DEF)
+export PLACE_SEED_DEF
+.PHONY: place-seed
+place-seed: $(SEED_DEF)
+
+$(SEED_DEF): $(RELEASE13_RTL_DIR)/rtl.done FORCE
+	$(MAKE) --no-print-directory BUILD=$(SEED_BUILD) RTL_FILES="$(RELEASE13_RTL_FILES)" PLACE_SEED_DEF= \
+		$(SEED_BUILD)/place/2_place.def
+
 # Placement: global, scan stitch by location, then repair and detailed placement
 PLACE_DIR := $(BUILD)/place
 PLACE_SETTINGS := $(PLACE_DENSITY) $(PLACE_PADDING) $(PLACE_SEED) $(SPARE_PITCH) $(SPARE_CELLS) $(SPARE_GROUP_MARGIN) $(GROUP_SPARE_CELLS) $(SLEW_MARGIN) $(CAP_MARGIN) $(PLACE_SETUP_MARGIN) $(DONT_USE_PLACE) \
 	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 place: $(PLACE_DIR)/2_place.def
 
-$(PLACE_DIR)/inputs.sha: $(FLOOR_DIR)/1_scan.def FORCE
+$(PLACE_DIR)/inputs.sha: $(FLOOR_DIR)/1_scan.def $(PLACE_SEED_DEF) FORCE
 	@$(PYTHON) flow/stamp.py $@ $(FLOOR_DIR)/1_scan.def $(SYNTH_NETLIST) $(FUNC_SDC) $(CELL_LEF) flow/place.tcl flow/anchors.tcl \
+		flow/place_seed.tcl $(PLACE_SEED_DEF) \
 		flow/scan_stitch.py flow/spares.tcl $(SPARE_GROUPS) $(REPAIR_HOOKS) flow/netlist.py flow/place_timing.tcl flow/paths_by_unit.py --value "$(PLACE_SETTINGS)"
 
 $(PLACE_DIR)/2_place.def: $(PLACE_DIR)/inputs.sha
@@ -169,12 +184,12 @@ $(CTS_DIR)/3_cts.def: $(CTS_DIR)/inputs.sha
 # Routing: global route and antenna repair, then detailed route, filler cells and extracted timing
 ROUTE_DIR := $(BUILD)/route
 ROUTE_SETTINGS := $(BALANCE_CELLS) $(BALANCE_COARSE) $(BALANCE_FINE) $(BALANCE_ROUTED_ROUNDS) $(ROUTE_ADJUSTMENTS) $(HOLD_MARGIN) $(DIODE_CELL) $(ANTENNA_MARGIN) $(ROUTE_ITERATIONS) $(SRAM_NET_LAYERS) $(DRIVE_BUFFER) $(DECAP_CELLS) $(FILL_CELLS) \
-	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(SHIFT_CORNERS) $(SHIFT_HOLD_MARGIN)
+	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_LAYERS) $(SKEW_CELL) $(SKEW_STEP) $(SKEW_HOLD_SHARE) $(SKEW_TARGET) $(SKEW_KEEP) $(SKEW_MAX) $(SKEW_SINKS) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(SHIFT_CORNERS) $(SHIFT_HOLD_MARGIN)
 ROUTED_DEF := $(ROUTE_DIR)/4_3_fill.def
 route: $(ROUTED_DEF)
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/3_cts.def FORCE
-	@$(PYTHON) flow/stamp.py $@ $(CTS_DIR)/3_cts.def $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl flow/clock_balance.tcl $(ECO_SCRIPT) flow/supplies.tcl \
+	@$(PYTHON) flow/stamp.py $@ $(CTS_DIR)/3_cts.def $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl flow/clock_balance.tcl flow/clock_skew.tcl $(ECO_SCRIPT) flow/supplies.tcl \
 		$(SRAM_LEF) $(CELL_LEF) $(RCX_RULES_SLOW) $(RCX_RULES_TYPICAL) $(RCX_RULES_FAST) \
 		--value "$(ROUTE_SETTINGS)"
 

@@ -88,6 +88,22 @@ again, the last of which only gives cells back, leave every core_clk sink betwee
 and 4.34 ns at ss and every rx_clk sink between 3.19 and 3.45 ns (run 15). Only the taps behind the core_clk and rx_clk muxes are
 balanced, each domain on its own.
 
+The regional gates sit right behind the core_clk mux, so a path from a register on the
+ungated branch to one behind a gate shares only the mux and the pin with its capture
+clock, and at ss it carries the on-chip variation of a 4 ns insertion on both sides: about
+0.4 ns, against 0.04 ns given back for the shared part. The commit scheduler's retire paths
+(from ``retire_slot_q`` on the ungated branch to the row counts and the finished marker
+behind the commit gate) missed setup there by 0.26 ns at sign-off, with over 1.5 ns in hand
+on every path that their end registers launch. After the first functional ECO rounds the
+flow therefore gives each core_clk register whose input still misses setup a later clock
+(``flow/clock_skew.tcl``): a chain of ``clkbuf_2`` cells, about 0.19 ns each at ss, between
+its leaf net and its clock pin, shared by the neighbours on the same leaf that want as many
+steps, at most eight registers a chain. A register gets at most what it misses plus
+0.1 ns and at most 0.6 ns, and only so much that every path it launches keeps 0.3 ns of
+setup, hold into it keeps the hold margin at ff, and its clock comes no later than the
+latest core_clk sink did before, so the domain's skew and insertion do not grow. The same
+rounds then run again, and mend the hold that the later clocks took.
+
 rx_clk is built the same way, with its mux in the west band as the tap, halfway up the
 column of port fronts. hclk keeps a tree from the tree builder, since its 702 registers
 sit together at the north edge. The two reset synchronizers and the ``scan_mode`` net
@@ -297,6 +313,18 @@ in the first rows beyond the halo, level with their SRAM pins, before the first 
 placement. The capture then keeps its half-period path short, the ingress writer is
 drawn to its bank's write corner, and the squeeze to the read edges.
 
+The first global placement starts from a seed: the registers' places in the first global
+placement of release 1.3's RTL (the RTL of run 18, before the three mends), which the flow
+makes from that RTL in a build of its own (``make place-seed``). Every register of the design
+whose name is in the seed starts at its seed place, the other cells start among their placed
+neighbours, and the placement goes on incrementally from there. Synthesis numbers its gates anew
+in every module with each change of the RTL, unchanged modules included, and without the seed
+the global placer put the squeeze, the lanes, the configuration copies and the register file
+at the west or the east end of the die from one netlist to the next; with it the units keep
+release 1.3's arrangement: the squeeze in the east band beside the south block, the lanes in the
+east band, the configuration copies and the register file in the north strip's east end, and the
+packer in the centre band's east end.
+
 Not every SRAM pin lies on its port's edge. The read address bits 7 and 8 sit on the
 write edge, and the write port's ``clk0``, ``csb0``, ``web0`` and address bits 2 to 8, like
 the read port's address bits 2 to 6 and ``csb1``, sit on the side edges, which face the
@@ -428,7 +456,9 @@ near it that lack them. Registers that the global placement left over a bank's b
 count at the nearest point of a standard-cell area, where legalisation puts them.
 
 Every input is tied to the cluster's own tie cell and every output is left open. The
-gates and tie cells are held from repair from the start. The flip-flops are left free
+gates and tie cells are held from repair from the start, and every cell of a cluster is
+fixed where the first legalisation puts it, so that the later ones move the logic around
+the clusters and not the spares out of them. The flip-flops are left free
 until the tree is built, since the tree builder cannot move a held cell, and are held
 after it. Their clock pins hang on the ungated ``core_clk`` branch, so they are balanced
 like every other register and a fix can use them in any region; a fix inside a gated

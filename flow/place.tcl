@@ -33,7 +33,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left [expr {max(1, $::en
 
 if {$::env(PLACE_STEP) eq "global"} {
     source $::env(FLOW_DIR)/anchors.tcl
-    global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+    if {$::env(PLACE_SEED_DEF) eq ""} {
+        global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+    } else {
+        source $::env(FLOW_DIR)/place_seed.tcl
+        global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+    }
     write_def $out/2_1_global.def
     exit
 }
@@ -53,6 +58,13 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
+
+# Spare cells stay in their clusters from their first legal places on; the later legalisations move the logic
+# around them. Without this, run 21's setup repair grew the cells beside two clusters and the legaliser pushed a
+# spare 122 um from its cluster's middle.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
 
 # Setup repair with ideal clocks, aiming past zero for what the clock tree will take
 estimate_parasitics -placement

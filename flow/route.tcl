@@ -154,6 +154,12 @@ if {$::env(ROUTE_STEP) eq "eco"} {
     # Setup, hold, slew and load are repaired on the extracted routes of the functional mode at both corners, and
     # each round is routed and extracted again; a round that makes things worse is undone. Port buffers stay.
     eco_rounds
+    # Useful skew for the registers that still miss setup, then the same rounds again, which also mend the hold
+    # that the later clocks took (flow/clock_skew.tcl)
+    if {$::env(SKEW_MAX) > 0} {
+        source $::env(FLOW_DIR)/clock_skew.tcl
+        eco_rounds
+    }
     write_db $out/4_2_eco.odb
     exit
 }
@@ -208,13 +214,23 @@ if {[llength $drives]} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach inst $drives {
         set net [[$inst findITerm X] getNet]
+        # A load may be a held delay cell of the same chain; the buffer goes on the net ahead of it and leaves the
+        # cell itself as it is, so the cell is released for the insertion alone (in the first routed layout of the
+        # seeded placement, insert_buffer refused a load pin of a held delay cell)
+        set held_loads {}
         set loads [lmap term [$net getITerms] {
             if {![$term isInputSignal]} continue
-            get_pins [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+            set load [$term getInst]
+            if {[$load isDoNotTouch]} {
+                $load setDoNotTouch 0
+                lappend held_loads $load
+            }
+            get_pins [string map {\\ {}} "[$load getName]/[[$term getMTerm] getName]"]
         }]
         lassign [$inst getLocation] x y
         insert_buffer -buffer_cell $::env(DRIVE_BUFFER) -load_pins $loads -location [list [expr {$x / double($dbu)}] \
             [expr {$y / double($dbu)}]] -buffer_name delay_drive_$index -net_name delay_drive_$index
+        foreach load $held_loads { $load setDoNotTouch 1 }
         incr index
     }
     detailed_placement

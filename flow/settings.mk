@@ -187,6 +187,19 @@ SHIFT_HOLD_MARGIN := 0.15
 # repair aims 20% under the slew limit
 ECO_SLEW_MARGIN := 20
 
+# Useful skew
+# After the functional ECO rounds, a core_clk register whose input still misses setup by m gets its clock up to
+# m + SKEW_TARGET ns later, in steps of one SKEW_CELL (SKEW_STEP ns at the slow corner, SKEW_HOLD_SHARE of that at
+# the fast one), at most SKEW_SINKS registers a chain and SKEW_MAX ns a register, while each path it launches keeps
+# SKEW_KEEP ns (flow/clock_skew.tcl). SKEW_MAX := 0 leaves the clocks as the balance left them.
+SKEW_CELL := sky130_fd_sc_hd__clkbuf_2
+SKEW_STEP := 0.19
+SKEW_HOLD_SHARE := 0.45
+SKEW_TARGET := 0.1
+SKEW_KEEP := 0.3
+SKEW_MAX := 0.6
+SKEW_SINKS := 8
+
 # GDS
 KIT_CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 KIT_SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
