@@ -100,9 +100,10 @@ flow therefore gives each core_clk register whose input still misses setup a lat
 its leaf net and its clock pin, shared by the neighbours on the same leaf that want as many
 steps, at most eight registers a chain. A register gets at most what it misses plus
 0.1 ns and at most 0.6 ns, and only so much that every path it launches keeps 0.3 ns of
-setup, hold into it keeps the hold margin at ff, and its clock comes no later than the
-latest core_clk sink did before, so the domain's skew and insertion do not grow. The same
-rounds then run again, and mend the hold that the later clocks took.
+setup, hold into it keeps the hold margin at ff, and its clock stays within 4.4 ns at ss
+and within 0.45 ns of its region's earliest sink and 0.55 ns of the domain's, inside the
+clock report's targets. The same rounds then run again, and mend the hold that the later
+clocks took.
 
 rx_clk is built the same way, with its mux in the west band as the tap, halfway up the
 column of port fronts. hclk keeps a tree from the tree builder, since its 702 registers

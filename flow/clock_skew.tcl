@@ -7,8 +7,9 @@
 # SKEW_SINKS a chain). The delay is bounded so that
 # - every path that the register launches keeps SKEW_KEEP ns of setup slack,
 # - hold into it keeps HOLD_MARGIN ns at the fast corner, where a cell takes SKEW_HOLD_SHARE of its slow delay,
-# - its clock comes no later than the latest core_clk sink does now, so the domain's skew and insertion delay
-#   do not grow (the clock report's targets), and
+# - its clock comes no later than SKEW_LATEST ns at the slow corner, SKEW_REGION_SPREAD ns after the earliest
+#   sink of its region and SKEW_DOMAIN_SPREAD ns after the earliest core_clk sink, each a little inside the clock
+#   report's targets for insertion and for the skew of a region and of the domain, and
 # - no register gets more than SKEW_MAX ns.
 # The commit scheduler's retire paths start at registers on the ungated tree and end behind the commit gate, so
 # they carry the on-chip variation of a 4 ns insertion below the gate (about 0.4 ns at ss) and miss there, while
@@ -33,19 +34,22 @@ proc skew_number {value} {
     expr {$value in {INF -INF {}} ? 1e9 : $value}
 }
 
-# Registers on the leaf nets of core_clk's regions, with the latest clock arrival among them
+# Registers on the leaf nets of core_clk's regions, with the earliest clock arrival in each region and in all
 set sinks {}
-set latest 0.0
+set earliest [dict create domain 1e9]
 foreach inst [$block getInsts] {
     if {![regexp {__s?df} [[$inst getMaster] getName]]} continue
     set clock_term [$inst findITerm CLK]
     if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} continue
     set driver [[$clock_term getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^clock_leaf_(ingress|commit|packer|ungated)_} [[$driver getInst] getName]]} continue
+    if {$driver eq "NULL" || ![regexp {^clock_leaf_(ingress|commit|packer|ungated)_} [[$driver getInst] getName]\
+            -> region]} continue
     set arrival [skew_number [get_property [skew_pin $inst CLK] arrival_max_rise]]
     if {$arrival > 1e8} continue
-    set latest [expr {max($latest, $arrival)}]
-    lappend sinks [list $inst $arrival]
+    foreach key [list domain $region] {
+        dict set earliest $key [expr {[dict exists $earliest $key] ? min([dict get $earliest $key], $arrival) : $arrival}]
+    }
+    lappend sinks [list $inst $arrival $region]
 }
 
 # The steps each late register can take
@@ -53,7 +57,7 @@ set wanted {}
 set late 0
 set bounded {keep 0 hold 0 latest 0 most 0}
 foreach sink $sinks {
-    lassign $sink inst arrival
+    lassign $sink inst arrival region
     set data [skew_pin $inst D]
     if {$data eq ""} continue
     set setup [skew_number [get_property $data slack_max]]
@@ -68,6 +72,8 @@ foreach sink $sinks {
         if {$input ne ""} { set hold [expr {min($hold, [skew_number [get_property $input slack_min]])}] }
     }
     set room_hold [expr {($hold - $hold_margin) / $share}]
+    set latest [expr {min($::env(SKEW_LATEST), [dict get $earliest $region] + $::env(SKEW_REGION_SPREAD),
+        [dict get $earliest domain] + $::env(SKEW_DOMAIN_SPREAD))}]
     set room_latest [expr {$latest - $arrival}]
     set room [expr {min($room_out, $room_hold, $room_latest, $most)}]
     foreach {name value} [list keep $room_out hold $room_hold latest $room_latest most $most] {
@@ -127,6 +133,6 @@ source $::env(FLOW_DIR)/supplies.tcl
 global_route -end_incremental
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
-puts [format "clock skew: %d of %d core_clk registers miss %.2f ns; %d of them get a later clock through %d chains of %d cells; bounded by out %d, hold %d, latest sink (%.3f ns) %d, most %d" \
-    $late [llength $sinks] $target $moved $chains $cells [dict get $bounded keep] [dict get $bounded hold] $latest \
-    [dict get $bounded latest] [dict get $bounded most]]
+puts [format "clock skew: %d of %d core_clk registers miss %.2f ns; %d of them get a later clock through %d chains of %d cells; bounded by out %d, hold %d, latest arrival %d, most %d; earliest sinks %s" \
+    $late [llength $sinks] $target $moved $chains $cells [dict get $bounded keep] [dict get $bounded hold] \
+    [dict get $bounded latest] [dict get $bounded most] [join [lmap {key value} $earliest { format "%s %.3f" $key $value }] {, }]]

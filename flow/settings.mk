@@ -191,7 +191,11 @@ ECO_SLEW_MARGIN := 20
 # After the functional ECO rounds, a core_clk register whose input still misses setup by m gets its clock up to
 # m + SKEW_TARGET ns later, in steps of one SKEW_CELL (SKEW_STEP ns at the slow corner, SKEW_HOLD_SHARE of that at
 # the fast one), at most SKEW_SINKS registers a chain and SKEW_MAX ns a register, while each path it launches keeps
-# SKEW_KEEP ns (flow/clock_skew.tcl). SKEW_MAX := 0 leaves the clocks as the balance left them.
+# SKEW_KEEP ns (flow/clock_skew.tcl). Its clock stays within SKEW_LATEST ns at ss, and within SKEW_REGION_SPREAD and
+# SKEW_DOMAIN_SPREAD ns of the earliest sink of its region and of core_clk, 0.1 and 0.05 ns inside the clock report's
+# targets of 4.5, 0.5 and 0.6 ns. With the latest sink's arrival as the bound instead, run 22's skew moved 155 of
+# 500 late registers, 349 were held by that bound, and sign-off's setup at ss missed by 0.080 ns on the retire
+# paths. SKEW_MAX := 0 leaves the clocks as the balance left them.
 SKEW_CELL := sky130_fd_sc_hd__clkbuf_2
 SKEW_STEP := 0.19
 SKEW_HOLD_SHARE := 0.45
@@ -199,6 +203,9 @@ SKEW_TARGET := 0.1
 SKEW_KEEP := 0.3
 SKEW_MAX := 0.6
 SKEW_SINKS := 8
+SKEW_LATEST := 4.4
+SKEW_REGION_SPREAD := 0.45
+SKEW_DOMAIN_SPREAD := 0.55
 
 # GDS
 KIT_CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
