@@ -96,9 +96,10 @@ clock, and at ss it carries the on-chip variation of a 4 ns insertion on both si
 behind the commit gate) missed setup there by 0.26 ns at sign-off, with over 1.5 ns in hand
 on every path that their end registers launch. After the first functional ECO rounds the
 flow therefore gives each core_clk register whose input still misses setup a later clock
-(``flow/clock_skew.tcl``): a chain of ``clkbuf_2`` cells, about 0.19 ns each at ss, between
+(``flow/clock_skew.tcl``): a chain of ``clkbuf_4`` cells, about 0.19 ns each at ss, between
 its leaf net and its clock pin, shared by the neighbours on the same leaf that want as many
-steps, at most eight registers a chain. A register gets at most what it misses plus
+steps, at most four registers a chain, so that the clock pins' slew stays under sign-off's
+limit. A register gets at most what it misses plus
 0.1 ns and at most 0.6 ns, and only so much that every path it launches keeps 0.3 ns of
 setup, hold into it keeps the hold margin at ff, and its clock stays within 4.4 ns at ss
 and within 0.45 ns of its region's earliest sink and 0.55 ns of the domain's, inside the

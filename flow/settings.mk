@@ -196,13 +196,15 @@ ECO_SLEW_MARGIN := 20
 # targets of 4.5, 0.5 and 0.6 ns. With the latest sink's arrival as the bound instead, run 22's skew moved 155 of
 # 500 late registers, 349 were held by that bound, and sign-off's setup at ss missed by 0.080 ns on the retire
 # paths. SKEW_MAX := 0 leaves the clocks as the balance left them.
-SKEW_CELL := sky130_fd_sc_hd__clkbuf_2
+# Run 25's chains of clkbuf_2 cells, eight registers a chain, left 244 ps of slew on 120 clock pins at tt against
+# sign-off's 150 ps; a clkbuf_4 for at most four registers gave run 27 no pin over (sign-off's clocks check)
+SKEW_CELL := sky130_fd_sc_hd__clkbuf_4
 SKEW_STEP := 0.19
 SKEW_HOLD_SHARE := 0.45
 SKEW_TARGET := 0.1
 SKEW_KEEP := 0.3
 SKEW_MAX := 0.6
-SKEW_SINKS := 8
+SKEW_SINKS := 4
 SKEW_LATEST := 4.4
 SKEW_REGION_SPREAD := 0.45
 SKEW_DOMAIN_SPREAD := 0.55
