@@ -16,7 +16,7 @@ reads each one back with the tool that takes it; it fails if one does not load. 
 for hand-off are those of release 1.3, built in all layers and signed off by sign-off run 18,
 a ``make signoff`` from a clean checkout of commit 27e9342 (see Revision below), and the figures
 of these notes come from run 18 unless they name another run. The layout of the current tree is
-that of the mended RTL, which misses setup at ss and is not signed off (run 19): its views load,
+that of the mended RTL, which misses setup at ss and is not signed off (run 25): its views load,
 but they are not for hand-off.
 
 =============================================== ===================================================== ===========================

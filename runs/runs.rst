@@ -28,6 +28,12 @@ date       stage reached WNS (ns) TNS (ns) hold (ns) overflow DRC    cell area (
 2026-12-27 route, run 19 -3.902   -31.5    +0.055    11,169   n/a    n/a             mends
 2026-12-27 route, run 20 -0.261   -9.50    +0.038    4,030    n/a    n/a             mends
 2026-12-27 route, run 21 -0.261   -9.50    +0.038    4,030    n/a    n/a             mends
+2026-12-28 route, run 22 -0.080   -0.93    +0.027    3,898    n/a    n/a             skew
+2026-12-28 route, run 23 -0.073   -0.18    +0.024    3,898    n/a    n/a             skew
+2026-12-28 route, run 24 -0.135   -1.95    +0.035    3,898    n/a    n/a             skew
+2026-12-28 route, run 25 -0.073   -0.18    +0.024    3,898    0      n/a             skew
+2026-12-28 route, run 26 -0.121   -0.86    +0.033    3,898    n/a    n/a             skew
+2026-12-28 route, run 27 -0.076   -0.69    +0.035    3,898    n/a    n/a             skew
 ========== ============= ======== ======== ========= ======== ====== =============== ===============
 
 The global-route experiments that led to run 4 are tabled in the floorplan-closure record, and the clock-tree
@@ -55,6 +61,13 @@ Run 21 is a clean-checkout ``make signoff`` of commit b94c1c8, whose layout is r
 sign-off's checks, slack is open with run 20's figures and every other check read before the closing commit
 passed (the DRC deck, levels, goals, faults and record had not ended); of the flow's own checks, run beside it,
 the floorplan check failed on two spare clusters' spread, so the tree's flow went back to run 19's.
+Runs 22, 23, 24 and 26 are the flow's layouts of the mended RTL with the seeded placement, the spare cells fixed
+in their clusters and the skew step in four forms (commits 1d11f88 and 2fba160, and two patches on 2fba160),
+judged by sign-off's slack and electrical checks alone, which gave SIGNOFF OPEN on slack (electrical failed only
+on the pending row that it no longer needed); the skew record gives them. Run 25 is a clean-checkout
+``make signoff`` of run 23's flow (commit f389885), the same layout to the byte, which gave SIGNOFF FAIL on the
+clocks check (slew of the skew cells' clock pins) with slack open. Run 27 is the tree's flow (commit 959146b)
+from run 23's balanced routes, judged by sign-off's slack, electrical and clocks checks and the clock report.
 Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks. Clock tree
 slack is the flow's own on estimated wires (setup at ss, hold at ff). Routed runs give sign-off's worst
 setup and hold over every mode and corner, the global route's overflow and the markers of the kit's DRC deck.
