@@ -25,13 +25,15 @@ export CLOCK_LAYERS CLOCK_LAYERS_NDR CORE_CLOCK_MUX TRUNK_BUFFER TRUNK_INVERTER 
 export BALANCE_CELLS BALANCE_COARSE BALANCE_FINE BALANCE_ROUNDS BALANCE_ROUTED_ROUNDS CLOCK_SETUP_MARGIN HOLD_MARGIN
 export SKEW_CELL SKEW_STEP SKEW_HOLD_SHARE SKEW_TARGET SKEW_KEEP SKEW_MAX SKEW_SINKS SKEW_LATEST SKEW_REGION_SPREAD SKEW_DOMAIN_SPREAD
 export ROUTE_ADJUSTMENTS ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN SHIFT_HOLD_MARGIN DIODE_CELL ANTENNA_MARGIN ROUTE_ITERATIONS SRAM_NET_LAYERS DRIVE_BUFFER DECAP_CELLS FILL_CELLS RCX_RULES_SLOW RCX_RULES_TYPICAL RCX_RULES_FAST VIA_OHMS
+export FINAL_SETUP_MARGIN FINAL_HOLD_MARGIN FINAL_CLOCK_LATEST FINAL_REGION_SPREAD FINAL_DOMAIN_SPREAD FINAL_CLOCK_MARGIN \
+	FINAL_SKEW_CELL FINAL_SKEW_DELAY FINAL_SKEW_AIM FINAL_SKEW_KEEP
 
 FLOOR_SETTINGS := $(PLACE_UTILIZATION) $(MAX_ASPECT) $(FROZEN_CORE_WIDTH) $(FROZEN_CORE_HEIGHT) $(WEST_BAND) $(EAST_BAND) $(NORTH_STRIP) $(SOUTH_STRIP) \
 	$(CHANNEL) $(CENTRE_BAND) $(COLUMN_GAP) $(MACRO_HALO) $(CORE_MARGIN) $(TAP_CELL) $(TAP_DISTANCE) \
 	$(PIN_LAYER_WEST_EAST) $(PIN_LAYER_NORTH_SOUTH) $(MET5_WIDTH) $(MET5_PITCH) $(MET5_OFFSET) \
 	$(MET4_WIDTH) $(MET4_PITCH) $(MET4_OFFSET)
 
-.PHONY: all macro-views synth counts floorplan place cts global-route route gds picture routed-picture congestion-map clock-report check-clock-report-fails pin-order \
+.PHONY: all macro-views synth counts floorplan place cts global-route route final gds picture routed-picture congestion-map clock-report check-clock-report-fails pin-order \
 	ir-estimate check-floorplan \
 	check-floorplan-fails check-pins check-pins-fails check-route check-route-fails check-bench-fails early ci FORCE
 all: gds
@@ -220,9 +222,50 @@ $(ROUTED_DEF): $(GLOBAL_ROUTE)
 		|| { tail -30 $(ROUTE_DIR)/fill.log; exit 1; }
 	cat $(ROUTE_DIR)/global.json $(foreach corner,$(SHIFT_CORNERS),$(ROUTE_DIR)/shift_$(corner).json) $(ROUTE_DIR)/route.json
 
-# The final layout
-FINAL_DB := $(ROUTE_DIR)/4_3_fill.odb
-FINAL_DEF := $(ROUTED_DEF)
+# The final layout: the last ECO on parasitics extracted as sign-off extracts them (flow/route_final.tcl)
+# The parasitics of each corner come from flow/view_spef.tcl, in the open tool that the hand-off views use.
+FINAL_DIR := $(ROUTE_DIR)/final
+FINAL_DB := $(ROUTE_DIR)/4_4_final.odb
+FINAL_DEF := $(ROUTE_DIR)/4_4_final.def
+FINAL_SETTINGS := $(FINAL_SETUP_MARGIN) $(FINAL_HOLD_MARGIN) $(FINAL_CLOCK_LATEST) $(FINAL_REGION_SPREAD) $(FINAL_DOMAIN_SPREAD) \
+	$(FINAL_CLOCK_MARGIN) $(FINAL_SKEW_CELL) $(FINAL_SKEW_DELAY) $(FINAL_SKEW_AIM) $(FINAL_SKEW_KEEP) $(SKEW_HOLD_SHARE) $(ROUTE_ITERATIONS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+	$(CLOCK_LAYERS) $(SRAM_NET_LAYERS) $(DECAP_CELLS) $(FILL_CELLS) $(VIA_OHMS) $(DONT_USE_PLACE)
+final: $(FINAL_DEF)
+
+# FINAL_PARASITICS(def, slow spef, fast spef): both corners' parasitics of a routed DEF, side by side
+FINAL_PARASITICS = \
+	ROUTED_DEF=$(1) VIA_OHMS="$(VIA_OHMS)" RCX_CORNER=max RCX_CORNER_RULES=$(KIT_RCX_RULES).max.calibre SPEF_OUT=$(2) \
+		$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/view_spef.tcl > $(2).log 2>&1 & slow=$$!; \
+	ROUTED_DEF=$(1) VIA_OHMS="$(VIA_OHMS)" RCX_CORNER=min RCX_CORNER_RULES=$(KIT_RCX_RULES).min.calibre SPEF_OUT=$(3) \
+		$(OPENROAD) -no_splash -threads $(THREADS) -exit flow/view_spef.tcl > $(3).log 2>&1 & fast=$$!; \
+	wait $$slow || { tail -20 $(2).log; exit 1; }; wait $$fast || { tail -20 $(3).log; exit 1; }
+
+FINAL_ENV = STAGE_DIR=$(FINAL_DIR)
+
+$(FINAL_DIR)/inputs.sha: $(ROUTED_DEF) FORCE
+	@$(PYTHON) flow/stamp.py $@ $(ROUTED_DEF) $(ROUTE_DIR)/4_3_fill.odb $(FUNC_SDC) flow/route_final.tcl flow/clock_final.tcl flow/fill_rows.tcl \
+		flow/view_spef.tcl flow/supplies.tcl $(ECO_SCRIPT) $(SRAM_LEF) $(CELL_LEF) $(SRAM_LIB) \
+		--value "$(FINAL_SETTINGS)"
+
+$(FINAL_DEF): $(FINAL_DIR)/inputs.sha
+	mkdir -p $(FINAL_DIR)
+	$(call FINAL_PARASITICS,$(ROUTED_DEF),$(FINAL_DIR)/fill_slow.spef,$(FINAL_DIR)/fill_fast.spef)
+	$(FINAL_ENV) FINAL_STEP=clock FINAL_INPUT_DB=$(ROUTE_DIR)/4_3_fill.odb SPEF_SLOW=$(FINAL_DIR)/fill_slow.spef \
+		SPEF_FAST=$(FINAL_DIR)/fill_fast.spef $(PNR) $(PNR_LOG) $(FINAL_DIR)/clock.log flow/route_final.tcl > /dev/null \
+		|| { tail -30 $(FINAL_DIR)/clock.log; exit 1; }
+	rm -f $(FINAL_DIR)/fill_slow.spef $(FINAL_DIR)/fill_fast.spef
+	$(call FINAL_PARASITICS,$(ROUTE_DIR)/4_4_clock.def,$(FINAL_DIR)/clock_slow.spef,$(FINAL_DIR)/clock_fast.spef)
+	$(FINAL_ENV) FINAL_STEP=repair FINAL_INPUT_DB=$(ROUTE_DIR)/4_4_clock.odb SPEF_SLOW=$(FINAL_DIR)/clock_slow.spef \
+		SPEF_FAST=$(FINAL_DIR)/clock_fast.spef $(PNR) $(PNR_LOG) $(FINAL_DIR)/repair.log flow/route_final.tcl > /dev/null \
+		|| { tail -30 $(FINAL_DIR)/repair.log; exit 1; }
+	rm -f $(FINAL_DIR)/clock_slow.spef $(FINAL_DIR)/clock_fast.spef
+	$(call FINAL_PARASITICS,$(FINAL_DEF),$(FINAL_DIR)/final_slow.spef,$(FINAL_DIR)/final_fast.spef)
+	$(FINAL_ENV) FINAL_STEP=report FINAL_INPUT_DB=$(FINAL_DB) SPEF_SLOW=$(FINAL_DIR)/final_slow.spef \
+		SPEF_FAST=$(FINAL_DIR)/final_fast.spef $(PNR) $(PNR_LOG) $(FINAL_DIR)/report.log flow/route_final.tcl > /dev/null \
+		|| { tail -30 $(FINAL_DIR)/report.log; exit 1; }
+	rm -f $(FINAL_DIR)/final_slow.spef $(FINAL_DIR)/final_fast.spef
+	grep -h "^final" $(FINAL_DIR)/clock.log $(FINAL_DIR)/repair.log $(FINAL_DIR)/report.log
+	cat $(FINAL_DIR)/clock.json $(FINAL_DIR)/repair.json $(FINAL_DIR)/final.json
 
 # GDS: the final DEF streamed with the layouts of the kit's cells and the SRAM
 GDS_DIR := $(BUILD)/gds
@@ -254,9 +297,13 @@ $(FINAL_NETLIST): $(FINAL_DEF) flow/write_netlist.tcl
 # Clock report of the routed design at every corner and mode, for hand-off
 CLOCK_REPORT_ARGS = --func-sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --corner slow=$(SLOW_LIB) \
 	--corner typical=$(TYPICAL_LIB) --corner fast=$(FAST_LIB)
+# The parasitics are the hand-off's, extracted as sign-off extracts them (flow/view_spef.tcl)
 clock-report: $(FINAL_DEF) scripts/clock_report.py scripts/clock_report.tcl
+	$(MAKE) --no-print-directory $(HANDOFF_SPEF)
 	$(PYTHON) scripts/clock_report.py --tool "$(PNR) $(PNR_LOG)" --database $(FINAL_DB) \
-		--work $(ROUTE_DIR)/clock_report $(CLOCK_REPORT_ARGS) --out runs/clock_report.txt
+		--work $(ROUTE_DIR)/clock_report $(CLOCK_REPORT_ARGS) --spef slow=$(call SPEF_OF,$(SLOW_CORNER)) \
+		--spef typical=$(call SPEF_OF,$(TYPICAL_CORNER)) --spef fast=$(call SPEF_OF,$(FAST_CORNER)) \
+		--out runs/clock_report.txt
 
 # Spare gates within reach of each group of registers in SPARE_GROUPS on the final layout, against the groups'
 # minimums; it fails and names the groups that miss theirs. SPARE_REACH_RUN names the run in the report.
@@ -445,8 +492,8 @@ check-pins-fails: $(PLACE_DIR)/2_place.def
 	grep "east edge: pin 7 is" $(BUILD)/check_pins_fails.txt
 
 # The routed design against the flow's bars, with the misses that signoff/pending lists excused
-CHECK_ROUTE = $(PYTHON) scripts/check_route.py --checks $(ROUTE_DIR)/route_checks.json --timing $(ROUTE_DIR)/route.json \
-	--global-route $(ROUTE_DIR)/global.json --drc $(ROUTE_DIR)/route_drc.rpt --pending signoff/pending
+CHECK_ROUTE = $(PYTHON) scripts/check_route.py --checks $(ROUTE_DIR)/route_checks.json --timing $(FINAL_DIR)/final.json \
+	--global-route $(ROUTE_DIR)/global.json --drc $(FINAL_DIR)/route_drc.rpt --pending signoff/pending
 check-route: $(FINAL_DEF) flow/route_checks.tcl scripts/check_route.py
 	DATABASE=$(FINAL_DB) OUT=$(ROUTE_DIR)/route_checks.json $(PNR) $(PNR_LOG) $(ROUTE_DIR)/checks.log \
 		flow/route_checks.tcl > /dev/null || { tail -20 $(ROUTE_DIR)/checks.log; exit 1; }

@@ -209,6 +209,24 @@ SKEW_LATEST := 4.4
 SKEW_REGION_SPREAD := 0.45
 SKEW_DOMAIN_SPREAD := 0.55
 
+# Last ECO on parasitics extracted as sign-off extracts them (flow/route_final.tcl): the setup slack aimed for at
+# ss, and the hold slack below which an end is padded at ff. The place-and-route tool's timer read run 25's worst
+# setup end at ss 0.065 ns worse than sign-off on sign-off's own parasitics, so the aim is a little above zero.
+FINAL_SETUP_MARGIN := 0.03
+FINAL_HOLD_MARGIN := 0.02
+# The clock targets of the clock report (core_clk insertion at most 4.5 ns, skew 0.5 ns in a region and 0.6 ns
+# across the domain), FINAL_CLOCK_MARGIN inside them, bound each sink's latest arrival at ss in the last ECO
+# (flow/clock_final.tcl). A register that misses FINAL_SKEW_AIM ns of setup gets one FINAL_SKEW_CELL into its
+# clock pin alone, taken as FINAL_SKEW_DELAY ns at ss, if its launched paths keep FINAL_SKEW_KEEP ns.
+FINAL_CLOCK_LATEST := 4.5
+FINAL_REGION_SPREAD := 0.5
+FINAL_DOMAIN_SPREAD := 0.6
+FINAL_CLOCK_MARGIN := 0.02
+FINAL_SKEW_CELL := sky130_fd_sc_hd__clkbuf_2
+FINAL_SKEW_DELAY := 0.24
+FINAL_SKEW_AIM := 0.03
+FINAL_SKEW_KEEP := 0.05
+
 # GDS
 KIT_CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 KIT_SRAM_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds

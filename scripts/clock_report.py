@@ -36,6 +36,8 @@ parser.add_argument("--shift-sdc", required=True)
 parser.add_argument("--corner", action="append", required=True, help="NAME=LIBERTY, slowest first")
 parser.add_argument("--out", required=True)
 parser.add_argument("--figures", help="read the sessions' figures from this folder instead of running them")
+parser.add_argument("--spef", action="append", default=[], help="NAME=SPEF: the parasitics of a corner, read in "
+                    "place of the place-and-route tool's own extraction")
 args = parser.parse_args()
 
 work = pathlib.Path(args.work)
@@ -44,8 +46,14 @@ corners = [item.split("=", 1) for item in args.corner]
 modes = {"func": args.func_sdc, "shift": args.shift_sdc}
 source = pathlib.Path(args.figures) if args.figures else work
 
-# The first session of each corner extracts the routed wires with that corner's rules and the other reads them, so
-# an extraction of an earlier layout goes
+# A corner's parasitics are read from --spef where given. Otherwise the first session of each corner extracts the
+# routed wires with that corner's rules and the other reads them, so an extraction of an earlier layout goes.
+spefs = dict(item.split("=", 1) for item in args.spef)
+for corner, path in spefs.items():
+    if corner not in dict(corners):
+        sys.exit(f"clock report: --spef names the corner {corner}, which no --corner gives")
+    if not args.figures and not pathlib.Path(path).is_file():
+        sys.exit(f"clock report: the parasitics {path} of {corner} are missing")
 if not args.figures:
     for old in work.glob("routed*.spef"):
         old.unlink()
@@ -54,7 +62,7 @@ results = {}
 for mode, sdc in modes.items():
     for corner, liberty in corners:
         out = source / f"{mode}_{corner}.json"
-        spef = work / f"routed_{corner}.spef"
+        spef = pathlib.Path(spefs[corner]) if corner in spefs else work / f"routed_{corner}.spef"
         if not args.figures:
             environment = dict(os.environ, MODE=mode, CORNER=corner, LIBERTY=liberty, SDC=sdc,
                                DATABASE=args.database, SPEF=str(spef), OUT=str(out))

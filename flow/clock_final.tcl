@@ -1,0 +1,234 @@
+# Useful skew held to the clock targets, on parasitics extracted as sign-off extracts them
+#
+# Sourced by flow/route_final.tcl, with the routed layout timed at ss and ff in the functional mode. The clock
+# targets bound every core_clk sink's latest arrival at ss: FINAL_CLOCK_LATEST ns in all, FINAL_REGION_SPREAD ns
+# after the earliest sink of its region and FINAL_DOMAIN_SPREAD ns after the earliest sink of core_clk, each
+# FINAL_CLOCK_MARGIN inside the target. The sinks and regions are those of the clock report: every register,
+# leaf gate's register and SRAM behind a regional gate, and the rest of core_clk for the ungated branch.
+#
+# proc final_trim_chains: a chain of the ECO rounds' skew cells (clock_skew_*) whose registers come later than
+#   their bounds is taken out, and its registers go back to the net that fed it. The chains' clkbuf_4 cells take
+#   0.27 ns and more each, and they were sized on the place-and-route tool's own extraction.
+# proc final_skew_cells: each register whose data input misses FINAL_SKEW_AIM ns of setup at ss, and is not
+#   behind a chain, gets one FINAL_SKEW_CELL of its own (about 0.2 ns at ss into one clock pin), where its bound
+#   allows FINAL_SKEW_DELAY ns more, its launched paths keep FINAL_SKEW_KEEP ns after it, and its hold at ff keeps
+#   FINAL_HOLD_MARGIN ns with SKEW_HOLD_SHARE of the delay.
+# proc final_trim_cells: a cell of final_skew_cells whose register comes later than its bound once the cell is
+#   routed and timed is taken out.
+
+proc final_pin {inst pin} {
+    get_pins -quiet "[string map {\\ {}} [$inst getName]]/$pin"
+}
+
+proc final_number {value} {
+    expr {$value in {INF -INF {}} ? 1e9 : $value}
+}
+
+proc final_term_arrival {term} {
+    final_number [get_property [final_pin [$term getInst] [[$term getMTerm] getName]] arrival_max_rise]
+}
+
+proc final_sinks {net} {
+    set sinks {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__diode_\d+$} $master]} continue
+        if {[regexp {__(s?dlclkp|clkbuf|buf|clkinvlp|clkinv|inv|clkdlybuf\w*|dlygate\w*)_\d+$} $master] \
+                && [[$term getMTerm] getName] in {CLK A}} {
+            foreach output {GCLK X Y} {
+                set next [$inst findITerm $output]
+                if {$next ne "NULL" && [$next getNet] ne "NULL"} { lappend sinks {*}[final_sinks [$next getNet]] }
+            }
+        } else {
+            lappend sinks $term
+        }
+    }
+    return $sinks
+}
+
+# Regions, arrivals and the earliest sinks; sets ::final_region (inst -> region) and ::final_earliest
+proc final_clock_figures {} {
+    set block [ord::get_db_block]
+    set core_net NULL
+    foreach term [[[$block findBTerm core_clk] getNet] getITerms] {
+        if {[string match *mux2* [[[$term getInst] getMaster] getName]] && [[$term getMTerm] getName] eq "A0"} {
+            set core_net [[[$term getInst] findITerm X] getNet]
+        }
+    }
+    if {$core_net eq "NULL"} { error "final clock: core_clk reaches no clock mux" }
+    set ::final_region [dict create]
+    foreach region {ingress commit packer} {
+        set gate [$block findInst u_gate_$region/u_cell]
+        if {$gate eq "NULL"} { error "final clock: no regional gate u_gate_$region" }
+        foreach term [final_sinks [[$gate findITerm GCLK] getNet]] { dict set ::final_region [$term getInst] $region }
+    }
+    set ::final_earliest [dict create domain 1e9]
+    set ::final_core_sinks [final_sinks $core_net]
+    foreach term $::final_core_sinks {
+        set inst [$term getInst]
+        if {![dict exists $::final_region $inst]} { dict set ::final_region $inst ungated }
+        set region [dict get $::final_region $inst]
+        set arrival [final_term_arrival $term]
+        if {$arrival > 1e8} continue
+        foreach key [list domain $region] {
+            dict set ::final_earliest $key [expr {[dict exists $::final_earliest $key] \
+                ? min([dict get $::final_earliest $key], $arrival) : $arrival}]
+        }
+    }
+}
+
+proc final_bound {inst} {
+    set margin $::env(FINAL_CLOCK_MARGIN)
+    set region [dict get $::final_region $inst]
+    expr {min($::env(FINAL_CLOCK_LATEST), [dict get $::final_earliest $region] + $::env(FINAL_REGION_SPREAD),
+        [dict get $::final_earliest domain] + $::env(FINAL_DOMAIN_SPREAD)) - $margin}
+}
+
+# Takes out the cells of a chain, end cell first, and joins the loads of the end cell to the net ahead of the chain
+proc final_remove_chain {cells} {
+    set block [ord::get_db_block]
+    set sink_net [[[lindex $cells 0] findITerm X] getNet]
+    set feed_net [[[lindex $cells end] findITerm A] getNet]
+    set held [$feed_net isDoNotTouch]
+    $feed_net setDoNotTouch 0
+    foreach term [$sink_net getITerms] {
+        if {![$term isInputSignal]} continue
+        $term disconnect
+        $term connect $feed_net
+    }
+    foreach cell $cells {
+        set net [[$cell findITerm X] getNet]
+        odb::dbInst_destroy $cell
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+    }
+    if {[$feed_net getWire] ne "NULL"} { odb::dbWire_destroy [$feed_net getWire] }
+    $feed_net setDoNotTouch $held
+}
+
+# The chain behind a register's clock pin, end cell first, of cells whose names match pattern
+proc final_chain {inst pattern} {
+    set cells {}
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match $pattern [[$driver getInst] getName]]} break
+        lappend cells [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $cells
+}
+
+proc final_trim_chains {pattern} {
+    set removed {}
+    set seen [dict create]
+    set chains 0
+    set cells 0
+    foreach term $::final_core_sinks {
+        set inst [$term getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set chain [final_chain $inst $pattern]
+        if {![llength $chain]} continue
+        set end [[lindex $chain 0] getName]
+        if {[dict exists $seen $end]} continue
+        dict set seen $end 1
+        set over 0
+        set members {}
+        foreach load [[[[lindex $chain 0] findITerm X] getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            lappend members [$load getInst]
+            if {[final_term_arrival $load] > [final_bound [$load getInst]]} { set over 1 }
+        }
+        if {!$over} continue
+        # The arrival and setup slack that each register will have on the net ahead of the chain
+        set saved [expr {[final_term_arrival [[lindex $chain 0] findITerm X]] \
+            - [final_term_arrival [[lindex $chain end] findITerm A]]}]
+        foreach member $members {
+            set data [final_pin $member D]
+            set slack [expr {$data eq "" ? 1e9 : [final_number [get_property $data slack_max]] - $saved}]
+            lappend removed [list $member [expr {[final_term_arrival [$member findITerm CLK]] - $saved}] $slack]
+        }
+        final_remove_chain $chain
+        incr chains
+        incr cells [llength $chain]
+    }
+    puts [format "final clock: %d chains of %d %s cells over their bounds taken out, %d registers back on the nets ahead" \
+        $chains $cells $pattern [llength $removed]]
+    return $removed
+}
+
+proc final_skew_cells {released} {
+    set block [ord::get_db_block]
+    set cell [get_lib_cells */$::env(FINAL_SKEW_CELL)]
+    set delay $::env(FINAL_SKEW_DELAY)
+    set share $::env(SKEW_HOLD_SHARE)
+    set expected [dict create]
+    foreach item $released {
+        lassign $item inst arrival slack
+        dict set expected $inst [list $arrival $slack]
+    }
+    set late 0
+    set given 0
+    set bounded {clock 0 out 0 hold 0 chain 0}
+    set index 0
+    foreach term $::final_core_sinks {
+        set inst [$term getInst]
+        if {[[$inst getMaster] isBlock] || [[$term getMTerm] getName] ne "CLK"} continue
+        set data [final_pin $inst D]
+        if {$data eq ""} continue
+        if {[dict exists $expected $inst]} {
+            lassign [dict get $expected $inst] arrival slack
+        } else {
+            set arrival [final_term_arrival $term]
+            set slack [final_number [get_property $data slack_max]]
+        }
+        if {$slack >= $::env(FINAL_SKEW_AIM)} continue
+        incr late
+        if {[llength [final_chain $inst clock_*skew*]] || [llength [final_chain $inst clock_final_*]]} {
+            dict incr bounded chain
+            continue
+        }
+        if {$arrival + $delay > [final_bound $inst]} { dict incr bounded clock; continue }
+        set q_pin [final_pin $inst Q]
+        set out [expr {$q_pin eq "" ? 1e9 : [final_number [get_property $q_pin slack_max]]}]
+        if {$out - $delay < $::env(FINAL_SKEW_KEEP)} { dict incr bounded out; continue }
+        set hold 1e9
+        foreach pin {D SCD SCE DE} {
+            set input [final_pin $inst $pin]
+            if {$input ne ""} { set hold [expr {min($hold, [final_number [get_property $input slack_min]])}] }
+        }
+        if {$hold - $share * $delay < $::env(FINAL_HOLD_MARGIN)} { dict incr bounded hold; continue }
+        set net [[$inst findITerm CLK] getNet]
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        lassign [$inst getLocation] x y
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        while {[$block findInst clock_final_$index] ne "NULL"} { incr index }
+        insert_buffer -buffer_cell $cell -load_pins [final_pin $inst CLK] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clock_final_$index -net_name clock_final_${index}_net
+        $net setDoNotTouch $held
+        incr index
+        incr given
+    }
+    puts [format "final clock: %d registers miss %.3f ns of setup; %d get a %s; left by their bounds: clock %d, out %d, hold %d, behind a chain %d" \
+        $late $::env(FINAL_SKEW_AIM) $given $::env(FINAL_SKEW_CELL) [dict get $bounded clock] [dict get $bounded out] \
+        [dict get $bounded hold] [dict get $bounded chain]]
+    return $given
+}
+
+proc final_report_clock {label} {
+    set worst -1e9
+    set latest [dict create]
+    foreach term $::final_core_sinks {
+        set inst [$term getInst]
+        set arrival [final_term_arrival $term]
+        set region [dict get $::final_region $inst]
+        if {![dict exists $latest $region] || $arrival > [dict get $latest $region]} { dict set latest $region $arrival }
+        set worst [expr {max($worst, $arrival - [final_bound $inst])}]
+    }
+    puts [format "final clock %s: earliest %s; latest %s; worst sink %.3f ns past its bound" $label \
+        [join [lmap {key value} $::final_earliest { format "%s %.3f" $key $value }] {, }] \
+        [join [lmap {key value} $latest { format "%s %.3f" $key $value }] {, }] $worst]
+}
