@@ -106,6 +106,23 @@ and within 0.45 ns of its region's earliest sink and 0.55 ns of the domain's, in
 clock report's targets. The same rounds then run again, and mend the hold that the later
 clocks took.
 
+The place-and-route tool's own extraction reads the retire paths later than the extraction
+that sign-off runs, and the chains' cells took 0.27 ns on average and up to 0.39 ns, so on
+the parasitics that sign-off's rules give, the commit region's latest sink came 0.18 ns past
+the region's skew target (run 27). A last ECO stage (``flow/route_final.tcl`` with
+``flow/clock_final.tcl``) therefore times the filled layout on parasitics extracted as
+sign-off extracts them, in the functional mode as sign-off holds it. Every core_clk sink is
+bounded by the clock report's targets, 0.02 ns inside: at most 4.5 ns at ss, 0.5 ns after
+its region's earliest sink and 0.6 ns after the domain's. A chain whose registers pass their
+bounds is taken out, and each register that then misses 0.03 ns of setup, or missed it
+before, gets one ``clkbuf_2`` of its own into its clock pin (taken as 0.24 ns) where its bound,
+the paths it launches and its hold allow. After routing and a new extraction, a cell that
+still puts its register past the bound is taken out, setup is repaired by sizing alone (new
+nets would be timed on estimates of the crowded global routes) and hold by padding, and the
+rows are filled again. In the commit region the binding target is the region's skew: its
+earliest sink is an SRAM clock pin at 3.93 ns, so no sink there may come after about 4.41 ns.
+The clock report reads the same parasitics (the hand-off's).
+
 rx_clk is built the same way, with its mux in the west band as the tap, halfway up the
 column of port fronts. hclk keeps a tree from the tree builder, since its 702 registers
 sit together at the north edge. The two reset synchronizers and the ``scan_mode`` net

@@ -34,6 +34,7 @@ date       stage reached WNS (ns) TNS (ns) hold (ns) overflow DRC    cell area (
 2026-12-28 route, run 25 -0.073   -0.18    +0.024    3,898    0      n/a             skew
 2026-12-28 route, run 26 -0.121   -0.86    +0.033    3,898    n/a    n/a             skew
 2026-12-28 route, run 27 -0.076   -0.69    +0.035    3,898    n/a    n/a             skew
+2026-12-28 route, run 31 -0.124   -3.16    +0.036    3,898    0      n/a             final-eco
 ========== ============= ======== ======== ========= ======== ====== =============== ===============
 
 The global-route experiments that led to run 4 are tabled in the floorplan-closure record, and the clock-tree
@@ -68,6 +69,10 @@ on the pending row that it no longer needed); the skew record gives them. Run 25
 ``make signoff`` of run 23's flow (commit f389885), the same layout to the byte, which gave SIGNOFF FAIL on the
 clocks check (slew of the skew cells' clock pins) with slack open. Run 27 is the tree's flow (commit 959146b)
 from run 23's balanced routes, judged by sign-off's slack, electrical and clocks checks and the clock report.
+Run 31 is ``make gds`` and ``make signoff SIGNOFF_ARGS=--record`` of commit d451638, which adds the last ECO
+stage on sign-off's parasitics, with its earlier stages copied from run 25's clean build; it gave SIGNOFF OPEN
+with slack alone open, and the clock report met every target. Runs 28 to 30 and 32, trials of the skew bounds
+and of the last stage judged by the flow's timing alone, are in the last-ECO record.
 Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks. Clock tree
 slack is the flow's own on estimated wires (setup at ss, hold at ff). Routed runs give sign-off's worst
 setup and hold over every mode and corner, the global route's overflow and the markers of the kit's DRC deck.

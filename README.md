@@ -12,17 +12,18 @@ sequence whose records had come but whose firing never did waited without bound 
 firing paused, a core reset held a write for a cycle with no update on its way, and
 `hresetn` cleared the configuration registers while the core could be copying them. The
 mended RTL passes its bench, proofs and models, but its layout is not closed, so it is not
-signed off: sign-off's setup at ss misses by 0.073 ns on seven endpoints of the commit
-scheduler's retire paths (run 25). The tables below say what is met and what is open.
+signed off: sign-off's setup at ss misses by 0.124 ns on 55 endpoints of the commit
+scheduler's retire paths, and every other sign-off check and the clock report's targets are
+met (run 31, SIGNOFF OPEN). The tables below say what is met and what is open.
 
-![routed layout of the mended RTL (run 25), not signed off](runs/2026-12-28-skew-routed.png)
+![routed layout of the mended RTL (run 31), not signed off](runs/2026-12-28-final-eco-routed.png)
 
 ## Targets and results
 
-The column "mended RTL" is of the mended RTL's layout from run 25, `make signoff
-SIGNOFF_ARGS=--record` in a clean checkout of commit f389885, with the flow of commit 2fba160
-(`runs/2026-12-28-skew.rst`); the tree's flow differs from it in the skew cells alone (see
-Status). The column "run 18" is release 1.3 before the mends, from a `make signoff` of a clean
+The column "mended RTL" is of the mended RTL's layout from run 31, `make gds` and `make signoff
+SIGNOFF_ARGS=--record` of commit d451638, whose earlier stages were copied from run 25's clean build
+(`runs/2026-12-28-final-eco.rst`); rows that run 31 did not change give run 25's figures (commit f389885).
+The column "run 18" is release 1.3 before the mends, from a `make signoff` of a clean
 checkout of commit 27e9342 (`runs/2026-12-27-all-layers.rst`). Those marked "estimate" rest on
 the SRAMs' typical-only model.
 
@@ -41,15 +42,15 @@ the SRAMs' typical-only model.
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
 | die area, aspect | at most 6,815,612 um2 (the freeze outline) and under 7 mm2, at most 1.3 | 6,815,612 um2 (2,640.40 x 2,581.28 um), 1.02 | the same | floorplan check; sign-off `placement`, `goals` in run 18 |
 | starting utilization outside macros and halos | 55% | 55.1%, 67.9% placed | 55.1% | floorplan check |
-| global route overflow | 0 before detailed routing | 3,898 (usage 55.2%) (open) | 1,968 (open) | global route |
+| global route overflow | 0 before detailed routing | 3,898 (usage 55.2%) (open), run 31 | 1,968 (open) | global route |
 | router violations, DRC deck | 0 | 0; the DRC deck clean | 0; clean | router; sign-off `drc`, `routing` |
-| setup, func, ss / ff | at least 0 | -0.073 ns (open) / +2.885 ns | +0.075 ns / +2.995 ns | sign-off `slack` |
-| hold, func, ss / ff | at least 0 | +0.424 ns / +0.126 ns | +0.454 ns / +0.113 ns | the same |
-| hold, shift, tt / ff | at least 0 | +0.138 ns / +0.024 ns | +0.154 ns / +0.044 ns | the same |
-| sign-off slack and electrical checks | pass | slack open: setup at ss -0.073 ns, 7 of 46,052 endpoints (0.179 ns in all), all from `retire_slot_q` in the commit scheduler; output setup +0.363 ns; electrical passes | pass | sign-off `slack`, `electrical` |
-| clock-pin slew | at most 150 ps at tt | fails: 243.8 ps on 120 pins, the loads of the skew step's `clkbuf_2` chains of eight; with `clkbuf_4` for at most four (the tree's flow, run 27) no pin over | pass | sign-off `clocks` |
+| setup, func, ss / ff | at least 0 | -0.124 ns (open) / +2.898 ns | +0.075 ns / +2.995 ns | sign-off `slack` |
+| hold, func, ss / ff | at least 0 | +0.433 ns / +0.150 ns | +0.454 ns / +0.113 ns | the same |
+| hold, shift, tt / ff | at least 0 | +0.147 ns / +0.036 ns | +0.154 ns / +0.044 ns | the same |
+| sign-off slack and electrical checks | pass | slack open: setup at ss -0.124 ns, 55 of 46,052 endpoints (3.162 ns in all), all from `retire_slot_q[0]` to `[3]` in the commit scheduler; electrical passes | pass | sign-off `slack`, `electrical` |
+| clock-pin slew | at most 150 ps at tt | pass (run 31; run 25's `clkbuf_2` chains of eight had failed at 243.8 ps) | pass | sign-off `clocks` |
 | crossings | every crossing listed and of its scheme | pass, 10 of 10 | pass | sign-off `crossings` |
-| core_clk insertion at ss | at most 4.5 ns | 3.946 to 4.657 ns, domain skew 0.711 ns (open): the commit region's latest sink over 4.5 ns, and its skew (0.672 ns) and the domain's over their targets; rx_clk 3.407 ns, skew 0.262 ns. Run 27: 3.948 to 4.589 ns, domain skew 0.641 ns (open) | 4.047 to 4.344 ns | clock report |
+| core_clk insertion at ss | at most 4.5 ns | 3.916 to 4.423 ns; skew 0.459 ns in the commit region, at most 0.493 ns in a region, 0.507 ns across the domain; rx_clk 3.361 ns, skew 0.297 ns; every target met at every corner in both modes (run 31, on the hand-off's parasitics) | 4.047 to 4.344 ns | clock report |
 | equivalence of the routed netlist | proved | proved in two steps | proved | `make equiv`; sign-off `equiv`, `rtl` |
 | scan shift through every chain | each chain at its stitched length | 24 of 24 chains, 22,702 flip-flops (the failing copies were not run on this layout) | not run | `make scan-shift`, `make check-scan-shift-fails` |
 | hand-off views | each load | every view of `make views` loads | the same | `make views` |
@@ -57,7 +58,7 @@ the SRAMs' typical-only model.
 | spare cells on the grid | a general cluster within 230 um of every cell | 70 clusters of 16 cells, every cell within 170 um of one, and 46 group clusters (1,856 cells) | 70, within 169 um, and 49 group clusters (1,904 cells) | floorplan check |
 | decap cells | in every gap that takes one | 49,953 cells | 52,888 cells | route's fill step |
 
-Power, IR drop, antenna and LVS pass in run 25 (225.7 mW, both estimates), as in run 18
+Power, IR drop, antenna and LVS pass in run 31 (226.0 mW and 1.54%, both estimates), as in run 18
 (223.9 mW and 1.50%).
 
 ## Status
@@ -80,39 +81,41 @@ configuration crossing proof (`make check-proofs-fail`). The reference model and
 message model follow the new timeout rule, and the interface, the plan, the models document and
 the design review state the mended rules (`runs/2026-12-27-mends.rst`).
 
-The layout is open: setup at ss by 0.073 ns, and the skew step breaks the clock report's targets. The flow now starts the first global placement from the
+The layout is open: setup at ss by 0.124 ns. The flow starts the first global placement from the
 register places of release 1.3's first placement (`make place-seed`), so the units keep release
-1.3's arrangement: synthesis renumbers the gates of every module on any change of the RTL, and
-without the seed the global placer put the squeeze, the lanes and the packer at different ends of
-the die from one netlist to the next (6,256 to 17,871 tracks over capacity at the global route,
-the mends record). The spare cells are fixed in their clusters from their first legalisation on.
-After the functional repair rounds on the routed layout, a core_clk register whose input still
-misses setup gets a later clock through `clkbuf_4` cells on its leaf net, within the clock
-report's targets, and the rounds run again (useful skew; the plan, section Clock tree).
+1.3's arrangement (the mends record). The spare cells are fixed in their clusters from their first
+legalisation on. After the functional repair rounds on the routed layout, a core_clk register whose
+input still misses setup gets a later clock through `clkbuf_4` cells on its leaf net, and the rounds
+run again (useful skew; the plan, section Clock tree).
 
-Run 25, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit f389885, made the same
-layout to the byte as run 23, the flow of commit 2fba160, whose skew chains were `clkbuf_2` cells
-for up to eight registers. Sign-off gave SIGNOFF FAIL:
+A last ECO stage (`flow/route_final.tcl`, `flow/clock_final.tcl`) then times the filled layout on
+parasitics extracted as sign-off extracts them, since the place-and-route tool's own extraction reads
+the retire paths later and the skew step's chains had put the commit region's latest sink 0.18 ns past
+its skew target on those parasitics. It takes out the chains whose registers pass the clock report's
+targets (0.02 ns inside), gives late registers one `clkbuf_2` each within them, repairs setup by sizing
+and hold by padding, and fills the rows again. The clock report reads the same parasitics.
 
-- slack (open, in `signoff/pending`): setup at ss misses by 0.073 ns on 7 of 46,052 endpoints
-  (0.179 ns in all), from `retire_slot_q` to the row counts. These paths launch on the ungated
-  branch and capture behind the commit gate, which part at the core clock's mux, so the 5% derate
-  of the 4 ns insertion counts on both sides (about 0.4 ns).
-- clocks (failed, not listed): 120 clock pins, the loads of the skew chains of eight, have 243.8 ps
-  of slew at tt against 150 ps.
+Run 31, `make gds` and `make signoff SIGNOFF_ARGS=--record` of commit d451638 (earlier stages copied
+from run 25's clean build; the route stage ran again and made run 27's layout to the byte), gave
+SIGNOFF OPEN: slack alone is open, setup at ss -0.124 ns on 55 of 46,052 endpoints, every one from
+`retire_slot_q[0]` to `[3]` to the row counts. These paths launch on the ungated branch and capture
+behind the commit gate, which part at the core clock's mux, so the 5% derate of the 4 ns insertion
+counts on both sides (about 0.4 ns), and with the commit region's skew held to 0.5 ns its ends can take
+no clock later than about 4.41 ns. Every other sign-off check passed (27, among them DRC, LVS, antenna,
+clocks, electrical, power, IR drop, gate-level simulation, mutants, equivalence and crossings); the lock
+check read N/A in that checkout, which had no lock beside it. The project's checks in the same run
+passed: the clock report (every target), floorplan, pins, route (with the pending rows), spare reach,
+equivalence, the scan shift through 24 chains and the views (`runs/2026-12-28-signoff-final-eco.txt`).
+Run 27's layout without the last stage had read -0.076 ns but missed eight clock targets.
 
-Every other sign-off check passed: DRC, LVS, antenna, routing, power (225.7 mW, an estimate), IR drop, gate-level simulation, mutants, equivalence, crossings, electrical and the rest. Of the project's own checks that `make signoff` runs after it, the clock report failed (six targets at ss, see the table) and the others passed, so the run ended `make signoff: failed`.
+Tried and not kept (the last-ECO record): trimming the skew step's chains against its own bounds (runs
+28 and 29, worse), buffering in the last stage (run 30, taken back), and earlier clocks for launch
+registers through a cell from the net ahead of their leaf (run 32, worse). Next: earlier clocks for the
+four `retire_slot_q` registers alone, which the ungated branch's spread would allow down to about
+3.85 ns against about 4.08 ns now.
 
-The tree's flow takes `clkbuf_4` cells for at most four registers a chain. Its layout (run 27, the
-flow of 2fba160 with that change, judged by sign-off's slack, electrical and clocks checks alone)
-passes sign-off's clocks check (16 of 16) and electrical, and reads setup at ss -0.076 ns (19 endpoints, 0.691 ns in all); the clock report still misses eight targets at ss (the commit region's latest sink at 4.589 ns, domain skew 0.641 ns), since the skew step reckons 0.19 ns a cell and the cells took 0.27 ns on average and up to 0.39 ns. No `make signoff` of the tree's flow was run.
-
-The flow's global route overflows by 3,898 and the flow's own timing reads setup 0.245 ns short at
-ss, since its extraction reads the retire paths about 0.3 ns later than sign-off's; both are
-listed in `signoff/pending` and excused by the route check. The skew record
-(`runs/2026-12-28-skew.rst`) gives runs 22 to 27 and what did not help: a skew aim of 0.3 ns
-with the retire slot's registers moved to an earlier leaf (run 24, -0.135 ns), and a second skew
-pass (run 26, -0.121 ns).
+The flow's global route overflows by 3,898 and the flow's own timing after the last stage reads setup
+0.124 ns short at ss; both are listed in `signoff/pending` and excused by the route check.
 
 The scan shift simulation through all 24 chains is now one of the project's checks and runs in
 `make signoff` and `make ci`. The reset crossing waiver of the core's flush and reset state
@@ -179,11 +182,14 @@ SIGNOFF_ARGS=--record` to the end (run 18) in 89 minutes and gave SIGNOFF PASS
 (`runs/2026-12-27-signoff-1.3.txt`). Run 25 is `make gds` and then `make signoff
 SIGNOFF_ARGS=--record` in a clean checkout of the mended RTL's flow (commits 2fba160 and f389885,
 which changes `signoff/pending` alone), which took about 2 hours 40 minutes with other runs beside it (`runs/2026-12-28-signoff-mends.txt`; see
-Status). The tree's flow differs from run 25's in the skew cells (`SKEW_CELL`, `SKEW_SINKS`), and
-its layout, run 27, was judged by three sign-off checks alone. `.ci/run` was not run on this tree
-here; it runs the flow of the tree, and the checks that it runs passed in run 25 (`make ci` runs
-the same own checks as `make signoff`, and the sign-off groups lock, design, bench, coverage and
-mutants).
+Status). Run 31 is `make gds` and `make signoff SIGNOFF_ARGS=--record` of commit d451638, the tree's
+flow, in a checkout whose stages up to the clock tree were copied from run 25's build (the route
+stage and the last ECO stage ran again); the route stage took about 25 minutes, the last ECO stage
+about 35 and sign-off's DRC alone about 90 (`runs/2026-12-28-signoff-final-eco.txt`). Its lock
+check read N/A there; `signoff run signoff/pastel_ppf.toml --only lock` in this repository passes.
+`.ci/run` was not run on this tree here; the last CI of the previous tree stopped on a full disk
+while writing the hand-off GDS, after every earlier step had passed (`make ci` runs the same own
+checks as `make signoff`, and the sign-off groups lock, design, bench, coverage and mutants).
 
 The recipe of `make signoff` ends with a line that says how the run ended, and with a
 status to match:
