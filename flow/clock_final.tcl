@@ -232,3 +232,100 @@ proc final_report_clock {label} {
         [join [lmap {key value} $::final_earliest { format "%s %.3f" $key $value }] {, }] \
         [join [lmap {key value} $latest { format "%s %.3f" $key $value }] {, }] $worst]
 }
+
+# proc final_early_launch: a register that launches paths that miss FINAL_SKEW_AIM ns of setup, on a leaf net of
+#   the tree, gets its clock earlier: its clock pin leaves the leaf net for a FINAL_SKEW_CELL of its own that the
+#   net ahead of the leaf cell drives, which saves the leaf cell's delay less that of the new cell. It must stay
+#   within the spreads below the latest sinks of its region and of the domain (FINAL_CLOCK_MARGIN inside), taking
+#   the new cell as fast as FINAL_EARLY_LEAST ns; its own data input must keep FINAL_SKEW_KEEP ns of setup, and the
+#   paths that it launches FINAL_HOLD_MARGIN ns of hold at ff with SKEW_HOLD_SHARE of the gain.
+proc final_early_launch {} {
+    set block [ord::get_db_block]
+    set cell [get_lib_cells */$::env(FINAL_SKEW_CELL)]
+    set delay $::env(FINAL_SKEW_DELAY)
+    set least $::env(FINAL_EARLY_LEAST)
+    set share $::env(SKEW_HOLD_SHARE)
+    set margin $::env(FINAL_CLOCK_MARGIN)
+    # The latest sinks of each region and of the domain
+    set latest [dict create domain -1e9]
+    foreach term $::final_core_sinks {
+        set region [dict get $::final_region [$term getInst]]
+        set arrival [final_term_arrival $term]
+        foreach key [list domain $region] {
+            dict set latest $key [expr {[dict exists $latest $key] ? max([dict get $latest $key], $arrival) : $arrival}]
+        }
+    }
+    # Launch registers of the paths that miss, with the number of such ends
+    set launches [dict create]
+    foreach term $::final_core_sinks {
+        set inst [$term getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set data [final_pin $inst D]
+        if {$data eq "" || [final_number [get_property $data slack_max]] >= $::env(FINAL_SKEW_AIM)} continue
+        foreach path [find_timing_paths -to $data -path_delay max -group_path_count 8 -endpoint_path_count 8 \
+                -slack_max $::env(FINAL_SKEW_AIM)] {
+            set start [get_property $path startpoint]
+            if {[get_property $start is_port]} continue
+            set name [get_full_name [get_cells -of_objects $start]]
+            dict incr launches $name
+        }
+    }
+    set moved 0
+    set bounded {leaf 0 clock 0 in 0 hold 0 gain 0}
+    set index 0
+    set few 0
+    dict for {name ends} $launches {
+        if {$ends < $::env(FINAL_EARLY_ENDS)} { incr few; continue }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+        if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+        set leaf_net [[$inst findITerm CLK] getNet]
+        set leaf [[$leaf_net getFirstOutput] getInst]
+        if {![regexp {^clock_leaf_} [$leaf getName]] || ![dict exists $::final_region $inst]} { dict incr bounded leaf; continue }
+        set parent_net [[$leaf findITerm A] getNet]
+        set arrival [final_term_arrival [$inst findITerm CLK]]
+        set ahead [final_term_arrival [$leaf findITerm A]]
+        set region [dict get $::final_region $inst]
+        set lowest [expr {max([dict get $latest $region] - $::env(FINAL_REGION_SPREAD),
+            [dict get $latest domain] - $::env(FINAL_DOMAIN_SPREAD)) + $margin}]
+        if {$ahead + $least < $lowest} { dict incr bounded clock; continue }
+        set gain [expr {$arrival - ($ahead + $delay)}]
+        if {$gain < 0.05} { dict incr bounded gain; continue }
+        set data [final_pin $inst D]
+        if {$data ne "" && [final_number [get_property $data slack_max]] - $gain < $::env(FINAL_SKEW_KEEP)} {
+            dict incr bounded in
+            continue
+        }
+        set q_pin [final_pin $inst Q]
+        if {$q_pin ne "" && [final_number [get_property $q_pin slack_min]] - $share * $gain < $::env(FINAL_HOLD_MARGIN)} {
+            dict incr bounded hold
+            continue
+        }
+        set held_leaf [$leaf_net isDoNotTouch]
+        set held_parent [$parent_net isDoNotTouch]
+        $leaf_net setDoNotTouch 0
+        $parent_net setDoNotTouch 0
+        lassign [$inst getLocation] x y
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        while {[$block findInst clock_early_$index] ne "NULL"} { incr index }
+        insert_buffer -buffer_cell $cell -load_pins [final_pin $inst CLK] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clock_early_$index -net_name clock_early_${index}_net
+        set new [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+        if {![string match clock_early_* [$new getName]]} { error "final clock: no cell inserted ahead of $name" }
+        set input [$new findITerm A]
+        $input disconnect
+        $input connect $parent_net
+        foreach net [list $leaf_net $parent_net] {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        $leaf_net setDoNotTouch $held_leaf
+        $parent_net setDoNotTouch $held_parent
+        incr index
+        incr moved
+    }
+    puts [format "final clock: %d registers launch paths that miss %.3f ns, %d of them fewer than FINAL_EARLY_ENDS; %d get an earlier clock; left: not on a leaf %d, by the clock bounds %d, gain %d, their own setup %d, hold after them %d" \
+        [dict size $launches] $::env(FINAL_SKEW_AIM) $few $moved [dict get $bounded leaf] [dict get $bounded clock] \
+        [dict get $bounded gain] [dict get $bounded in] [dict get $bounded hold]]
+    return $moved
+}

@@ -108,6 +108,7 @@ global_route -start_incremental
 
 if {$::env(FINAL_STEP) eq "clock"} {
     set released [final_trim_chains clock_skew_*]
+    final_early_launch
     final_skew_cells $released
 } else {
     final_trim_chains clock_final_*

@@ -226,6 +226,10 @@ FINAL_SKEW_CELL := sky130_fd_sc_hd__clkbuf_2
 FINAL_SKEW_DELAY := 0.24
 FINAL_SKEW_AIM := 0.03
 FINAL_SKEW_KEEP := 0.05
+# A register that launches at least FINAL_EARLY_ENDS missing paths may take its clock from the net ahead of its
+# leaf cell through a FINAL_SKEW_CELL of its own, taken as fast as FINAL_EARLY_LEAST ns against the clock targets
+FINAL_EARLY_LEAST := 0.18
+FINAL_EARLY_ENDS := 10
 
 # GDS
 KIT_CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
