@@ -329,3 +329,240 @@ proc final_early_launch {} {
         [dict get $bounded gain] [dict get $bounded in] [dict get $bounded hold]]
     return $moved
 }
+
+# The latest arrival of each region and of the domain; sets ::final_latest
+proc final_latest_figures {} {
+    set ::final_latest [dict create domain -1e9]
+    foreach term $::final_core_sinks {
+        set region [dict get $::final_region [$term getInst]]
+        set arrival [final_term_arrival $term]
+        if {$arrival > 1e8} continue
+        foreach key [list domain $region] {
+            dict set ::final_latest $key [expr {[dict exists $::final_latest $key] \
+                ? max([dict get $::final_latest $key], $arrival) : $arrival}]
+        }
+    }
+}
+
+# The lowest arrival that a sink may take under the spreads below the latest sinks, FINAL_CLOCK_MARGIN inside
+proc final_lowest {inst} {
+    set region [dict get $::final_region $inst]
+    expr {max([dict get $::final_latest $region] - $::env(FINAL_REGION_SPREAD),
+        [dict get $::final_latest domain] - $::env(FINAL_DOMAIN_SPREAD)) + $::env(FINAL_CLOCK_MARGIN)}
+}
+
+# proc final_swap_cells: on the routed layout, timed on its extracted parasitics, each skew cell of this stage
+#   (clock_final_* and clock_early_*) whose registers miss FINAL_SKEW_AIM ns of setup, or come earlier than their
+#   lowest arrival, takes the cell of FINAL_SWAP_CELLS that gives its registers the best setup slack at their data
+#   inputs and outputs, within their lowest and latest arrivals and with FINAL_HOLD_MARGIN ns of hold at their
+#   outputs. A swap keeps the cell's pins, so its nets keep their parasitics and each trial is timed in full; the
+#   cells' places are then legalised. Returns the swapped cells with their masters and places before the swap.
+proc final_swap_cells {} {
+    set block [ord::get_db_block]
+    final_latest_figures
+    set swapped {}
+    set looked 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^clock_(final|early)_\d+$} [$inst getName]]} continue
+        set loads {}
+        foreach term [[[$inst findITerm X] getNet] getITerms] {
+            if {[$term isInputSignal] && [dict exists $::final_region [$term getInst]]} { lappend loads [$term getInst] }
+        }
+        if {![llength $loads]} continue
+        set name [$inst getName]
+        set before [[$inst getMaster] getName]
+        set place [$inst getLocation]
+        set need 0
+        set first 1
+        foreach master [concat [list $before] [lsearch -all -inline -not -exact $::env(FINAL_SWAP_CELLS) $before]] {
+            if {[[$inst getMaster] getName] ne $master} { replace_cell $name [get_lib_cells */$master] }
+            set fits 1
+            set score 1e9
+            foreach load $loads {
+                set arrival [final_term_arrival [$load findITerm CLK]]
+                if {$arrival > [final_bound $load] || $arrival < [final_lowest $load]} { set fits 0 }
+                foreach pin {D Q} {
+                    set pin [final_pin $load $pin]
+                    if {$pin ne ""} { set score [expr {min($score, [final_number [get_property $pin slack_max]])}] }
+                }
+                set q_pin [final_pin $load Q]
+                if {$q_pin ne "" && [final_number [get_property $q_pin slack_min]] < $::env(FINAL_HOLD_MARGIN)} { set fits 0 }
+            }
+            if {$first} {
+                # A cell that meets its aim within its bounds is left alone
+                set first 0
+                if {$fits && $score >= $::env(FINAL_SKEW_AIM)} break
+                set need 1
+                incr looked
+                set best_score [expr {$fits ? $score : -1e9}]
+                set best_cell $before
+                continue
+            }
+            if {$fits && $score > $best_score + 0.005} {
+                set best_score $score
+                set best_cell $master
+            }
+        }
+        if {!$need} continue
+        if {[[$inst getMaster] getName] ne $best_cell} { replace_cell $name [get_lib_cells */$best_cell] }
+        if {$best_cell ne $before} { lappend swapped [list $inst $before $place] }
+        final_latest_figures_update $loads
+    }
+    puts [format "final clock: %d skew cells miss their aim or their bounds; %d take another cell" $looked [llength $swapped]]
+    return $swapped
+}
+
+# The earliest and latest arrivals after a swap, from the swapped cell's registers
+proc final_latest_figures_update {loads} {
+    foreach load $loads {
+        set region [dict get $::final_region $load]
+        set arrival [final_term_arrival [$load findITerm CLK]]
+        foreach key [list domain $region] {
+            dict set ::final_latest $key [expr {max([dict get $::final_latest $key], $arrival)}]
+            dict set ::final_earliest $key [expr {min([dict get $::final_earliest $key], $arrival)}]
+        }
+    }
+}
+
+# proc final_swap_back: a swapped cell that the legalisation moved more than FINAL_SWAP_REACH um takes its old
+#   cell and place again; returns their number
+proc final_swap_back {swapped} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set back 0
+    foreach item $swapped {
+        lassign $item inst master place
+        lassign $place x0 y0
+        lassign [$inst getLocation] x y
+        if {abs($x - $x0) + abs($y - $y0) <= $::env(FINAL_SWAP_REACH) * $dbu} continue
+        replace_cell [$inst getName] [get_lib_cells */$master]
+        $inst setLocation $x0 $y0
+        $inst setPlacementStatus PLACED
+        incr back
+    }
+    return $back
+}
+
+# proc final_restore_slew: each pin over its slew limit whose net's driver was resized in this step gives that
+#   driver its cell from before the step (the same pins, so the parasitics stand); returns their number
+proc final_restore_slew {before} {
+    set file $::env(STAGE_DIR)/slew_check.txt
+    report_check_types -max_slew -violators > $file
+    set stream [open $file]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set block [ord::get_db_block]
+    set restored 0
+    set over 0
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        incr over
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set name [get_full_name [get_cells -of_objects $driver]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![dict exists $before [$inst getName]]} continue
+            set master [lindex [dict get $before [$inst getName]] 0]
+            if {[[$inst getMaster] getName] eq $master} continue
+            replace_cell $name [get_lib_cells */$master]
+            incr restored
+        }
+    }
+    puts "final slew: $over pins over their slew limits after the sizing; $restored drivers take their cells back"
+    return $restored
+}
+
+# proc final_size_registers: a register whose output misses FINAL_SKEW_AIM ns of setup takes the size of its own
+#   family (the same pins, so the parasitics stand) that gives the best setup slack at its output and data input,
+#   keeping FINAL_HOLD_MARGIN ns of hold at its output; the smaller sizes have the shorter clock-to-output delay
+#   into light loads. Returns the number of registers resized.
+proc final_size_registers {} {
+    set resized 0
+    set looked 0
+    foreach term $::final_core_sinks {
+        set inst [$term getInst]
+        if {[[$inst getMaster] isBlock] || [[$term getMTerm] getName] ne "CLK"} continue
+        set q_pin [final_pin $inst Q]
+        if {$q_pin eq "" || [final_number [get_property $q_pin slack_max]] >= $::env(FINAL_SKEW_AIM)} continue
+        incr looked
+        set name [string map {\\ {}} [$inst getName]]
+        set before [[$inst getMaster] getName]
+        set family [regsub {_\d+$} $before {}]
+        set best $before
+        set best_score -1e9
+        foreach master [concat [list $before] [lsearch -all -inline -not -exact \
+                [lsort -unique [lmap cell [get_lib_cells */${family}_*] { get_name $cell }]] $before]] {
+            if {[[$inst getMaster] getName] ne $master} { replace_cell $name [get_lib_cells */$master] }
+            set score [final_number [get_property $q_pin slack_max]]
+            set data [final_pin $inst D]
+            if {$data ne ""} { set score [expr {min($score, [final_number [get_property $data slack_max]])}] }
+            set fits [expr {$master eq $before || [final_number [get_property $q_pin slack_min]] >= $::env(FINAL_HOLD_MARGIN)}]
+            if {$fits && $score > $best_score + ($master eq $before ? 0 : 0.005)} {
+                set best_score $score
+                set best $master
+            }
+        }
+        if {[[$inst getMaster] getName] ne $best} { replace_cell $name [get_lib_cells */$best] }
+        if {$best ne $before} { incr resized }
+    }
+    puts "final registers: $looked registers launch paths that miss their aim; $resized take another size"
+    return $resized
+}
+
+# proc final_fix_slew: on the routed layout with its parasitics, the driver of each net over a slew or
+#   capacitance limit takes the smallest larger size of its own family (the same pins, so the parasitics stand)
+#   that clears the net's limits and leaves the worst setup slack no lower (or at least 0); returns their number
+proc final_fix_slew {} {
+    set file $::env(STAGE_DIR)/slew_check.txt
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set stream [open $file]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set nets {}
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} { error "final slew: no pin $pin_name" }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} { lappend nets [get_full_name $net] }
+    }
+    set nets [lsort -unique $nets]
+    set fixed 0
+    set left 0
+    set worst_before [sta::worst_slack -max]
+    foreach net_name $nets {
+        set net [get_nets $net_name]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} { incr left; continue }
+        set name [get_full_name [get_cells -of_objects $driver]]
+        set cell [get_cells $name]
+        set before [get_name [get_property $cell liberty_cell]]
+        set family [regsub {_\d+$} $before {}]
+        set size [regsub {^.*_} $before {}]
+        set larger {}
+        foreach master [lsort -unique [lmap lib_cell [get_lib_cells */${family}_*] { get_name $lib_cell }]] {
+            set other [regsub {^.*_} $master {}]
+            if {[string is integer -strict $other] && $other > $size} { lappend larger [list $other $master] }
+        }
+        set done 0
+        foreach item [lsort -integer -index 0 $larger] {
+            set master [lindex $item 1]
+            replace_cell $name [get_lib_cells */$master]
+            set report [report_check_types -max_slew -max_capacitance -violators -net $net]
+            if {![regexp {VIOLATED} $report] && [sta::worst_slack -max] >= min($worst_before, 0)} {
+                set done 1
+                break
+            }
+        }
+        if {$done} {
+            incr fixed
+        } else {
+            replace_cell $name [get_lib_cells */$before]
+            incr left
+        }
+    }
+    puts "final slew: [llength $nets] nets over a slew or capacitance limit; $fixed drivers take a larger size, $left left"
+    return $fixed
+}

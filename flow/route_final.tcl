@@ -12,8 +12,11 @@
 #   the clock targets and gives late registers a skew cell of their own (flow/clock_final.tcl), routes, and writes
 #   4_4_clock.odb/.def.
 # FINAL_STEP repair: reads 4_4_clock.odb with its parasitics, takes out the skew cells that still break the
-#   targets, repairs setup by sizing alone (new nets would have no parasitics) and hold, routes, fills and writes
-#   4_4_final.odb/.def.
+#   targets, gives the others and the late launching registers their best size, repairs setup by sizing alone
+#   (new nets would have no parasitics) and hold, routes and writes 4_4_repair.odb/.def.
+# FINAL_STEP slew: reads 4_4_repair.odb with its parasitics, gives the drivers of nets over a slew or capacitance
+#   limit (the repairs' new and moved cells' wires are known only once routed) a larger size, routes, fills and
+#   writes 4_4_final.odb/.def.
 # FINAL_STEP report: reads 4_4_final.odb with its parasitics and writes final.json and the worst paths.
 
 set out $::env(STAGE_DIR)
@@ -110,16 +113,24 @@ if {$::env(FINAL_STEP) eq "clock"} {
     set released [final_trim_chains clock_skew_*]
     final_early_launch
     final_skew_cells $released
-} else {
+} elseif {$::env(FINAL_STEP) eq "repair"} {
     final_trim_chains clock_final_*
+    set swapped [final_swap_cells]
+    final_size_registers
     # Sizing alone: the parasitics of the routed nets stay valid, where a new net would be estimated on the crowded
     # global routes (a first try with buffers was taken back when timed in full). The repair makes no change to the
     # clock tree (-skip_last_gasp).
-    repair_timing -setup -sequence size -setup_margin $::env(FINAL_SETUP_MARGIN) -skip_last_gasp
-    repair_timing -hold -hold_margin $::env(FINAL_HOLD_MARGIN) -hold_missed_only
+    repair_timing -setup -sequence size -setup_margin $::env(FINAL_SETUP_MARGIN) -skip_last_gasp -skip_cell_moves \
+        -skip_placing_again
+    # The sizing keeps no slew limit: a driver that it made smaller and that now breaks a slew limit on the
+    # parasitics takes its old cell again
+    final_restore_slew $before
+    repair_timing -hold -hold_margin $::env(FINAL_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again
+} else {
+    final_fix_slew
 }
 
-# Only the new and the resized cells move in the legalisation (the repair moves no cell by itself)
+# Only the new and the resized cells move in the legalisation (the repairs move no cell by themselves)
 set changed 0
 set held {}
 foreach inst [$block getInsts] {
@@ -133,7 +144,31 @@ foreach inst [$block getInsts] {
         incr changed
     }
 }
+set placed [dict create]
+foreach inst [$block getInsts] {
+    if {[string match clock_final_* [$inst getName]] && ![dict exists $before [$inst getName]]} {
+        dict set placed $inst [$inst getLocation]
+    }
+}
 detailed_placement
+if {$::env(FINAL_STEP) eq "clock"} {
+    # A new skew cell that found room only far from its register is taken out again
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set far 0
+    dict for {inst place} $placed {
+        lassign $place x0 y0
+        lassign [$inst getLocation] x y
+        if {abs($x - $x0) + abs($y - $y0) > $::env(FINAL_SWAP_REACH) * $dbu} {
+            final_remove_chain [list $inst]
+            incr far
+        }
+    }
+    puts "final clock: $far new skew cells placed over FINAL_SWAP_REACH um from their registers taken out"
+} elseif {$::env(FINAL_STEP) eq "repair"} {
+    set back [final_swap_back $swapped]
+    puts "final clock: $back swapped cells placed over FINAL_SWAP_REACH um away take their old cell and place again"
+    if {$back} { detailed_placement }
+}
 foreach inst $held { $inst setPlacementStatus PLACED }
 source $::env(FLOW_DIR)/supplies.tcl
 global_route -end_incremental
@@ -141,9 +176,9 @@ detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(ROUTE_ITER
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 puts "final: $changed cells new or resized"
 
-if {$::env(FINAL_STEP) eq "clock"} {
-    write_db $out/../4_4_clock.odb
-    write_def $out/../4_4_clock.def
+if {$::env(FINAL_STEP) ne "slew"} {
+    write_db $out/../4_4_$::env(FINAL_STEP).odb
+    write_def $out/../4_4_$::env(FINAL_STEP).def
 } else {
     source $::env(FLOW_DIR)/fill_rows.tcl
     fill_rows

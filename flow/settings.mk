@@ -211,8 +211,9 @@ SKEW_DOMAIN_SPREAD := 0.55
 
 # Last ECO on parasitics extracted as sign-off extracts them (flow/route_final.tcl): the setup slack aimed for at
 # ss, and the hold slack below which an end is padded at ff. The place-and-route tool's timer read run 25's worst
-# setup end at ss 0.065 ns worse than sign-off on sign-off's own parasitics, so the aim is a little above zero.
-FINAL_SETUP_MARGIN := 0.03
+# setup end at ss 0.065 ns worse than sign-off on sign-off's own parasitics, so the aim is a little above zero;
+# 0.05 ns ended 0.006 ns better than 0.03 on the same layout (runs 46 and 47 of the last-ECO record).
+FINAL_SETUP_MARGIN := 0.05
 FINAL_HOLD_MARGIN := 0.02
 # The clock targets of the clock report (core_clk insertion at most 4.5 ns, skew 0.5 ns in a region and 0.6 ns
 # across the domain), FINAL_CLOCK_MARGIN inside them, bound each sink's latest arrival at ss in the last ECO
@@ -230,6 +231,11 @@ FINAL_SKEW_KEEP := 0.05
 # leaf cell through a FINAL_SKEW_CELL of its own, taken as fast as FINAL_EARLY_LEAST ns against the clock targets
 FINAL_EARLY_LEAST := 0.18
 FINAL_EARLY_ENDS := 10
+# Once routed and timed, a skew cell of this stage whose registers miss their aim may take another of these cells
+# (same pins); a new or swapped cell that the legalisation puts over FINAL_SWAP_REACH um away is taken back
+FINAL_SWAP_CELLS := sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 \
+	sky130_fd_sc_hd__clkdlybuf4s25_2
+FINAL_SWAP_REACH := 100
 
 # GDS
 KIT_CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
