@@ -13,11 +13,10 @@ Hand-off views
 
 ``make views`` builds every view from the routed layout into ``build/flow/handoff/`` and
 reads each one back with the tool that takes it; it fails if one does not load. The views
-for hand-off are those of release 1.3, built in all layers and signed off by sign-off run 18,
-a ``make signoff`` from a clean checkout of commit 27e9342 (see Revision below), and the figures
-of these notes come from run 18 unless they name another run. The layout of the current tree is
-that of the mended RTL, which misses setup at ss and is not signed off (run 25): its views load,
-but they are not for hand-off.
+for hand-off are those of the mended RTL's layout, signed off by sign-off run 48, a ``make
+signoff`` of commit ac2cf1d; release 1.3 before the mends was signed off by run 18, a ``make
+signoff`` from a clean checkout of commit 27e9342 (see Revision below). The figures of these
+notes come from run 18 unless they name another run.
 
 =============================================== ===================================================== ===========================
 view                                            file                                                  read back by

@@ -116,12 +116,22 @@ bounded by the clock report's targets, 0.02 ns inside: at most 4.5 ns at ss, 0.5
 its region's earliest sink and 0.6 ns after the domain's. A chain whose registers pass their
 bounds is taken out, and each register that then misses 0.03 ns of setup, or missed it
 before, gets one ``clkbuf_2`` of its own into its clock pin (taken as 0.24 ns) where its bound,
-the paths it launches and its hold allow. After routing and a new extraction, a cell that
-still puts its register past the bound is taken out, setup is repaired by sizing alone (new
-nets would be timed on estimates of the crowded global routes) and hold by padding, and the
-rows are filled again. In the commit region the binding target is the region's skew: its
-earliest sink is an SRAM clock pin at 3.93 ns, so no sink there may come after about 4.41 ns.
-The clock report reads the same parasitics (the hand-off's).
+the paths it launches and its hold allow. A register that launches ten or more ends short of
+0.03 ns takes its clock from the net ahead of its leaf cell through a ``clkbuf_2`` of its own,
+within the spreads below the latest sinks (the four ``retire_slot_q`` registers come at 3.99
+ns rather than 4.08). After routing and a new extraction, a cell that still puts its register
+past the bound is taken out; each other skew cell whose registers still miss 0.03 ns takes the
+cell of a short list (``clkbuf_1``, ``clkbuf_2``, ``clkdlybuf4s15_2``, ``clkdlybuf4s18_2``,
+``clkdlybuf4s25_2``) that serves them best within the bounds, and each register whose output
+misses it takes the size of its own family that serves it best (a swap keeps the pins, so the
+extracted parasitics stand and every trial is timed in full). Setup is then repaired by sizing
+alone (new nets would be timed on estimates of the crowded global routes), a driver that the
+sizing made smaller and that breaks a slew limit takes its old cell again, and hold is repaired
+by padding. Once that is routed and extracted, the driver of each net over a slew or
+capacitance limit takes the smallest larger size that clears it, and the rows are filled
+again. In the commit region the binding target is the region's skew: its earliest sink is an
+SRAM clock pin at 3.93 ns, so no sink there may come after about 4.41 ns. The clock report
+reads the same parasitics (the hand-off's).
 
 rx_clk is built the same way, with its mux in the west band as the tap, halfway up the
 column of port fronts. hclk keeps a tree from the tree builder, since its 702 registers

@@ -897,9 +897,9 @@ opening the gates.
 Not checked
 -----------
 
-No ``make signoff`` of the mended RTL was run, since its layout misses setup at ss (the mends
-record). Its bench, coverage, mutants, crossing, slack and electrical checks ran, but ``gatesim``,
-``rtl``, power, drop, DRC, LVS and antenna did not, and the bench has not run on its netlists.
+Nothing in this list is left out by sign-off: run 48, a ``make signoff`` of the mended RTL's layout
+(commit ac2cf1d), ran every sign-off check, ``gatesim`` (the bench on both netlists), ``rtl``,
+power, drop, DRC, LVS and antenna among them, and gave SIGNOFF PASS (the last-ECO record).
 
 The bench does not check ``st_tdata`` while ``st_tvalid`` is low or ``ahb_hrdata`` outside a read,
 which the interface leaves free. It cannot corrupt a bank word, so invalid points and

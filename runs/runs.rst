@@ -35,6 +35,7 @@ date       stage reached WNS (ns) TNS (ns) hold (ns) overflow DRC    cell area (
 2026-12-28 route, run 26 -0.121   -0.86    +0.033    3,898    n/a    n/a             skew
 2026-12-28 route, run 27 -0.076   -0.69    +0.035    3,898    n/a    n/a             skew
 2026-12-28 route, run 31 -0.124   -3.16    +0.036    3,898    0      n/a             final-eco
+2026-12-28 route, run 48 +0.026   0        +0.035    3,898    0      n/a             final-eco
 ========== ============= ======== ======== ========= ======== ====== =============== ===============
 
 The global-route experiments that led to run 4 are tabled in the floorplan-closure record, and the clock-tree
@@ -73,6 +74,11 @@ Run 31 is ``make gds`` and ``make signoff SIGNOFF_ARGS=--record`` of commit d451
 stage on sign-off's parasitics, with its earlier stages copied from run 25's clean build; it gave SIGNOFF OPEN
 with slack alone open, and the clock report met every target. Runs 28 to 30 and 32, trials of the skew bounds
 and of the last stage judged by the flow's timing alone, are in the last-ECO record.
+Run 48 is ``make gds`` and ``make signoff SIGNOFF_ARGS=--record`` of commit ac2cf1d (the last stage with
+earlier launch for the retire registers, skew cell swaps, register sizes and a slew step, commits 277e953 and
+e3361f8), on the build of run 47, whose earlier stages are run 31's; it gave SIGNOFF PASS. Runs 33 to 47,
+trials of the last stage judged by its own report (run 33 also by sign-off's checks up to DRC), are in the
+last-ECO record.
 Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks. Clock tree
 slack is the flow's own on estimated wires (setup at ss, hold at ff). Routed runs give sign-off's worst
 setup and hold over every mode and corner, the global route's overflow and the markers of the kit's DRC deck.
