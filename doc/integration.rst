@@ -13,10 +13,11 @@ Hand-off views
 
 ``make views`` builds every view from the routed layout into ``build/flow/handoff/`` and
 reads each one back with the tool that takes it; it fails if one does not load. The views
-for hand-off are those of the mended RTL's layout, signed off by sign-off run 48, a ``make
-signoff`` of commit ac2cf1d; release 1.3 before the mends was signed off by run 18, a ``make
-signoff`` from a clean checkout of commit 27e9342 (see Revision below). The figures of these
-notes come from run 18 unless they name another run.
+for hand-off are those of the mended RTL's layout, signed off by sign-off run 49, a ``make
+signoff`` from a clean checkout of commit d282f5e with an empty ``build/``; release 1.3 before
+the mends was signed off by run 18, a ``make signoff`` from a clean checkout of commit 27e9342
+(see Revision below). The figures of these notes come from run 49 unless they name another
+run.
 
 =============================================== ===================================================== ===========================
 view                                            file                                                  read back by
@@ -41,7 +42,7 @@ as sign-off extracts, at ss, tt and ff (``pastel_ppf_ss_100C_1v60.max.spef`` and
 The standalone SDC states each port budget against one register of the layout
 (``-reference_pin``), the one nearest the mean clock arrival of that clock's registers at
 every corner, so it sources nothing from outside. Sign-off takes the register nearest the
-mean at each corner alone, and in run 18 the views read every mode's setup and hold
+mean at each corner alone, and in run 49 the views read every mode's setup and hold
 within 3 ps of sign-off's. Each Liberty model is written in a session of its own corner, without
 the SDC's driving cells, so that a fast model does not carry slow clock-to-output figures.
 
@@ -92,8 +93,8 @@ drop counts. Sign-off takes exactly these points as the power sources (``[power]
 configuration, written by ``flow/power_sources.py``). Every SRAM's ``vccd1`` and
 ``vssd1`` joins the straps through via4, and the grid is sized for 10 mW an SRAM.
 Sign-off's power and drop figures count 4 mW for each SRAM, as the specification gives it,
-and the rest of the block at the testbench's workload: 223.9 mW in all and a static drop of
-1.50% (27.1 mV) in run 18, both estimates.
+and the rest of the block at the testbench's workload: 226.1 mW in all and a static drop of
+1.54% (27.7 mV, on VSS; 1.50% on VDD) in run 49, both estimates.
 
 Estimates
 ---------
@@ -117,16 +118,16 @@ clock        period    notes
 
 The three functional clocks are asynchronous to each other, and every crossing goes
 through a synchronizer inside the block. For the SoC's balance point the block's clock
-latency is that of its registers, from the clock pin, in ns (run 18, late arrivals with
+latency is that of its registers, from the clock pin, in ns (run 49, late arrivals with
 the 5% derate, from ``runs/clock_report.txt``):
 
 ============================== ============== ============== ==============
 clock                          ss             tt             ff
 ============================== ============== ============== ==============
-``core_clk``                   4.05 to 4.34   2.20 to 2.41   1.44 to 1.61
-``rx_clk``                     2.92 to 3.23   1.59 to 1.77   1.06 to 1.18
-``hclk``                       2.71 to 2.89   1.49 to 1.60   0.97 to 1.04
-``scan_clk``, all three trees  6.64 to 7.15   3.63 to 3.90   2.35 to 2.55
+``core_clk``                   3.92 to 4.42   2.14 to 2.46   1.40 to 1.63
+``rx_clk``                     3.07 to 3.36   1.68 to 1.90   1.12 to 1.27
+``hclk``                       3.19 to 3.40   1.77 to 1.89   1.14 to 1.21
+``scan_clk``, all three trees  6.62 to 7.13   3.62 to 4.02   2.37 to 2.65
 ============================== ============== ============== ==============
 
 The port budgets count from the mean arrival of each clock's registers, so the block's
@@ -204,7 +205,7 @@ general clusters stand one in every piece of the standard-cell areas no larger t
 either way, so that every cell of the block has one within 230 um. Each holds a ``conb_1``
 tie cell, two ``inv_2``, two ``buf_2``, two ``nand2_2``, two ``nor2_2``, an ``and2_2``, an
 ``or2_2``, an ``xor2_2``, a ``mux2_2`` and the flip-flops ``sdfxtp_1``, ``sdfrtp_1`` and
-``sdfstp_1``. 49 group clusters stand beside the register file and its copies, the error and
+``sdfstp_1``. 46 group clusters stand beside the register file and its copies, the error and
 status counters and the control of the commit scheduler and the packer, each with a tie cell,
 three ``inv_2``, a ``buf_2``, a ``buf_4``, three ``nand2_2``, two ``nor2_2``, two ``and2_2``, an
 ``or2_2``, a ``mux2_2`` and an ``sdfrtp_1``. The plan gives the groups, the spare gates that each

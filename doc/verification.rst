@@ -897,9 +897,10 @@ opening the gates.
 Not checked
 -----------
 
-Nothing in this list is left out by sign-off: run 48, a ``make signoff`` of the mended RTL's layout
-(commit ac2cf1d), ran every sign-off check, ``gatesim`` (the bench on both netlists), ``rtl``,
-power, drop, DRC, LVS and antenna among them, and gave SIGNOFF PASS (the last-ECO record).
+Nothing in this list is left out by sign-off: run 49, a ``make signoff`` from a clean checkout of
+commit d282f5e with an empty ``build/``, rebuilt the mended RTL's layout and ran every sign-off check,
+``gatesim`` (the bench on both netlists), ``rtl``, power, drop, DRC, LVS and antenna among them, and
+gave SIGNOFF PASS (the clean sign-off record).
 
 The bench does not check ``st_tdata`` while ``st_tvalid`` is low or ``ahb_hrdata`` outside a read,
 which the interface leaves free. It cannot corrupt a bank word, so invalid points and

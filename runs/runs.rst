@@ -36,6 +36,7 @@ date       stage reached WNS (ns) TNS (ns) hold (ns) overflow DRC    cell area (
 2026-12-28 route, run 27 -0.076   -0.69    +0.035    3,898    n/a    n/a             skew
 2026-12-28 route, run 31 -0.124   -3.16    +0.036    3,898    0      n/a             final-eco
 2026-12-28 route, run 48 +0.026   0        +0.035    3,898    0      n/a             final-eco
+2026-12-28 route, run 49 +0.026   0        +0.035    3,898    0      n/a             clean-signoff
 ========== ============= ======== ======== ========= ======== ====== =============== ===============
 
 The global-route experiments that led to run 4 are tabled in the floorplan-closure record, and the clock-tree
@@ -79,6 +80,9 @@ earlier launch for the retire registers, skew cell swaps, register sizes and a s
 e3361f8), on the build of run 47, whose earlier stages are run 31's; it gave SIGNOFF PASS. Runs 33 to 47,
 trials of the last stage judged by its own report (run 33 also by sign-off's checks up to DRC), are in the
 last-ECO record.
+Run 49 is a clean-checkout ``make signoff SIGNOFF_ARGS=--record`` of commit d282f5e with an empty
+``build/``, every level rebuilt; it gave SIGNOFF PASS, each stage's output the same to the byte as run 48's
+build, and is the sign-off of the mended RTL's layout (the clean sign-off record).
 Slack at synthesis is its own estimate. Placement slack is at the slow corner with ideal clocks. Clock tree
 slack is the flow's own on estimated wires (setup at ss, hold at ff). Routed runs give sign-off's worst
 setup and hold over every mode and corner, the global route's overflow and the markers of the kit's DRC deck.

@@ -11,21 +11,20 @@ as commit 27e9342 (sign-off run 18). The RTL here mends three faults of that rel
 sequence whose records had come but whose firing never did waited without bound while
 firing paused, a core reset held a write for a cycle with no update on its way, and
 `hresetn` cleared the configuration registers while the core could be copying them. The
-mended RTL passes its bench, proofs and models, and its layout is signed off: `make signoff
-SIGNOFF_ARGS=--record` of commit ac2cf1d gave SIGNOFF PASS (run 48; setup at ss +0.026 ns), with
-the clock report's targets and the project's own checks met. The global route's overflow before
-detailed routing stays open as a flow figure. The tables below say what is met and what is open.
+mended RTL passes its bench, proofs and models, and its layout is signed off: run 49, `make signoff
+SIGNOFF_ARGS=--record` in a clean checkout of commit d282f5e with an empty `build/`, rebuilt every
+level to GDS, ECOs included, and gave SIGNOFF PASS (setup at ss +0.026 ns), with the clock report's
+targets and the project's own checks met. The global route's overflow before detailed routing stays
+open as a flow figure. The tables below say what is met and what is open.
 
-![routed layout of the mended RTL (run 48, SIGNOFF PASS)](runs/2026-12-28-final-eco-2-routed.png)
+![routed layout of the mended RTL (run 49, SIGNOFF PASS)](runs/2026-12-28-clean-routed.png)
 
 ## Targets and results
 
-The column "mended RTL" is of the mended RTL's layout from run 48, `make gds` and `make signoff
-SIGNOFF_ARGS=--record` of commit ac2cf1d, on a build whose stages up to the route were run 31's (commit
-d451638), themselves copied up to the clock tree from run 25's clean build, each matching its stamp
-(`runs/2026-12-28-final-eco.rst`); rows that these runs did not change give run 25's figures (commit f389885).
-The column "run 18" is release 1.3 before the mends, from a `make signoff` of a clean
-checkout of commit 27e9342 (`runs/2026-12-27-all-layers.rst`). Those marked "estimate" rest on
+The column "mended RTL" is from run 49, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
+commit d282f5e with an empty `build/` (`runs/2026-12-28-clean-signoff.rst`). The column "run 18" is
+release 1.3 before the mends, from a `make signoff` of a clean checkout of commit 27e9342
+(`runs/2026-12-27-all-layers.rst`). Those marked "estimate" rest on
 the SRAMs' typical-only model.
 
 | target | limit | mended RTL | run 18 | source |
@@ -43,28 +42,28 @@ the SRAMs' typical-only model.
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
 | die area, aspect | at most 6,815,612 um2 (the freeze outline) and under 7 mm2, at most 1.3 | 6,815,612 um2 (2,640.40 x 2,581.28 um), 1.02 | the same | floorplan check; sign-off `placement`, `goals` in run 18 |
 | starting utilization outside macros and halos | 55% | 55.1%, 67.9% placed | 55.1% | floorplan check |
-| global route overflow | 0 before detailed routing | 3,898 (usage 55.2%) (open), runs 31 and 48 | 1,968 (open) | global route |
+| global route overflow | 0 before detailed routing | 3,898 (usage 55.2%) (open) | 1,968 (open) | global route |
 | router violations, DRC deck | 0 | 0; the DRC deck clean | 0; clean | router; sign-off `drc`, `routing` |
-| setup, func, ss / ff | at least 0 | +0.026 ns / +2.900 ns | +0.075 ns / +2.995 ns | sign-off `slack` |
+| setup, func, ss / ff | at least 0 | +0.026 ns / +2.898 ns | +0.075 ns / +2.995 ns | sign-off `slack` |
 | hold, func, ss / ff | at least 0 | +0.433 ns / +0.149 ns | +0.454 ns / +0.113 ns | the same |
 | hold, shift, tt / ff | at least 0 | +0.145 ns / +0.035 ns | +0.154 ns / +0.044 ns | the same |
-| sign-off slack and electrical checks | pass | pass (run 48; run 31 had setup at ss -0.124 ns on 55 endpoints from `retire_slot_q[0]` to `[3]`) | pass | sign-off `slack`, `electrical` |
-| clock-pin slew | at most 150 ps at tt | pass (runs 31 and 48; run 25's `clkbuf_2` chains of eight had failed at 243.8 ps) | pass | sign-off `clocks` |
+| sign-off slack and electrical checks | pass | pass | pass | sign-off `slack`, `electrical` |
+| clock-pin slew | at most 150 ps at tt | pass | pass | sign-off `clocks` |
 | crossings | every crossing listed and of its scheme | pass, 10 of 10 | pass | sign-off `crossings` |
-| core_clk insertion at ss | at most 4.5 ns | 3.916 to 4.423 ns; skew 0.459 ns in the commit region, at most 0.493 ns in a region, 0.507 ns across the domain; rx_clk 3.362 ns, skew 0.296 ns; every target met at every corner in both modes (run 48, on the hand-off's parasitics) | 4.047 to 4.344 ns | clock report |
+| core_clk insertion at ss | at most 4.5 ns | 3.916 to 4.423 ns; skew 0.459 ns in the commit region, at most 0.493 ns in a region, 0.507 ns across the domain; rx_clk 3.362 ns, skew 0.296 ns; every target met at every corner in both modes (on the hand-off's parasitics) | 4.047 to 4.344 ns | clock report |
 | equivalence of the routed netlist | proved | proved in two steps | proved | `make equiv`; sign-off `equiv`, `rtl` |
-| scan shift through every chain | each chain at its stitched length | 24 of 24 chains, 22,702 flip-flops (the failing copies were not run on this layout) | not run | `make scan-shift`, `make check-scan-shift-fails` |
+| scan shift through every chain | each chain at its stitched length | 24 of 24 chains, 22,702 flip-flops; the failing copies run in `make ci`, which passed on commit d282f5e | not run | `make scan-shift`, `make check-scan-shift-fails` |
 | hand-off views | each load | every view of `make views` loads | the same | `make views` |
 | spare gates beside the groups | the plan's minimum at every register of each group | met at every register of the nine groups | met at every register of the nine groups | `make spare-reach` |
 | spare cells on the grid | a general cluster within 230 um of every cell | 70 clusters of 16 cells, every cell within 170 um of one, and 46 group clusters (1,856 cells) | 70, within 169 um, and 49 group clusters (1,904 cells) | floorplan check |
-| decap cells | in every gap that takes one | 49,953 cells | 52,888 cells | route's fill step |
+| decap cells | in every gap that takes one | 49,919 cells | 52,888 cells | route's fill step |
 
-Power, IR drop, antenna and LVS pass in run 48 (226.1 mW, an estimate), as in run 31 (226.0 mW and 1.54%) and run 18
+Power, IR drop, antenna and LVS pass in run 49 (226.1 mW, an estimate, and 1.54% of drop), as in run 18
 (223.9 mW and 1.50%).
 
 ## Status
 
-The RTL mends three faults of release 1.3, and its layout is signed off (run 48). The mends:
+The RTL mends three faults of release 1.3, and its layout is signed off (run 49). The mends:
 
 - The commit scheduler starts the timeout of the oldest sequence whose firing has not arrived
   once a later firing has arrived or a record of it has been accepted (a return written or a
@@ -103,26 +102,21 @@ driver that the sizing made smaller and that breaks a slew limit takes its old c
 repair is routed and extracted, a slew step gives the driver of each net over a slew or capacitance
 limit a larger size, and the rows are filled.
 
-Run 48, `make gds` and `make signoff SIGNOFF_ARGS=--record` of commit ac2cf1d in a checkout beside the
-lock, gave SIGNOFF PASS: 29 checks pass, among them lock, slack (setup at ss +0.026 ns, hold +0.035 ns),
-electrical, clocks, DRC, LVS, antenna, power, IR drop, gate-level simulation, mutants, equivalence and
-crossings. The project's checks in the same run passed: the clock report (every target), floorplan,
-pins, route (with the pending overflow row), spare reach, equivalence, the scan shift through 24 chains
-and the views (`runs/2026-12-28-signoff-final-eco-2.txt`). `make signoff` ends with status 2 and
-`open items: route_global_overflow`, the flow's own figure below. Run 31, the stage before these
-changes, had given SIGNOFF OPEN with setup at ss -0.124 ns on the retire paths, which launch on the
-ungated branch and capture behind the commit gate, so that the commit region's skew target bounds their
-ends' clocks (about 4.41 ns at the latest).
-
-Tried and not kept (the last-ECO record): trimming the skew step's chains against its own bounds (runs
-28 and 29), buffering in the last stage (run 30), earlier clocks for every launch register (run 32), a
-tap ahead of the subtap (run 34), `clkbuf_1` skew cells (runs 35 and 36), putting moved cells back before
-the legalisation (runs 42 and 43), and other settings of the stage (runs 37 to 41, 44 to 46).
+Run 49, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit d282f5e beside the lock,
+with an empty `build/`, rebuilt every level from synthesis to GDS, the last ECO stage included, and gave
+SIGNOFF PASS: 29 checks pass, among them lock, slack (setup at ss +0.026 ns, hold +0.035 ns), electrical,
+clocks, DRC, LVS, antenna, power, IR drop, gate-level simulation, mutants, equivalence and crossings. The
+project's checks in the same run passed: the clock report (every target), floorplan, pins, route (with the
+pending overflow row), spare reach, equivalence, the scan shift through 24 chains and the views
+(`runs/2026-12-28-signoff-clean.txt`). `make signoff` ends with status 2 and `open items:
+route_global_overflow`, the flow's own figure below. Every stage's netlist or DEF, the last ECO
+stage's included, came out the same to the byte as in the build of the earlier sign-off runs from the
+same files (the clean sign-off record), so the flow repeats itself at its fixed 8 threads.
 
 The flow's global route overflows by 3,898; this is listed in `signoff/pending` and excused by the route
 check.
 
-The scan shift simulation through all 24 chains is now one of the project's checks and runs in
+The scan shift simulation through all 24 chains is one of the project's checks and runs in
 `make signoff` and `make ci`. The reset crossing waiver of the core's flush and reset state
 names its two destinations and passes sign-off's crossing check.
 
@@ -182,21 +176,13 @@ and is never committed. Only SIGNOFF PASS from `signoff` signs the block off.
 | `make ci` | the landing checks |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the clock report and stage table, the project's own checks (floorplan, spare reach, pins, route), the equivalence proof, the scan shift and the views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
-A clean checkout of commit 27e9342, release 1.3 before the mends, ran `make signoff
-SIGNOFF_ARGS=--record` to the end (run 18) in 89 minutes and gave SIGNOFF PASS
-(`runs/2026-12-27-signoff-1.3.txt`). Run 25 is `make gds` and then `make signoff
-SIGNOFF_ARGS=--record` in a clean checkout of the mended RTL's flow (commits 2fba160 and f389885,
-which changes `signoff/pending` alone), which took about 2 hours 40 minutes with other runs beside it (`runs/2026-12-28-signoff-mends.txt`; see
-Status). Run 31 is `make gds` and `make signoff SIGNOFF_ARGS=--record` of commit d451638, in a checkout whose
-stages up to the clock tree were copied from run 25's build (the route stage and the last ECO stage
-ran again); the route stage took about 25 minutes, the last ECO stage about 35 and sign-off's DRC
-alone about 90 (`runs/2026-12-28-signoff-final-eco.txt`). Run 48 is the same of commit ac2cf1d, the
-tree's flow, on run 47's build, whose stages up to the route were run 31's and whose last ECO stage
-(about 20 minutes) was run with the tree's files; only the GDS, the hand-off and sign-off ran, in about
-100 minutes, DRC 81 of them (`runs/2026-12-28-signoff-final-eco-2.txt`). `.ci/run` passed on commit
-2b6b773 in 72 minutes and was not run here on this tree, whose changes since are in the flow's last
-stage, `signoff/pending` and documents (`make ci` runs the same own checks as `make signoff`, and the
-sign-off groups lock, design, bench, coverage and mutants).
+Run 49, `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit d282f5e with an empty
+`build/`, took 138 minutes on 8 threads: 38 to GDS, the last ECO stage 13 of them, 80 in the sign-off
+command, whose DRC deck ran through nearly all of them beside its other checks, and 21 in the project's
+checks (`runs/2026-12-28-signoff-clean.txt`). A clean checkout of commit 27e9342, release 1.3 before the mends, ran the same to the end (run 18) in 89
+minutes and gave SIGNOFF PASS (`runs/2026-12-27-signoff-1.3.txt`). CI's `.ci/run` passed on commit
+d282f5e in 64 minutes. The commits after d282f5e change documents and run records alone, which no stage
+reads.
 
 The recipe of `make signoff` ends with a line that says how the run ended, and with a
 status to match:
@@ -212,7 +198,7 @@ for a clean run and with 2 for the other two, and make's message after that line
 recipe's status (`Error 2` for open items, `Error 1` for a failure). The sign-off
 command's own verdict line, further up, tells SIGNOFF PASS from SIGNOFF OPEN, so open items
 after SIGNOFF PASS are the project's own. `signoff/pending` lists the flow's global route overflow alone,
-so a `make signoff` of the current tree (run 48) ends with `open items: route_global_overflow` after
+so a `make signoff` of the current tree (run 49) ends with `open items: route_global_overflow` after
 SIGNOFF PASS.
 
 ## Documents
